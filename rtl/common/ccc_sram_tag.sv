@@ -19,7 +19,7 @@ module ccc_sram_tag (
 
   // One address: a read in the cycle of a write returns no tag
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable))
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1))
       else $error("ccc_sram_tag: read and write in one cycle");
   end
 

@@ -18,7 +18,7 @@ module ccc_sram_tlb (
   );
 
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable))
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1))
       else $error("ccc_sram_tlb: read and write in one cycle");
   end
 

@@ -1,0 +1,605 @@
+=========================
+Regulus-CCC specification
+=========================
+
+Regulus-CCC is the compression-control cache of one ROP slice. Every 256-byte framebuffer tile has a 4-bit
+control state, and a 256-bit control line holds the states of 64 tiles. The block serves four ROP ports through
+four banks, translates the addresses of missing lines in a shared TLB, fills and writes back lines over a
+256-bit credit port to L2, and is programmed through a request/acknowledge register port. It is built in ASAP7
+for 1.0625 GHz at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports and registers, including the outcome wherever requests meet, is given in the
+Regulus-CCC interface specification. This document describes how the block produces it, and how it is clocked,
+placed and powered.
+
+Structure
+=========
+
+The block is one top level with five hardened partitions. A partition is instantiated with no parameter
+override, and the four banks are identical, so a bank does not know its own index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``ccc_top``
+     - the die
+     - Port registers, four ROP front ends, the 4x4 crossbar and the return crossbar, the register block with
+       the surface table, four miss-address units, the memory-port engine, reset synchronisers
+   * - ``ccc_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - One quarter of the lines: 4 ways of 64 sets in 16 data and 4 tag SRAMs, the lookup pipeline, 4 MSHRs,
+       a 16-entry replay queue, 2 write-back buffers, a response queue and one fill staging line
+   * - ``ccc_tlb``
+     - ``u_tlb``
+     - A first level of 32 entries in flops, a second level of 512 entries in 4 SRAMs, and the walk port to
+       the GPU MMU
+
+Every functional top port is registered at its pin, with the flop placed beside the pin. Between the top and a
+partition every signal is registered on both sides, and a ready that crosses a boundary comes straight from a
+flop.
+
+Addressing
+==========
+
+The surface table turns a tile's virtual address into a surface id ``sid``, a 26-bit line index and a 6-bit tile
+index, as the interface specification describes. Inside the block the line and tile are split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Field
+     - Bits
+     - Used for
+   * - Bank
+     - ``line[1:0]``
+     - crossbar routing
+   * - Set (64 per bank)
+     - ``line[7:2]``
+     - SRAM address
+   * - Tag (21 bits)
+     - ``{sid[2:0], line[25:8]}``
+     - tag SRAM contents
+   * - Chunk
+     - ``tile[5:4]``
+     - which 64-bit data SRAM of the way
+   * - Field
+     - ``tile[3:0]``
+     - which 4-bit state in that SRAM word
+
+Interleaving lines across banks by ``line[1:0]`` spreads a surface's neighbouring lines over all four banks, so a
+ROP walking a surface keeps every bank busy. The crossbar carries ``line[25:2]`` (``line_upper``) to the bank,
+and the miss-address unit beside the TLB puts the bank's own index back when it forms the control line's
+address.
+
+Pipeline
+========
+
+A request takes the following stages when it hits and meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Unit
+     - Work
+   * - P0
+     - front end
+     - input skid register at the port pin
+   * - P1
+     - front end
+     - surface match: 8 range compares against the stored base and limit, lowest enabled entry wins
+   * - P2
+     - front end
+     - line index subtract, bank select
+   * - X
+     - crossbar
+     - round robin per bank over the four ports, transport to the bank's input register
+   * - I
+     - bank
+     - issue select (fill, then replay, then new), read address loaded into the SRAM pin registers
+   * - R
+     - bank
+     - SRAM read of the whole set, 16 data and 4 tag macros
+   * - C
+     - bank
+     - tag compare, way select into the 256-bit C register, write data and mask formed, victim choice
+   * - M
+     - bank
+     - forward, field decode, insert, masked SRAM write, valid, dirty and LRU update, response formed
+   * - O
+     - bank, crossbar
+     - response queue, return crossbar, output register at the port pin
+
+The planned hit latency is therefore 9 cycles from the handshake at the pin to ``rsp_valid`` at the pin,
+against the limit of 10 in the interface specification. The spare cycle is kept for a repeater stage on the
+crossbar in case placement needs one. A W stage follows M but is not on the response path. It holds the line written by M for one more
+cycle so that the request two behind can forward from it.
+
+Each bank looks up one request per cycle, with no bubble, including back-to-back WRITEs to one line. With four
+ports each sending to its own bank, the block completes four lookups per cycle.
+
+Bank
+====
+
+Lookup and forwarding
+---------------------
+
+Each way is 256 bits wide and is held in four 64x64 two-port SRAMs with a bit write mask, one per chunk, so a set
+is one row of all 16 data SRAMs. Tags are in four 64x21 single-port SRAMs, one per way. Valid, dirty and LRU bits
+are in flops.
+
+The SRAMs' input registers sit at their pins. A read address is loaded at the end of I and captured by the
+macro at the end of R, and the macro output goes through the way select only before it is registered in C.
+Every write is masked, so its data and mask do not depend on the old line and are formed at C. A WRITE sends its
+new state replicated across the word under the tile's 4-bit mask, a FILL sends the fill data under a full mask,
+and a CLEAR_LINE sends zeros under a full mask. They are registered and captured by the macro at the end of M.
+
+A request's read is therefore captured at the edge on which the request two ahead of it writes, and before the
+request one ahead writes. We assume the read returns the old word on that shared edge, and forward both:
+
+* from M's own output register, when request n-1 wrote the same line,
+* from the W register, when request n-2 did,
+* from the C register otherwise.
+
+The line-match bits are computed at C, so only the 3:1 mux, the 64:1 field decode and the insert sit in the M
+loop. The insert feeds the response and the forwarding registers, while the SRAM write already has its data.
+The same forwarding applies to a victim line, since the victim may have been written by one of the two requests
+ahead.
+
+Tag SRAM slot
+-------------
+
+An allocating op (a FILL or the allocate op of a CLEAR_LINE) writes its tag at the end of M. That is the edge on
+which the tag SRAMs would capture the read of the op issued two cycles later, and a single-port SRAM cannot do
+both. Stage I therefore leaves that slot empty. A FILL reserves the slot when it issues, and so does an allocate
+op. An allocation costs two issue slots, while READ and WRITE lookups stay at one per cycle.
+
+A request at C compares its line with the op at M and takes that op's allocation or eviction as the truth over
+the tag it read. LRU, valid and dirty bits are updated at the end of M and read at C with the pending update of
+the op at M applied.
+
+Victims
+-------
+
+Victims are chosen at C, only for allocating ops, so no way is ever pending. An invalid way is taken first (the
+lowest-numbered one). Otherwise the least recently used way is taken, and the replacement order is the bank's
+choice (true LRU or tree pseudo-LRU), provided the most recently used way is never the victim. The victim's line
+is way-selected into the C register, forwarded at M like any other line, and written to a write-back buffer at M
+if it is dirty.
+
+A served request that hits, a FILL and an allocation make the way most recently used. A READ never sets dirty. A WRITE or
+CLEAR_LINE sets it, even when no state changes. A FILL installs a clean line and an allocate op a dirty one, since
+its zeros must reach L2.
+
+Misses, MSHRs and replay
+------------------------
+
+The bank never stalls after issue. Stage I issues a request only when it can reserve everything that the request
+may need downstream, which is a response slot, a replay slot and, for an allocating op, a write-back buffer.
+
+A READ or WRITE that misses at M takes one of 4 MSHRs and goes into the 16-entry replay queue. A CLEAR_LINE that
+misses also takes an MSHR, but sends no fill request, and goes back through the replay queue as an allocate op.
+A later request to a line that holds an MSHR joins the replay queue behind the requests already waiting on it,
+so requests to one line complete in their arrival order at the bank, while requests to other lines pass.
+
+A miss that finds no free MSHR waits in its replay slot until one is freed. New issue stops until it has one,
+and later requests to its line queue behind it.
+
+A returned fill enters at I as a FILL op and installs the line at M. After a FILL or an allocate op issues,
+stage I issues only fills and replays until every request waiting on that MSHR has issued, including those that
+reach M up to the FILL's own M stage. New requests follow them. The MSHR is freed once the last of them has
+issued.
+
+Write-backs and ordering
+------------------------
+
+A dirty victim waits in one of the 2 write-back buffers while the miss-address unit translates its address.
+It then goes to the memory engine on the 128-bit write-back lane in two beats, low half first, and the
+handshake of its last beat is its entry into the engine's write-back queue. A write-back whose translation
+faults is dropped, its buffer is freed and ``wb_fault`` pulses.
+
+Two ordering rules hold in the bank, both by line compare against the bank's own pending write-backs:
+
+* A fill request for a line waits until any write-back of that line pending in the bank has entered the
+  engine's write-back queue or been dropped.
+* A write-back waits while an older write-back of the same line is pending in the bank, and is released when
+  the older one has entered the engine's queue or been dropped.
+
+The second rule is needed because an allocating CLEAR_LINE installs a line with no fill, so the same line can be
+evicted twice while the first write-back still waits for a translation. The engine's queue is a FIFO, so
+write-backs of one line reach L2 in eviction order.
+
+Translation
+-----------
+
+The bank sends ``{kind, sid, line_upper, slot}`` to its miss-address unit, where the slot is an MSHR for a fill
+and a buffer for a write-back. The unit registers it, adds the surface's control base to the line index in the
+43-bit ``va[47:5]`` space and sends the page number to its TLB port, with the slot and the line offset as an
+opaque tag. The TLB's result comes back to the bank as ``{slot, fault, pa}``, always accepted. A fault on a fill
+answers every request waiting on that MSHR with the error flag and frees it, and the line is not installed.
+
+Responses
+---------
+
+The bank's response queue drains to the return crossbar with a ready. The return crossbar picks, for each ROP
+port, among the four banks and the front end's own error responses in round robin, so a port takes at most one
+response per cycle. Responses from one bank to one port leave in the order in which the bank formed them.
+
+TLB
+===
+
+The TLB partition has one lookup port per bank. Its first level is a fully associative table in flops, compared
+on all four ports at once, with 32 entries planned and 24 to 48 accepted after trial synthesis. The vpn is
+registered before the compare and the hit vector after it, and a hit answers with a fixed latency.
+
+First-level misses go one at a time to the second level, 128 sets of 4 ways in four 128x64 SRAMs indexed by
+``vpn[6:0]``, and second-level misses to the MMU. At most four walks are outstanding. Concurrent misses to one
+page share one walk. A valid PTE is installed in both levels. A faulting PTE answers every request waiting on
+that page with a fault and is not cached. A lookup port's ready is low while that port's previous miss is
+pending.
+
+Top units
+=========
+
+The front ends hold the match copy of the surface table, with each entry's limit (base plus size) computed when
+the entry is written. A request that matches no enabled surface is answered by its front end with the error
+flag and never reaches a bank.
+
+The crossbar selects, for each bank, one of the four ports in round robin at the west end of the spine, beside
+the front ends, so only the selected request crosses the spine. Requests from one port to one bank stay in
+order.
+
+The register block runs the four-phase handshake on ``reg_clk`` and holds every register in the ``clk`` domain.
+Each access crosses by a synchronised request level with address and data held by the requester. The ``clk``
+side performs the access in one cycle and raises an acknowledge level, which crosses back the same way. The
+surface table is kept in two copies written by one write bus, the match fields beside the front ends and the
+control bases beside the miss-address units, so no 344-bit static bus crosses the die.
+
+The memory-port engine at the east end holds a FIFO fill queue fed by the four banks, a 4-entry write-back
+queue, the arbiter, the credit counter and a return buffer. The two west banks share one write-back lane,
+merged in the spine with a lock over both beats.
+
+* The head of the fill queue asks the arbiter only when no queued write-back has its address, including one
+  entering in the same cycle. A held fill does not count as waiting.
+* When fills and write-backs both wait, the arbiter alternates. Its alternation flop toggles only on a send.
+* A request is sent only with a credit in hand.
+* The return buffer holds one 256-bit line for each of the 16 fills that can be outstanding (4 banks of 4
+  MSHRs). A returning fill is written into its line by ``mem_rsp_id``, and each bank's line drains to its
+  128-bit fill lane in two beats.
+
+L2 may return fills in consecutive cycles, while a lane takes two cycles per line, so without the return
+buffer a burst would overrun the lanes. With one line per possible fill, a return is never refused.
+
+Errors
+======
+
+The block answers with the error flag in three cases, and the interface specification gives each response's
+fields. A request that matches no enabled surface is answered by the front end. A reserved op, or a WRITE with a
+reserved state, is answered by the bank at M without touching tags, data, valid, dirty or LRU bits and without a
+miss. A fill whose translation faults answers its waiting requests as described under Translation. A faulting
+write-back answers no request, because the request that evicted the line has already been answered, and only
+sets the sticky ``WB_FAULT`` bit.
+
+Flush
+=====
+
+The flush is a barrier. Writing 1 to ``CTRL.FLUSH`` sets ``FLUSH_BUSY`` in the cycle in which the write is
+performed, and the flush controller then:
+
+#. lowers every ``ropP_req_ready``,
+#. waits until the front ends and the crossbar are empty,
+#. raises every bank's ``flush_req`` and waits for every ``flush_done``. Each bank first lets its replay queue
+   and MSHRs drain as in normal operation, then writes back every dirty line and invalidates every line, and
+   reports done when the last beat of its last write-back has been accepted,
+#. waits until the engine's queues and return buffer are empty, so every write-back has been sent on the memory
+   port,
+#. raises the TLB's ``inval_req`` and waits for ``inval_done``, which invalidates both levels once no walk is
+   outstanding,
+#. clears ``FLUSH_BUSY`` and raises the ROP readies again.
+
+While the flush runs, L2 and the MMU go on serving the block, and registers can be read and written. Because the
+TLB is invalidated only here, the driver must flush after changing the page mapping of a control surface.
+
+A surface entry's fields can be written only while the entry is disabled. The driver's sequence to change a
+surface is therefore: disable, flush, rewrite, enable. The flush in that sequence makes sure that no line,
+write-back or translation of the old mapping survives.
+
+Resets
+======
+
+``clk`` and ``reg_clk`` are asynchronous, and each has its own reset. The top synchronises ``rst_n`` on ``clk``
+and ``reg_rst_n`` on ``reg_clk`` with a two-flop synchroniser and passes the synchronised core reset to the
+partitions on their ``rst_n`` ports. Every flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. No port accepts a transfer while the logic behind it is in reset, so every ready is held low
+and every valid and acknowledge output is held low.
+
+A core reset alone clears every ``clk`` flop, including the register values, the surface table, tag valid bits,
+MSHRs, queues and the credit counter, which restarts at 16. The register side keeps running, but the
+acknowledge level is held low, so an access waits and is performed once the core leaves reset. Dirty lines and
+requests in flight are lost. A core reset is also a reset of both links, so L2 and the MMU drop this block's
+outstanding requests while ``rst_n`` is low, as the integration notes require.
+
+A register reset alone clears only the handshake side on ``reg_clk``. The core, its registers and its traffic go
+on untouched. The request level that the core sees falls, so the core completes the handshake of an access in
+flight on its own and is ready for the next one.
+
+The port-level outcome of each reset, and of an access in the first cycle after it, is in the interface
+specification.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 10 14 14
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - IR power (mW)
+   * - Control lines, 4 ways of 256 bits per bank
+     - ``fakeregfile_64x64``, two-port, bit write mask
+     - 64
+     - 8.36 x 28.0
+     - 1.0
+   * - Tags, one per way per bank
+     - ``fakeram7_64x21``, single port
+     - 16
+     - 5.51 x 11.2
+     - 0.5
+   * - Second-level TLB, one per way
+     - ``fakeram7_128x64``, single port
+     - 4
+     - 16.72 x 21.6
+     - 1.5
+
+Every macro has its pins on M4 on one vertical edge. Only typical views exist, so the macros carry a 10% derate
+at both corners. That puts clock-to-output at 240 ps (218 ps before derate) and setup and hold at 55 ps (50 ps).
+The regfile and 128x64 simulation models that ship with the platform are wrong or empty, so the project keeps
+its own, written from their Liberty and LEF. The SRAMs, clock gates and synchronisers are used only through
+their wrappers, and the tag and TLB wrappers assert that no read and write fall in one cycle.
+
+Clocks and timing budgets
+=========================
+
+``clk`` runs at 941 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps, which leaves 913 ps for
+clock-to-output, logic, wire and setup at the slow corner, with 5% OCV on cells and nets on top. An ASAP7 gate
+at SS costs about 30 ps with its wire, so a stage holds about 25 to 30 gate levels, fewer where wires are long. ``reg_clk``
+runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request and acknowledge
+levels, through two-flop synchronisers, with address, write data and read data held stable while they are
+sampled, and the two reset synchronisers.
+
+Port budgets
+------------
+
+Each top port's budget is the share of the cycle that the neighbour uses outside the block, measured from the
+mean clock arrival at the port registers. What is left inside covers the pin register's setup (inputs) or its
+clock-to-output (outputs) plus the wire between the pin and the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Outside (ps)
+     - Period (ps)
+     - Left inside (ps)
+   * - ROP, adjacent neighbour
+     - 376
+     - 941
+     - 537
+   * - MMU
+     - 470
+     - 941
+     - 443
+   * - Memory, L2 across the die
+     - 518
+     - 941
+     - 395
+   * - Register
+     - 4,500
+     - 10,000
+     - 5,472
+
+The tightest is the memory port. A pin register's clock-to-output is about 70 ps at SS, so 395 ps leaves over
+300 ps for the wire to an east-edge pin, which is why every port is registered at its pin. Partition port budgets
+are set from the placed top. Flat timing across the hierarchy is checked by the project's own script.
+
+SRAM clock advance
+------------------
+
+Hold at the macro inputs is met by clocking each bank's and the TLB's SRAMs ahead of their registers, not by
+thousands of hold buffers. The advance is set at the fast corner, where it is smallest, because buffer delays
+there are about half of those at SS. At FF a pin register launches in about 30 ps (the LVT flop's clock-to-output
+at 0.77 V), and the macro needs 55 ps of hold, 8 ps of uncertainty and our 10 ps margin. The advance at FF must
+therefore be at least about 55 + 8 + 10 - 30 = 43 ps, and it becomes about twice that, some 80 to 90 ps, at SS.
+The clock-tree run reports the advance at both corners.
+
+The advance costs setup on every path into a macro. At SS such a path must arrive by about 913 - 85 - 55 = 773 ps
+after the register clock, which is easy for a pin register beside the pin, and is the budget that the bank ECO's
+write-enable path must meet (ECO provisions). The macro outputs gain the same 85 ps, which pays for the 240 ps
+clock-to-output ahead of the way select.
+
+The top's clock tree is balanced to the partitions' internal insertion delay. Flops and clock buffers are LVT,
+and SLVT is kept under 32% of cells.
+
+Floorplan
+=========
+
+The die is about 324 x 252 um (1.29:1) in two rows of tiles with a spine between them. The outline is an
+estimate until RTL freeze, when it is set from the measured areas at 48% utilization of each partition's free
+core.
+
+::
+
+   north: mmu_ pins
+   +-----------+---+--------+---+-----------+
+   | u_bank0   |   | u_tlb  |   | u_bank1   |   banks MX: pin edge faces the spine
+   | 120 x     |   | 76 x   |   |           |
+   | 103.68    |   | 103.68 |   |           |
+   +-----------+---+--------+---+-----------+
+   | front ends, crossbar | miss units | memory engine |  spine, 44.64
+   +------+-----------+---+-----------+-----+
+   | CSR  | u_bank2   |   | u_bank3   | mem |  banks R0
+   | 36   |           |   |           | 36  |
+   +------+-----------+---+-----------+-----+
+   west: rop pins at the spine and west tile      east: mem_ pins at the east tile and spine
+   south: csr_, clocks, resets, scan
+
+Outlines
+--------
+
+We size each partition from its cell estimate at 48% of its free core, the area left after the macros and their
+1 um keep-outs. ASAP7 cells average about 0.16 um2 in this design mix (about one cell in four is a scan flop of
+0.36 um2, the rest gates of about 0.09 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 15 15
+
+   * - Level
+     - Outline (um)
+     - Macros and keep-outs (um2)
+     - Free core (um2)
+     - Cells at 48%
+     - Cells planned
+   * - ``ccc_bank``
+     - 120 x 103.68
+     - 3,992 + 1,377
+     - 7,072
+     - about 21,200
+     - 21,000
+   * - ``ccc_tlb``
+     - 76 x 103.68
+     - 1,445 + 323
+     - 6,113
+     - about 18,300
+     - 19,000
+
+The bank's outline fits its estimate. The TLB tile is sized after the entry count is set, and it is the first
+candidate to widen at freeze. Each 4 um of width adds about 415 um2 of free core, about 1,250 cells, and would
+widen the die by the same amount.
+
+The top row is 120 + 4 + 76 + 4 + 120 = 324 um and the bottom row 36 + 4 + 120 + 4 + 120 + 4 + 36 = 324 um,
+with plain channels of 4 um (the limit is 8). Two rows of 103.68 um leave 44.64 um of the 252 um height for the
+spine. The area outside the partitions is about 24,000 um2. The top's own logic, about 13,000 cells plus the return
+buffer (whose 4,096 bits of scan flops alone take about 1,500 um2), fits easily, so the top's size is set by the
+partitions and by the spine's routing, not by its cells. The return buffer is placed in the east tile (3,732 um2)
+and the east end of the spine.
+
+Bank height and mirroring
+-------------------------
+
+Banks 0 and 1 are mirrored about the x axis (MX) so that their pin edge faces the spine. A mirrored copy stays on
+the row grid and on the routing tracks only if its height is a multiple of every horizontal pitch it uses: the
+0.27 um standard-cell row, and the 36 nm (M2), 48 nm (M4) and 64 nm (M6) track pitches. Their least common
+multiple is 8.64 um (270 = 2 x 3^3 x 5 nm, 36 = 2^2 x 3^2, 48 = 2^4 x 3 and 64 = 2^6, giving 2^6 x 3^3 x 5 = 8,640
+nm), so a bank's height is a multiple of 8.64 um. 103.68 um is 12 steps and 384 rows. The TLB tile uses the same
+height so that the top row lines up.
+
+Spine
+-----
+
+The spine carries the crossbar, the return crossbar and the lanes between the banks and the memory engine, all
+running east and west on M4 and M6. The cut with the most long nets is at the middle, where the west banks' lanes
+meet the east banks' requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets across the middle of the spine
+     - Count
+   * - Crossbar requests to banks 1 and 3 (valid, 51 bits, ready)
+     - 106
+   * - Responses from banks 1 and 3 (valid, 18 bits, ready)
+     - 40
+   * - Fill lanes to banks 0 and 2 (128 bits, valid, ready, last, 2-bit MSHR)
+     - 266
+   * - Shared write-back lane of banks 0 and 2 (128 bits, 35-bit address, valid, ready, last)
+     - 166
+   * - Fill requests of banks 0 and 2 (37 bits, valid, ready)
+     - 78
+   * - Register write bus, flush and fault signals
+     - about 50
+   * - Total
+     - about 710
+
+A 44.64 um cut has 930 M4 tracks at 48 nm and 697 M6 tracks at 64 nm, about 1,630 in all, so the long nets use
+under half of them before straps. With 256-bit lanes the fill and write-back lanes alone would add about 390
+nets, which is why the lanes are 128 bits wide and carry a line in two beats, while the memory port stays 256 bits
+wide. The spine's height is confirmed from the top's first global-route congestion map.
+
+Inside the partitions
+---------------------
+
+Each bank's pins are on the edge facing the spine, crossbar pins toward the west, fill and write-back pins
+toward the east and TLB pins in the middle. The data SRAMs are arranged by bit slice. Column k holds chunk k of
+all four ways, as two facing pairs (upper and lower row) around 8 um pin channels. Only the macros' pin
+registers, the way select and the C register sit beside the macros, behind a 1 um keep-out, and that region is
+held to 48% on its own. The M and W line registers, the forward mux and the insert sit in the strip between the
+macro block and the pin edge. The tag SRAMs sit in the middle of the bank next to the compare logic.
+
+The TLB puts its SRAMs on its west and east edges facing in, and gives the first-level compare array its own
+region at lower density. Its pins face the spine.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Power
+=====
+
+Partitions have a grid up to M6 with their supply pins on M6. The top adds M7 straps and an M8/M9 mesh fed from
+bumps on a square grid of at most 50 um per rail, each given to sign-off as points across its pad on the M9
+straps.
+
+Static IR drop may be at most 3% per rail, 18.9 mV at 0.63 V. The drops of the levels add along the path from
+bump to cell, so the budget is shared out as 0.5% (3.15 mV) in each partition and 2.5% (15.75 mV) at the top. The
+top gets most of it because its mesh carries the whole block's current up to 25 um from a bump, while a
+partition's current flows a short way down from its M6 pins. The SRAM estimates alone give a bank 18 mW
+(16 x 1.0 + 4 x 0.5 mW), about 1.45 W/mm2 over its outline and 29 mA at 0.63 V, and the whole block 78 mW. The
+logic's power comes from the workload run's activity.
+
+Scan and test
+=============
+
+Scan is full. Every flop becomes a scan flop, and every clock gate is an ICG whose test enable is ``scan_en``.
+Each partition has 4 chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has 4 of its own. At the
+top pins, bank k uses ``scan_in[4k+3:4k]``, the TLB ``scan_in[19:16]`` and the top's own chains ``[23:20]``, of
+which chain 23 is the ``reg_clk`` chain. No chain mixes clock domains, and none ends on a synchroniser's first
+stage. The RTL declares the scan ports and ties ``scan_out`` to 0, and the flow stitches the chains by location.
+The ASAP7 scan flop has only an inverted output, so a chain may invert, and the flow records the inversion of
+each chain for the scan shift simulation.
+
+The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1 and both clocks run at
+10 ns. The SRAMs are not on the chains.
+
+ECO provisions
+==============
+
+Two functional ECOs follow netlist freeze, with the outline, pins, macros, power grid and clock tree frozen. Each
+adds or moves at most 2% of its level's instances, and new flops join existing clock leaves and scan chains.
+
+The bank ECO adds the conditional update, op code 3, which writes the new state only when the stored state is
+not clear and otherwise returns it with the kept flag (interface specification, op codes and outcomes). A kept
+tile does not set the line dirty, and a miss is handled as for a WRITE. The base reserves the op code and the kept
+flag, passes ops and flags through the top unchanged, and leaves spare cells and space in the M-stage strip.
+
+The ECO puts the M loop and the write enable in series. The forwarded line goes through the field decode and a
+compare with clear into an AND gate on the target macro's write enable, which is captured at the end of M by a
+macro clocked early. The base keeps that enable as a gated term in M, so the ECO adds one AND input, and keeps
+at least 40 ps of slack on the M loop and on the write-enable path. Those two figures do not bound the series
+path, so before RTL freeze the patched bank RTL is placed on the base floorplan and timed, and the series path,
+from the M-stage line registers through decode and compare to the farthest macro's write enable with the macro
+setup and clock advance counted, must keep at least 40 ps of slack at SS.
+
+The top ECO changes the arbiter to give fills priority until the write-back queue holds three entries, and then
+alternate. The base already provides the queue count, the alternation flop and the fill head's eligibility, and
+leaves spare cells beside the arbiter. A fill that is held behind a write-back of its line does not count as
+waiting, so fill priority cannot lock out the write-back it waits for.
