@@ -1,0 +1,8 @@
+# ccc_top scan shift mode, read ahead of flow.sdc
+
+# Both clocks at the shift rate
+set core_period 10000
+set register_period 10000
+
+# Scan enable is high for the whole shift, so only the chains are timed through the scan flops.
+set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,42 @@
+include = "signoff/ccc_bank.limits.toml"
+design = "designs/ccc_bank.json"
+patience = 2
+
+[files]
+synth = "build/ccc_bank/results/asap7/ccc_bank/base/1_2_yosys.v"
+odb = "build/ccc_bank/results/asap7/ccc_bank/base/6_final.odb"
+gds = "build/ccc_bank/results/asap7/ccc_bank/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x21.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x21.lib" }
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccc_bank/func.sdc", "constraints/ccc_bank/flow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccc_bank/shift.sdc", "constraints/ccc_bank/flow.sdc"]
+
+# Partition budgets, half the period on the top's side in both modes, as derived in flow.sdc
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"

@@ -1,0 +1,111 @@
+// Register port driver: four-phase request and acknowledge on reg_clk
+module ccc_csr_driver (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        rst_n,
+  input  logic        judge,
+  output logic        csr_req,
+  output logic        csr_write,
+  output logic [15:0] csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic        csr_ack,
+  input  logic [31:0] csr_rdata
+);
+
+  import ccc_ref_model::*;
+
+  // The acknowledge follows the request within 8 cycles; two more cover the pin sampling on each side
+  localparam int ACK_BOUND = 10;
+  localparam int TIMEOUT = 50;
+
+  int   accesses;
+  int   aborted;
+  int   slowest;
+  logic ack_before;
+
+  initial begin
+    csr_req = 0;
+    csr_write = 0;
+    csr_addr = 0;
+    csr_wdata = 0;
+    accesses = 0;
+    aborted = 0;
+    slowest = 0;
+    ack_before = 0;
+  end
+
+  // Outputs change on the falling edge, so that nothing races the block's sampling edge.
+  // done is 0 when a reset of the register domain cut the access short.
+  task automatic access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                        output bit [31:0] rdata, output bit done);
+    int count;
+    bit [31:0] held;
+    bit reset_seen;
+    done = 0;
+    rdata = 0;
+    @(negedge reg_clk);
+    while (!reg_rst_n)
+      @(negedge reg_clk);
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+
+    count = 0;
+    reset_seen = !rst_n;
+    do begin
+      @(posedge reg_clk);
+      count++;
+      reset_seen |= !rst_n;
+    end while (reg_rst_n && !csr_ack && count < TIMEOUT);
+    if (!reg_rst_n) begin
+      @(negedge reg_clk);
+      csr_req = 0;
+      aborted++;
+      return;
+    end
+    if (!csr_ack) begin
+      model.fail($sformatf("register port: no acknowledge for the %s of %h", write ? "write" : "read", addr));
+      csr_req = 0;
+      return;
+    end
+    if (!reset_seen && count > ACK_BOUND)
+      model.fail($sformatf("register port: acknowledge of %h after %0d cycles", addr, count));
+    if (count > slowest)
+      slowest = count;
+    held = csr_rdata;
+    rdata = csr_rdata;
+    @(negedge reg_clk);
+    csr_req = 0;
+
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+      reset_seen |= !rst_n;
+      if (reg_rst_n && csr_ack && !write && csr_rdata != held)
+        model.fail($sformatf("register port: read data of %h changed from %h to %h while acknowledged",
+                             addr, held, csr_rdata));
+    end while (reg_rst_n && csr_ack && count < TIMEOUT);
+    if (!reg_rst_n) begin
+      aborted++;
+      return;
+    end
+    if (csr_ack) begin
+      model.fail($sformatf("register port: acknowledge of %h never fell", addr));
+      return;
+    end
+    if (!reset_seen && count > ACK_BOUND)
+      model.fail($sformatf("register port: acknowledge of %h fell after %0d cycles", addr, count));
+    accesses++;
+    done = 1;
+  endtask
+
+  // An acknowledge rises only for a raised request
+  always @(posedge reg_clk) begin
+    if (judge && reg_rst_n && csr_ack && !ack_before && !csr_req)
+      model.fail("register port: acknowledge without a request");
+    ack_before <= reg_rst_n ? csr_ack : 1'b0;
+  end
+
+endmodule

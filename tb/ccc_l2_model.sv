@@ -1,0 +1,208 @@
+// L2 model: memory image, credits, fills in any order
+module ccc_l2_model (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         judge,
+  input  longint       cycle,
+  input  logic         mem_req_valid,
+  input  logic         mem_req_write,
+  input  logic [34:0]  mem_req_addr,
+  input  logic [5:0]   mem_req_id,
+  input  logic [255:0] mem_req_data,
+  output logic         mem_credit,
+  output logic         mem_rsp_valid,
+  output logic [5:0]   mem_rsp_id,
+  output logic [255:0] mem_rsp_data
+);
+
+  import ccc_ref_model::*;
+
+  localparam int CREDITS = 16;
+
+  typedef struct {
+    bit [5:0]   id;
+    bit [34:0]  addr;
+    bit [255:0] data;
+    longint     due;
+    longint     arrived;
+  } fill_t;
+
+  // Settings, changed by the test between phases
+  int fill_latency_min;
+  int fill_latency_max;
+  int credit_latency_min;
+  int credit_latency_max;
+  bit hold_credits;
+  bit hold_fills;
+  int burst_size;
+  int burst_timeout;
+
+  fill_t  fills [$];
+  longint credit_due [$];
+  int     credits;
+  int     reset_cycles;
+  bit     burst_open;
+  rng     random;
+
+  // Statistics
+  int     fill_requests;
+  int     write_requests;
+  int     out_of_order_returns;
+  int     longest_burst;
+  int     burst_run;
+  int     min_credits;
+  bit     returned_last_cycle;
+
+  initial begin
+    longint seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed * 7 + 3);
+    fill_latency_min = 6;
+    fill_latency_max = 40;
+    credit_latency_min = 1;
+    credit_latency_max = 12;
+    hold_credits = 0;
+    hold_fills = 0;
+    burst_size = 0;
+    burst_timeout = 600;
+    credits = CREDITS;
+    reset_cycles = 0;
+    burst_open = 0;
+    fill_requests = 0;
+    write_requests = 0;
+    out_of_order_returns = 0;
+    longest_burst = 0;
+    burst_run = 0;
+    min_credits = CREDITS;
+    returned_last_cycle = 0;
+    mem_credit = 0;
+    mem_rsp_valid = 0;
+    mem_rsp_id = 0;
+    mem_rsp_data = 0;
+  end
+
+  function automatic int outstanding_fills();
+    return fills.size();
+  endfunction
+
+  function automatic int withheld_credits();
+    return CREDITS - credits;
+  endfunction
+
+  function automatic void take_request();
+    if (credits == 0)
+      model.fail($sformatf("L2: request to %h without a credit", mem_req_addr));
+    else
+      credits--;
+    if (credits < min_credits)
+      min_credits = credits;
+    credit_due.push_back(cycle + longint'(random.range(credit_latency_min, credit_latency_max)));
+
+    if (model.trace)
+      $display("%0d L2 %s %h id %h data %h", cycle, mem_req_write ? "write" : "fill ", mem_req_addr, mem_req_id,
+               mem_req_write ? mem_req_data : model.image_line(mem_req_addr));
+    if (mem_req_write) begin
+      write_requests++;
+      if (mem_req_id != 0)
+        model.fail($sformatf("L2: write-back to %h with id %h", mem_req_addr, mem_req_id));
+      foreach (fills[i])
+        if (fills[i].addr == mem_req_addr)
+          model.fail($sformatf("L2: write-back to %h while its fill (id %h, cycle %0d) is outstanding",
+                               mem_req_addr, fills[i].id, fills[i].arrived));
+      model.write_observed(mem_req_addr, mem_req_data, cycle);
+    end else begin
+      fill_t fill;
+      fill_requests++;
+      if (mem_req_id[3:2] != 0)
+        model.fail($sformatf("L2: fill of %h with id %h", mem_req_addr, mem_req_id));
+      foreach (fills[i]) begin
+        if (fills[i].id == mem_req_id)
+          model.fail($sformatf("L2: fill id %h reused while outstanding", mem_req_id));
+        if (fills[i].addr == mem_req_addr)
+          model.fail($sformatf("L2: second fill of %h while one is outstanding", mem_req_addr));
+      end
+      model.fill_observed(mem_req_addr, mem_req_id[5:4], cycle);
+      fill.id = mem_req_id;
+      fill.addr = mem_req_addr;
+      fill.data = model.image_line(mem_req_addr);
+      fill.arrived = cycle;
+      fill.due = cycle + longint'(random.range(fill_latency_min, fill_latency_max));
+      fills.push_back(fill);
+    end
+  endfunction
+
+  // Fills wait until a burst has gathered when bursts are on, then leave back to back in random order
+  function automatic int pick_fill();
+    int ready [$];
+    if (hold_fills)
+      return -1;
+    if (burst_size > 0 && !burst_open) begin
+      if (fills.size() >= burst_size || (fills.size() != 0 && cycle - fills[0].arrived > longint'(burst_timeout)))
+        burst_open = 1;
+      else
+        return -1;
+    end
+    foreach (fills[i])
+      if (burst_open || fills[i].due <= cycle)
+        ready.push_back(i);
+    if (ready.size() == 0)
+      return -1;
+    return ready[random.range(0, ready.size() - 1)];
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      // A core reset drops every request of the block: no credit, fill or data comes back for it
+      fills.delete();
+      credit_due.delete();
+      credits = CREDITS;
+      burst_open = 0;
+      reset_cycles++;
+      mem_credit <= 0;
+      mem_rsp_valid <= 0;
+      returned_last_cycle = 0;
+      if (judge && reset_cycles > 6 && mem_req_valid)
+        model.fail("L2: request while the block is in reset");
+    end else begin
+      int pick;
+      reset_cycles = 0;
+      if (judge && mem_req_valid)
+        take_request();
+
+      mem_credit <= 0;
+      if (!hold_credits)
+        foreach (credit_due[i])
+          if (credit_due[i] <= cycle) begin
+            credit_due.delete(i);
+            credits++;
+            mem_credit <= 1;
+            break;
+          end
+
+      pick = judge ? pick_fill() : -1;
+      if (pick >= 0) begin
+        if (pick != 0)
+          out_of_order_returns++;
+        burst_run = returned_last_cycle ? burst_run + 1 : 1;
+        if (burst_run > longest_burst)
+          longest_burst = burst_run;
+        if (model.trace)
+          $display("%0d L2 return id %h of %h", cycle, fills[pick].id, fills[pick].addr);
+        mem_rsp_valid <= 1;
+        mem_rsp_id <= fills[pick].id;
+        mem_rsp_data <= fills[pick].data;
+        fills.delete(pick);
+        returned_last_cycle = 1;
+        if (fills.size() == 0)
+          burst_open = 0;
+      end else begin
+        mem_rsp_valid <= 0;
+        mem_rsp_id <= 6'(random.next());
+        mem_rsp_data <= {4{random.next()}};
+        returned_last_cycle = 0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1529 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of ccc_top
+module ccc_tb;
+
+  import ccc_ref_model::*;
+
+  // Surfaces used by the tests; surface 2 overlaps the upper half of surface 0 and runs past it
+  localparam bit [33:0] SURFACE_BASE [4] = '{34'h0_0000_4000, 34'h2_0003_0000, 34'h0_0000_4800, 34'h0_0100_0000};
+  localparam bit [25:0] SURFACE_SIZE [4] = '{26'd4096, 26'd2048, 26'd4096, 26'h10_0000};
+  localparam bit [42:0] SURFACE_CBASE [4] = '{43'h000_0010_0000, {11'h5A3, 32'h0040_0000},
+                                              43'h000_0080_0000, 43'h000_0400_0000};
+  localparam bit [33:0] UNMAPPED = 34'h1_0000_0000;
+
+  localparam int WATCHDOG_CYCLES = 100000;
+
+  // ------------------------------------------------------------------ clocks and resets
+
+  real    period_ns;
+  logic   clk = 0;
+  logic   reg_clk = 0;
+  logic   rst_n = 0;
+  logic   reg_rst_n = 0;
+  logic   judge = 0;
+  longint cycle = 0;
+  string  test = "";
+  longint seed = 1;
+  rng     random;
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1;
+      #(high) clk = 0;
+    end
+  end
+
+  // The register clock runs at 10 ns with a phase of its own
+  initial begin
+    #3.7;
+    forever #5 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ------------------------------------------------------------------ DUT
+
+  logic         rop_req_valid [4];
+  logic         rop_req_ready [4];
+  logic [63:0]  rop_req_data [4];
+  logic         rop_rsp_valid [4];
+  logic [15:0]  rop_rsp_data [4];
+  logic         mmu_req_valid;
+  logic         mmu_req_ready;
+  logic [39:0]  mmu_req_data;
+  logic         mmu_rsp_valid;
+  logic [63:0]  mmu_rsp_data;
+  logic         mem_req_valid;
+  logic         mem_req_write;
+  logic [34:0]  mem_req_addr;
+  logic [5:0]   mem_req_id;
+  logic [255:0] mem_req_data;
+  logic         mem_credit;
+  logic         mem_rsp_valid;
+  logic [5:0]   mem_rsp_id;
+  logic [255:0] mem_rsp_data;
+  logic         csr_req;
+  logic         csr_write;
+  logic [15:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic [23:0]  scan_out;
+
+  ccc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (24'h0),
+    .scan_out       (scan_out),
+    .rop0_req_valid (rop_req_valid[0]),
+    .rop0_req_ready (rop_req_ready[0]),
+    .rop0_req_data  (rop_req_data[0]),
+    .rop0_rsp_valid (rop_rsp_valid[0]),
+    .rop0_rsp_data  (rop_rsp_data[0]),
+    .rop1_req_valid (rop_req_valid[1]),
+    .rop1_req_ready (rop_req_ready[1]),
+    .rop1_req_data  (rop_req_data[1]),
+    .rop1_rsp_valid (rop_rsp_valid[1]),
+    .rop1_rsp_data  (rop_rsp_data[1]),
+    .rop2_req_valid (rop_req_valid[2]),
+    .rop2_req_ready (rop_req_ready[2]),
+    .rop2_req_data  (rop_req_data[2]),
+    .rop2_rsp_valid (rop_rsp_valid[2]),
+    .rop2_rsp_data  (rop_rsp_data[2]),
+    .rop3_req_valid (rop_req_valid[3]),
+    .rop3_req_ready (rop_req_ready[3]),
+    .rop3_req_data  (rop_req_data[3]),
+    .rop3_rsp_valid (rop_rsp_valid[3]),
+    .rop3_rsp_data  (rop_rsp_data[3]),
+    .mmu_req_valid  (mmu_req_valid),
+    .mmu_req_ready  (mmu_req_ready),
+    .mmu_req_data   (mmu_req_data),
+    .mmu_rsp_valid  (mmu_rsp_valid),
+    .mmu_rsp_data   (mmu_rsp_data),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_write  (mem_req_write),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_id     (mem_req_id),
+    .mem_req_data   (mem_req_data),
+    .mem_credit     (mem_credit),
+    .mem_rsp_valid  (mem_rsp_valid),
+    .mem_rsp_id     (mem_rsp_id),
+    .mem_rsp_data   (mem_rsp_data),
+    .csr_req        (csr_req),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_ack        (csr_ack),
+    .csr_rdata      (csr_rdata)
+  );
+
+  // ------------------------------------------------------------------ models and drivers
+
+  ccc_rop_driver #(.PORT(0)) u_rop0 (
+    .clk(clk), .judge(judge), .cycle(cycle),
+    .req_valid(rop_req_valid[0]), .req_ready(rop_req_ready[0]), .req_data(rop_req_data[0]),
+    .rsp_valid(rop_rsp_valid[0]), .rsp_data(rop_rsp_data[0])
+  );
+
+  ccc_rop_driver #(.PORT(1)) u_rop1 (
+    .clk(clk), .judge(judge), .cycle(cycle),
+    .req_valid(rop_req_valid[1]), .req_ready(rop_req_ready[1]), .req_data(rop_req_data[1]),
+    .rsp_valid(rop_rsp_valid[1]), .rsp_data(rop_rsp_data[1])
+  );
+
+  ccc_rop_driver #(.PORT(2)) u_rop2 (
+    .clk(clk), .judge(judge), .cycle(cycle),
+    .req_valid(rop_req_valid[2]), .req_ready(rop_req_ready[2]), .req_data(rop_req_data[2]),
+    .rsp_valid(rop_rsp_valid[2]), .rsp_data(rop_rsp_data[2])
+  );
+
+  ccc_rop_driver #(.PORT(3)) u_rop3 (
+    .clk(clk), .judge(judge), .cycle(cycle),
+    .req_valid(rop_req_valid[3]), .req_ready(rop_req_ready[3]), .req_data(rop_req_data[3]),
+    .rsp_valid(rop_rsp_valid[3]), .rsp_data(rop_rsp_data[3])
+  );
+
+  ccc_l2_model u_l2 (
+    .clk(clk), .rst_n(rst_n), .judge(judge), .cycle(cycle),
+    .mem_req_valid(mem_req_valid), .mem_req_write(mem_req_write), .mem_req_addr(mem_req_addr),
+    .mem_req_id(mem_req_id), .mem_req_data(mem_req_data), .mem_credit(mem_credit),
+    .mem_rsp_valid(mem_rsp_valid), .mem_rsp_id(mem_rsp_id), .mem_rsp_data(mem_rsp_data)
+  );
+
+  ccc_mmu_model u_mmu (
+    .clk(clk), .rst_n(rst_n), .judge(judge), .cycle(cycle),
+    .mmu_req_valid(mmu_req_valid), .mmu_req_ready(mmu_req_ready), .mmu_req_data(mmu_req_data),
+    .mmu_rsp_valid(mmu_rsp_valid), .mmu_rsp_data(mmu_rsp_data)
+  );
+
+  ccc_csr_driver u_csr (
+    .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .judge(judge),
+    .csr_req(csr_req), .csr_write(csr_write), .csr_addr(csr_addr), .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack), .csr_rdata(csr_rdata)
+  );
+
+  // ------------------------------------------------------------------ checks while in reset
+
+  int core_reset_cycles = 0;
+  int register_reset_cycles = 0;
+
+  // Once a reset has acted, no port is ready and nothing is sent
+  always @(posedge clk) begin
+    core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
+    if (judge && core_reset_cycles > 6)
+      for (int p = 0; p < 4; p++) begin
+        if (rop_req_ready[p])
+          model.fail($sformatf("port %0d ready during core reset", p));
+        if (rop_rsp_valid[p])
+          model.fail($sformatf("port %0d response during core reset", p));
+      end
+  end
+
+  always @(posedge reg_clk) begin
+    register_reset_cycles <= (rst_n && reg_rst_n) ? 0 : register_reset_cycles + 1;
+    if (judge && register_reset_cycles > 4 && csr_ack)
+      model.fail("register port acknowledges during a reset");
+  end
+
+  // ------------------------------------------------------------------ port helpers
+
+  function automatic void rop_push(int port, bit [3:0] op, bit [3:0] state, bit [47:0] va, int gap = 0,
+                                   int expect_error = EXPECT_MODEL, int expect_miss = EXPECT_MODEL);
+    case (port)
+      0: u_rop0.push(op, state, va, gap, expect_error, expect_miss);
+      1: u_rop1.push(op, state, va, gap, expect_error, expect_miss);
+      2: u_rop2.push(op, state, va, gap, expect_error, expect_miss);
+      default: u_rop3.push(op, state, va, gap, expect_error, expect_miss);
+    endcase
+  endfunction
+
+  function automatic int rop_queued(int port);
+    case (port)
+      0: return u_rop0.queue.size();
+      1: return u_rop1.queue.size();
+      2: return u_rop2.queue.size();
+      default: return u_rop3.queue.size();
+    endcase
+  endfunction
+
+  function automatic longint rop_accepted(int port);
+    case (port)
+      0: return u_rop0.accepted_total;
+      1: return u_rop1.accepted_total;
+      2: return u_rop2.accepted_total;
+      default: return u_rop3.accepted_total;
+    endcase
+  endfunction
+
+  function automatic int rop_last_id(int port);
+    case (port)
+      0: return u_rop0.last_id;
+      1: return u_rop1.last_id;
+      2: return u_rop2.last_id;
+      default: return u_rop3.last_id;
+    endcase
+  endfunction
+
+  function automatic void rop_drop_all();
+    u_rop0.drop();
+    u_rop1.drop();
+    u_rop2.drop();
+    u_rop3.drop();
+  endfunction
+
+  function automatic bit ports_idle();
+    return u_rop0.idle() && u_rop1.idle() && u_rop2.idle() && u_rop3.idle();
+  endfunction
+
+  // Requests are pushed between clock edges, so that every driver sees them at the same edge
+  task automatic sync();
+    @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 10000);
+    int count;
+    count = 0;
+    while (!(ports_idle() && model.outstanding_count() == 0) && count < limit) begin
+      @(negedge clk);
+      count++;
+    end
+    if (count >= limit) begin
+      model.fail($sformatf("no progress for %0d cycles, %0d requests unanswered", limit, model.outstanding_count()));
+      for (int p = 0; p < 4; p++)
+        $display("  port %0d oldest unanswered: %s", p, model.oldest(p));
+      finish();
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit [47:0] va_of(int sid, int line, int tile);
+    bit [33:0] page;
+    page = model.surface_base[sid] + 34'(line);
+    return {page, 6'(tile), 8'(random.next())};
+  endfunction
+
+  function automatic bit [34:0] pa_of(int sid, int line);
+    bit [2:0] found_sid;
+    bit [25:0] found_line;
+    bit [35:0] vpn;
+    bit [34:0] pa;
+    if (!model.decode(va_of(sid, line, 0), found_sid, found_line, vpn, pa))
+      model.fail($sformatf("bench: surface %0d line %h is not mapped", sid, line));
+    return pa;
+  endfunction
+
+  function automatic bit [35:0] vpn_of(int sid, int line);
+    bit [42:0] control;
+    control = model.surface_cbase[sid] + 43'(line);
+    return control[42:7];
+  endfunction
+
+  function automatic bit [3:0] any_state();
+    return 4'(random.range(0, 4));
+  endfunction
+
+  // ------------------------------------------------------------------ register helpers
+
+  task automatic reg_write(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit done;
+    u_csr.access(1, addr, data, unused, done);
+    if (!done)
+      model.fail($sformatf("register write of %h to %h not completed", data, addr));
+    else
+      void'(model.register_write(addr, data));
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
+    bit done;
+    u_csr.access(0, addr, 0, data, done);
+    if (!done)
+      model.fail($sformatf("register read of %h not completed", addr));
+  endtask
+
+  task automatic reg_check(bit [15:0] addr, bit [31:0] expected, string what = "");
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != expected)
+      model.fail($sformatf("register %h reads %h, expected %h %s", addr, data, expected, what));
+  endtask
+
+  function automatic bit [15:0] surface_reg(int entry, bit [15:0] field);
+    return REG_SURFACE + 16'(entry * 32) + field;
+  endfunction
+
+  task automatic program_surface(int entry, int sid = -1, bit [33:0] base = 0, bit [25:0] size = 0,
+                                 bit [42:0] cbase = 0);
+    if (sid >= 0) begin
+      base = SURFACE_BASE[sid];
+      size = SURFACE_SIZE[sid];
+      cbase = SURFACE_CBASE[sid];
+    end
+    if (model.surface_enable[entry])
+      reg_write(surface_reg(entry, SURF_EN), 0);
+    reg_write(surface_reg(entry, SURF_BASE_LO), base[31:0]);
+    reg_write(surface_reg(entry, SURF_BASE_HI), {30'h0, base[33:32]});
+    reg_write(surface_reg(entry, SURF_SIZE), {6'h0, size});
+    reg_write(surface_reg(entry, SURF_CBASE_LO), cbase[31:0]);
+    reg_write(surface_reg(entry, SURF_CBASE_HI), {21'h0, cbase[42:32]});
+    reg_write(surface_reg(entry, SURF_EN), 1);
+  endtask
+
+  task automatic check_entry(int entry, string what);
+    for (int f = 0; f <= 5; f++)
+      reg_check(surface_reg(entry, 16'(4 * f)), model.register_value(surface_reg(entry, 16'(4 * f))), what);
+  endtask
+
+  task automatic check_all_registers(string what);
+    reg_check(REG_CTRL, 0, what);
+    reg_check(REG_STATUS, model.ignored_flag ? STATUS_IGNORED : 0, what);
+    for (int i = 0; i < 8; i++)
+      check_entry(i, what);
+  endtask
+
+  // ------------------------------------------------------------------ flush
+
+  longint flush_started;
+  int     flush_writes;
+  int     flush_fills;
+  int     flush_lines;
+
+  // A flush is a barrier: every request accepted before the ports closed is answered and in L2 by the time
+  // FLUSH_BUSY reads 0, and none is accepted while it is busy. Requests accepted after the last read that
+  // found it busy may already be cached again, so their lines are left out of the comparison.
+  task automatic flush();
+    bit [31:0] status;
+    int polls;
+    int first_request;
+    int first_after;
+    longint written;
+    longint busy_seen;
+    int writes_before;
+    int fills_before;
+    first_request = model.requests.size();
+    writes_before = u_l2.write_requests;
+    fills_before = u_l2.fill_requests;
+    model.flush_begin();
+    flush_started = cycle;
+    reg_write(REG_CTRL, 1);
+    written = cycle;
+    busy_seen = -1;
+    polls = 0;
+    do begin
+      longint asked;
+      asked = cycle;
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        busy_seen = asked;
+      polls++;
+    end while (status[0] && polls < 100);
+    if (status[0])
+      model.fail("flush: FLUSH_BUSY never cleared");
+    flush_writes = u_l2.write_requests - writes_before;
+    flush_fills = u_l2.fill_requests - fills_before;
+
+    first_after = model.earliest_outstanding();
+    if (first_after >= 0 && model.requests[first_after].accepted < (busy_seen >= 0 ? busy_seen : flush_started))
+      model.fail($sformatf("flush finished with a request from before it unanswered: %s",
+                           model.describe(first_after)));
+    if (busy_seen >= 0)
+      for (int i = first_request; i < model.requests.size(); i++)
+        if (model.requests[i].accepted > written && model.requests[i].accepted < busy_seen)
+          model.fail($sformatf("request accepted during a flush: %s", model.describe(i)));
+    flush_lines = model.compare_image(busy_seen >= 0 ? busy_seen : flush_started);
+    model.flush_end();
+  endtask
+
+  // Flush an idle block and hold L2 against the model
+  task automatic flush_and_compare(string what);
+    wait_idle();
+    flush();
+    wait_idle();
+    $display("compare after %s: %0d lines, %0d write-backs in the flush", what, flush_lines, flush_writes);
+  endtask
+
+  // A flush of a block that holds nothing dirty writes nothing
+  task automatic flush_expect_clean(string what);
+    flush();
+    if (flush_writes != 0)
+      model.fail($sformatf("%s: %0d write-backs from a flush of a clean cache", what, flush_writes));
+    if (flush_fills != 0)
+      model.fail($sformatf("%s: %0d fills during a flush with no traffic", what, flush_fills));
+  endtask
+
+  // ------------------------------------------------------------------ random traffic
+
+  int  traffic_read = 45;
+  int  traffic_write = 40;
+  int  traffic_clear = 5;
+  int  traffic_bad_op = 3;
+  int  traffic_bad_state = 2;
+  int  traffic_unmapped = 5;
+  int  traffic_gap_percent = 30;
+  int  traffic_gap_max = 8;
+  int  traffic_hot_percent = 50;
+  int  traffic_line_span = 1024;
+  int  traffic_max_outstanding = 24;
+  int  traffic_surfaces [$];
+  bit  traffic_run = 0;
+
+  // Requests from several ports to one tile are kept short, so that the model can order them
+  function automatic void make_request(int port);
+    int roll;
+    int sid;
+    int line;
+    int tile;
+    bit [3:0] op;
+    bit [3:0] state;
+    bit [47:0] va;
+    bit [2:0] found_sid;
+    bit [25:0] found_line;
+    bit [35:0] vpn;
+    bit [34:0] pa;
+    roll = random.range(0, 99);
+    if (roll < traffic_unmapped) begin
+      va = {UNMAPPED + 34'(random.range(0, 1 << 20)), 14'(random.next())};
+      rop_push(port, random.chance(50) ? OP_READ : OP_WRITE, any_state(), va, traffic_gap());
+      return;
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      sid = traffic_surfaces[random.range(0, traffic_surfaces.size() - 1)];
+      if (random.chance(traffic_hot_percent))
+        line = (random.range(0, 11) << 8) | (random.range(0, 3) << 2) | random.range(0, 3);
+      else
+        line = random.range(0, traffic_line_span - 1);
+      if (line >= int'(model.surface_size[sid]))
+        line = line % int'(model.surface_size[sid]);
+      tile = random.range(0, 63);
+      va = va_of(sid, line, tile);
+      if (!model.decode(va, found_sid, found_line, vpn, pa))
+        continue;
+      if (model.pending_ports(pa, tile, port) == 0)
+        break;
+      if (model.pending_events(pa, tile) < 3 && random.chance(25))
+        break;
+    end
+    roll = random.range(0, 99);
+    state = 4'(random.next());
+    if (roll < traffic_read + traffic_write && roll >= traffic_read)
+      state = any_state();
+    if (roll < traffic_read)
+      op = OP_READ;
+    else if (roll < traffic_read + traffic_write)
+      op = OP_WRITE;
+    else if (roll < traffic_read + traffic_write + traffic_clear)
+      op = OP_CLEAR_LINE;
+    else if (roll < traffic_read + traffic_write + traffic_clear + traffic_bad_op)
+      op = 4'(random.range(3, 15));
+    else begin
+      op = OP_WRITE;
+      state = 4'(random.range(5, 15));
+    end
+    rop_push(port, op, state, va, traffic_gap());
+  endfunction
+
+  function automatic int traffic_gap();
+    return random.chance(traffic_gap_percent) ? random.range(1, traffic_gap_max) : 0;
+  endfunction
+
+  task automatic traffic_port(int port);
+    while (traffic_run) begin
+      @(negedge clk);
+      if (rop_queued(port) == 0 && model.port_outstanding(port) < traffic_max_outstanding && traffic_run)
+        make_request(port);
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_run = 1;
+    fork
+      traffic_port(0);
+      traffic_port(1);
+      traffic_port(2);
+      traffic_port(3);
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_run = 0;
+    @(negedge clk);
+  endtask
+
+  task automatic traffic_for(int cycles);
+    traffic_start();
+    wait_cycles(cycles);
+    traffic_stop();
+  endtask
+
+  // ------------------------------------------------------------------ start and end
+
+  // Resets and the judging flag change on falling edges, away from the block's sampling edges
+  task automatic start_up();
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (5) @(posedge reg_clk);
+    @(negedge clk);
+    judge = 1;
+    repeat (2) @(posedge reg_clk);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    while (!(rop_req_ready[0] && rop_req_ready[1] && rop_req_ready[2] && rop_req_ready[3]) && count < 200) begin
+      @(negedge clk);
+      count++;
+    end
+    if (count >= 200)
+      model.fail("ports not ready after reset");
+  endtask
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", cycle);
+    $display("responses %0d, misses %0d, ordered by search %0d, fills %0d, write-backs %0d, walks %0d",
+             model.responses, model.misses_seen, model.resolutions_by_search, u_l2.fill_requests,
+             u_l2.write_requests, u_mmu.walk_count);
+    $display("fewest credits %0d, longest fill burst %0d, fills out of order %0d, most walks %0d, slowest acknowledge %0d",
+             u_l2.min_credits, u_l2.longest_burst, u_l2.out_of_order_returns, u_mmu.most_outstanding, u_csr.slowest);
+    if (model.errors != 0)
+      $display("BENCH FAIL: %0d errors", model.errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Watchdog, and an early end once a run has clearly failed
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    model.fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    finish();
+  end
+
+  always @(negedge clk)
+    if (model != null && model.errors >= model.max_errors)
+      finish();
+
+  // ------------------------------------------------------------------ tests
+
+  // Lines used by directed cases: index k of set s in bank b
+  function automatic int set_line(int bank, int set, int k);
+    return (k << 8) | (set << 2) | bank;
+  endfunction
+
+  // Sustained workload: saturated hits, hit latency, then mixed traffic for activity
+  localparam int WINDOW = 2000;
+
+  task automatic test_workload();
+    longint start_count [4];
+    longint total;
+    int worst;
+    real rate;
+    program_surface(0, 0);
+
+    // Warm-up: one line per set, so that every later access to these lines hits
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 16; k++)
+        rop_push(p, OP_READ, 0, va_of(0, set_line(p, k, 0), random.range(0, 63)));
+    wait_idle();
+
+    // Saturated hits, each port to its own bank, with runs of writes to one line and one tile
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WINDOW + 400; i++) begin
+        int k;
+        k = (i / 8) % 16;
+        if (i % 8 < 2)
+          rop_push(p, OP_WRITE, any_state(), va_of(0, set_line(p, k, 0), 5));
+        else if (i % 8 < 4)
+          rop_push(p, OP_WRITE, any_state(), va_of(0, set_line(p, k, 0), random.range(0, 63)));
+        else
+          rop_push(p, random.chance(50) ? OP_READ : OP_WRITE, any_state(),
+                   va_of(0, set_line(p, random.range(0, 15), 0), random.range(0, 63)));
+      end
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      start_count[p] = rop_accepted(p);
+    wait_cycles(WINDOW);
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += rop_accepted(p) - start_count[p];
+    rate = real'(total) / (4.0 * WINDOW);
+    wait_idle();
+
+    // Hit latency, one request in flight at a time
+    worst = 0;
+    for (int j = 0; j < 8; j++)
+      for (int p = 0; p < 4; p++) begin
+        int id;
+        int latency;
+        wait_cycles(4);
+        rop_push(p, j % 2 == 1 ? OP_WRITE : OP_READ, any_state(),
+                 va_of(0, set_line(p, random.range(0, 15), 0), random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_CLEAR);
+        wait_idle();
+        id = rop_last_id(p);
+        latency = int'(model.requests[id].responded - model.requests[id].accepted);
+        if (latency > worst)
+          worst = latency;
+      end
+
+    // Mixed reads and writes with some misses, for activity
+    traffic_clear = 0;
+    traffic_bad_op = 0;
+    traffic_bad_state = 0;
+    traffic_unmapped = 0;
+    traffic_read = 50;
+    traffic_write = 50;
+    traffic_hot_percent = 0;
+    traffic_line_span = 320;
+    traffic_gap_percent = 20;
+    traffic_gap_max = 3;
+    traffic_surfaces = '{0};
+    traffic_for(6000);
+    flush_and_compare("workload");
+
+    $display("FIGURE lookups_per_bank_cycle %.3f", rate);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (rate < 1.0)
+      model.fail($sformatf("saturated hits: %.3f lookups per bank per cycle, 1.0 required", rate));
+    if (worst > 10)
+      model.fail($sformatf("hit latency %0d cycles, at most 10 allowed", worst));
+  endtask
+
+  // Forwarding distances, writes back to back, one tile from several ports at once
+  task automatic test_hits();
+    int same_cycle;
+    program_surface(0, 0);
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 16; k++)
+        rop_push(p, OP_READ, 0, va_of(0, set_line(p, k, 0), 0));
+    wait_idle();
+
+    // A write and a later access of its tile, d requests apart in one bank
+    for (int d = 1; d <= 4; d++)
+      for (int variant = 0; variant < 4; variant++) begin
+        int target;
+        int tile;
+        target = random.range(0, 15);
+        tile = random.range(0, 63);
+        sync();
+        rop_push(0, OP_WRITE, any_state(), va_of(0, set_line(0, target, 0), tile));
+        for (int i = 1; i < d; i++) begin
+          int other;
+          other = (target + i) % 16;
+          if (variant == 2)
+            rop_push(0, OP_READ, 0, va_of(0, set_line(0, target, 0), (tile + i) % 64));
+          else
+            rop_push(0, variant == 1 ? OP_WRITE : OP_READ, any_state(),
+                     va_of(0, set_line(0, other, 0), random.range(0, 63)));
+        end
+        rop_push(0, variant == 3 ? OP_WRITE : OP_READ, any_state(), va_of(0, set_line(0, target, 0), tile));
+        wait_idle();
+      end
+
+    // The same distances with the two requests on different ports
+    for (int d = 1; d <= 4; d++) begin
+      int target;
+      int tile;
+      target = random.range(0, 15);
+      tile = random.range(0, 63);
+      sync();
+      rop_push(1, OP_WRITE, any_state(), va_of(0, set_line(1, target, 0), tile));
+      rop_push(2, OP_READ, 0, va_of(0, set_line(1, target, 0), tile), d);
+      rop_push(3, OP_WRITE, any_state(), va_of(0, set_line(1, target, 0), tile), d + 1);
+      wait_idle();
+    end
+
+    // Writes back to back to one tile, then to neighbouring tiles of the line
+    for (int p = 0; p < 4; p++) begin
+      int target;
+      target = random.range(0, 15);
+      sync();
+      for (int i = 0; i < 6; i++)
+        rop_push(p, OP_WRITE, 4'(i % 5), va_of(0, set_line(p, target, 0), 17));
+      for (int t = 0; t < 8; t++)
+        rop_push(p, OP_WRITE, any_state(), va_of(0, set_line(p, target, 0), 16 + t));
+      for (int t = 0; t < 8; t++)
+        rop_push(p, OP_READ, 0, va_of(0, set_line(p, target, 0), 16 + t));
+    end
+    wait_idle();
+
+    // One tile from two or four ports in one cycle, any order
+    same_cycle = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int bank;
+      int target;
+      int tile;
+      int ports;
+      longint accepted [4];
+      bank = trial % 4;
+      target = random.range(0, 15);
+      tile = random.range(0, 63);
+      ports = trial < 6 ? 2 : 4;
+      wait_cycles(2);
+      for (int p = 0; p < ports; p++)
+        rop_push(p, (trial + p) % 3 == 0 ? OP_READ : OP_WRITE, any_state(), va_of(0, set_line(bank, target, 0), tile));
+      wait_idle();
+      for (int p = 0; p < ports; p++)
+        accepted[p] = model.requests[rop_last_id(p)].accepted;
+      if (accepted[0] == accepted[1])
+        same_cycle++;
+      sync();
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, target, 0), tile));
+      wait_idle();
+    end
+    if (same_cycle == 0)
+      model.fail("hits: requests to one tile never entered two ports in one cycle");
+
+    // Every port on the warm lines of every bank, so that ports meet on lines and tiles
+    traffic_read = 50;
+    traffic_write = 50;
+    traffic_clear = 0;
+    traffic_bad_op = 0;
+    traffic_bad_state = 0;
+    traffic_unmapped = 0;
+    traffic_hot_percent = 0;
+    traffic_line_span = 64;
+    traffic_gap_percent = 10;
+    traffic_gap_max = 2;
+    traffic_surfaces = '{0};
+    traffic_for(6000);
+    flush_and_compare("hits");
+  endtask
+
+  // Misses, dirty evictions, MSHR pressure, fill order, write-back ordering, writes around a miss
+  task automatic test_misses();
+    int remiss_before;
+    program_surface(0, 0);
+    program_surface(1, 1);
+
+    // Eight lines of one set per bank, all written, then all read back
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 8; k++)
+        rop_push(b, OP_WRITE, any_state(), va_of(0, set_line(b, 3, k), random.range(0, 63)));
+    wait_idle();
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 8; k++)
+        rop_push((b + 1) % 4, OP_READ, 0, va_of(0, set_line(b, 3, k), random.range(0, 63)));
+    wait_idle();
+
+    // A dirty eviction right behind a hit in the same set
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++)
+        rop_push(b, OP_WRITE, any_state(), va_of(0, set_line(b, 5, k), random.range(0, 63)));
+    wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      sync();
+      for (int b = 0; b < 4; b++) begin
+        rop_push(b, OP_WRITE, any_state(), va_of(0, set_line(b, 5, k), random.range(0, 63)));
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 5, 4 + k), random.range(0, 63)), k % 2);
+      end
+      wait_idle();
+    end
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 8; k++)
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 5, k), random.range(0, 63)));
+    wait_idle();
+
+    // More distinct missing lines than MSHRs in every bank, from every port
+    u_l2.fill_latency_min = 60;
+    u_l2.fill_latency_max = 100;
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 6; i++)
+        for (int b = 0; b < 4; b++)
+          rop_push(p, i % 2 == 1 ? OP_WRITE : OP_READ, any_state(), va_of(1, set_line(b, 8 + p * 6 + i, 0), random.range(0, 63)));
+    wait_idle();
+
+    // Fills held back and returned together in random order, in consecutive cycles
+    u_l2.burst_size = 12;
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++)
+        rop_push(p, OP_READ, 0, va_of(1, set_line(b, 40 + p, 1), random.range(0, 63)));
+    wait_idle();
+    u_l2.burst_size = 0;
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
+    if (u_l2.longest_burst < 8 || u_l2.out_of_order_returns == 0)
+      model.fail($sformatf("misses: fills were not returned out of order and back to back (longest run %0d)",
+                           u_l2.longest_burst));
+
+    // Re-misses behind their own write-backs while no credit returns and the queues fill
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++)
+        rop_push(b, OP_WRITE, any_state(), va_of(0, set_line(b, 7, k), random.range(0, 63)));
+    wait_idle();
+    wait_cycles(60);
+    remiss_before = model.remiss_behind_writeback;
+    u_l2.hold_credits = 1;
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 4; k < 8; k++)
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 7, k), random.range(0, 63)));
+    wait_cycles(200);
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++)
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 7, k), random.range(0, 63)));
+    wait_cycles(400);
+    u_l2.hold_credits = 0;
+    wait_idle();
+    if (model.remiss_behind_writeback == remiss_before)
+      model.fail("misses: no re-miss waited behind its own write-back");
+
+    // Three writes to one tile around a miss, the third swept across the fill
+    u_l2.fill_latency_min = 24;
+    u_l2.fill_latency_max = 24;
+    u_mmu.latency_min = 16;
+    u_mmu.latency_max = 16;
+    u_mmu.ready_percent = 100;
+    for (int delay = 0; delay < 72; delay += 8) begin
+      sync();
+      for (int b = 0; b < 4; b++) begin
+        int line;
+        int tile;
+        line = set_line(b, 20 + (delay / 8) % 8, 4 + delay / 64);
+        tile = random.range(0, 63);
+        rop_push(b, OP_WRITE, 4'(1 + b % 4), va_of(1, line, tile));
+        rop_push(b, OP_WRITE, 4'(2 + b % 3), va_of(1, line, tile), b);
+        rop_push(b, OP_WRITE, 4'(b % 5), va_of(1, line, tile), delay + b * 2);
+      end
+      wait_idle();
+    end
+    for (int delay = 0; delay < 16; delay++) begin
+      int line;
+      int tile;
+      line = set_line(delay % 4, 32 + delay / 4, 6);
+      tile = random.range(0, 63);
+      sync();
+      rop_push(delay % 4, OP_WRITE, 4'(1 + delay % 4), va_of(1, line, tile));
+      rop_push((delay + 1) % 4, OP_WRITE, 4'(delay % 5), va_of(1, line, tile), 1);
+      rop_push((delay + 2) % 4, OP_WRITE, 4'(4 - delay % 5), va_of(1, line, tile), delay * 4);
+      wait_idle();
+    end
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 85;
+
+    // Mostly misses over a few sets, with fills gathered in bursts
+    traffic_clear = 0;
+    traffic_bad_op = 0;
+    traffic_bad_state = 0;
+    traffic_unmapped = 0;
+    traffic_read = 50;
+    traffic_write = 50;
+    traffic_hot_percent = 80;
+    traffic_line_span = 4096;
+    traffic_surfaces = '{0, 1};
+    u_l2.burst_size = 6;
+    u_l2.burst_timeout = 80;
+    traffic_for(2500);
+    u_l2.burst_size = 0;
+    flush_and_compare("misses");
+  endtask
+
+  // CLEAR_LINE hits and misses, allocations under load, accesses behind a missing CLEAR_LINE
+  task automatic test_clear_line();
+    bit [34:0] pa;
+    program_surface(0, 0);
+    program_surface(1, 1);
+
+    // Hits on dirty and clean lines
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++)
+        rop_push(b, k < 2 ? OP_WRITE : OP_READ, any_state(), va_of(0, set_line(b, 2, k), random.range(0, 63)));
+    wait_idle();
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 4; k++) begin
+        int tile;
+        tile = random.range(0, 63);
+        rop_push(b, OP_CLEAR_LINE, any_state(), va_of(0, set_line(b, 2, k), tile));
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 2, k), tile));
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 2, k), (tile + 7) % 64));
+      end
+    wait_idle();
+
+    // Misses allocate without a fill and read back clear
+    sync();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 3; k++) begin
+        rop_push(b, OP_CLEAR_LINE, any_state(), va_of(0, set_line(b, 9, k), random.range(0, 63)));
+        rop_push(b, OP_READ, 0, va_of(0, set_line(b, 9, k), random.range(0, 63)), 3);
+      end
+    wait_idle();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 3; k++)
+        if (model.lines[pa_of(0, set_line(b, 9, k))].fills != 0)
+          model.fail($sformatf("clear_line: a missing CLEAR_LINE fetched line %h", set_line(b, 9, k)));
+
+    // Back-to-back CLEAR_LINE misses and fills into one bank under a full stream of hits
+    for (int bank = 0; bank < 4; bank += 2) begin
+      sync();
+      for (int k = 0; k < 4; k++)
+        rop_push(0, OP_READ, 0, va_of(0, set_line(bank, 40 + k, 0), 0));
+      wait_idle();
+      sync();
+      for (int i = 0; i < 300; i++) begin
+        rop_push(0, random.chance(50) ? OP_READ : OP_WRITE, any_state(),
+                 va_of(0, set_line(bank, 40 + i % 4, 0), random.range(0, 63)));
+        rop_push(3, random.chance(50) ? OP_READ : OP_WRITE, any_state(),
+                 va_of(0, set_line(bank, 40 + (i + 2) % 4, 0), random.range(0, 63)));
+      end
+      for (int i = 0; i < 24; i++) begin
+        rop_push(1, OP_CLEAR_LINE, any_state(), va_of(1, set_line(bank, i, 2), random.range(0, 63)));
+        rop_push(2, OP_READ, 0, va_of(1, set_line(bank, 24 + i, 2), random.range(0, 63)));
+      end
+      wait_idle();
+    end
+
+    // A write and a read right behind a missing CLEAR_LINE of their line, from one port and from two
+    for (int gap = 0; gap < 6; gap++) begin
+      int line;
+      int tile;
+      line = set_line(gap % 4, 50 + gap, 3);
+      tile = random.range(0, 63);
+      sync();
+      rop_push(gap % 4, OP_CLEAR_LINE, 0, va_of(1, line, random.range(0, 63)));
+      rop_push(gap % 4, OP_WRITE, 4'(1 + gap % 4), va_of(1, line, tile), gap);
+      rop_push(gap % 4, OP_READ, 0, va_of(1, line, tile));
+      rop_push(gap % 4, OP_READ, 0, va_of(1, line, (tile + 1) % 64));
+      line = set_line(gap % 4, 50 + gap, 4);
+      rop_push((gap + 1) % 4, OP_CLEAR_LINE, 0, va_of(1, line, random.range(0, 63)));
+      rop_push((gap + 2) % 4, OP_WRITE, 4'(4 - gap % 4), va_of(1, line, tile), gap + 1);
+      rop_push((gap + 2) % 4, OP_READ, 0, va_of(1, line, tile));
+      wait_idle();
+      pa = pa_of(1, set_line(gap % 4, 50 + gap, 3));
+      if (model.lines[pa].fills != 0)
+        model.fail($sformatf("clear_line: a request behind a missing CLEAR_LINE fetched line %h", pa));
+    end
+
+    // Two write-backs of one line: the old copy waits for a slow walk while the cleared copy is evicted.
+    // Four allocations after a line's last access evict it under true LRU and under tree pseudo-LRU.
+    u_mmu.latency_min = 260;
+    u_mmu.latency_max = 300;
+    for (int variant = 0; variant < 2; variant++) begin
+      int bank;
+      int set;
+      int writes_before;
+      bank = variant * 3;
+      set = 60 + variant;
+      pa = pa_of(0, set_line(bank, set, 0));
+      writes_before = model.lines.exists(pa) ? model.lines[pa].writes : 0;
+      sync();
+      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 0), 0));
+      rop_push(bank, OP_WRITE, 4, va_of(0, set_line(bank, set, 0), 3));
+      wait_idle();
+      sync();
+      for (int k = 1; k <= 4; k++)
+        rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, k), 0));
+      wait_idle();
+      sync();
+      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 0), 9));
+      for (int k = 5; k <= 8; k++)
+        rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, k), 0));
+      wait_idle();
+      wait_cycles(800);
+      if (model.lines[pa].writes - writes_before < 2)
+        model.fail($sformatf("clear_line: line %h was written back %0d times, two were intended", pa,
+                             model.lines[pa].writes - writes_before));
+      else if (model.image_line(pa) != 0)
+        model.fail($sformatf("clear_line: L2 holds %h for line %h, the cleared copy must be written last",
+                             model.image_line(pa), pa));
+      sync();
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 0), 3));
+      wait_idle();
+    end
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+
+    // Traffic with many CLEAR_LINEs among reads and writes
+    traffic_read = 35;
+    traffic_write = 35;
+    traffic_clear = 30;
+    traffic_bad_op = 0;
+    traffic_bad_state = 0;
+    traffic_unmapped = 0;
+    traffic_hot_percent = 60;
+    traffic_line_span = 2048;
+    traffic_surfaces = '{0, 1};
+    traffic_for(3000);
+    flush_and_compare("clear_line");
+  endtask
+
+  // Unmapped addresses, translation faults, reserved ops and states
+  task automatic test_errors();
+    int fills_before;
+    int walks_before;
+    int faults_before;
+    bit [31:0] status;
+    bit [34:0] pa;
+    program_surface(0, 0);
+    program_surface(2, 2);
+    program_surface(1, 1);
+    reg_write(surface_reg(1, SURF_EN), 0);
+
+    // No enabled surface: below, past the end, a disabled surface and an empty region
+    fills_before = u_l2.fill_requests;
+    walks_before = u_mmu.walk_count;
+    sync();
+    for (int p = 0; p < 4; p++) begin
+      rop_push(p, OP_READ, 0, {SURFACE_BASE[0] - 34'd1, 6'(p), 8'h0});
+      rop_push(p, OP_WRITE, 2, {SURFACE_BASE[2] + 34'(SURFACE_SIZE[2]), 6'(p), 8'h0});
+      rop_push(p, OP_CLEAR_LINE, 0, {SURFACE_BASE[1] + 34'(p * 5), 6'(p), 8'h0});
+      rop_push(p, OP_WRITE, 1, {UNMAPPED + 34'(p), 14'h0});
+      rop_push(p, OP_READ, 0, {34'h0, 14'(p)});
+    end
+    wait_idle();
+    if (u_l2.fill_requests != fills_before || u_mmu.walk_count != walks_before)
+      model.fail("errors: requests with no surface reached memory or the MMU");
+
+    // Edges of the ranges map, and the lowest enabled surface wins where two overlap
+    sync();
+    rop_push(0, OP_READ, 0, {SURFACE_BASE[0], 14'h0});
+    rop_push(1, OP_READ, 0, {SURFACE_BASE[0] + 34'(SURFACE_SIZE[0]) - 34'd1, 14'h100});
+    rop_push(2, OP_READ, 0, {SURFACE_BASE[2] + 34'(SURFACE_SIZE[2]) - 34'd1, 14'h200});
+    rop_push(3, OP_WRITE, 3, {SURFACE_BASE[0] + 34'h900, 14'h300});
+    wait_idle();
+    reg_write(surface_reg(0, SURF_EN), 0);
+    sync();
+    rop_push(3, OP_READ, 0, {SURFACE_BASE[0] + 34'h900, 14'h300});
+    rop_push(2, OP_READ, 0, {SURFACE_BASE[0], 14'h0});
+    wait_idle();
+    reg_write(surface_reg(0, SURF_EN), 1);
+    sync();
+    rop_push(3, OP_READ, 0, {SURFACE_BASE[0] + 34'h900, 14'h300});
+    wait_idle();
+
+    // Reserved ops and WRITEs with reserved states, on resident and absent lines
+    sync();
+    for (int b = 0; b < 4; b++)
+      rop_push(b, OP_WRITE, 2, va_of(0, set_line(b, 11, 0), 9));
+    wait_idle();
+    fills_before = u_l2.fill_requests;
+    sync();
+    for (int op = int'(OP_COND_UPDATE); op < 16; op++) begin
+      rop_push(op % 4, 4'(op), 4'(op % 5), va_of(0, set_line(op % 4, 11, 0), 9));
+      rop_push((op + 1) % 4, 4'(op), 1, va_of(0, set_line(op % 4, 12, 0), 9));
+    end
+    for (int state = 5; state < 16; state++) begin
+      rop_push(state % 4, OP_WRITE, 4'(state), va_of(0, set_line(state % 4, 11, 0), 9));
+      rop_push((state + 2) % 4, OP_WRITE, 4'(state), va_of(0, set_line(state % 4, 13, 0), 9));
+    end
+    wait_idle();
+    if (u_l2.fill_requests != fills_before)
+      model.fail("errors: a reserved op or state fetched a line");
+    sync();
+    for (int b = 0; b < 4; b++) begin
+      rop_push(b, OP_READ, 0, va_of(0, set_line(b, 11, 0), 9), 0, EXPECT_CLEAR, EXPECT_CLEAR);
+      rop_push(b, OP_READ, 0, va_of(0, set_line(b, 12, 0), 9), 0, EXPECT_CLEAR, EXPECT_SET);
+      rop_push(b, OP_READ, 0, va_of(0, set_line(b, 13, 0), 9), 0, EXPECT_CLEAR, EXPECT_SET);
+    end
+    wait_idle();
+
+    // A fill whose translation faults answers every waiting request with the error flag
+    model.fault_page[vpn_of(0, 'hC00)] = 1;
+    faults_before = u_mmu.fault_count;
+    sync();
+    for (int p = 0; p < 4; p++) begin
+      rop_push(p, p % 2 == 1 ? OP_WRITE : OP_READ, any_state(), va_of(0, 'hC00, p), 0, EXPECT_SET);
+      rop_push(p, OP_READ, 0, va_of(0, 'hC00 + p, 7), 0, EXPECT_SET);
+      rop_push(p, OP_WRITE, 3, va_of(0, 'hC00, p + 8), 2, EXPECT_SET);
+    end
+    wait_idle();
+    if (u_mmu.fault_count == faults_before)
+      model.fail("errors: the MMU returned no faulting PTE");
+
+    // A faulting page is not remembered: once the MMU maps it, the next request walks again and is served
+    model.fault_page[vpn_of(0, 'hC00)] = 0;
+    walks_before = u_mmu.walk_count;
+    sync();
+    rop_push(3, OP_READ, 0, va_of(0, 'hC00, 5), 0, EXPECT_CLEAR, EXPECT_SET);
+    wait_idle();
+    if (u_mmu.walk_count == walks_before)
+      model.fail("errors: no new walk for a page that faulted before");
+
+    // A write-back whose translation faults is dropped and flagged
+    reg_check(REG_STATUS, 0, "before the write-back fault");
+    model.fault_page[vpn_of(0, 'hC80)] = 1;
+    sync();
+    rop_push(0, OP_CLEAR_LINE, 0, va_of(0, 'hC80, 0), 0, EXPECT_CLEAR, EXPECT_SET);
+    rop_push(0, OP_WRITE, 4, va_of(0, 'hC80, 3), 0, EXPECT_CLEAR);
+    wait_idle();
+    sync();
+    for (int k = 1; k <= 5; k++)
+      rop_push(0, OP_READ, 0, va_of(0, 'hC80 + k * 256, 0));
+    wait_idle();
+    wait_cycles(300);
+    reg_check(REG_STATUS, STATUS_WB_FAULT, "after a faulting write-back");
+    reg_write(REG_STATUS, 0);
+    reg_check(REG_STATUS, STATUS_WB_FAULT, "after writing 0");
+    reg_write(REG_STATUS, STATUS_WB_FAULT);
+    reg_check(REG_STATUS, 0, "after clearing WB_FAULT");
+    pa = pa_of(0, 'hC80);
+    model.line_losing(pa);
+    model.line_lost(pa);
+    sync();
+    rop_push(1, OP_READ, 0, va_of(0, 'hC80, 3), 0, EXPECT_SET);
+    wait_idle();
+
+    // The same during a flush, which must still finish
+    model.fault_page[vpn_of(0, 'hD00)] = 1;
+    sync();
+    rop_push(2, OP_CLEAR_LINE, 0, va_of(0, 'hD02, 0), 0, EXPECT_CLEAR, EXPECT_SET);
+    wait_idle();
+    model.line_losing(pa_of(0, 'hD02));
+    flush();
+    reg_check(REG_STATUS, STATUS_WB_FAULT, "after a flush with a faulting write-back");
+    reg_write(REG_STATUS, STATUS_WB_FAULT);
+    model.line_lost(pa_of(0, 'hD02));
+
+    // Traffic with refused requests and lines in a faulting page among the others
+    traffic_read = 30;
+    traffic_write = 30;
+    traffic_clear = 10;
+    traffic_bad_op = 10;
+    traffic_bad_state = 10;
+    traffic_unmapped = 10;
+    traffic_hot_percent = 30;
+    traffic_line_span = 4096;
+    traffic_surfaces = '{0, 2};
+    traffic_for(4500);
+    flush_and_compare("errors");
+  endtask
+
+  // Flush under traffic, then a surface rewritten behind a flush
+  task automatic test_flush();
+    int walks_before;
+    bit [33:0] base;
+    bit [42:0] cbase;
+    program_surface(0, 0);
+    program_surface(1, 1);
+    u_l2.fill_latency_min = 40;
+    u_l2.fill_latency_max = 120;
+    traffic_surfaces = '{0, 1};
+    traffic_line_span = 2048;
+    traffic_start();
+    for (int i = 0; i < 5000 && u_l2.outstanding_fills() < 3; i++)
+      @(negedge clk);
+    wait_cycles(200);
+    for (int i = 0; i < 5000 && u_l2.outstanding_fills() < 3; i++)
+      @(negedge clk);
+    if (u_l2.outstanding_fills() < 3)
+      model.fail("flush: no misses outstanding when the flush began");
+
+    // New requests stop when the flush is written; the ones already offered wait at the closed ports
+    traffic_run = 0;
+    flush();
+    $display("flush under traffic: %0d write-backs, %0d lines compared", flush_writes, flush_lines);
+    wait_idle();
+
+    // A second flush writes back what the waiting requests changed, and a third finds nothing dirty
+    flush();
+    flush_expect_clean("flush");
+
+    // Translations are gone too: a line of a page translated before walks again
+    walks_before = u_mmu.walk_count;
+    sync();
+    rop_push(0, OP_READ, 0, va_of(0, 3, 0), 0, EXPECT_CLEAR, EXPECT_SET);
+    wait_idle();
+    if (u_mmu.walk_count == walks_before)
+      model.fail("flush: a page translated before the flush was not walked again");
+
+    // Rewrite surface 1 to a new control region: nothing of the old one may come back or be written
+    model.retire_surface(1);
+    base = SURFACE_BASE[1];
+    cbase = SURFACE_CBASE[1] + 43'h0001_0000;
+    reg_write(surface_reg(1, SURF_EN), 0);
+    reg_write(surface_reg(1, SURF_CBASE_LO), cbase[31:0]);
+    reg_write(surface_reg(1, SURF_CBASE_HI), {21'h0, cbase[42:32]});
+    reg_write(surface_reg(1, SURF_BASE_LO), base[31:0] + 32'h10);
+    reg_write(surface_reg(1, SURF_EN), 1);
+    reg_write(surface_reg(0, SURF_BASE_LO), 32'h0000_0777);
+    reg_check(REG_STATUS, STATUS_IGNORED, "after a write to an enabled surface");
+    reg_write(REG_STATUS, STATUS_IGNORED);
+    traffic_surfaces = '{1, 0};
+    traffic_line_span = 256;
+    traffic_start();
+    wait_cycles(1500);
+    traffic_run = 0;
+    flush();
+    traffic_for(2000);
+    flush_and_compare("flush");
+  endtask
+
+  // Register map, writes to enabled entries, sticky bits, unmapped addresses
+  task automatic test_registers();
+    bit [15:0] unmapped [$];
+    bit [31:0] data;
+    check_all_registers("after reset");
+
+    unmapped = '{16'h0008, 16'h000C, 16'h0040, 16'h00FC, 16'h0118, 16'h011C, 16'h0138, 16'h01FC,
+                 16'h0200, 16'h0204, 16'h0400, 16'h1000, 16'h8000, 16'hFFFC, 16'h0001, 16'h0006,
+                 16'h0101, 16'h0102, 16'h0107, 16'h0123, 16'h01E5};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i], 0, "unmapped, after a write");
+    end
+
+    // Every field of every disabled entry takes its bits and no more, with no aliasing between entries
+    for (int i = 0; i < 8; i++)
+      for (int f = 1; f <= 5; f++)
+        reg_write(surface_reg(i, 16'(4 * f)), i == 7 ? 32'hFFFF_FFFF : 32'(random.next()));
+    check_all_registers("after field writes");
+
+    // Writes to an enabled entry are ignored and flagged; EN itself stays writable
+    reg_write(surface_reg(3, SURF_EN), 1);
+    reg_check(REG_STATUS, 0, "after enabling an entry");
+    reg_write(surface_reg(3, SURF_EN), 1);
+    reg_check(REG_STATUS, 0, "after rewriting EN of an enabled entry");
+    for (int f = 1; f <= 5; f++) begin
+      reg_write(surface_reg(3, 16'(4 * f)), 32'hDEAD_BEEF);
+      reg_check(REG_STATUS, STATUS_IGNORED, "after a write to an enabled entry");
+    end
+    check_entry(3, "after ignored writes");
+
+    // Sticky bits clear only by writing 1
+    reg_write(REG_STATUS, 0);
+    reg_check(REG_STATUS, STATUS_IGNORED, "after writing 0");
+    reg_write(REG_STATUS, STATUS_BUSY | STATUS_WB_FAULT);
+    reg_check(REG_STATUS, STATUS_IGNORED, "after writing the other bits");
+    reg_write(REG_STATUS, STATUS_IGNORED);
+    reg_check(REG_STATUS, 0, "after clearing");
+    reg_write(surface_reg(3, SURF_EN), 0);
+    reg_write(surface_reg(3, SURF_SIZE), 32'h0000_0123);
+    reg_check(REG_STATUS, 0, "after a write to a disabled entry");
+    check_entry(3, "after disabling");
+
+    // CTRL reads 0 and a flush of an empty cache finishes
+    flush_expect_clean("registers");
+    reg_check(REG_CTRL, 0, "after a flush");
+
+    // Programming used by traffic, with register reads crossing while it runs
+    for (int i = 0; i < 8; i++)
+      reg_write(surface_reg(i, SURF_EN), 0);
+    program_surface(0, 0);
+    program_surface(5, 3);
+    traffic_surfaces = '{0, 5};
+    traffic_start();
+    for (int i = 0; i < 6; i++) begin
+      reg_read(surface_reg(0, SURF_BASE_LO), data);
+      if (data != SURFACE_BASE[0][31:0])
+        model.fail($sformatf("SURF_BASE_LO(0) reads %h under traffic", data));
+      reg_write(surface_reg(0, SURF_SIZE), 32'h0000_0010);
+      reg_check(REG_STATUS, STATUS_IGNORED, "after a write to an enabled surface under traffic");
+      reg_write(REG_STATUS, STATUS_IGNORED);
+    end
+    traffic_stop();
+    flush_and_compare("registers");
+    check_all_registers("at the end");
+  endtask
+
+  // The core reset alone, in mid-traffic with fills, credits and walks outstanding
+  task automatic test_core_reset();
+    bit [31:0] data;
+    longint released;
+    longint first_ready;
+    int held;
+    int fills_before;
+    int writes_before;
+    int walks_before;
+    program_surface(0, 0);
+    program_surface(1, 1);
+    u_l2.fill_latency_min = 80;
+    u_l2.fill_latency_max = 150;
+    u_l2.credit_latency_min = 40;
+    u_l2.credit_latency_max = 90;
+    u_mmu.latency_min = 60;
+    u_mmu.latency_max = 120;
+    traffic_surfaces = '{0, 1};
+    traffic_line_span = 4096;
+    traffic_hot_percent = 20;
+    traffic_start();
+    for (int i = 0; i < 8000; i++) begin
+      @(negedge clk);
+      if (u_l2.outstanding_fills() >= 2 && u_mmu.outstanding_walks() >= 1 && u_l2.withheld_credits() >= 3)
+        break;
+    end
+    if (!(u_l2.outstanding_fills() >= 2 && u_mmu.outstanding_walks() >= 1 && u_l2.withheld_credits() >= 3))
+      model.fail("core_reset: fills, walks and credits were not all outstanding");
+    $display("core reset with %0d fills, %0d walks and %0d credits outstanding",
+             u_l2.outstanding_fills(), u_mmu.outstanding_walks(), u_l2.withheld_credits());
+    traffic_run = 0;
+
+    // Requests offered during the reset wait at the port and enter in its first ready cycle
+    fills_before = u_l2.fill_requests;
+    writes_before = u_l2.write_requests;
+    walks_before = u_mmu.walk_count;
+    @(negedge clk);
+    rst_n = 0;
+    rop_drop_all();
+    wait_cycles(7);
+    model.core_reset();
+    held = 0;
+    for (int p = 0; p < 4; p++)
+      if (rop_req_valid[p])
+        held++;
+    rop_push(0, OP_READ, 0, va_of(0, 0, 0), 0, EXPECT_SET);
+    rop_push(1, OP_WRITE, 1, {SURFACE_BASE[0], 14'h0}, 0, EXPECT_SET);
+    rop_push(2, OP_CLEAR_LINE, 0, {SURFACE_BASE[1], 14'h0}, 0, EXPECT_SET);
+    fork
+      begin
+        wait_cycles(20);
+        reg_write(surface_reg(4, SURF_SIZE), 32'h0000_0155);
+      end
+      begin
+        wait_cycles(80);
+        rst_n = 1;
+        released = cycle;
+        first_ready = -1;
+        for (int i = 0; i < 100 && first_ready < 0; i++) begin
+          @(negedge clk);
+          if (rop_req_ready[0]) begin
+            first_ready = cycle;
+            if (!rop_req_valid[0])
+              model.fail("core_reset: no request was waiting at port 0 when it became ready");
+          end
+        end
+      end
+    join
+    wait_idle();
+    if (first_ready < 0 || first_ready > released + 9)
+      model.fail($sformatf("core_reset: port 0 ready at cycle %0d, reset released at %0d", first_ready, released));
+    $display("core reset released at %0d, port 0 ready at %0d, %0d requests were held over it",
+             released, first_ready, held);
+
+    // Registers are back at their reset values, apart from the write made after the reset
+    check_all_registers("after the core reset");
+
+    // Nothing goes to L2 or the MMU before a request misses again
+    if (u_l2.fill_requests != fills_before || u_l2.write_requests != writes_before || u_mmu.walk_count != walks_before)
+      model.fail("core_reset: requests to L2 or the MMU after the reset before any miss");
+
+    // Restart on what L2 holds
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
+    u_l2.credit_latency_min = 1;
+    u_l2.credit_latency_max = 12;
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    program_surface(0, 0);
+    program_surface(1, 1);
+    traffic_line_span = 1024;
+    traffic_hot_percent = 50;
+    traffic_for(3000);
+    reg_read(REG_STATUS, data);
+    flush_and_compare("core_reset");
+  endtask
+
+  // The register reset alone, in mid-access, while the core keeps working
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    bit done;
+    bit [31:0] size;
+    program_surface(0, 0);
+    program_surface(1, 1);
+    traffic_surfaces = '{0, 1};
+    traffic_start();
+    wait_cycles(500);
+
+    // Reset before the acknowledge, then an access in the first cycle after it
+    fork
+      u_csr.access(1, surface_reg(6, SURF_SIZE), 32'h0000_1234, data, done);
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_rst_n = 0;
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1;
+      end
+    join
+    if (done)
+      model.fail("reg_reset: the access cut by the reset completed");
+    reg_read(surface_reg(0, SURF_BASE_LO), data);
+    if (data != SURFACE_BASE[0][31:0])
+      model.fail($sformatf("reg_reset: SURF_BASE_LO(0) reads %h in the first access after the reset", data));
+    reg_read(surface_reg(6, SURF_SIZE), size);
+    if (size != 0 && size != 32'h1234)
+      model.fail($sformatf("reg_reset: SURF_SIZE(6) reads %h after its write was cut short", size));
+    void'(model.register_write(surface_reg(6, SURF_SIZE), size));
+
+    // Reset while the acknowledge is high
+    fork
+      u_csr.access(0, surface_reg(1, SURF_CBASE_HI), 0, data, done);
+      begin
+        for (int i = 0; i < 100 && !csr_ack; i++)
+          @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 0;
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1;
+      end
+    join
+    reg_write(surface_reg(6, SURF_SIZE), 32'h0000_0042);
+    reg_check(surface_reg(6, SURF_SIZE), 32'h0000_0042, "after the second register reset");
+
+    // Reset between accesses
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (8) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_check(REG_STATUS, 0, "after a register reset between accesses");
+    wait_cycles(2000);
+    traffic_stop();
+    check_all_registers("after the register resets");
+    flush_and_compare("reg_reset");
+  endtask
+
+  // Random mixed traffic over several surfaces with random L2 and MMU behaviour
+  task automatic test_random();
+    bit [31:0] status;
+    program_surface(0, 0);
+    program_surface(1, 1);
+    program_surface(2, 2);
+    program_surface(4, 3);
+    traffic_surfaces = '{0, 1, 2, 4};
+    traffic_line_span = 4096;
+    traffic_max_outstanding = 32;
+    u_l2.fill_latency_min = 2;
+    u_l2.fill_latency_max = 120;
+    u_l2.credit_latency_min = 1;
+    u_l2.credit_latency_max = 40;
+    u_mmu.latency_min = 2;
+    u_mmu.latency_max = 80;
+    u_mmu.ready_percent = 70;
+    traffic_start();
+    for (int phase = 0; phase < 8; phase++) begin
+      traffic_gap_percent = random.range(0, 60);
+      traffic_hot_percent = random.range(20, 80);
+      u_l2.burst_size = random.chance(30) ? random.range(4, 12) : 0;
+      wait_cycles(1500);
+      reg_read(REG_STATUS, status);
+      if (status[1] || status[2])
+        model.fail($sformatf("random: STATUS reads %h", status));
+      if (phase == 3) begin
+        traffic_run = 0;
+        flush();
+        traffic_start();
+      end
+    end
+    traffic_stop();
+    u_l2.burst_size = 0;
+    flush_and_compare("random");
+    flush_expect_clean("random");
+  endtask
+
+  initial begin
+    model = new();
+    model.trace = $test$plusargs("trace");
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    start_up();
+    $display("test %s, seed %0d, clock %.3f ns", test, seed, period_ns);
+    case (test)
+      "workload":   test_workload();
+      "hits":       test_hits();
+      "misses":     test_misses();
+      "clear_line": test_clear_line();
+      "errors":     test_errors();
+      "flush":      test_flush();
+      "registers":  test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "random":     test_random();
+      default:      model.fail($sformatf("unknown test '%s'", test));
+    endcase
+    wait_idle();
+    if (model.unresolved() != 0)
+      model.fail($sformatf("%0d tile events never resolved", model.unresolved()));
+    if (u_l2.outstanding_fills() != 0)
+      model.fail($sformatf("%0d fills still outstanding at the end", u_l2.outstanding_fills()));
+    finish();
+  end
+
+endmodule
