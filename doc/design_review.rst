@@ -4,9 +4,15 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and
 the plan. They worked concrete cases through it and reported the faults they could show, each with its failing
-case. A second review of the plan added four cases (S1 to S4). The table keeps the result. Severity is high
+case. A second review of the plan added four cases (S1 to S4), and rows W1 to W3 are weaknesses found since,
+while the RTL, the protocol models and the testbench were written. The table keeps the result. Severity is high
 where the design would fail a requirement, lose data or hang, medium where it would cost a target or a rework,
-and low where it costs only effort. A cover marked planned is not written or run yet.
+and low where it costs only effort.
+
+The covers named below are real unless marked planned. Every one of the testbench's 11 runs passes in the
+sign-off bench check, and ``make model`` passes both protocol models. Each bench run also compares L2's image
+with the reference model after its final flush, and a read and write in one cycle of a tag SRAM is an assertion
+failure that fails any run.
 
 .. list-table::
    :header-rows: 1
@@ -23,126 +29,136 @@ and low where it costs only effort. A cover marked planned is not written or run
      - high
      - The victim is chosen at C with the pending update of the op at M applied, and its line is way-selected
        into the C register and forwarded at M
-     - test=misses, a dirty eviction in a set just touched by a hit, checked against L2's image (planned).
-       make model, pipeline model (planned)
+     - test=misses, dirty evictions right behind a hit in the same set in every bank, then every line read back.
+       make model, pipeline model (its victims are written back with their newest data)
    * - 2
      - An allocation's tag write at the end of M fell on the read edge of the op issued two cycles later, in a
        single-port tag SRAM, so the write was lost or the read returned another set's tag
      - high
      - Stage I leaves that slot empty. A FILL and an allocate op reserve it when they issue
-     - Assertion in the tag SRAM wrapper, in every run (in place). test=clear_line, back-to-back CLEAR_LINE
-       misses and fills under a full lookup stream (planned)
+     - The tag SRAM wrapper's assertion, in every run. test=clear_line, back-to-back CLEAR_LINE misses and fills
+       into one bank under a full stream of hits from two ports. make model, pipeline model (fails with the
+       empty slot removed)
    * - 3
      - WRITE L tile 0, two requests to other lines, then READ L tile 0 returned the old state, because the write
        reached the macro on the read edge of the third request behind it, which nothing forwarded
      - high
      - Write data and mask are formed at C and written at the end of M, so forwarding from M (n-1) and W (n-2)
        covers every write that the read missed
-     - test=hits, a WRITE and a READ of one tile at distances 1 to 4 (planned). make model, pipeline model
-       (planned)
+     - test=hits, a WRITE and a later access of its tile at distances 1 to 4 in one bank, from one port and
+       from different ports. make model, pipeline model (fails without forwarding from W)
    * - 4
      - A dirty victim still waited in the bank behind a full write-back queue when its line missed again, and
        the fill reached L2 first and returned the stale line
      - high
      - A fill waits until any write-back of its line pending in the bank has entered the engine's queue, and
        the engine's fill head also checks a write-back entering in the same cycle
-     - test=misses, a re-miss behind its own write-back with the write-back queue full (planned). make model,
-       message model (planned)
+     - test=misses, re-misses behind their own write-backs while L2 holds its credits and the queues fill,
+       which fails unless one re-miss waited. make model, both models (fail without the rule)
    * - 5
      - Five misses to five lines in one bank left the fifth with a replay slot, no MSHR and nothing to wake it
      - high
-     - It waits in its replay slot for an MSHR, new issue stops until it has one, and later requests to its line
-       queue behind it
-     - test=misses, more missing lines than MSHRs in every bank, with every tag answered exactly once (planned)
+     - It waits in its replay entry for an MSHR, and new issue stops until it has one. Every younger request
+       that reaches C meanwhile goes back into the replay queue behind it, whatever its line
+     - test=misses, 24 missing lines per bank from every port with slow fills, and every tag answered exactly
+       once. make model, pipeline model (covers a miss with no free MSHR). The wider rule for other lines is
+       not covered (W1)
    * - 6
      - A new request issued right after a FILL hit ahead of an older request to the same tile that was still
        joining the replay queue, so the tile ended at 4:1 instead of 8:1
      - high
      - After a FILL issues, stage I issues only fills and replays until every request waiting on that MSHR has
        issued, including those that reach M up to the FILL's M stage
-     - test=misses, three writes to one tile around a miss, with each old state checked (planned). make model,
-       pipeline model (planned)
+     - test=misses, three writes to one tile around a miss, the third swept across the fill, with each old state
+       checked. make model, pipeline model (fails without the issue rule)
    * - 7
      - A core reset with fills, credits and walks outstanding restarted at 16 credits while L2 returned 6 old
        ones, a stale fill was installed under a reused id, and an old PTE answered the first new walk
      - high
      - A core reset is also a reset of both links. L2 and the MMU drop this block's outstanding requests while
        ``rst_n`` is low, as the integration notes require
-     - test=core_reset and test=reg_reset, each reset alone in mid-traffic with an access in the first cycle
-       after it, against L2 and MMU models that follow the rule (planned)
+     - test=core_reset, with fills, walks and credits outstanding and requests held over the reset, against L2
+       and MMU models that follow the rule. test=reg_reset, before and during an acknowledge and between
+       accesses, each followed by an access in the first cycle after it
    * - 8
      - The flush swept the sets while MSHRs, accepted requests and walks were in flight, so a line came back
        dirty after busy cleared, and a surface entry was torn across five register writes
      - high
      - The flush drains everything, sweeps, waits for every write-back, invalidates the TLB and only then clears
        busy. Entry fields can be written only while the entry is disabled
-     - test=flush, a flush under traffic with misses outstanding and then a surface reprogrammed. test=registers,
-       a write to an enabled entry ignored and flagged (planned)
+     - test=flush, a flush under traffic with fills outstanding, then a surface rewritten behind a flush and
+       checked for old lines and translations. test=registers, writes to an enabled entry ignored and flagged.
+       test=errors, a flush with a faulting write-back
    * - 9
      - In the ECO revision, with only WB(L) queued and fill(L) held at the head of the fill queue, fill priority
-       chose the fill side every cycle and nothing was sent
-     - high (ECO revision)
-     - The fill head asks only when it is eligible, a held fill does not count as waiting, and the alternation
-       flop toggles only on a send. The base provides these signals
-     - test=misses, the re-miss behind its own write-back, in both revisions (planned). make model, message model
-       (planned)
+       chose the fill side every cycle and nothing was sent. The message model shows the base arbiter stopping
+       the same way on its alternation flop
+     - high (both revisions)
+     - The fill head asks only when it is eligible, a held fill never counts as waiting, and the alternation
+       flop points at the other side after every send, in both revisions. The base provides these signals
+     - test=misses, the re-miss behind its own write-back, in the base revision. make model, message model, both
+       revisions (fails when a held fill counts as waiting). The ECO revision's bench run is planned
    * - 10
      - The C, M and W line registers, pin registers and muxes needed about 217 um2 per column, about 97% of the
        band beside the data SRAMs with the stock 2 um halo
      - medium
      - Only the pin registers, the way select and the C register stay beside the macros, behind a 1 um keep-out.
        The rest moves to the strip by the pin edge
-     - make check-floorplan, which holds that region to 48%, and the bank's first placement (planned)
+     - make check-floorplan, which measures that region on the placed bank against its 48% start (at most 60%
+       once placed). The bank's first placement has been run (run record "Bank placement: setup repair on the
+       legal placement")
    * - 11
      - About 970 long nets crossed the middle of a 40 um spine, two thirds of its M4 and M6 tracks before straps
      - medium
      - The lanes between the engine and the banks are 128 bits and carry a line in two beats, and the spine is
        44 um, which leaves about 710 nets against about 1,600 tracks
-     - The first global route of the top, with its congestion map (planned)
+     - The first global route of the top, with its congestion map (planned, the flow stops at placement)
    * - 12
      - With the SRAMs' power (about 1.45 W/mm2 in a bank) and a 50 um bump pitch, the top alone drops 1.3% to
        2.7%, while a partition drops a few tenths, so an even split puts the margin in the wrong level
      - medium
      - 0.5% in each partition and 2.5% at the top, with each bump given as points across its pad
      - The signoff runs' IR analysis at every level, and the project's check that the levels' drops add to at
-       most 3% (planned)
+       most 3% (both planned, no routed database exists yet and the check is not written)
    * - 13
      - The bottom row summed to 304 um on a 302 um die, and a mirrored bank whose height is not a multiple of
        8.64 um falls off the routing tracks
      - low
-     - Both rows sum to the 324 um die width, and the bank is 103.68 um (12 x 8.64 um) tall
-     - make check-floorplan (planned)
+     - Both rows are fitted to the die width with plain channels of 4 to 8 um, and the bank is 103.68 um
+       (12 x 8.64 um) tall
+     - make check-floorplan, which checks the outline and every bank's height against the 8.64 um step
    * - 14
      - A 60 ps SRAM clock advance set at SS shrinks to about 31 ps at FF, which leaves about 5 ps against the
        macros' 50 ps hold
      - medium
      - The advance is set at the fast corner with 10 ps of hold margin at every macro input
      - Hold at the fast corner in the bank's and the TLB's signoff runs, with the advance reported at both
-       corners by the clock-tree run (planned)
+       corners by the clock-tree run (planned, no clock tree is built yet)
    * - S1
      - A dirty line A waited in write-back slot 1 for a walk. CLEAR_LINE A allocated without a fill, and a later
        eviction put the new A into slot 0. If slot 0 went first, L2 kept the old line and the clear was lost
      - high
      - A write-back waits while an older write-back of the same line is pending in the bank, until the older one
        enters the engine's queue or is dropped
-     - test=clear_line, two write-backs of one line after a CLEAR_LINE, the newer reaching L2 last (planned).
-       make model, pipeline model (planned)
+     - test=clear_line, two write-backs of one line after a CLEAR_LINE while the older waits for a slow walk,
+       which fails unless L2 ends with the cleared copy. make model, both models (fail without the hold)
    * - S2
      - CLEAR_LINE A missed and replayed as an allocate op. A WRITE to A issued behind it also missed, and a READ
        of the same tile, issued new after the allocate op, hit ahead of the WRITE's replay and returned clear
      - high
      - A missing CLEAR_LINE takes an MSHR without a fill request, so later requests to its line queue behind
        it, and its allocate op follows the FILL's issue rule
-     - test=clear_line, a WRITE and a READ right behind a CLEAR_LINE miss (planned). make model, pipeline model
-       (planned)
+     - test=clear_line, a WRITE and READs right behind a missing CLEAR_LINE, from one port and from two, which
+       fails if the line is fetched. make model, pipeline model (fails without either rule)
    * - S3
      - Four fills of one bank returned in consecutive cycles at 256 bits, while the 128-bit lane drains one line
        every two cycles, and the port has no ready, so about two lines had nowhere to go
      - high
      - The memory engine holds a return buffer of one 256-bit line for each of the 16 fills that can be
        outstanding, counted in the top's cells and area
-     - test=misses, fills returned in any order and in consecutive cycles. test=random,seed=1 and
-       test=random,seed=2 (planned)
+     - test=misses, 16 fills gathered by L2 and returned in random order in consecutive cycles, which fails
+       unless at least 8 came back to back and some out of order. test=random,seed=1 and test=random,seed=2,
+       with fill bursts in some phases. make model, message model (a return into a full buffer is an error)
    * - S4
      - The base kept 40 ps on the M loop and on the write enable separately, but the ECO puts them in series into
        an SRAM clocked about 80 ps early with 55 ps of setup, so the enable must arrive by about 778 ps and could
@@ -151,7 +167,31 @@ and low where it costs only effort. A cover marked planned is not written or run
      - Before RTL freeze the patched bank RTL is placed on the base floorplan and timed, and the whole path from
        the M-stage line registers to the farthest macro's write enable, with setup and clock advance, must keep
        40 ps of slack at SS
-     - A placement of the patched bank before freeze, and the signoff run of the bank's ECO revision (planned)
+     - A placement of the patched bank before freeze, and the signoff run of the bank's ECO revision (both
+       planned, the patched RTL is not written yet, W3)
+   * - W1
+     - While a request waits for an MSHR, the bank sends every younger request that reaches C back into the
+       replay queue behind it, whatever its line, to keep arrival order when a line is evicted twice while the
+       older request waits. No bench run fails with that rule removed, and the protocol models do not hold it
+     - medium
+     - None yet. The rule needs a directed bench case in which a line is evicted twice while an older request
+       to it waits for an MSHR. The pipeline model holds only the narrower rule for the waiting request's own
+       line
+     - Not covered. A directed bench case (planned)
+   * - W2
+     - The top's own logic maps to about 33,600 ASAP7 cells against the plan's 13,000, mainly the front ends
+       with their 64 range comparators (4 x 2,600 cells) and the return buffer of S3 (8,462 cells)
+     - medium
+     - None in the RTL yet. The top still fits by area in the space outside the partitions, but its cells now
+       take about half of it, much of it in the spine
+     - Synthesis of the top. The top's first placement and global route (planned)
+   * - W3
+     - The series path of S4, from the M-stage line registers through decode and the compare with clear to the
+       farthest macro's write enable, has not been placed or timed. The base forms each write enable as the AND,
+       in M, of terms registered at C, and the ECO adds one term
+     - high (ECO revision)
+     - None yet. The patched bank RTL is to be placed on the base floorplan and timed before RTL freeze, as in S4
+     - Not covered. A placement and timing of the patched bank (planned)
 
 Second review
 =============

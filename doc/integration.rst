@@ -58,9 +58,9 @@ A core reset is also a reset of the block's links to L2 and the MMU. The block c
 or PTE, and it restarts its credit count, so the partners must forget this block's traffic:
 
 * While ``rst_n`` is low, L2 must ignore every request from this block, drop every request of it that is
-  outstanding, and return no credit or fill for them. The block's internal reset follows the pin by up to three
-  cycles, and a request that it sends in those cycles must be dropped too. When ``rst_n`` rises, L2 must take the
-  block to hold 16 credits again.
+  outstanding, and return no credit or fill for them. The block's valids fall only at the third ``clk`` edge
+  after ``rst_n`` falls (two synchroniser flops and the port flop), and a request that it sends before then must
+  be dropped too. When ``rst_n`` rises, L2 must take the block to hold 16 credits again.
 * While ``rst_n`` is low, the MMU must ignore and drop this block's walk requests and return no PTE for them.
   When ``rst_n`` rises, no walk is outstanding.
 * The ROP gets no response for a request in flight at a core reset and must forget those tags.
@@ -71,9 +71,10 @@ Where L2 or the MMU cannot drop one requester's traffic, its port logic for this
 Link partners
 =============
 
-L2 must return every credit exactly once, return every fill exactly once with its id, at most one per cycle, and
-serve the requests to one address in their arrival order. It may return fills in any order and in consecutive
-cycles. Write-backs are posted and need no response.
+L2 must return one credit for every request that it serves, fill or write-back, and every credit exactly once. It
+must return every fill exactly once with its id, at most one per cycle, and serve the requests to one address in
+their arrival order. It may return fills in any order and in consecutive cycles. Write-backs are posted and need
+no response.
 
 The MMU must return PTEs in request order, one for each walk, and may stall requests with ``mmu_req_ready``. The
 block never has more than four walks outstanding.
@@ -105,12 +106,14 @@ the banks (bank k on 4k to 4k+3), 16 to 19 through the TLB and 20 to 23 through 
 on ``reg_clk`` and the others are on ``clk``. Every clock gate's test enable is ``scan_en``, and the SRAMs are not
 on the chains. The ASAP7 scan flop has only an inverted output, so a chain may invert. The flow records the
 inversion of each chain, and pattern generation must take it into account. ``scan_en`` must be 0 in functional
-mode.
+mode. The scan ports leave only 100 ps outside the block, so the test controller must register the chain ends at
+its pins beside the south edge.
 
 Power
 =====
 
-The block's top has an M8/M9 mesh, which the GPU top feeds from bumps on a square grid of at most 50 um per rail.
+The block's top has an M8/M9 mesh, which the GPU top feeds from bumps on a square grid of 50 um per rail, with the
+two rails offset by half a pitch. Each bump is a 16 um pad on the nearest M9 strap of its rail.
 The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is measured inside the block from its bumps, split as
 2.5% in ``ccc_top`` and 0.5% in each partition. The drop in the package and bumps is outside that budget. The
 SRAMs alone draw about 78 mW per instance, an estimate for IR analysis. The logic's power is taken from the
@@ -149,6 +152,7 @@ What the GPU top provides
 * ``clk`` at 1.0625 GHz, balanced to the block's insertion delay, and ``reg_clk`` at 100 MHz.
 * ``rst_n`` and ``reg_rst_n`` with their minimum widths, and L2 and MMU port logic that follows the link reset
   rule.
-* Neighbours that meet the port budgets and the protocols of the interface specification.
+* Neighbours that meet the port budgets and the protocols of the interface specification, driving each input
+  at least as strongly as a ``BUFx4_ASAP7_75t_L`` and loading each output with at most 10 fF.
 * ``scan_en`` held at 0 in functional mode, and a scan controller that shifts at 100 MHz.
-* Power bumps on a grid of at most 50 um per rail over the block, and no signal routing over it.
+* Power bumps on a 50 um grid per rail over the block, placed as above, and no signal routing over it.

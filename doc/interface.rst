@@ -5,7 +5,8 @@ Regulus-CCC interface
 Regulus-CCC is seen through four ROP ports, a walk port to the GPU MMU, a credit-based memory port to L2 and a
 register port, with two clocks, two resets and scan. Everything except the register port runs on ``clk``, and the
 register port runs on ``reg_clk``. Every functional port is registered at its pin, so each input is sampled and
-each output is driven by a flop in the block.
+each output is driven by a flop in the block. The one exception is ``mmu_req_ready``, which acts on the block's
+walk request in the cycle in which it arrives.
 
 Ports
 =====
@@ -60,13 +61,13 @@ Clocks, resets and scan
      - in
      - 24
      - both
-     - 5 ns (shift)
+     - 100 ps
      - Chain inputs. Bank k uses ``[4k+3:4k]``, the TLB ``[19:16]``, the top ``[23:20]`` (chain 23 on ``reg_clk``)
    * - ``scan_out``
      - out
      - 24
      - both
-     - 5 ns (shift)
+     - 100 ps
      - Chain outputs, numbered as ``scan_in``
 
 ROP ports
@@ -132,7 +133,8 @@ Budget 470 ps.
      - in
      - 1
      - clk
-     - The MMU can take a walk request
+     - The MMU can take a walk request. Not registered at the pin, it goes straight to the hold logic of the
+       block's walk request register
    * - ``mmu_req_data``
      - out
      - 40
@@ -324,8 +326,8 @@ Formats
      - Stores the new state and returns the old one
    * - 2
      - CLEAR_LINE
-     - Makes all 64 tiles of the line clear and returns the old state of the addressed tile, which is clear when
-       the line was allocated without a fill
+     - Makes all 64 tiles of the line clear and returns the old state of the addressed tile. It returns 0 when
+       it allocates the line without a fill, even if its first lookup found the line present
    * - 3
      - COND_UPDATE
      - Reserved for the conditional update. Error flag in the base revision
@@ -367,7 +369,8 @@ memory returns whatever code L2 holds for the tile, reserved codes included.
      - The request was refused, as in the table of outcomes below
    * - 1
      - miss
-     - The request found its line absent at its first lookup in the bank
+     - The request found its line absent at its first lookup in the bank. A replay keeps the flag of the
+       first lookup
    * - 2
      - kept
      - 0 in the base revision. In the ECO revision, a COND_UPDATE found the tile clear and kept it
@@ -495,7 +498,8 @@ defined.
 Order. L2 must serve requests to one address in their arrival order, so a fill sent after a write-back of the
 same line returns the written data. The block guarantees that a fill of a line is never sent before a write-back
 of that line that was formed before the miss, and that write-backs of one line are sent in the order in which the
-line was evicted. Requests to different lines may be sent and served in any order.
+line was evicted. Requests to different lines may be sent and served in any order. A write-back whose
+translation faults is never sent, and its data is lost (Where requests meet).
 
 Register port
 =============
@@ -605,20 +609,24 @@ with the error flag. Every other order of responses is free, and the ROP matches
    * - Two write-backs of the same line
      - Sent in eviction order, so L2 ends with the newer line
    * - A fill whose translation faults
-     - Every request waiting on that line is answered with error and miss, and nothing changes. The next request
-       to the line starts a new miss and a new walk
+     - Every request waiting on that line is answered with error and miss, in arrival order, and nothing
+       changes. The next request to the line starts a new miss and a new walk
    * - A write-back whose translation faults
-     - The line's data is dropped and STATUS.WB_FAULT is set. No response is affected
+     - The line's data is lost and STATUS.WB_FAULT is set, which is the only sign of it. No response is
+       affected. A later miss of the line returns the older copy, from an older write-back of it still pending
+       or else from L2
    * - A flush against traffic
-     - Every ``ropP_req_ready`` falls. Every request accepted before its port's ready fell is answered, and its
-       effect is in L2, by the time FLUSH_BUSY reads 0. No request is accepted while the flush is busy. After
-       it, every line and translation is absent, so the first request to each line misses
+     - Every ``ropP_req_ready`` falls. By the time FLUSH_BUSY reads 0, every request accepted before its port's
+       ready fell is answered, and every line that it changed has been sent to L2 as a write-back, which L2
+       serves ahead of any later fill of the line. No request is accepted while the flush is busy. After it,
+       every line and translation is absent, so the first request to each line misses
    * - A CTRL.FLUSH write while a flush is busy
      - Ignored
    * - Surface writes against traffic
-     - A write affects every request accepted after its ``csr_ack`` rose and none accepted before its ``csr_req``
-       rose. A request in between sees either the old or the new table. Requests already accepted to an entry
-       that is then disabled complete with the old mapping
+     - A request takes the table as it stands in the cycle after its handshake, and a later write never changes
+       its mapping. A write therefore affects every request accepted after its ``csr_ack`` rose and none
+       accepted before its ``csr_req`` rose, and a request in between sees either the old or the new table.
+       Requests already accepted to an entry that is then disabled complete with the old mapping
    * - A surface entry rewritten without a flush after it was disabled
      - Not supported. Lines, write-backs and translations of the old mapping may then be used for the new one.
        The driver's sequence is disable, flush, rewrite, enable
@@ -632,8 +640,9 @@ Resets
 
 Each reset may be asserted at any time, asynchronously. ``rst_n`` must be held low for at least 16 ``clk``
 cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. The block synchronises each
-release on its own clock. While a domain is in reset, no port behind it accepts a transfer: every ready and every
-valid output is low, and ``csr_ack`` is low.
+release on its own clock. While a domain is in reset, no port behind it accepts a transfer. Every ready and every
+valid output is low, and ``csr_ack`` is low. The readies and valids on ``clk`` fall at the third ``clk`` edge
+after ``rst_n`` falls, and a request accepted before then is dropped like every request in flight.
 
 .. list-table::
    :header-rows: 1
@@ -661,4 +670,5 @@ valid output is low, and ``csr_ack`` is low.
      - Served normally, within the handshake bound above once both domains are out of reset
    * - L2 and MMU traffic after a core reset
      - The block starts with 16 credits and no walk outstanding, and sends its first fill or walk only after a
-       request misses
+       request misses. For about 131 ``clk`` cycles after the reset the TLB clears its second level, so a miss
+       in that time waits longer for its walk

@@ -165,6 +165,9 @@ We left out the following:
   for the ways.
 * The flush sweep, reserved ops and states, and the conditional update of the bank ECO.
 * Back-pressure on the response queue and a full replay queue. The 4 entries hold every request of a run.
+* The bank's wider rule for a request that waits for an MSHR, under which every younger request goes back into
+  the replay queue behind it, whatever its line. The model sends back only the younger requests to the waiting
+  request's own line, so it does not check the wider rule.
 * A replay whose line was evicted again before it reached M. The model keeps the rule for it (decision 3 below),
   but at this size the case cannot occur, since it needs a third MSHR and more waiting requests. A one-off run
   with 3 MSHRs, 5 replay entries and 5 requests, without the liveness pass, reached the case 31,563 times among

@@ -32,15 +32,16 @@ override, and the four banks are identical, so a bank does not know its own inde
    * - ``ccc_bank``
      - ``u_bank0`` to ``u_bank3``
      - One quarter of the lines: 4 ways of 64 sets in 16 data and 4 tag SRAMs, the lookup pipeline, 4 MSHRs,
-       a 16-entry replay queue, 2 write-back buffers, a response queue and one fill staging line
+       a 16-entry replay queue, 2 write-back buffers, an 8-entry response queue and one fill staging line
    * - ``ccc_tlb``
      - ``u_tlb``
      - A first level of 32 entries in flops, a second level of 512 entries in 4 SRAMs, and the walk port to
        the GPU MMU
 
-Every functional top port is registered at its pin, with the flop placed beside the pin. Between the top and a
-partition every signal is registered on both sides, and a ready that crosses a boundary comes straight from a
-flop.
+Every functional top port is registered at its pin, with the flop placed beside the pin. The one exception is
+``mmu_req_ready``, which goes straight into the hold logic of the MMU port's 2-entry request buffer, whose head
+is the output register. A ready seen a cycle late would send the head twice. Between the top and a partition
+every signal is registered on both sides, and a ready that crosses a boundary comes straight from a flop.
 
 Addressing
 ==========
@@ -90,16 +91,17 @@ A request takes the following stages when it hits and meets no contention.
      - Work
    * - P0
      - front end
-     - input skid register at the port pin
+     - input register at the port pin
    * - P1
      - front end
-     - surface match: 8 range compares against the stored base and limit, lowest enabled entry wins
+     - surface match (8 range compares against the stored base and limit, lowest enabled entry wins) into a
+       3-entry queue
    * - P2
      - front end
      - line index subtract, bank select
    * - X
      - crossbar
-     - round robin per bank over the four ports, transport to the bank's input register
+     - round robin per bank over the four ports, transport to the bank's ``req_*`` handshake
    * - I
      - bank
      - issue select (fill, then replay, then new), read address loaded into the SRAM pin registers
@@ -114,12 +116,19 @@ A request takes the following stages when it hits and meets no contention.
      - forward, field decode, insert, masked SRAM write, valid, dirty and LRU update, response formed
    * - O
      - bank, crossbar
-     - response queue, return crossbar, output register at the port pin
+     - 8-entry response queue in the bank, response buffer and round robin per port over the four banks and the
+       front end's error responses, output register at the port pin
 
-The planned hit latency is therefore 9 cycles from the handshake at the pin to ``rsp_valid`` at the pin,
-against the limit of 10 in the interface specification. The spare cycle is kept for a repeater stage on the
-crossbar in case placement needs one. A W stage follows M but is not on the response path. It holds the line written by M for one more
-cycle so that the request two behind can forward from it.
+Inside the bank a hit takes 5 cycles from the handshake at ``req_*`` to ``rsp_valid``. The hit latency is 9 cycles
+from the handshake at the pin to ``rsp_valid`` at the pin, against the limit of 10 in the interface specification.
+The spare cycle is kept for a repeater stage on the crossbar in case placement needs one. A request that matches no
+enabled surface leaves P2 as an error response and is answered in 4 cycles. A W stage follows M but is not on the
+response path. It holds the line written by M for one more cycle so that the request two behind can forward from
+it.
+
+The front end's ready comes from a flop, so a request accepted at the pin reaches P1 a cycle later, and the
+3-entry queue takes the requests that were already on their way when P2 stopped. The surface match is made in the
+cycle after the handshake, so a later register write never changes the mapping of a request already accepted.
 
 Each bank looks up one request per cycle, with no bubble, including back-to-back WRITEs to one line. With four
 ports each sending to its own bank, the block completes four lookups per cycle.
@@ -149,8 +158,9 @@ request one ahead writes. We assume the read returns the old word on that shared
 
 The line-match bits are computed at C, so only the 3:1 mux, the 64:1 field decode and the insert sit in the M
 loop. The insert feeds the response and the forwarding registers, while the SRAM write already has its data.
-The same forwarding applies to a victim line, since the victim may have been written by one of the two requests
-ahead.
+The match compares the set and the way that the op reads, its hit way or, for a FILL or allocate op, its
+victim's way, with those that the two ops ahead wrote. A victim is therefore forwarded like a hit, since it may
+have been written by one of the two requests ahead.
 
 Tag SRAM slot
 -------------
@@ -167,34 +177,50 @@ the op at M applied.
 Victims
 -------
 
-Victims are chosen at C, only for allocating ops, so no way is ever pending. An invalid way is taken first (the
-lowest-numbered one). Otherwise the least recently used way is taken, and the replacement order is the bank's
-choice (true LRU or tree pseudo-LRU), provided the most recently used way is never the victim. The victim's line
-is way-selected into the C register, forwarded at M like any other line, and written to a write-back buffer at M
-if it is dirty.
+Victims are chosen at C, only for allocating ops, so no way is ever pending. The lowest-numbered invalid way is
+taken first. Otherwise a tree pseudo-LRU of 3 bits per set chooses, read with the pending update of the op at M
+applied, so the most recently used way is never the victim. The victim's line is way-selected into the C
+register, forwarded at M like any other line, and written to a write-back buffer at M if it is dirty.
 
-A served request that hits, a FILL and an allocation make the way most recently used. A READ never sets dirty. A WRITE or
-CLEAR_LINE sets it, even when no state changes. A FILL installs a clean line and an allocate op a dirty one, since
-its zeros must reach L2.
+A served request that hits, a FILL and an allocation make the way most recently used. A READ never sets dirty. A
+WRITE or CLEAR_LINE sets it, even when no state changes. A FILL installs a clean line and an allocate op a dirty
+one, since its zeros must reach L2.
 
 Misses, MSHRs and replay
 ------------------------
 
 The bank never stalls after issue. Stage I issues a request only when it can reserve everything that the request
-may need downstream, which is a response slot, a replay slot and, for an allocating op, a write-back buffer.
+may need downstream, which is a response slot, an entry in the 16-entry replay queue and, for a FILL or an
+allocate op, a write-back buffer. A FILL takes the buffer even if its victim turns out clean, and returns it at
+M.
 
-A READ or WRITE that misses at M takes one of 4 MSHRs and goes into the 16-entry replay queue. A CLEAR_LINE that
-misses also takes an MSHR, but sends no fill request, and goes back through the replay queue as an allocate op.
-A later request to a line that holds an MSHR joins the replay queue behind the requests already waiting on it,
-so requests to one line complete in their arrival order at the bank, while requests to other lines pass.
+A request takes its replay entry when it issues and keeps it until its response. Entries stay in arrival order,
+stage I replays the oldest entry that may issue, and a replay that misses again keeps its entry and its place.
+The entry also holds the request's miss flag, which is taken from its first lookup.
 
-A miss that finds no free MSHR waits in its replay slot until one is freed. New issue stops until it has one,
-and later requests to its line queue behind it.
+A READ or WRITE that misses at M takes one of 4 MSHRs and waits in its entry. A CLEAR_LINE that misses also takes
+an MSHR, but sends no fill request, and replays as the MSHR's allocate op. A later request to a line that holds
+an MSHR waits behind the requests already waiting on it, so requests to one line complete in their arrival
+order at the bank, while requests to other lines pass.
+
+A miss that finds no free MSHR waits in its entry until one is freed, and then takes it. A CLEAR_LINE waits the
+same way and becomes the allocate op of the MSHR that it gets. While any request waits for an MSHR, stage I takes
+no new request, and every younger request that reaches C, new or replayed, goes back into the replay queue behind
+it, whatever its line. We need this wider rule because a line can be evicted twice while an older request to it
+waits, and the requests to that line must still complete in arrival order.
 
 A returned fill enters at I as a FILL op and installs the line at M. After a FILL or an allocate op issues,
 stage I issues only fills and replays until every request waiting on that MSHR has issued, including those that
-reach M up to the FILL's own M stage. New requests follow them. The MSHR is freed once the last of them has
-issued.
+reach M up to the op's own M stage. New requests follow them.
+
+An MSHR is freed only when its FILL or allocate op has passed M and no request refers to it, including requests
+in flight. Freeing it once the last waiting request has issued is too early, because after a faulted fill a
+waiter still in flight would then start a new fill instead of getting the error flag. The bank frees it at the M
+stage of its FILL or allocate op, by which time the waiting requests are marked ready to replay and new requests
+are held.
+
+A replay that misses because its line was installed and then evicted again re-arms the line's MSHR, for a new
+fill, or for a new allocate op when the replay is a CLEAR_LINE.
 
 Write-backs and ordering
 ------------------------
@@ -202,7 +228,8 @@ Write-backs and ordering
 A dirty victim waits in one of the 2 write-back buffers while the miss-address unit translates its address.
 It then goes to the memory engine on the 128-bit write-back lane in two beats, low half first, and the
 handshake of its last beat is its entry into the engine's write-back queue. A write-back whose translation
-faults is dropped, its buffer is freed and ``wb_fault`` pulses.
+faults is dropped with its data, its buffer is freed and ``wb_fault`` pulses. A later fill of the line then
+returns the older copy, which is that of an older write-back of the line still pending, or else L2's.
 
 Two ordering rules hold in the bank, both by line compare against the bank's own pending write-backs:
 
@@ -221,35 +248,52 @@ Translation
 The bank sends ``{kind, sid, line_upper, slot}`` to its miss-address unit, where the slot is an MSHR for a fill
 and a buffer for a write-back. The unit registers it, adds the surface's control base to the line index in the
 43-bit ``va[47:5]`` space and sends the page number to its TLB port, with the slot and the line offset as an
-opaque tag. The TLB's result comes back to the bank as ``{slot, fault, pa}``, always accepted. A fault on a fill
-answers every request waiting on that MSHR with the error flag and frees it, and the line is not installed.
+opaque tag. The TLB's result comes back to the bank as ``{slot, fault, pa}``, always accepted.
+
+A fill whose translation faults sends no fill request. It issues at I as a FILL that installs nothing and takes
+neither the tag slot nor a write-back buffer, and the FILL's issue rule applies. The waiting requests replay
+behind it and are answered at M, in arrival order, with state 0 and the error and miss flags, and the MSHR is
+then freed.
 
 Responses
 ---------
 
-The bank's response queue drains to the return crossbar with a ready. The return crossbar picks, for each ROP
-port, among the four banks and the front end's own error responses in round robin, so a port takes at most one
-response per cycle. Responses from one bank to one port leave in the order in which the bank formed them.
+The bank's 8-entry response queue drains to the return crossbar with a ready. The return crossbar picks, for
+each ROP port, among the four banks and the front end's own error responses in round robin, so a port takes at
+most one response per cycle. Responses from one bank to one port leave in the order in which the bank formed
+them.
 
 TLB
 ===
 
-The TLB partition has one lookup port per bank. Its first level is a fully associative table in flops, compared
-on all four ports at once, with 32 entries planned and 24 to 48 accepted after trial synthesis. The vpn is
-registered before the compare and the hit vector after it, and a hit answers with a fixed latency.
+The TLB partition has one lookup port per bank. Its first level is a fully associative table of 32 entries in
+flops, compared on all four ports at once and replaced first in, first out. In trial synthesis the partition
+mapped to 20,393 ASAP7 cells with 32 entries, 16,751 with 24 and 27,648 with 48, so we keep 32, the count
+nearest the plan's 19,000. The vpn is registered before the compare and the hit vector after it, and a hit
+returns its result 3 cycles after the lookup handshake.
 
 First-level misses go one at a time to the second level, 128 sets of 4 ways in four 128x64 SRAMs indexed by
-``vpn[6:0]``, and second-level misses to the MMU. At most four walks are outstanding. Concurrent misses to one
-page share one walk. A valid PTE is installed in both levels. A faulting PTE answers every request waiting on
-that page with a fault and is not cached. A lookup port's ready is low while that port's previous miss is
-pending.
+``vpn[6:0]``, and a second-level lookup takes 6 cycles. It fills the first invalid way, else the way of a
+rotating counter. Second-level misses go to the MMU, with at most four walks outstanding, and concurrent misses
+to one page share one walk. A valid PTE is installed in both levels. A faulting PTE answers every lookup waiting
+on that page with a fault and is not cached.
+
+Each lookup port has two miss entries. Its ready falls in the cycle after a miss and rises again when both
+entries are answered. A hit can pass an earlier miss, so results on one port are not in lookup order, and each
+carries its lookup's tag.
+After a core reset every lookup ready stays low for about 131 cycles while the second level is swept invalid.
+
+The flush invalidates the TLB through ``inval_req``. Every lookup ready falls, pending misses and walks finish,
+the first level is cleared and the 128 sets of the second level are written with zeros, which takes 129 cycles.
+``inval_done`` is then high for as long as ``inval_req`` is, and falls one cycle after it.
 
 Top units
 =========
 
 The front ends hold the match copy of the surface table, with each entry's limit (base plus size) computed when
-the entry is written. A request that matches no enabled surface is answered by its front end with the error
-flag and never reaches a bank.
+the entry is written. Each front end compares a request against the base and the limit of all 8 entries, which
+makes 64 range comparators in the four of them. A request that matches no enabled surface is answered by its
+front end with the error flag and never reaches a bank.
 
 The crossbar selects, for each bank, one of the four ports in round robin at the west end of the spine, beside
 the front ends, so only the selected request crosses the spine. Requests from one port to one bank stay in
@@ -266,9 +310,13 @@ queue, the arbiter, the credit counter and a return buffer. The two west banks s
 merged in the spine with a lock over both beats.
 
 * The head of the fill queue asks the arbiter only when no queued write-back has its address, including one
-  entering in the same cycle. A held fill does not count as waiting.
-* When fills and write-backs both wait, the arbiter alternates. Its alternation flop toggles only on a send.
-* A request is sent only with a credit in hand.
+  entering in the same cycle. A held fill never counts as waiting.
+* When fills and write-backs both wait, the arbiter sends the side that its alternation flop points at. After
+  every send the flop points at the other side, whether or not that side was waiting. This holds in both
+  revisions, because with a held fill counted as waiting the base arbiter stalls on the fill side just as the
+  ECO arbiter does by fill priority.
+* A request is sent only with a credit in hand, and L2 returns a credit for every request that it serves, fill
+  or write-back.
 * The return buffer holds one 256-bit line for each of the 16 fills that can be outstanding (4 banks of 4
   MSHRs). A returning fill is written into its line by ``mem_rsp_id``, and each bank's line drains to its
   128-bit fill lane in two beats.
@@ -297,14 +345,17 @@ performed, and the flush controller then:
 #. raises every bank's ``flush_req`` and waits for every ``flush_done``. Each bank first lets its replay queue
    and MSHRs drain as in normal operation, then writes back every dirty line and invalidates every line, and
    reports done when the last beat of its last write-back has been accepted,
-#. waits until the engine's queues and return buffer are empty, so every write-back has been sent on the memory
-   port,
+#. waits until the engine's write-back queue is empty, so every write-back has been sent on the memory port,
 #. raises the TLB's ``inval_req`` and waits for ``inval_done``, which invalidates both levels once no walk is
    outstanding,
 #. clears ``FLUSH_BUSY`` and raises the ROP readies again.
 
 While the flush runs, L2 and the MMU go on serving the block, and registers can be read and written. Because the
 TLB is invalidated only here, the driver must flush after changing the page mapping of a control surface.
+
+The flush is complete once the banks and the engine's write-back queue are empty, even though L2 may still hold a
+posted write-back. L2 serves one address in arrival order, so a later fill of that line returns the written
+data.
 
 A surface entry's fields can be written only while the entry is disabled. The driver's sequence to change a
 surface is therefore: disable, flush, rewrite, enable. The flush in that sequence makes sure that no line,
@@ -317,11 +368,14 @@ Resets
 and ``reg_rst_n`` on ``reg_clk`` with a two-flop synchroniser and passes the synchronised core reset to the
 partitions on their ``rst_n`` ports. Every flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. No port accepts a transfer while the logic behind it is in reset, so every ready is held low
-and every valid and acknowledge output is held low.
+and every valid and acknowledge output is held low. The readies and valids fall at the third ``clk`` edge after
+``rst_n`` falls (two synchroniser flops and the port flop). A request accepted in that window is dropped, like
+everything else in flight at a core reset.
 
 A core reset alone clears every ``clk`` flop, including the register values, the surface table, tag valid bits,
 MSHRs, queues and the credit counter, which restarts at 16. The register side keeps running, but the
-acknowledge level is held low, so an access waits and is performed once the core leaves reset. Dirty lines and
+acknowledge level is held low. An access acknowledged before the reset is not repeated, and one still waiting is
+performed once the core leaves reset. Dirty lines and
 requests in flight are lost. A core reset is also a reset of both links, so L2 and the MMU drop this block's
 outstanding requests while ``rst_n`` is low, as the integration notes require.
 
@@ -360,8 +414,9 @@ Memories
      - 16.72 x 21.6
      - 1.5
 
-Every macro has its pins on M4 on one vertical edge. Only typical views exist, so the macros carry a 10% derate
-at both corners. That puts clock-to-output at 240 ps (218 ps before derate) and setup and hold at 55 ps (50 ps).
+Every macro has its pins on M4 on one vertical edge. Only typical views exist, so the macros carry a 10% derate,
+early and late, at both corners, and their setup check is derated by 10% as well. That puts clock-to-output at
+196 to 240 ps (218 ps before derate) and setup at 55 ps (50 ps). Hold is timed at 50 ps.
 The regfile and 128x64 simulation models that ship with the platform are wrong or empty, so the project keeps
 its own, written from their Liberty and LEF. The SRAMs, clock gates and synchronisers are used only through
 their wrappers, and the tag and TLB wrappers assert that no read and write fall in one cycle.
@@ -370,11 +425,13 @@ Clocks and timing budgets
 =========================
 
 ``clk`` runs at 941 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps, which leaves 913 ps for
-clock-to-output, logic, wire and setup at the slow corner, with 5% OCV on cells and nets on top. An ASAP7 gate
-at SS costs about 30 ps with its wire, so a stage holds about 25 to 30 gate levels, fewer where wires are long. ``reg_clk``
-runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request and acknowledge
-levels, through two-flop synchronisers, with address, write data and read data held stable while they are
-sampled, and the two reset synchronisers.
+clock-to-output, logic, wire and setup at the slow corner, with 5% OCV on cells and nets on top. An ASAP7 gate at
+SS costs about 30 ps with its wire, so a stage holds about 25 to 30 gate levels, fewer where wires are long.
+``reg_clk`` runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request and
+acknowledge levels, through two-flop synchronisers, with address, write data and read data held stable while they
+are sampled, and the two reset synchronisers. Each crossing, the held address, write data and read data included,
+is bounded to one core period (941 ps) without clock latency, so the synchroniser keeps nearly a whole cycle to
+resolve, and its hold check is dropped.
 
 Port budgets
 ------------
@@ -409,8 +466,19 @@ clock-to-output (outputs) plus the wire between the pin and the register.
      - 5,472
 
 The tightest is the memory port. A pin register's clock-to-output is about 70 ps at SS, so 395 ps leaves over
-300 ps for the wire to an east-edge pin, which is why every port is registered at its pin. Partition port budgets
-are set from the placed top. Flat timing across the hierarchy is checked by the project's own script.
+300 ps for the wire to an east-edge pin, which is why every port is registered at its pin. ``mmu_req_ready`` has
+the MMU port's 443 ps for its wire and the request buffer's hold logic.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every top output is loaded with 10 fF. The scan ports have
+100 ps outside, because the test controller is expected to register the chain ends at its pins beside the south
+edge.
+
+Every port of a partition meets a register in the top across the spine. Outside the partition such a path sees
+about 60 ps of clock-to-output or 40 ps of setup at the top's register, up to 300 ps of spine wire and about 70 ps
+of skew between the top's registers and the partition's tree, about 430 ps in all. We give that side 470 ps on
+every partition input and output (0 ps minimum), in both modes, which leaves the partition 443 ps of the 913 ps.
+Partition inputs are driven by the same buffer, and partition outputs are loaded with 4 fF. Flat timing across the
+hierarchy is checked by the project's own script.
 
 SRAM clock advance
 ------------------
@@ -418,13 +486,13 @@ SRAM clock advance
 Hold at the macro inputs is met by clocking each bank's and the TLB's SRAMs ahead of their registers, not by
 thousands of hold buffers. The advance is set at the fast corner, where it is smallest, because buffer delays
 there are about half of those at SS. At FF a pin register launches in about 30 ps (the LVT flop's clock-to-output
-at 0.77 V), and the macro needs 55 ps of hold, 8 ps of uncertainty and our 10 ps margin. The advance at FF must
-therefore be at least about 55 + 8 + 10 - 30 = 43 ps, and it becomes about twice that, some 80 to 90 ps, at SS.
-The clock-tree run reports the advance at both corners.
+at 0.77 V), and the macro needs 50 ps of hold, 8 ps of uncertainty and our 10 ps margin. The advance at FF must
+therefore be at least about 50 + 8 + 10 - 30 = 38 ps, say 40 ps, and it becomes about twice that, some 80 ps, at
+SS. The clock-tree run reports the advance at both corners.
 
-The advance costs setup on every path into a macro. At SS such a path must arrive by about 913 - 85 - 55 = 773 ps
+The advance costs setup on every path into a macro. At SS such a path must arrive by about 913 - 80 - 55 = 778 ps
 after the register clock, which is easy for a pin register beside the pin, and is the budget that the bank ECO's
-write-enable path must meet (ECO provisions). The macro outputs gain the same 85 ps, which pays for the 240 ps
+write-enable path must meet (ECO provisions). The macro outputs gain the same 80 ps, which pays for the 240 ps
 clock-to-output ahead of the way select.
 
 The top's clock tree is balanced to the partitions' internal insertion delay. Flops and clock buffers are LVT,
@@ -489,10 +557,44 @@ widen the die by the same amount.
 
 The top row is 120 + 4 + 76 + 4 + 120 = 324 um and the bottom row 36 + 4 + 120 + 4 + 120 + 4 + 36 = 324 um,
 with plain channels of 4 um (the limit is 8). Two rows of 103.68 um leave 44.64 um of the 252 um height for the
-spine. The area outside the partitions is about 24,000 um2. The top's own logic, about 13,000 cells plus the return
-buffer (whose 4,096 bits of scan flops alone take about 1,500 um2), fits easily, so the top's size is set by the
-partitions and by the spine's routing, not by its cells. The return buffer is placed in the east tile (3,732 um2)
-and the east end of the spine.
+spine. The area outside the partitions is about 24,000 um2.
+
+The plan gave the top 13,000 cells of its own. Synthesis maps the top's own logic to about 33,600 ASAP7 cells,
+mainly because of the 64 range comparators of the surface match and the return buffer that the second review
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Top unit
+     - Cells (ASAP7 mapping)
+   * - Front ends, 4 x 2,600
+     - 10,400
+   * - Return buffer
+     - 8,462
+   * - Miss-address units, 4 x 990
+     - 3,960
+   * - Write-back queue
+     - 3,383
+   * - Surface match table
+     - 1,830
+   * - Return crossbar
+     - 1,606
+   * - Fill queue
+     - 1,196
+   * - Crossbar
+     - 980
+   * - Other units (register block, control-base table, flush control, MMU port)
+     - about 1,800
+   * - Total
+     - about 33,600
+
+At 0.16 um2 a cell that is about 5,400 um2, or about 11,200 um2 at 48%, so the top still fits in the area
+outside the partitions, but its cells now take about half of it, much of it in the spine that carries the long
+routes. The return buffer alone, with its 4,096 bits of scan flops, is about 1,900 um2 of cells, so it fills the
+east tile (3,732 um2) and runs into the east end of the spine. The top's first placement and global route show
+whether the spine must grow.
 
 Bank height and mirroring
 -------------------------
@@ -556,8 +658,8 @@ Power
 =====
 
 Partitions have a grid up to M6 with their supply pins on M6. The top adds M7 straps and an M8/M9 mesh fed from
-bumps on a square grid of at most 50 um per rail, each given to sign-off as points across its pad on the M9
-straps.
+bumps on a square grid of 50 um per rail, with the two rails offset by half a pitch. Each bump is a 16 um pad on
+the nearest M9 strap of its rail and is given to sign-off as 5 points along that strap.
 
 Static IR drop may be at most 3% per rail, 18.9 mV at 0.63 V. The drops of the levels add along the path from
 bump to cell, so the budget is shared out as 0.5% (3.15 mV) in each partition and 2.5% (15.75 mV) at the top. The
@@ -570,6 +672,8 @@ Scan and test
 =============
 
 Scan is full. Every flop becomes a scan flop, and every clock gate is an ICG whose test enable is ``scan_en``.
+The top gates the clocks of the return-buffer lines, both surface-table copies, the fill and write-back queue
+entries and the ``mem_req_data`` register, which load rarely and hold for many cycles.
 Each partition has 4 chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has 4 of its own. At the
 top pins, bank k uses ``scan_in[4k+3:4k]``, the TLB ``scan_in[19:16]`` and the top's own chains ``[23:20]``, of
 which chain 23 is the ``reg_clk`` chain. No chain mixes clock domains, and none ends on a synchroniser's first
@@ -593,13 +697,15 @@ flag, passes ops and flags through the top unchanged, and leaves spare cells and
 
 The ECO puts the M loop and the write enable in series. The forwarded line goes through the field decode and a
 compare with clear into an AND gate on the target macro's write enable, which is captured at the end of M by a
-macro clocked early. The base keeps that enable as a gated term in M, so the ECO adds one AND input, and keeps
-at least 40 ps of slack on the M loop and on the write-enable path. Those two figures do not bound the series
+macro clocked early. In the base each macro's write enable is already the AND, in M, of its way select and the
+op's write enable, both registered at C, so the ECO adds one term to that AND. The base keeps at least 40 ps of
+slack on the M loop and on the write-enable path. Those two figures do not bound the series
 path, so before RTL freeze the patched bank RTL is placed on the base floorplan and timed, and the series path,
 from the M-stage line registers through decode and compare to the farthest macro's write enable with the macro
 setup and clock advance counted, must keep at least 40 ps of slack at SS.
 
 The top ECO changes the arbiter to give fills priority until the write-back queue holds three entries, and then
 alternate. The base already provides the queue count, the alternation flop and the fill head's eligibility, and
-leaves spare cells beside the arbiter. A fill that is held behind a write-back of its line does not count as
-waiting, so fill priority cannot lock out the write-back it waits for.
+leaves spare cells beside the arbiter. A fill that is held behind a write-back of its line never counts as
+waiting, so fill priority cannot lock out the write-back it waits for, and the alternation flop keeps pointing at
+the other side after every send.
