@@ -14,7 +14,7 @@ module ccc_csr_driver (
 
   import ccc_ref_model::*;
 
-  // The acknowledge follows the request within 8 cycles; two more cover the pin sampling on each side
+  // 8 cycles to the acknowledge, plus the pin registers
   localparam int ACK_BOUND = 10;
   localparam int TIMEOUT = 50;
 

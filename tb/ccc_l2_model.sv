@@ -27,7 +27,7 @@ module ccc_l2_model (
     longint     arrived;
   } fill_t;
 
-  // Settings, changed by the test between phases
+  // Test settings
   int fill_latency_min;
   int fill_latency_max;
   int credit_latency_min;

@@ -21,10 +21,12 @@ module ccc_mmu_model (
     longint    due;
   } walk_t;
 
-  // Settings, changed by the test between phases
+  // Test settings
   int latency_min;
   int latency_max;
   int ready_percent;
+  int slow_latency;
+  bit slow_page [bit [35:0]];
 
   walk_t  walks [$];
   longint last_due;
@@ -44,6 +46,7 @@ module ccc_mmu_model (
     latency_min = 4;
     latency_max = 30;
     ready_percent = 85;
+    slow_latency = 300;
     last_due = 0;
     reset_cycles = 0;
     walk_count = 0;
@@ -73,6 +76,8 @@ module ccc_mmu_model (
     if (model.trace)
       $display("%0d MMU walk slot %0d vpn %h", cycle, walk.slot, walk.vpn);
     walk.due = cycle + longint'(random.range(latency_min, latency_max));
+    if (slow_page.exists(walk.vpn))
+      walk.due = cycle + longint'(slow_latency);
     if (walk.due <= last_due)
       walk.due = last_due + 1;
     last_due = walk.due;
@@ -97,7 +102,7 @@ module ccc_mmu_model (
       if (judge && mmu_req_valid && mmu_req_ready)
         take_walk();
 
-      // Bits other than valid and the frame number carry noise
+      // Noise outside valid and ppn
       if (walks.size() != 0 && walks[0].due <= cycle) begin
         bit [63:0] pte;
         bit fault;

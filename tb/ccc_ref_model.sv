@@ -1,7 +1,7 @@
 // Reference model of the ports, used by the testbench as its scoreboard
 package ccc_ref_model;
 
-  // Ops, states and flags as seen at the ROP ports
+  // ROP codes
   localparam bit [3:0] OP_READ        = 4'd0;
   localparam bit [3:0] OP_WRITE       = 4'd1;
   localparam bit [3:0] OP_CLEAR_LINE  = 4'd2;
@@ -24,7 +24,7 @@ package ccc_ref_model;
   localparam bit [31:0] STATUS_IGNORED  = 32'h2;
   localparam bit [31:0] STATUS_WB_FAULT = 32'h4;
 
-  // Expectation codes for the error and miss flags
+  // Flag expectations
   localparam int EXPECT_CLEAR  = 0;
   localparam int EXPECT_SET    = 1;
   localparam int EXPECT_EITHER = 2;
@@ -59,7 +59,7 @@ package ccc_ref_model;
     endfunction
   endclass
 
-  // Page mapping of the MMU model: a fixed bijection on the low 28 bits after folding the high 8
+  // MMU page mapping
   function automatic bit [27:0] page_frame(bit [35:0] vpn);
     bit [27:0] folded;
     folded = vpn[27:0] ^ {vpn[35:28], 20'h0};
@@ -75,7 +75,7 @@ package ccc_ref_model;
     mix *= 64'hBF58476D1CE4E5B9;
     mix ^= mix >> 32;
     if (mix[63:60] == 0)
-      return 4'(5 + mix[15:8] % 8'd11);
+      return 4'(5 + int'(mix[15:8]) % 11);
     return 4'(mix % 64'd5);
   endfunction
 
@@ -108,7 +108,7 @@ package ccc_ref_model;
     bit   [3:0]  rsp_flags;
   } request_t;
 
-  // One entry of a tile's history: a request, or an observed fill (request = -1)
+  // Tile history entry (request -1 for a fill)
   typedef struct {
     int       request;
     int       port;
@@ -142,19 +142,19 @@ package ccc_ref_model;
     bit        trace;
     longint    now;
 
-    // Surface table as the registers hold it
+    // Surface table
     bit        surface_enable [8];
     bit [33:0] surface_base [8];
     bit [25:0] surface_size [8];
     bit [42:0] surface_cbase [8];
     bit        ignored_flag;
 
-    // MMU and L2 state shared with their models
+    // Shared MMU and L2 state
     bit        fault_page [bit [35:0]];
     bit [35:0] frame_owner [bit [27:0]];
     bit [255:0] image [bit [34:0]];
 
-    // Requests and their checking state
+    // Requests
     request_t  requests [$];
     int        outstanding [4][bit [7:0]];
     int        port_order [bit [36:0]][$];
@@ -164,20 +164,20 @@ package ccc_ref_model;
     line_info_t lines [bit [34:0]];
     int        fill_event_count;
 
-    // Presence of lines in the cache, only where it is certain
+    // Certain cache presence
     presence_t presence [bit [28:0]];
     int        first_request [bit [28:0]];
     bit        set_members [bit [7:0]][bit [28:0]];
     bit        flush_window;
     bit [28:0] window_keys [$];
 
-    // Statistics for scenario checks
+    // Statistics
     int        responses;
     int        misses_seen;
     int        remiss_behind_writeback;
     int        resolutions_by_search;
 
-    // Scratch space of the order search
+    // Order search scratch
     event_t    search_events [$];
     bit [63:0] search_pred [64];
     bit        search_seen [bit [67:0]];
@@ -189,7 +189,7 @@ package ccc_ref_model;
         $display("BENCH FAIL cycle %0d: %s", now, text);
     endfunction
 
-    // ---------------------------------------------------------------- registers
+    // Registers
 
     function void reset_registers();
       for (int i = 0; i < 8; i++) begin
@@ -201,7 +201,7 @@ package ccc_ref_model;
       ignored_flag = 0;
     endfunction
 
-    // Mirror a performed register write; returns 1 when the write is one that the block ignores
+    // Register write mirror, 1 when ignored
     function bit register_write(bit [15:0] addr, bit [31:0] data);
       int entry;
       bit [15:0] field;
@@ -235,7 +235,7 @@ package ccc_ref_model;
       return 0;
     endfunction
 
-    // Expected read value of a surface register or an unmapped address
+    // Expected register value
     function bit [31:0] register_value(bit [15:0] addr);
       int entry;
       bit [15:0] field;
@@ -254,7 +254,7 @@ package ccc_ref_model;
       endcase
     endfunction
 
-    // ---------------------------------------------------------------- addressing
+    // Addressing
 
     function bit decode(bit [47:0] va, output bit [2:0] sid, output bit [25:0] line,
                         output bit [35:0] vpn, output bit [34:0] pa);
@@ -292,7 +292,7 @@ package ccc_ref_model;
       return fault_page.exists(vpn) && fault_page[vpn];
     endfunction
 
-    // ---------------------------------------------------------------- L2 image
+    // L2 image
 
     function bit [255:0] image_line(bit [34:0] pa);
       if (!image.exists(pa))
@@ -320,7 +320,7 @@ package ccc_ref_model;
         candidates[{pa, 6'(t)}] = 16'h1 << data[4*t +: 4];
     endfunction
 
-    // ---------------------------------------------------------------- requests
+    // Requests
 
     function bit tag_free(int port, bit [7:0] tag);
       return !outstanding[port].exists(tag);
@@ -348,7 +348,7 @@ package ccc_ref_model;
       return first;
     endfunction
 
-    // Oldest request of a port still unanswered, for timeouts
+    // Oldest unanswered request
     function string oldest(int port);
       int first;
       first = -1;
@@ -387,7 +387,7 @@ package ccc_ref_model;
       r.rsp_flags = 0;
       r.mapped = decode(r.va, r.sid, r.line, r.vpn, r.pa);
 
-      // Requests refused whatever the cache holds
+      // Refused requests
       r.refused = !r.mapped || r.op > OP_CLEAR_LINE || (r.op == OP_WRITE && r.state > LAST_STATE);
       if (r.refused)
         r.expect_error = EXPECT_SET;
@@ -398,7 +398,7 @@ package ccc_ref_model;
       if (error_override != EXPECT_MODEL)
         r.expect_error = error_override;
 
-      // Miss flag, where the cache's content is certain
+      // Miss flag where certain
       key = {r.sid, r.line};
       set = r.line[7:0];
       r.expect_miss = EXPECT_EITHER;
@@ -537,7 +537,7 @@ package ccc_ref_model;
         presence[key].complete_cycle = cycle;
       end
 
-      // A request answered with an error leaves no trace in the tiles
+      // Errors leave the tiles alone
       for (int t = 0; t < 64; t++) begin
         bit [40:0] tile_key;
         if (r.op != OP_CLEAR_LINE && t != int'(r.tile))
@@ -553,7 +553,7 @@ package ccc_ref_model;
       end
     endfunction
 
-    // ---------------------------------------------------------------- memory port
+    // Memory port
 
     function void fill_observed(bit [34:0] pa, bit [1:0] bank, longint cycle);
       bit [255:0] data;
@@ -572,7 +572,7 @@ package ccc_ref_model;
       lines[pa].fills++;
       data = image_line(pa);
 
-      // A fill behind a write-back of its own line, asked for before that write-back arrived
+      // Re-miss behind its own write-back
       oldest_waiting = -1;
       for (int t = 0; t < 64; t++) begin
         bit [40:0] key;
@@ -615,7 +615,7 @@ package ccc_ref_model;
       image[pa] = data;
     endfunction
 
-    // ---------------------------------------------------------------- serial order
+    // Serial order
 
     function bit event_responded(event_t e);
       if (e.request < 0)
@@ -631,7 +631,7 @@ package ccc_ref_model;
       return e.request < 0 ? e.responded : requests[e.request].responded;
     endfunction
 
-    // One event applied to one value of its tile
+    // One event on one value
     function bit apply(event_t e, bit [3:0] value, output bit [3:0] next);
       request_t r;
       next = value;
@@ -649,9 +649,12 @@ package ccc_ref_model;
           next = 0;
           if (e.tile != int'(r.tile))
             return 1;
-          if (r.rsp_flags[FLAG_MISS])
-            return r.rsp_state == value || r.rsp_state == 0;
-          return r.rsp_state == value;
+
+          // A CLEAR_LINE that allocated returns clear. It may allocate even after a first lookup that hit, when
+          // its line is evicted while it waits in the replay queue, so only a certain hit must return the old state.
+          if (r.expect_miss == EXPECT_CLEAR)
+            return r.rsp_state == value;
+          return r.rsp_state == value || r.rsp_state == 0;
         end
         default:
           return r.rsp_state == value;
@@ -770,7 +773,7 @@ package ccc_ref_model;
       end
     endfunction
 
-    // ---------------------------------------------------------------- flush, reset, checks
+    // Flush, reset, checks
 
     function void flush_begin();
       flush_window = 1;
@@ -807,19 +810,19 @@ package ccc_ref_model;
       reset_registers();
     endfunction
 
-    // Retire the control lines of a surface whose mapping is about to change
+    // Surface about to be remapped
     function void retire_surface(int sid);
       foreach (lines[pa])
         if (lines[pa].sid == 3'(sid))
           lines[pa].retired = 1;
     endfunction
 
-    // A line whose write-back will be dropped is left out of comparisons until it is known to be gone
+    // Line whose write-back will be dropped
     function void line_losing(bit [34:0] pa);
       lines[pa].lost = 1;
     endfunction
 
-    // A line whose write-back was dropped holds what L2 holds
+    // Line whose write-back was dropped
     function void line_lost(bit [34:0] pa);
       bit [255:0] data;
       lines[pa].lost = 0;

@@ -4,7 +4,7 @@ module ccc_tb;
 
   import ccc_ref_model::*;
 
-  // Surfaces used by the tests; surface 2 overlaps the upper half of surface 0 and runs past it
+  // Test surfaces, 2 overlapping 0
   localparam bit [33:0] SURFACE_BASE [4] = '{34'h0_0000_4000, 34'h2_0003_0000, 34'h0_0000_4800, 34'h0_0100_0000};
   localparam bit [25:0] SURFACE_SIZE [4] = '{26'd4096, 26'd2048, 26'd4096, 26'h10_0000};
   localparam bit [42:0] SURFACE_CBASE [4] = '{43'h000_0010_0000, {11'h5A3, 32'h0040_0000},
@@ -13,7 +13,7 @@ module ccc_tb;
 
   localparam int WATCHDOG_CYCLES = 100000;
 
-  // ------------------------------------------------------------------ clocks and resets
+  // Clocks and resets
 
   real    period_ns;
   logic   clk = 0;
@@ -37,7 +37,7 @@ module ccc_tb;
     end
   end
 
-  // The register clock runs at 10 ns with a phase of its own
+  // Register clock, own phase
   initial begin
     #3.7;
     forever #5 reg_clk = ~reg_clk;
@@ -46,7 +46,7 @@ module ccc_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // ------------------------------------------------------------------ DUT
+  // DUT
 
   logic         rop_req_valid [4];
   logic         rop_req_ready [4];
@@ -125,7 +125,7 @@ module ccc_tb;
     .csr_rdata      (csr_rdata)
   );
 
-  // ------------------------------------------------------------------ models and drivers
+  // Models and drivers
 
   ccc_rop_driver #(.PORT(0)) u_rop0 (
     .clk(clk), .judge(judge), .cycle(cycle),
@@ -170,12 +170,12 @@ module ccc_tb;
     .csr_ack(csr_ack), .csr_rdata(csr_rdata)
   );
 
-  // ------------------------------------------------------------------ checks while in reset
+  // Checks while in reset
 
   int core_reset_cycles = 0;
   int register_reset_cycles = 0;
 
-  // Once a reset has acted, no port is ready and nothing is sent
+  // Ports closed during reset
   always @(posedge clk) begin
     core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
     if (judge && core_reset_cycles > 6)
@@ -193,7 +193,7 @@ module ccc_tb;
       model.fail("register port acknowledges during a reset");
   end
 
-  // ------------------------------------------------------------------ port helpers
+  // Port helpers
 
   function automatic void rop_push(int port, bit [3:0] op, bit [3:0] state, bit [47:0] va, int gap = 0,
                                    int expect_error = EXPECT_MODEL, int expect_miss = EXPECT_MODEL);
@@ -243,7 +243,7 @@ module ccc_tb;
     return u_rop0.idle() && u_rop1.idle() && u_rop2.idle() && u_rop3.idle();
   endfunction
 
-  // Requests are pushed between clock edges, so that every driver sees them at the same edge
+  // Requests are pushed between edges, so that every driver sees them at the same edge
   task automatic sync();
     @(negedge clk);
   endtask
@@ -293,7 +293,7 @@ module ccc_tb;
     return 4'(random.range(0, 4));
   endfunction
 
-  // ------------------------------------------------------------------ register helpers
+  // Register helpers
 
   task automatic reg_write(bit [15:0] addr, bit [31:0] data);
     bit [31:0] unused;
@@ -352,7 +352,7 @@ module ccc_tb;
       check_entry(i, what);
   endtask
 
-  // ------------------------------------------------------------------ flush
+  // Flush
 
   longint flush_started;
   int     flush_writes;
@@ -405,7 +405,7 @@ module ccc_tb;
     model.flush_end();
   endtask
 
-  // Flush an idle block and hold L2 against the model
+  // Idle flush and comparison
   task automatic flush_and_compare(string what);
     wait_idle();
     flush();
@@ -413,7 +413,7 @@ module ccc_tb;
     $display("compare after %s: %0d lines, %0d write-backs in the flush", what, flush_lines, flush_writes);
   endtask
 
-  // A flush of a block that holds nothing dirty writes nothing
+  // Flush of a clean cache
   task automatic flush_expect_clean(string what);
     flush();
     if (flush_writes != 0)
@@ -422,7 +422,7 @@ module ccc_tb;
       model.fail($sformatf("%s: %0d fills during a flush with no traffic", what, flush_fills));
   endtask
 
-  // ------------------------------------------------------------------ random traffic
+  // Random traffic
 
   int  traffic_read = 45;
   int  traffic_write = 40;
@@ -526,7 +526,7 @@ module ccc_tb;
     traffic_stop();
   endtask
 
-  // ------------------------------------------------------------------ start and end
+  // Start and end
 
   // Resets and the judging flag change on falling edges, away from the block's sampling edges
   task automatic start_up();
@@ -568,7 +568,7 @@ module ccc_tb;
     $finish;
   endtask
 
-  // Watchdog, and an early end once a run has clearly failed
+  // Watchdog and early end
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
     model.fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
@@ -579,14 +579,14 @@ module ccc_tb;
     if (model != null && model.errors >= model.max_errors)
       finish();
 
-  // ------------------------------------------------------------------ tests
+  // Tests
 
-  // Lines used by directed cases: index k of set s in bank b
+  // Line k of a set in a bank
   function automatic int set_line(int bank, int set, int k);
     return (k << 8) | (set << 2) | bank;
   endfunction
 
-  // Sustained workload: saturated hits, hit latency, then mixed traffic for activity
+  // Sustained workload
   localparam int WINDOW = 2000;
 
   task automatic test_workload();
@@ -596,14 +596,14 @@ module ccc_tb;
     real rate;
     program_surface(0, 0);
 
-    // Warm-up: one line per set, so that every later access to these lines hits
+    // Warm-up, one line per set
     sync();
     for (int p = 0; p < 4; p++)
       for (int k = 0; k < 16; k++)
         rop_push(p, OP_READ, 0, va_of(0, set_line(p, k, 0), random.range(0, 63)));
     wait_idle();
 
-    // Saturated hits, each port to its own bank, with runs of writes to one line and one tile
+    // Saturated hits
     sync();
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < WINDOW + 400; i++) begin
@@ -627,7 +627,7 @@ module ccc_tb;
     rate = real'(total) / (4.0 * WINDOW);
     wait_idle();
 
-    // Hit latency, one request in flight at a time
+    // Uncontended hit latency
     worst = 0;
     for (int j = 0; j < 8; j++)
       for (int p = 0; p < 4; p++) begin
@@ -643,7 +643,7 @@ module ccc_tb;
           worst = latency;
       end
 
-    // Mixed reads and writes with some misses, for activity
+    // Mixed traffic for activity
     traffic_clear = 0;
     traffic_bad_op = 0;
     traffic_bad_state = 0;
@@ -666,7 +666,7 @@ module ccc_tb;
       model.fail($sformatf("hit latency %0d cycles, at most 10 allowed", worst));
   endtask
 
-  // Forwarding distances, writes back to back, one tile from several ports at once
+  // Forwarding and shared tiles
   task automatic test_hits();
     int same_cycle;
     program_surface(0, 0);
@@ -676,7 +676,7 @@ module ccc_tb;
         rop_push(p, OP_READ, 0, va_of(0, set_line(p, k, 0), 0));
     wait_idle();
 
-    // A write and a later access of its tile, d requests apart in one bank
+    // Forwarding distances 1 to 4
     for (int d = 1; d <= 4; d++)
       for (int variant = 0; variant < 4; variant++) begin
         int target;
@@ -698,7 +698,7 @@ module ccc_tb;
         wait_idle();
       end
 
-    // The same distances with the two requests on different ports
+    // Same distances across ports
     for (int d = 1; d <= 4; d++) begin
       int target;
       int tile;
@@ -711,7 +711,7 @@ module ccc_tb;
       wait_idle();
     end
 
-    // Writes back to back to one tile, then to neighbouring tiles of the line
+    // Back-to-back writes
     for (int p = 0; p < 4; p++) begin
       int target;
       target = random.range(0, 15);
@@ -725,7 +725,7 @@ module ccc_tb;
     end
     wait_idle();
 
-    // One tile from two or four ports in one cycle, any order
+    // One tile from several ports
     same_cycle = 0;
     for (int trial = 0; trial < 12; trial++) begin
       int bank;
@@ -752,7 +752,7 @@ module ccc_tb;
     if (same_cycle == 0)
       model.fail("hits: requests to one tile never entered two ports in one cycle");
 
-    // Every port on the warm lines of every bank, so that ports meet on lines and tiles
+    // Ports meeting on warm lines
     traffic_read = 50;
     traffic_write = 50;
     traffic_clear = 0;
@@ -768,13 +768,13 @@ module ccc_tb;
     flush_and_compare("hits");
   endtask
 
-  // Misses, dirty evictions, MSHR pressure, fill order, write-back ordering, writes around a miss
+  // Misses and write-back ordering
   task automatic test_misses();
     int remiss_before;
     program_surface(0, 0);
     program_surface(1, 1);
 
-    // Eight lines of one set per bank, all written, then all read back
+    // Dirty evictions
     sync();
     for (int b = 0; b < 4; b++)
       for (int k = 0; k < 8; k++)
@@ -786,7 +786,7 @@ module ccc_tb;
         rop_push((b + 1) % 4, OP_READ, 0, va_of(0, set_line(b, 3, k), random.range(0, 63)));
     wait_idle();
 
-    // A dirty eviction right behind a hit in the same set
+    // Eviction right behind a hit
     sync();
     for (int b = 0; b < 4; b++)
       for (int k = 0; k < 4; k++)
@@ -806,7 +806,7 @@ module ccc_tb;
         rop_push(b, OP_READ, 0, va_of(0, set_line(b, 5, k), random.range(0, 63)));
     wait_idle();
 
-    // More distinct missing lines than MSHRs in every bank, from every port
+    // More misses than MSHRs
     u_l2.fill_latency_min = 60;
     u_l2.fill_latency_max = 100;
     sync();
@@ -816,7 +816,7 @@ module ccc_tb;
           rop_push(p, i % 2 == 1 ? OP_WRITE : OP_READ, any_state(), va_of(1, set_line(b, 8 + p * 6 + i, 0), random.range(0, 63)));
     wait_idle();
 
-    // Fills held back and returned together in random order, in consecutive cycles
+    // Fills out of order, back to back
     u_l2.burst_size = 12;
     sync();
     for (int p = 0; p < 4; p++)
@@ -830,7 +830,7 @@ module ccc_tb;
       model.fail($sformatf("misses: fills were not returned out of order and back to back (longest run %0d)",
                            u_l2.longest_burst));
 
-    // Re-misses behind their own write-backs while no credit returns and the queues fill
+    // Re-misses behind write-backs, credits held
     sync();
     for (int b = 0; b < 4; b++)
       for (int k = 0; k < 4; k++)
@@ -853,7 +853,7 @@ module ccc_tb;
     if (model.remiss_behind_writeback == remiss_before)
       model.fail("misses: no re-miss waited behind its own write-back");
 
-    // Three writes to one tile around a miss, the third swept across the fill
+    // Three writes around a miss
     u_l2.fill_latency_min = 24;
     u_l2.fill_latency_max = 24;
     u_mmu.latency_min = 16;
@@ -889,7 +889,7 @@ module ccc_tb;
     u_mmu.latency_max = 30;
     u_mmu.ready_percent = 85;
 
-    // Mostly misses over a few sets, with fills gathered in bursts
+    // Miss-heavy traffic
     traffic_clear = 0;
     traffic_bad_op = 0;
     traffic_bad_state = 0;
@@ -906,13 +906,13 @@ module ccc_tb;
     flush_and_compare("misses");
   endtask
 
-  // CLEAR_LINE hits and misses, allocations under load, accesses behind a missing CLEAR_LINE
+  // CLEAR_LINE
   task automatic test_clear_line();
     bit [34:0] pa;
     program_surface(0, 0);
     program_surface(1, 1);
 
-    // Hits on dirty and clean lines
+    // Hits
     sync();
     for (int b = 0; b < 4; b++)
       for (int k = 0; k < 4; k++)
@@ -929,7 +929,7 @@ module ccc_tb;
       end
     wait_idle();
 
-    // Misses allocate without a fill and read back clear
+    // Misses allocate without a fill
     sync();
     for (int b = 0; b < 4; b++)
       for (int k = 0; k < 3; k++) begin
@@ -942,7 +942,7 @@ module ccc_tb;
         if (model.lines[pa_of(0, set_line(b, 9, k))].fills != 0)
           model.fail($sformatf("clear_line: a missing CLEAR_LINE fetched line %h", set_line(b, 9, k)));
 
-    // Back-to-back CLEAR_LINE misses and fills into one bank under a full stream of hits
+    // Allocations under a full lookup stream
     for (int bank = 0; bank < 4; bank += 2) begin
       sync();
       for (int k = 0; k < 4; k++)
@@ -962,7 +962,7 @@ module ccc_tb;
       wait_idle();
     end
 
-    // A write and a read right behind a missing CLEAR_LINE of their line, from one port and from two
+    // Accesses behind a missing CLEAR_LINE
     for (int gap = 0; gap < 6; gap++) begin
       int line;
       int tile;
@@ -983,32 +983,55 @@ module ccc_tb;
         model.fail($sformatf("clear_line: a request behind a missing CLEAR_LINE fetched line %h", pa));
     end
 
-    // Two write-backs of one line: the old copy waits for a slow walk while the cleared copy is evicted.
-    // Four allocations after a line's last access evict it under true LRU and under tree pseudo-LRU.
-    u_mmu.latency_min = 260;
-    u_mmu.latency_max = 300;
+    // Two write-backs of one line. The old copy of A leaves in write-back slot 1 behind a slow walk, while D,
+    // evicted just before it, holds slot 0 briefly. The cleared copy of A then takes slot 0 and must still reach
+    // L2 last. The access order makes D and then A the victims under true LRU and under tree pseudo-LRU alike,
+    // with ways filled lowest first: D in way 0, E1 in way 1, A in way 2, E2 in way 3. A flush first empties the
+    // set and the TLB, so that A's walk is not served from a translation kept from before.
     for (int variant = 0; variant < 2; variant++) begin
       int bank;
       int set;
       int writes_before;
       bank = variant * 3;
       set = 60 + variant;
-      pa = pa_of(0, set_line(bank, set, 0));
+      flush_and_compare("clear_line, before two write-backs of one line");
+      pa = pa_of(0, set_line(bank, set, 4));
       writes_before = model.lines.exists(pa) ? model.lines[pa].writes : 0;
+      u_mmu.slow_page[vpn_of(0, set_line(bank, set, 4))] = 1;
       sync();
-      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 0), 0));
-      rop_push(bank, OP_WRITE, 4, va_of(0, set_line(bank, set, 0), 3));
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 5), 0));
+      rop_push(bank, OP_WRITE, 2, va_of(0, set_line(bank, set, 5), 6));
       wait_idle();
       sync();
-      for (int k = 1; k <= 4; k++)
-        rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, k), 0));
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 6), 0));
       wait_idle();
       sync();
-      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 0), 9));
-      for (int k = 5; k <= 8; k++)
+      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 4), 0));
+      rop_push(bank, OP_WRITE, 4, va_of(0, set_line(bank, set, 4), 3));
+      wait_idle();
+      sync();
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 7), 0));
+      wait_idle();
+      sync();
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 6), 1));
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 7), 1));
+      wait_idle();
+
+      // E3 and E4 evict D, then A
+      u_l2.burst_size = 2;
+      sync();
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 8), 0));
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 9), 0));
+      wait_idle();
+      u_l2.burst_size = 0;
+
+      // Cleared A, then four allocations
+      sync();
+      rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 4), 9));
+      for (int k = 10; k <= 13; k++)
         rop_push(bank, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, k), 0));
       wait_idle();
-      wait_cycles(800);
+      wait_cycles(u_mmu.slow_latency + 300);
       if (model.lines[pa].writes - writes_before < 2)
         model.fail($sformatf("clear_line: line %h was written back %0d times, two were intended", pa,
                              model.lines[pa].writes - writes_before));
@@ -1016,13 +1039,11 @@ module ccc_tb;
         model.fail($sformatf("clear_line: L2 holds %h for line %h, the cleared copy must be written last",
                              model.image_line(pa), pa));
       sync();
-      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 0), 3));
+      rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 4), 3));
       wait_idle();
     end
-    u_mmu.latency_min = 4;
-    u_mmu.latency_max = 30;
 
-    // Traffic with many CLEAR_LINEs among reads and writes
+    // CLEAR_LINE-heavy traffic
     traffic_read = 35;
     traffic_write = 35;
     traffic_clear = 30;
@@ -1036,7 +1057,7 @@ module ccc_tb;
     flush_and_compare("clear_line");
   endtask
 
-  // Unmapped addresses, translation faults, reserved ops and states
+  // Errors
   task automatic test_errors();
     int fills_before;
     int walks_before;
@@ -1048,7 +1069,7 @@ module ccc_tb;
     program_surface(1, 1);
     reg_write(surface_reg(1, SURF_EN), 0);
 
-    // No enabled surface: below, past the end, a disabled surface and an empty region
+    // No enabled surface
     fills_before = u_l2.fill_requests;
     walks_before = u_mmu.walk_count;
     sync();
@@ -1063,7 +1084,7 @@ module ccc_tb;
     if (u_l2.fill_requests != fills_before || u_mmu.walk_count != walks_before)
       model.fail("errors: requests with no surface reached memory or the MMU");
 
-    // Edges of the ranges map, and the lowest enabled surface wins where two overlap
+    // Range edges and overlap
     sync();
     rop_push(0, OP_READ, 0, {SURFACE_BASE[0], 14'h0});
     rop_push(1, OP_READ, 0, {SURFACE_BASE[0] + 34'(SURFACE_SIZE[0]) - 34'd1, 14'h100});
@@ -1080,7 +1101,7 @@ module ccc_tb;
     rop_push(3, OP_READ, 0, {SURFACE_BASE[0] + 34'h900, 14'h300});
     wait_idle();
 
-    // Reserved ops and WRITEs with reserved states, on resident and absent lines
+    // Reserved ops and states
     sync();
     for (int b = 0; b < 4; b++)
       rop_push(b, OP_WRITE, 2, va_of(0, set_line(b, 11, 0), 9));
@@ -1106,7 +1127,7 @@ module ccc_tb;
     end
     wait_idle();
 
-    // A fill whose translation faults answers every waiting request with the error flag
+    // Fill translation fault
     model.fault_page[vpn_of(0, 'hC00)] = 1;
     faults_before = u_mmu.fault_count;
     sync();
@@ -1119,7 +1140,7 @@ module ccc_tb;
     if (u_mmu.fault_count == faults_before)
       model.fail("errors: the MMU returned no faulting PTE");
 
-    // A faulting page is not remembered: once the MMU maps it, the next request walks again and is served
+    // Faulted page walked again
     model.fault_page[vpn_of(0, 'hC00)] = 0;
     walks_before = u_mmu.walk_count;
     sync();
@@ -1128,7 +1149,7 @@ module ccc_tb;
     if (u_mmu.walk_count == walks_before)
       model.fail("errors: no new walk for a page that faulted before");
 
-    // A write-back whose translation faults is dropped and flagged
+    // Write-back translation fault
     reg_check(REG_STATUS, 0, "before the write-back fault");
     model.fault_page[vpn_of(0, 'hC80)] = 1;
     sync();
@@ -1152,7 +1173,7 @@ module ccc_tb;
     rop_push(1, OP_READ, 0, va_of(0, 'hC80, 3), 0, EXPECT_SET);
     wait_idle();
 
-    // The same during a flush, which must still finish
+    // Write-back fault in a flush
     model.fault_page[vpn_of(0, 'hD00)] = 1;
     sync();
     rop_push(2, OP_CLEAR_LINE, 0, va_of(0, 'hD02, 0), 0, EXPECT_CLEAR, EXPECT_SET);
@@ -1163,7 +1184,7 @@ module ccc_tb;
     reg_write(REG_STATUS, STATUS_WB_FAULT);
     model.line_lost(pa_of(0, 'hD02));
 
-    // Traffic with refused requests and lines in a faulting page among the others
+    // Error-heavy traffic
     traffic_read = 30;
     traffic_write = 30;
     traffic_clear = 10;
@@ -1177,7 +1198,7 @@ module ccc_tb;
     flush_and_compare("errors");
   endtask
 
-  // Flush under traffic, then a surface rewritten behind a flush
+  // Flush
   task automatic test_flush();
     int walks_before;
     bit [33:0] base;
@@ -1197,17 +1218,17 @@ module ccc_tb;
     if (u_l2.outstanding_fills() < 3)
       model.fail("flush: no misses outstanding when the flush began");
 
-    // New requests stop when the flush is written; the ones already offered wait at the closed ports
+    // New requests stop at the flush write, and offered ones wait at the closed ports
     traffic_run = 0;
     flush();
     $display("flush under traffic: %0d write-backs, %0d lines compared", flush_writes, flush_lines);
     wait_idle();
 
-    // A second flush writes back what the waiting requests changed, and a third finds nothing dirty
+    // Second and third flush
     flush();
     flush_expect_clean("flush");
 
-    // Translations are gone too: a line of a page translated before walks again
+    // Translations gone
     walks_before = u_mmu.walk_count;
     sync();
     rop_push(0, OP_READ, 0, va_of(0, 3, 0), 0, EXPECT_CLEAR, EXPECT_SET);
@@ -1215,7 +1236,7 @@ module ccc_tb;
     if (u_mmu.walk_count == walks_before)
       model.fail("flush: a page translated before the flush was not walked again");
 
-    // Rewrite surface 1 to a new control region: nothing of the old one may come back or be written
+    // Surface rewritten behind a flush
     model.retire_surface(1);
     base = SURFACE_BASE[1];
     cbase = SURFACE_CBASE[1] + 43'h0001_0000;
@@ -1237,7 +1258,7 @@ module ccc_tb;
     flush_and_compare("flush");
   endtask
 
-  // Register map, writes to enabled entries, sticky bits, unmapped addresses
+  // Registers
   task automatic test_registers();
     bit [15:0] unmapped [$];
     bit [31:0] data;
@@ -1251,13 +1272,13 @@ module ccc_tb;
       reg_check(unmapped[i], 0, "unmapped, after a write");
     end
 
-    // Every field of every disabled entry takes its bits and no more, with no aliasing between entries
+    // Field widths and aliasing
     for (int i = 0; i < 8; i++)
       for (int f = 1; f <= 5; f++)
         reg_write(surface_reg(i, 16'(4 * f)), i == 7 ? 32'hFFFF_FFFF : 32'(random.next()));
     check_all_registers("after field writes");
 
-    // Writes to an enabled entry are ignored and flagged; EN itself stays writable
+    // Writes to an enabled entry
     reg_write(surface_reg(3, SURF_EN), 1);
     reg_check(REG_STATUS, 0, "after enabling an entry");
     reg_write(surface_reg(3, SURF_EN), 1);
@@ -1268,7 +1289,7 @@ module ccc_tb;
     end
     check_entry(3, "after ignored writes");
 
-    // Sticky bits clear only by writing 1
+    // Sticky bits
     reg_write(REG_STATUS, 0);
     reg_check(REG_STATUS, STATUS_IGNORED, "after writing 0");
     reg_write(REG_STATUS, STATUS_BUSY | STATUS_WB_FAULT);
@@ -1280,11 +1301,11 @@ module ccc_tb;
     reg_check(REG_STATUS, 0, "after a write to a disabled entry");
     check_entry(3, "after disabling");
 
-    // CTRL reads 0 and a flush of an empty cache finishes
+    // CTRL and an empty flush
     flush_expect_clean("registers");
     reg_check(REG_CTRL, 0, "after a flush");
 
-    // Programming used by traffic, with register reads crossing while it runs
+    // Register access under traffic
     for (int i = 0; i < 8; i++)
       reg_write(surface_reg(i, SURF_EN), 0);
     program_surface(0, 0);
@@ -1304,7 +1325,7 @@ module ccc_tb;
     check_all_registers("at the end");
   endtask
 
-  // The core reset alone, in mid-traffic with fills, credits and walks outstanding
+  // Core reset alone
   task automatic test_core_reset();
     bit [31:0] data;
     longint released;
@@ -1336,12 +1357,12 @@ module ccc_tb;
              u_l2.outstanding_fills(), u_mmu.outstanding_walks(), u_l2.withheld_credits());
     traffic_run = 0;
 
-    // Requests offered during the reset wait at the port and enter in its first ready cycle
+    // Requests offered during the reset wait for the first ready cycle
+    @(negedge clk);
+    rst_n = 0;
     fills_before = u_l2.fill_requests;
     writes_before = u_l2.write_requests;
     walks_before = u_mmu.walk_count;
-    @(negedge clk);
-    rst_n = 0;
     rop_drop_all();
     wait_cycles(7);
     model.core_reset();
@@ -1378,14 +1399,14 @@ module ccc_tb;
     $display("core reset released at %0d, port 0 ready at %0d, %0d requests were held over it",
              released, first_ready, held);
 
-    // Registers are back at their reset values, apart from the write made after the reset
+    // Registers back at reset values
     check_all_registers("after the core reset");
 
-    // Nothing goes to L2 or the MMU before a request misses again
+    // No memory traffic before a miss
     if (u_l2.fill_requests != fills_before || u_l2.write_requests != writes_before || u_mmu.walk_count != walks_before)
       model.fail("core_reset: requests to L2 or the MMU after the reset before any miss");
 
-    // Restart on what L2 holds
+    // Restart on the L2 image
     u_l2.fill_latency_min = 6;
     u_l2.fill_latency_max = 40;
     u_l2.credit_latency_min = 1;
@@ -1401,7 +1422,7 @@ module ccc_tb;
     flush_and_compare("core_reset");
   endtask
 
-  // The register reset alone, in mid-access, while the core keeps working
+  // Register reset alone
   task automatic test_reg_reset();
     bit [31:0] data;
     bit done;
@@ -1412,7 +1433,7 @@ module ccc_tb;
     traffic_start();
     wait_cycles(500);
 
-    // Reset before the acknowledge, then an access in the first cycle after it
+    // Reset before the acknowledge
     fork
       u_csr.access(1, surface_reg(6, SURF_SIZE), 32'h0000_1234, data, done);
       begin
@@ -1432,7 +1453,7 @@ module ccc_tb;
       model.fail($sformatf("reg_reset: SURF_SIZE(6) reads %h after its write was cut short", size));
     void'(model.register_write(surface_reg(6, SURF_SIZE), size));
 
-    // Reset while the acknowledge is high
+    // Reset with the acknowledge high
     fork
       u_csr.access(0, surface_reg(1, SURF_CBASE_HI), 0, data, done);
       begin
@@ -1459,7 +1480,7 @@ module ccc_tb;
     flush_and_compare("reg_reset");
   endtask
 
-  // Random mixed traffic over several surfaces with random L2 and MMU behaviour
+  // Random traffic
   task automatic test_random();
     bit [31:0] status;
     program_surface(0, 0);
