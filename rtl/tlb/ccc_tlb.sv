@@ -3,7 +3,7 @@
 module ccc_tlb
   import ccc_pkg::*;
 #(
-  parameter int L1_ENTRIES = 32
+  parameter int L1_ENTRIES = 24
 ) (
   input  logic          clk,
   input  logic          rst_n,
