@@ -1,0 +1,103 @@
+# Regulus-CCC build: the flow by level and stage, and the models
+
+FLOW_HOME ?= /opt/orfs/flow
+LEVELS    := ccc_bank ccc_tlb ccc_top
+NUM_CORES ?= 8
+
+# The platform assigns DONT_USE_CELLS outright, so it is given here on the
+# command line. DFFHQx4 has no scan twin, and the delay cells stay barred.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+result_dir = build/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# Each stage starts from the saved database of the stage before
+define require
+	@test -f $(call result_dir,$(1))/$(2) || { echo "$(call result_dir,$(1))/$(2) is missing: run make $(3)-$(1) first"; exit 1; }
+endef
+
+.PHONY: all
+all:
+	$(MAKE) synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank abstract-ccc_bank
+	$(MAKE) synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb abstract-ccc_tlb
+	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top
+
+synth-%:
+	rm -f $(call result_dir,$*)/1_*
+	$(call orfs,$*) synth
+
+# The top reads the placed partitions' abstracts
+synth-ccc_top:
+	$(call require,ccc_bank,ccc_bank_slow.lib,abstract)
+	$(call require,ccc_bank,ccc_bank_fast.lib,abstract)
+	$(call require,ccc_tlb,ccc_tlb_slow.lib,abstract)
+	$(call require,ccc_tlb,ccc_tlb_fast.lib,abstract)
+	rm -f $(call result_dir,ccc_top)/1_*
+	$(call orfs,ccc_top) synth
+
+floorplan-%:
+	$(call require,$*,1_synth.odb,synth)
+	$(call orfs,$*) do-floorplan
+
+place-%:
+	$(call require,$*,2_floorplan.odb,floorplan)
+	$(call orfs,$*) do-place
+	$(MAKE) --no-print-directory report-place-$*
+
+# Detailed placement and its setup repair again, from the resized database
+detail-place-%:
+	$(call require,$*,3_4_place_resized.odb,place)
+	$(call orfs,$*) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory report-place-$*
+
+report-place-%:
+	$(call orfs,$*) REPORT_STAGE=3_place OUT=$(CURDIR)/$(call result_dir,$*)/3_place_timing.rpt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl
+
+report-cts-%:
+	$(call orfs,$*) REPORT_STAGE=4_cts OUT=$(CURDIR)/$(call result_dir,$*)/4_cts_timing.rpt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl
+
+# Global placement alone, with the scan chains stitched (what CI runs)
+global-place-%:
+	$(call require,$*,2_floorplan.odb,floorplan)
+	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+cts-%:
+	$(call require,$*,3_place.odb,place)
+	$(call orfs,$*) do-cts
+	$(MAKE) --no-print-directory report-cts-$*
+
+route-%:
+	$(call require,$*,4_cts.odb,cts)
+	$(call orfs,$*) do-route
+
+final-%:
+	$(call require,$*,5_route.odb,route)
+	$(call orfs,$*) do-finish
+
+# Timing views of a partition for the top, one corner per session. An
+# unbuffered clock net would show the top 2.3 pF at a bank's clock pin, so the
+# views are written once the partition has its tree.
+abstract-%:
+	$(call require,$*,4_cts.odb,cts)
+	$(call orfs,$*) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
+	$(call orfs,$*) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
+
+.PHONY: layout-picture
+layout-picture:
+	$(call require,ccc_bank,3_place.odb,place)
+	$(call orfs,ccc_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl \
+	  PICTURE=$(CURDIR)/doc/bank_placed.png
+
+.PHONY: clean-%
+clean-%:
+	rm -rf build/$*/results build/$*/logs build/$*/reports build/$*/objects
+
+# Floorplan and scan targets of the placed levels
+include scripts/check_floorplan.mk
+
+# Protocol models
+-include model/model.mk

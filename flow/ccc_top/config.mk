@@ -1,0 +1,23 @@
+export DESIGN_NAME = ccc_top
+export LEVEL_RTL   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The partitions come in as the abstracts of their placed databases, one
+# timing view per corner
+SRAMS =
+PARTITIONS = ccc_bank ccc_tlb
+partition_view = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(1)$(2)
+export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),.lef))
+export ADDITIONAL_LIBS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_fast.lib))
+
+# Outline: two rows of tiles, each 103.68 um tall, around a 43.2 um spine
+# (5 x 8.64, so that the upper row stays on track), 336.96 um wide (195 x
+# 1.728). The partitions sit flush with the die edge, so core and die agree.
+export DIE_AREA  = 0 0 336.96 250.56
+export CORE_AREA = 0 0 336.96 250.56
+
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.50

@@ -1,0 +1,72 @@
+# Top floorplan: two rows of partitions around the spine, pins on all four edges
+
+source $::env(FLOW_DIR)/lib/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# Tiles go on a 1.728 um grid across (site and every vertical track)
+set grid 1.728
+
+set banks {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    ccc_bank { lappend banks $inst }
+    ccc_tlb { set tlb $inst }
+  }
+}
+set banks [lsort -command compare_inst_names $banks]
+set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
+set tlb_width [ord::dbu_to_microns [[$tlb getMaster] getWidth]]
+
+# Upper row: bank 0, TLB, bank 1, flush with the die's west, north and east
+# edges and mirrored so that their pins face the spine
+set channel [expr { ($die_width - 2 * $bank_width - $tlb_width) / 2 }]
+if { $channel < 4.0 || $channel > 8.0 } {
+  utl::error FLW 940 [format "upper-row channels would be %.2f um" $channel]
+}
+set upper_y [expr { $die_height - $bank_height }]
+set tlb_x [snap [expr { $bank_width + $channel }] $grid]
+
+# Lower row: banks 2 and 3 one channel apart, centred between the register
+# tile (west) and the memory tile (east)
+set lower_channel [expr { ceil(4.0 / $grid) * $grid }]
+set bank2_x [snap [expr { ($die_width - 2 * $bank_width - $lower_channel) / 2 }] $grid]
+
+foreach inst $banks {
+  regexp {(\d+)$} [$inst getName] -> index
+  switch $index {
+    0 { place_macro -macro_name [$inst getName] -location [list 0 $upper_y] -orientation MX }
+    1 { place_macro -macro_name [$inst getName] -location [list [expr { $die_width - $bank_width }] $upper_y] -orientation MX }
+    2 { place_macro -macro_name [$inst getName] -location [list $bank2_x 0] -orientation R0 }
+    3 { place_macro -macro_name [$inst getName] -location [list [expr { $bank2_x + $bank_width + $lower_channel }] 0] -orientation R0 }
+  }
+  $inst setPlacementStatus FIRM
+}
+place_macro -macro_name [$tlb getName] -location [list $tlb_x $upper_y] -orientation MX
+$tlb setPlacementStatus FIRM
+
+# Pins
+# ROP ports on the west edge beside the register tile and the spine, port 0
+# uppermost. The memory port on the east edge beside the memory tile and the
+# spine. The MMU port on the north edge on M7, over the TLB, whose own MMU pins
+# face the spine below. Register port, clocks, resets and scan on the south
+# edge of the register tile.
+set spine_top $upper_y
+set rop {}
+foreach port {0 1 2 3} {
+  lappend rop {*}[ports_matching rop${port}_*]
+}
+place_pin_row [lreverse $rop] west 1.0 [expr { $spine_top - 1.0 }] M4
+place_pin_row [ports_matching mem_*] east 1.0 [expr { $spine_top - 1.0 }] M4
+place_pin_row [ports_matching mmu_*] north [expr { $tlb_x + 1.0 }] [expr { $tlb_x + $tlb_width - 1.0 }] M7
+place_pin_row [ports_matching csr_* clk rst_n reg_clk reg_rst_n scan_*] south 1.0 [expr { $bank2_x - 1.0 }] M5
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    utl::error FLW 912 "port [$bterm getName] has no place on the top's edge"
+  }
+}
