@@ -37,6 +37,14 @@ synth-ccc_top:
 	rm -f $(call result_dir,ccc_top)/1_*
 	$(call orfs,ccc_top) synth
 
+# The top's own logic with the partitions as black boxes, for CI
+blackbox_netlist = build/ccc_top_blackbox/results/asap7/ccc_top/base/1_2_yosys.v
+synth-blackbox-ccc_top:
+	rm -rf build/ccc_top_blackbox
+	$(call orfs,ccc_top) WORK_HOME=$(CURDIR)/build/ccc_top_blackbox PARTITION_VIEWS=none $(CURDIR)/$(blackbox_netlist)
+	@# slang writes the black boxes' parameters on their instances, which no timer reads
+	perl -0pi -e 's/^(  ccc_(?:bank|tlb)) #\(\n(?:    \..*\n)*  \) /$$1 /mg' $(blackbox_netlist)
+
 floorplan-%:
 	$(call require,$*,1_synth.odb,synth)
 	$(call orfs,$*) do-floorplan

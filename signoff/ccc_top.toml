@@ -1,26 +1,16 @@
-include = "signoff/ccc_top.limits.toml"
+include = ["signoff/ccc_top.limits.toml", "signoff/ccc_top.$views.toml"]
 design = "design.json"
 patience = 4
+
+# The partitions' views: "placed" reads the flow's abstracts, "rtl" only their RTL, for an early run before
+# any partition is placed
+[vars]
+views = "placed"
 
 [files]
 synth = "build/ccc_top/results/asap7/ccc_top/base/1_2_yosys.v"
 odb = "build/ccc_top/results/asap7/ccc_top/base/6_final.odb"
 gds = "build/ccc_top/results/asap7/ccc_top/base/6_final.gds"
-
-# Partitions, as the flow's abstracts of them
-[[macro]]
-name = "ccc_bank"
-lef = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank.lef"
-gds = "build/ccc_bank/results/asap7/ccc_bank/base/6_final.gds"
-lib = { slow = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_slow.lib", typical = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_typical.lib", fast = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_fast.lib" }
-model = ["rtl/bank/*.sv"]
-
-[[macro]]
-name = "ccc_tlb"
-lef = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb.lef"
-gds = "build/ccc_tlb/results/asap7/ccc_tlb/base/6_final.gds"
-lib = { slow = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_slow.lib", typical = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_typical.lib", fast = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_fast.lib" }
-model = ["rtl/tlb/*.sv"]
 
 # SRAMs inside the partitions
 [[macro]]

@@ -8,10 +8,20 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 SRAMS =
 PARTITIONS = ccc_bank ccc_tlb
 partition_view = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(1)$(2)
+
+# Without the partitions' views (PARTITION_VIEWS=none) the top's own logic is
+# synthesized against their RTL as black boxes, so that CI can check its
+# constraints before any partition is placed.
+ifeq ($(PARTITION_VIEWS),none)
+export VERILOG_FILES += $(sort $(wildcard $(PROJECT_ROOT)/rtl/bank/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/tlb/*.sv))
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+SRAMS = fakeregfile_64x64 fakeram7_64x21 fakeram7_128x64
+else
 export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),.lef))
 export ADDITIONAL_LIBS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_fast.lib))
+endif
 
 # Outline: two rows of tiles, each 103.68 um tall, around a 43.2 um spine
 # (5 x 8.64, so that the upper row stays on track), 336.96 um wide (195 x
