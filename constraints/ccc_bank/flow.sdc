@@ -34,3 +34,10 @@ set_input_delay {*}$core -max 470 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 470 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Scan enable in the flow
+# The flow leaves scan_en free so that shift paths get hold repair. It switches only between capture and shift,
+# under the 10 ns test clock, and both sign-off modes hold it by case analysis, so the flow times no setup from it.
+if {![info exists scan_en_held]} {
+  set_false_path -setup -from [get_ports scan_en]
+}

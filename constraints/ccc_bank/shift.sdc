@@ -5,3 +5,4 @@ set core_period 10000
 
 # Scan enable is high for the whole shift, so only the chains are timed through the scan flops.
 set_case_analysis 1 [get_ports scan_en]
+set scan_en_held 1

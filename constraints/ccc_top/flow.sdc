@@ -102,3 +102,10 @@ set_false_path -hold -from $held_registers -to $access_registers
 # its synchroniser has seen the level, so the same bound applies.
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ack_rdata*] -to [get_cells u_reg_port/csr_rdata*]
 set_false_path -hold -from [get_cells u_reg_block/ack_rdata*] -to [get_cells u_reg_port/csr_rdata*]
+
+# Scan enable in the flow
+# The flow leaves scan_en free so that shift paths get hold repair. It switches only between capture and shift,
+# under the 10 ns test clock, and both sign-off modes hold it by case analysis, so the flow times no setup from it.
+if {![info exists scan_en_held]} {
+  set_false_path -setup -from [get_ports scan_en]
+}

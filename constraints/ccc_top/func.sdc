@@ -2,3 +2,4 @@
 
 # Scan enable is low in functional operation. The flow leaves it free so that the shift paths get hold repair.
 set_case_analysis 0 [get_ports scan_en]
+set scan_en_held 1
