@@ -8,9 +8,10 @@ NUM_CORES ?= 8
 # command line. DFFHQx4 has no scan twin, and the delay cells stay barred.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-result_dir = build/$(1)/results/asap7/$(1)/base
+BUILD_ROOT ?= build
+result_dir = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # Each stage starts from the saved database of the stage before

@@ -6,7 +6,8 @@ export LEVEL_DIR    := $(FLOW_DIR)/$(DESIGN_NAME)
 
 export PLATFORM        = asap7
 export DESIGN_NICKNAME = $(DESIGN_NAME)
-export WORK_HOME       = $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+export BUILD_ROOT     ?= $(PROJECT_ROOT)/build
+export WORK_HOME       = $(BUILD_ROOT)/$(DESIGN_NAME)
 
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 

@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # timing view per corner
 SRAMS =
 PARTITIONS = ccc_bank ccc_tlb
-partition_view = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(1)$(2)
+partition_view = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base/$(1)$(2)
 
 # Without the partitions' views (PARTITION_VIEWS=none) the top's own logic is
 # synthesized against their RTL as black boxes, so that CI can check its
