@@ -599,10 +599,11 @@ if { [string tolower $odb_file] eq "none" } {
   item supply [expr { ![llength $unsupplied] }] \
     "[llength $unsupplied] supply pins off a supply net of their kind[expr { [llength $unsupplied] ? ": [join [lrange $unsupplied 0 3] {, }]" : "" }]"
 
-  # Keep-outs
+  # Keep-outs, on a legal placement only: global placement leaves cells over the halos until legalisation
   set margin [expr { $partition ? $keepout : 0.0 }]
   set intruders {}
-  foreach inst $macros {
+  set legal [expr { ![string match *place_gp* [file tail $::env(CHECK_ODB)]] }]
+  foreach inst [expr { $legal ? $macros : {} }] {
     set zone [grow [inst_box $inst] [expr { $margin - 0.001 }]]
     foreach cell $cells {
       if { [overlap [inst_box $cell] $zone] } {
@@ -610,8 +611,12 @@ if { [string tolower $odb_file] eq "none" } {
       }
     }
   }
-  item keepout [expr { ![llength $intruders] }] \
-    "[llength $intruders] cells within $margin um of a macro[expr { [llength $intruders] ? ": [join [lrange $intruders 0 2] {, }]" : "" }]"
+  if { $legal } {
+    item keepout [expr { ![llength $intruders] }] \
+      "[llength $intruders] cells within $margin um of a macro[expr { [llength $intruders] ? ": [join [lrange $intruders 0 2] {, }]" : "" }]"
+  } else {
+    item keepout open "not judged before legalisation; the halos of $margin um are checked in the settings"
+  }
 
   # Pin sides
   set wrong {}
@@ -872,7 +877,10 @@ foreach result $results {
       set listed 1
     }
   }
-  if { $ok && $listed } {
+  if { $ok eq "open" } {
+    puts "OPEN  $key: $text"
+    incr open
+  } elseif { $ok && $listed } {
     puts "FAIL  $key: passes, so its row in signoff/pending must go ($text)"
     incr failed
   } elseif { $ok } {

@@ -216,3 +216,6 @@ dict for {clock chains} $chains_of {
   }
 }
 close $record
+
+# The scan-out drivers above and the buffers of timing-driven global placement join the supplies
+global_connect
