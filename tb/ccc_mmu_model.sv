@@ -27,6 +27,7 @@ module ccc_mmu_model (
   int ready_percent;
   int slow_latency;
   bit slow_page [bit [35:0]];
+  int gap_page [bit [35:0]];
 
   walk_t  walks [$];
   longint last_due;
@@ -78,6 +79,10 @@ module ccc_mmu_model (
     walk.due = cycle + longint'(random.range(latency_min, latency_max));
     if (slow_page.exists(walk.vpn))
       walk.due = cycle + longint'(slow_latency);
+
+    // Due a set number of cycles after the walk before it, however long that one takes
+    if (gap_page.exists(walk.vpn))
+      walk.due = last_due + longint'(gap_page[walk.vpn]);
     if (walk.due <= last_due)
       walk.due = last_due + 1;
     last_due = walk.due;

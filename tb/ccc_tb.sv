@@ -267,6 +267,22 @@ module ccc_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // One request, answered before the next step, while others stay in flight
+  task automatic rop_serial(int port, bit [3:0] op, bit [3:0] state, bit [47:0] va);
+    longint count;
+    int id;
+    count = rop_accepted(port);
+    sync();
+    rop_push(port, op, state, va);
+    for (int i = 0; i < 2000 && rop_accepted(port) == count; i++)
+      @(negedge clk);
+    id = rop_last_id(port);
+    for (int i = 0; i < 2000 && model.requests[id].responded < 0; i++)
+      @(negedge clk);
+    if (model.requests[id].responded < 0)
+      model.fail($sformatf("no response in 2000 cycles: %s", model.describe(id)));
+  endtask
+
   function automatic bit [47:0] va_of(int sid, int line, int tile);
     bit [33:0] page;
     page = model.surface_base[sid] + 34'(line);
@@ -768,11 +784,146 @@ module ccc_tb;
     flush_and_compare("hits");
   endtask
 
+  // Tree pseudo-LRU of one set as the specification gives it: bit 0 points to the victim pair, bit 1 into ways 0
+  // and 1, bit 2 into ways 2 and 3
+  function automatic bit [2:0] order_touch(bit [2:0] order, int way);
+    order[0] = way < 2;
+    if (way < 2)
+      order[1] = way == 0;
+    else
+      order[2] = way == 2;
+    return order;
+  endfunction
+
+  function automatic int order_victim(bit [2:0] order);
+    if (!order[0])
+      return order[1] ? 1 : 0;
+    return order[2] ? 3 : 2;
+  endfunction
+
+  function automatic int line_writes(bit [34:0] pa);
+    return model.lines.exists(pa) ? model.lines[pa].writes : 0;
+  endfunction
+
+  // Every set of every bank is filled with four dirty lines and then takes four new dirty lines, one per round,
+  // so each round writes back exactly the victim that the tree predicts in every set. Half of the sets are tested
+  // at a time. Right before each round a hit in a set of the other half touches the way that the tested sets are
+  // about to evict, so a set whose tree bit follows every touch in its bank, or never moves, evicts another way in
+  // one of the four rounds, whichever set of its bank fills first.
+  task automatic replacement_rounds();
+    bit [2:0]  order [4][64];
+    int        way_line [4][64][4];
+    bit [34:0] pa [4][64][8];
+    int        writes_before [4][64][8];
+    int        victim [4][64];
+    int        missing;
+
+    // Ways are taken lowest first, so line k lands in way k
+    for (int k = 0; k < 4; k++) begin
+      sync();
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < 64; s++)
+          rop_push((b + s) % 4, OP_WRITE, any_state(), va_of(0, set_line(b, s, k), random.range(0, 63)));
+      wait_idle();
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < 64; s++) begin
+          order[b][s] = order_touch(order[b][s], k);
+          way_line[b][s][k] = k;
+        end
+    end
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 64; s++)
+        for (int k = 0; k < 8; k++)
+          pa[b][s][k] = pa_of(0, set_line(b, s, k));
+
+    for (int half = 0; half < 2; half++) begin
+      int other;
+      other = half == 0 ? 63 : 0;
+      for (int j = 0; j < 4; j++) begin
+        for (int b = 0; b < 4; b++)
+          for (int s = 0; s < 64; s++) begin
+            victim[b][s] = order_victim(order[b][s]);
+            for (int k = 0; k < 8; k++)
+              writes_before[b][s][k] = line_writes(pa[b][s][k]);
+          end
+
+        // Set 63 serves as the other set in the first half, so sets 1 and 33 stand for their halves
+        sync();
+        for (int b = 0; b < 4; b++) begin
+          int way;
+          way = victim[b][half * 32 + 1];
+          rop_push(b, OP_READ, 0, va_of(0, set_line(b, other, way_line[b][other][way]), 0));
+          order[b][other] = order_touch(order[b][other], way);
+        end
+        wait_idle();
+
+        sync();
+        for (int b = 0; b < 4; b++)
+          for (int s = half * 32; s < half * 32 + 32; s++)
+            rop_push((b + s + j) % 4, OP_WRITE, any_state(), va_of(0, set_line(b, s, 4 + j), random.range(0, 63)),
+                     0, EXPECT_CLEAR, EXPECT_SET);
+        wait_idle();
+
+        // Write-backs leave after their translation
+        for (int i = 0; i < 400; i++) begin
+          missing = 0;
+          for (int b = 0; b < 4; b++)
+            for (int s = half * 32; s < half * 32 + 32; s++) begin
+              int k;
+              k = way_line[b][s][victim[b][s]];
+              if (line_writes(pa[b][s][k]) == writes_before[b][s][k])
+                missing++;
+            end
+          if (missing == 0)
+            break;
+          @(negedge clk);
+        end
+        for (int b = 0; b < 4; b++)
+          for (int s = half * 32; s < half * 32 + 32; s++)
+            for (int k = 0; k < 8; k++) begin
+              int count;
+              int expected;
+              count = line_writes(pa[b][s][k]) - writes_before[b][s][k];
+              expected = k == way_line[b][s][victim[b][s]] ? 1 : 0;
+              if (count != expected)
+                model.fail($sformatf("misses: bank %0d set %0d line %h written back %0d times in round %0d, %0d expected",
+                                     b, s, set_line(b, s, k), count, j, expected));
+            end
+
+        for (int b = 0; b < 4; b++)
+          for (int s = half * 32; s < half * 32 + 32; s++) begin
+            order[b][s] = order_touch(order[b][s], victim[b][s]);
+            way_line[b][s][victim[b][s]] = 4 + j;
+          end
+      end
+    end
+  endtask
+
   // Misses and write-back ordering
   task automatic test_misses();
     int remiss_before;
     program_surface(0, 0);
     program_surface(1, 1);
+
+    // Replacement order
+    u_l2.fill_latency_min = 2;
+    u_l2.fill_latency_max = 10;
+    replacement_rounds();
+    flush_and_compare("misses, replacement order");
+
+    // Full replay queue. Sixteen requests to four missing lines fill every replay entry of each bank before the
+    // first fill returns, so every entry waits on an MSHR and must be woken by its fill.
+    u_l2.fill_latency_min = 150;
+    u_l2.fill_latency_max = 200;
+    sync();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++)
+        for (int b = 0; b < 4; b++)
+          rop_push(p, (p + i) % 2 == 1 ? OP_WRITE : OP_READ, any_state(),
+                   va_of(0, set_line(b, 44 + i, 1), random.range(0, 63)));
+    wait_idle();
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
 
     // Dirty evictions
     sync();
@@ -1042,6 +1193,65 @@ module ccc_tb;
       rop_push(bank, OP_READ, 0, va_of(0, set_line(bank, set, 4), 3));
       wait_idle();
     end
+
+    // Younger write-back translated first. Both write-backs of line A queue behind a slow walk on bank 0's TLB
+    // port, the older in buffer 0 and the younger in buffer 1, and their lookups then follow each other. A walk of
+    // A's page from bank 1 returns a set gap after the slow one. When its entry is installed between the two
+    // compares, the older lookup misses and the younger one hits and is translated first. That window is one
+    // cycle wide, so the gap is swept. The other lines of A's set come from surface 1 and the slow line from
+    // surface 3, so nothing else walks A's page.
+    flush_and_compare("clear_line, before the translation race");
+    program_surface(3, 3);
+    u_mmu.slow_latency = 200;
+    for (int gap = 1; gap <= 10; gap++) begin
+      int set;
+      int a_line;
+      int writes_before;
+      int walks_before;
+      set = gap;
+      a_line = set_line(0, set, gap);
+      pa = pa_of(0, a_line);
+      writes_before = line_writes(pa);
+
+      // A dirty in way 0, clean lines in ways 1 to 3
+      rop_serial(0, OP_CLEAR_LINE, 0, va_of(0, a_line, 0));
+      rop_serial(0, OP_WRITE, 4, va_of(0, a_line, 5));
+      for (int k = 2; k <= 4; k++)
+        rop_serial(0, OP_READ, 0, va_of(1, set_line(0, set, k), 0));
+
+      // Slow walk on bank 0's port, then bank 1's walk of A's page
+      walks_before = u_mmu.walk_count;
+      u_mmu.slow_page[vpn_of(3, set_line(0, 40, gap))] = 1;
+      u_mmu.gap_page[vpn_of(0, set_line(1, 30, gap))] = gap;
+      sync();
+      rop_push(3, OP_READ, 0, va_of(3, set_line(0, 40, gap), 0));
+      for (int i = 0; i < 200 && u_mmu.walk_count == walks_before; i++)
+        @(negedge clk);
+      sync();
+      rop_push(1, OP_READ, 0, va_of(0, set_line(1, 30, gap), 0));
+      for (int i = 0; i < 200 && u_mmu.walk_count < walks_before + 2; i++)
+        @(negedge clk);
+      if (u_mmu.walk_count < walks_before + 2)
+        model.fail("clear_line: the two walks of the translation race were not sent");
+
+      // Evict A, allocate it again in way 2, point the tree at way 2 and evict A again
+      rop_serial(0, OP_CLEAR_LINE, 0, va_of(1, set_line(0, set, 0), 0));
+      rop_serial(0, OP_CLEAR_LINE, 0, va_of(0, a_line, 0));
+      rop_serial(0, OP_READ, 0, va_of(1, set_line(0, set, 4), 0));
+      rop_serial(0, OP_READ, 0, va_of(1, set_line(0, set, 2), 0));
+      rop_serial(0, OP_CLEAR_LINE, 0, va_of(1, set_line(0, set, 1), 0));
+      wait_idle();
+      for (int i = 0; i < 400 && line_writes(pa) - writes_before < 2; i++)
+        @(negedge clk);
+      if (line_writes(pa) - writes_before != 2)
+        model.fail($sformatf("clear_line: line %h was written back %0d times in the translation race, two were intended",
+                             pa, line_writes(pa) - writes_before));
+      else if (model.image_line(pa) != 0)
+        model.fail($sformatf("clear_line: L2 holds %h for line %h after the translation race, the cleared copy must be written last",
+                             model.image_line(pa), pa));
+    end
+    u_mmu.slow_latency = 300;
+    u_mmu.gap_page.delete();
 
     // CLEAR_LINE-heavy traffic
     traffic_read = 35;
