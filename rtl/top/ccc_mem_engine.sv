@@ -1,6 +1,6 @@
 // Memory-port engine with the fill queue, the write-back queue, the arbiter and its credit
 // count, the memory pin registers and the return buffer. The fill queue's head asks only
-// when no queued write-back, nor one entering in this cycle, has its address, so a fill
+// when no queued write-back, nor one still arriving on a lane, has its address, so a fill
 // never reaches L2 ahead of the write-back of its own line.
 module ccc_mem_engine
   import ccc_pkg::*;

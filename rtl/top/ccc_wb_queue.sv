@@ -19,7 +19,7 @@ module ccc_wb_queue (
   output logic [255:0]      head_data,
   input  logic              head_pop,
 
-  // Queued and entering addresses, for the fill eligibility check
+  // Queued addresses and the one in flight on a lane, for the fill eligibility check
   output logic [3:0]        entry_valid,
   output logic [3:0][34:0]  entry_addr,
   output logic              enter_valid,
@@ -49,8 +49,18 @@ module ccc_wb_queue (
   assign last_beat   = handshake & owner_last;
   assign locked_next = first_beat ? 1'b1 : (last_beat ? 1'b0 : locked);
 
-  assign enter_valid = last_beat;
-  assign enter_addr  = lane_addr[owner];
+  // A lane holds its address on both beats, so the write-back in flight is known from its first beat. The
+  // eligibility check compares that register rather than the lane, which keeps the spine wire off the arbiter.
+  logic [34:0] flight_addr;
+
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      flight_addr <= lane_addr[owner];
+    end
+  end
+
+  assign enter_valid = locked;
+  assign enter_addr  = flight_addr;
 
   // Next owner, the first lane after the current one with a beat waiting
   logic [1:0] lane_after;
