@@ -5,10 +5,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 SRAMS = fakeram7_128x64
 
-# Outline: 88.128 um wide (51 x 1.728), sized from the first synthesis with
-# 32 first-level entries, and 103.68 um tall like the banks
-export DIE_AREA  = 0 0 88.128 103.68
-export CORE_AREA = 1.08 2.16 87.048 102.6
+# Outline: 76.032 um wide (44 x 1.728), sized from the trial synthesis with
+# 24 first-level entries, and 103.68 um tall like the banks
+export DIE_AREA  = 0 0 76.032 103.68
+export CORE_AREA = 1.08 2.16 74.952 102.6
 
 # Starting utilization of the free core, against which the outline is sized
 export FREE_CORE_UTILIZATION = 48

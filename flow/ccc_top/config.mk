@@ -24,10 +24,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call pa
 endif
 
 # Outline: two rows of tiles, each 103.68 um tall, around a 43.2 um spine
-# (5 x 8.64, so that the upper row stays on track), 336.96 um wide (195 x
+# (5 x 8.64, so that the upper row stays on track), 324.864 um wide (188 x
 # 1.728). The partitions sit flush with the die edge, so core and die agree.
-export DIE_AREA  = 0 0 336.96 250.56
-export CORE_AREA = 0 0 336.96 250.56
+export DIE_AREA  = 0 0 324.864 250.56
+export CORE_AREA = 0 0 324.864 250.56
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
+
+# The mesh layers need a resistance before the final report
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
