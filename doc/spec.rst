@@ -501,19 +501,19 @@ and SLVT is kept under 32% of cells.
 Floorplan
 =========
 
-The die is about 324 x 252 um (1.29:1) in two rows of tiles with a spine between them. The outline is an
+The die is 324.864 x 250.56 um (1.30:1) in two rows of tiles with a spine between them. The outline is an
 estimate until RTL freeze, when it is set from the measured areas at 48% utilization of each partition's free
-core.
+core. Widths are multiples of 1.728 um, the common multiple of the site and every vertical track.
 
 ::
 
    north: mmu_ pins
    +-----------+---+--------+---+-----------+
    | u_bank0   |   | u_tlb  |   | u_bank1   |   banks MX: pin edge faces the spine
-   | 120 x     |   | 76 x   |   |           |
+   | 119.232 x |   | 76.032 |   |           |
    | 103.68    |   | 103.68 |   |           |
    +-----------+---+--------+---+-----------+
-   | front ends, crossbar | miss units | memory engine |  spine, 44.64
+   | front ends, crossbar | miss units | memory engine |  spine, 43.2
    +------+-----------+---+-----------+-----+
    | CSR  | u_bank2   |   | u_bank3   | mem |  banks R0
    | 36   |           |   |           | 36  |
@@ -539,13 +539,13 @@ We size each partition from its cell estimate at 48% of its free core, the area 
      - Cells at 48%
      - Cells planned
    * - ``ccc_bank``
-     - 120 x 103.68
+     - 119.232 x 103.68
      - 3,992 + 1,377
      - 7,072
      - about 21,200
      - 21,000
    * - ``ccc_tlb``
-     - 76 x 103.68
+     - 76.032 x 103.68
      - 1,445 + 323
      - 6,113
      - about 18,300
@@ -555,9 +555,11 @@ The bank's outline fits its estimate. The TLB tile is sized after the entry coun
 candidate to widen at freeze. Each 4 um of width adds about 415 um2 of free core, about 1,250 cells, and would
 widen the die by the same amount.
 
-The top row is 120 + 4 + 76 + 4 + 120 = 324 um and the bottom row 36 + 4 + 120 + 4 + 120 + 4 + 36 = 324 um,
-with plain channels of 4 um (the limit is 8). Two rows of 103.68 um leave 44.64 um of the 252 um height for the
-spine. The area outside the partitions is about 24,000 um2.
+The top row is 119.232 + 5.184 + 76.032 + 5.184 + 119.232 = 324.864 um, and the bottom row holds banks 2 and 3
+one 5.184 um channel apart, centred between the register tile and the memory tile of about 40 um each. Plain
+channels are 5.184 um (three sites of 1.728 um, the limit is 8). Two rows of 103.68 um leave 43.2 um
+(5 x 8.64) of the 250.56 um height for the spine, so the upper row stays on track. The area outside the
+partitions is about 24,100 um2.
 
 The plan gave the top 13,000 cells of its own. Synthesis maps the top's own logic to about 33,600 ASAP7 cells,
 mainly because of the 64 range comparators of the surface match and the return buffer that the second review
@@ -634,7 +636,7 @@ meet the east banks' requests.
    * - Total
      - about 710
 
-A 44.64 um cut has 930 M4 tracks at 48 nm and 697 M6 tracks at 64 nm, about 1,630 in all, so the long nets use
+A 43.2 um cut has 900 M4 tracks at 48 nm and 675 M6 tracks at 64 nm, about 1,575 in all, so the long nets use
 under half of them before straps. With 256-bit lanes the fill and write-back lanes alone would add about 390
 nets, which is why the lanes are 128 bits wide and carry a line in two beats, while the memory port stays 256 bits
 wide. The spine's height is confirmed from the top's first global-route congestion map.
