@@ -5,9 +5,10 @@ Every flow run that decided something is listed here, failed ones too, with
 a record of its own where the cause and fix need more than a line. Timing is
 read by ``flow/lib/report_timing.tcl`` on the placed database, with the
 placer's parasitic estimate and ideal clocks, so hold before the clock tree is
-only indicative. Setup is at the slow corner and hold at the fast one. The
-overflow column is the global placer's final overflow; no level has been
-routed yet, so there is no DRC count. Cells exclude taps and fill.
+only indicative, and after the clock tree the clocks are propagated. Setup
+is at the slow corner and hold at the fast one. The overflow column is the
+global placer's final overflow. No level has been routed yet, so there is no
+DRC count. Cells exclude taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ routed yet, so there is no DRC count. Cells exclude taps and fill.
      -
      -
      -
-     - 3,050
+     - 3,047
      - 21,962
      - first_synthesis.rst
    * - 2
@@ -39,7 +40,7 @@ routed yet, so there is no DRC count. Cells exclude taps and fill.
      -
      -
      -
-     - 3,160
+     - 3,232
      - 22,285
      - first_synthesis.rst
    * - 3
@@ -122,3 +123,153 @@ routed yet, so there is no DRC count. Cells exclude taps and fill.
      - 6,796
      - 52,401
      - first_synthesis.rst
+   * - 11
+     - ``ccc_top``
+     - placement, on placed views
+     - -232.4
+     - -32,983.2
+     - -3.5
+     - 0.099
+     - 7,593.6
+     - 52,965
+     - top_place_views.rst
+   * - 12
+     - ``ccc_bank``
+     - clock tree
+     - 0.5
+     - 0
+     - 14.3
+     -
+     - 4,251.3
+     - 30,921
+     - scan_order_hold.rst
+   * - 13
+     - ``ccc_tlb``
+     - clock tree
+     - 24.3
+     - 0
+     - 13.3
+     -
+     - 4,167.7
+     - 28,287
+     - scan_order_hold.rst
+   * - 14
+     - ``ccc_bank``
+     - placement, chains by clock branch
+     - 0.1
+     - 0
+     - -9.4
+     - 0.100
+     - 3,448.6
+     - 22,315
+     - scan_order_hold.rst
+   * - 15
+     - ``ccc_bank``
+     - clock tree, chains by clock branch
+     - 0.1
+     - 0
+     - -0.7
+     -
+     - 4,020.9
+     - 27,786
+     - scan_order_hold.rst
+   * - 16
+     - ``ccc_tlb``
+     - placement, chains by clock branch
+     - 85.1
+     - 0
+     - -7.6
+     - 0.100
+     - 3,502.4
+     - 22,148
+     - scan_order_hold.rst
+   * - 17
+     - ``ccc_tlb``
+     - clock tree, chains by clock branch
+     - 85.2
+     - 0
+     - 14.8
+     -
+     - 3,946.3
+     - 25,280
+     - scan_order_hold.rst
+   * - 18
+     - ``ccc_top``
+     - placement, on views after the partitions' trees
+     - -239.9
+     - -183,875.8
+     - -3.6
+     - 0.100
+     - 7,623.2
+     - 53,167
+     - top_place_views.rst
+   * - 19
+     - ``ccc_tlb``, 24 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     - 2,730
+     - 18,554
+     - tlb_outline.rst
+   * - 20
+     - ``ccc_tlb``, 76 um tile
+     - placement
+     - 93.8
+     - 0
+     - -12.8
+     - 0.121, region 0.250
+     - 2,959.8
+     - 18,287
+     - tlb_outline.rst
+   * - 21
+     - ``ccc_tlb``, 76 um tile
+     - clock tree
+     - 52.4
+     - 0
+     - 14.4
+     -
+     - 3,452.3
+     - 22,408
+     - tlb_outline.rst
+   * - 22
+     - ``ccc_bank``, current RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     - 3,005
+     - 21,513
+     - first_synthesis.rst
+   * - 23
+     - ``ccc_bank``, current RTL
+     - placement, setup repaired
+     - 7.5
+     - 0
+     - -9.5
+     - 0.099
+     - 3,371.2
+     - 21,437
+     - bank_place_repair.rst
+   * - 24
+     - ``ccc_bank``, current RTL
+     - clock tree
+     - -1.5
+     - -1.5
+     - 14.7
+     -
+     - 3,901.3
+     - 26,367
+     - scan_order_hold.rst
+   * - 25
+     - ``ccc_top``, current RTL, 324.864 um die
+     - placement, on views after the partitions' trees
+     - 0.3
+     - 0
+     - -4.5
+     - 0.100
+     - 7,619.3
+     - 53,219
+     - top_place_views.rst

@@ -60,3 +60,15 @@ The three paths above still have under 3 ps of slack and were reported for
 RTL work: reading the set's state flops one stage earlier, at R, removes the
 64:1 mux from the C stage. Hold is not judged before the tree. Parasitics
 are the placer's estimate.
+
+The bank RTL that followed (21,513 cells at synthesis) came to detailed
+placement at -37.8 ps, inside the target before any repair, and at 7.5 ps
+after it. Its worst path is still the C stage, ``c_line[0]`` into
+``g_column[2].u_column/chunk_q[62]``:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 600 endpoints with setup violations.
+        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -37.773 |     -133.8 |   -12168.2 |    600
+     final |       0 |       5 |        2 |      0 |     1 |    +0.0% |    7.122 |        0.0 |        0.0 |      0
+   slow setup: wns 7.5 ps, tns 0.0 ps

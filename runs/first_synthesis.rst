@@ -20,19 +20,22 @@ boxes.
      - 21,962
      - 21,000
      - 4,864
-     - 3,050
+     - 3,047
    * - ``ccc_tlb`` (32 first-level entries)
      - 22,285
      - 19,000
      - 3,919
-     - 3,160
+     - 3,232
    * - ``ccc_top``, own logic
      - 52,401
      - 13,000
      - 10,030
      - 6,796
 
-The bank is within 5% of its estimate. The TLB is 17% over, and its first
+The bank is within 5% of its estimate, and the bank RTL that followed gave
+21,513 cells (4,883 flops, 3,005 um2 without SRAMs). After the trial
+synthesis the TLB went to 24 first-level entries and 18,554 cells (see the
+TLB outline record), and the top's own logic of the same RTL gave 52,516. The TLB is 17% over, and its first
 level alone has 16,716 cells, which is what sets the TLB tile (see the TLB
 outline record). The top's own logic is four times its estimate. Its largest
 parts are:

@@ -1,5 +1,8 @@
-Top placement on views of placed partitions
-===========================================
+Top placement on the partitions' views
+======================================
+
+Views of the placed partitions
+------------------------------
 
 The first placement of ``ccc_top`` read the partitions' LEF and Liberty
 written from their placed databases, before their clock trees. It placed
@@ -48,7 +51,67 @@ the placed bank the clock pin carries the whole unbuffered clock net:
 
 So the top saw 2.3 pF at each bank's clock pin, and its reports put the
 bank's outputs at -301.4 ps after the clock edge (``u_bank0/wb_addr[31]``),
-which no real launch does. The
-views are now written from each partition's database after clock tree
-synthesis (``make cts-LEVEL abstract-LEVEL``), and the top is placed again on
-them.
+which no real launch does. The views are now written from each partition's
+database after clock tree synthesis (``make cts-LEVEL abstract-LEVEL``), and
+the top was placed again on them. A bank's clock pin is then 13.9 fF, with a clock tree path of 214 to
+337 ps at the slow corner.
+
+Placement on the views after the partitions' trees
+--------------------------------------------------
+
+.. code-block:: text
+
+   cells 53167 (flops 10030, buffers 4336), cell area 7623.2 um2, macro area 58585.0 um2
+   slow setup: wns -239.9 ps, tns -183875.8 ps
+   fast hold: wns -3.6 ps, tns -65.7 ps
+
+Of the 2,733 failing endpoints about 2,100 are scan enables of the top's
+flops (``u_mem_engine/u_return_buffer`` alone has 1,107) and of the banks
+(``u_bank1/scan_en`` at -58.1 ps), for the reasons above. The rest start at a
+partition output and cross logic in the top before the first register:
+
+.. code-block:: text
+
+   u_bank0/wb_addr[31] (ccc_bank) 330.7 ps, u_wb_merge, u_write_back_queue
+     -> u_mem_engine/u_write_back_queue/lane_ready[2]/D      -167.3 ps
+   u_bank1/rsp_data[17] (ccc_bank) 340.7 ps, u_return_crossbar arbiter, front end
+     -> g_front_end[3].u_front_end/p2_request[35]/D          -161.3 ps
+   g_front_end[2].u_front_end/p2_error, u_crossbar arbiter and select
+     -> u_bank3/req_data[28]                                   31.2 ps
+
+The partitions' SDC gives the top 470 ps of each cycle for a port, on the
+plan's rule that every partition port meets a register in the top. Here the
+top side takes about 730 ps after ``wb_addr`` and 700 ps after ``rsp_data``,
+and 640 ps before ``req_data``, because the write-back merge, the return
+crossbar's arbiter and the crossbar's arbiter and select sit between the
+partition pin and the top's register. These three were reported for RTL work.
+The views' arcs also hold the partitions' own insertion delay while the top's
+clocks are still ideal, so paths out of a partition read about 250 ps too
+pessimistic and paths into one as much too optimistic until the top's tree is
+balanced to the partitions. These paths are judged again after the top's
+tree.
+
+Current RTL on the 324.864 um die
+---------------------------------
+
+With the 24-entry TLB on its 76.032 um tile, the top went back to 324.864 x
+250.56 um. The flow SDC no longer times setup from ``scan_en`` while the flow
+leaves it free, and the top's RTL had moved on (52,516 cells of its own at
+synthesis). The banks' views were those of the bank runs before (the same
+ports, clock tree path 214 to 337 ps), the TLB's those of its 76 um tile.
+
+.. code-block:: text
+
+   [INFO FLW-0935] chain 20 on clk: 3323 flops
+   [INFO FLW-0935] chain 23 on reg_clk: 95 flops
+   [INFO RSZ-0094] Found 465 endpoints with setup violations.
+   cells 53219 (flops 10065, buffers 4280), cell area 7619.3 um2, macro area 57330.9 um2
+   slow setup: wns 0.3 ps, tns 0.0 ps
+   fast hold: wns -4.5 ps, tns -56.1 ps
+
+The worst paths now start at a partition output, ``u_bank1`` through the
+return crossbar into ``g_front_end[3].u_front_end/p2_bank[1]`` (0.3 ps) and
+``u_bank3`` into ``u_return_crossbar/g_bank[3].u_buffer/entry`` (0.6 ps),
+and the worst into a partition is ``u_bank3/req_data[4]`` (42.9 ps). These
+still carry the views' insertion delay against the top's ideal clocks, so
+they are judged again once the top has its tree.
