@@ -1093,6 +1093,24 @@ module ccc_tb;
         if (model.lines[pa_of(0, set_line(b, 9, k))].fills != 0)
           model.fail($sformatf("clear_line: a missing CLEAR_LINE fetched line %h", set_line(b, 9, k)));
 
+    // Allocation behind a deep replay queue
+    // Ten requests to three missing lines wait on slow fills in bank 0, so a missing CLEAR_LINE takes replay
+    // entry 10 and the last MSHR. The waiters must then replay as lookups of their own lines.
+    u_l2.fill_latency_min = 150;
+    u_l2.fill_latency_max = 200;
+    sync();
+    for (int i = 0; i < 10; i++)
+      rop_push(0, i % 3 == 2 ? OP_READ : OP_WRITE, 4'(1 + i % 4), va_of(0, set_line(0, 50 + i % 3, 5), 20 + i / 3));
+    rop_push(0, OP_CLEAR_LINE, 0, va_of(0, set_line(0, 53, 5), 0));
+    wait_idle();
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
+    sync();
+    for (int i = 0; i < 4; i++)
+      for (int tile = 20; tile < 24; tile++)
+        rop_push(0, OP_READ, 0, va_of(0, set_line(0, 50 + i, 5), tile));
+    wait_idle();
+
     // Allocations under a full lookup stream
     for (int bank = 0; bank < 4; bank += 2) begin
       sync();
@@ -1358,6 +1376,33 @@ module ccc_tb;
     wait_idle();
     if (u_mmu.walk_count == walks_before)
       model.fail("errors: no new walk for a page that faulted before");
+
+    // Fault on MSHR 0 while a request waits for a free MSHR
+    // Four misses hold every MSHR of bank 0, the first on a faulting page whose walk is slow. Five more requests
+    // join the other three, so that a fifth line waits for a free MSHR in replay entry 9. The fault answers only
+    // the requests of its own line, and the fifth line is then fetched as usual.
+    model.fault_page[vpn_of(0, 'hE00)] = 1;
+    u_mmu.slow_page[vpn_of(0, 'hE00)] = 1;
+    u_mmu.slow_latency = 80;
+    u_l2.fill_latency_min = 150;
+    u_l2.fill_latency_max = 200;
+    faults_before = u_mmu.fault_count;
+    sync();
+    rop_push(0, OP_READ, 0, va_of(0, 'hE00, 1));
+    for (int k = 1; k <= 3; k++)
+      rop_push(0, OP_WRITE, 4'(k), va_of(0, 'hE80 + 4 * k, 2));
+    for (int k = 0; k < 5; k++)
+      rop_push(0, k % 2 ? OP_READ : OP_WRITE, 4'(k % 5), va_of(0, 'hE84 + 4 * (k % 3), 4 + k));
+    rop_push(0, OP_WRITE, 2, va_of(0, 'hEA0, 3));
+    rop_push(0, OP_READ, 0, va_of(0, 'hEA0, 3), 4);
+    wait_idle();
+    if (u_mmu.fault_count == faults_before)
+      model.fail("errors: the slow walk returned no faulting PTE");
+    model.fault_page[vpn_of(0, 'hE00)] = 0;
+    u_mmu.slow_page.delete(vpn_of(0, 'hE00));
+    u_mmu.slow_latency = 300;
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
 
     // Write-back translation fault
     reg_check(REG_STATUS, 0, "before the write-back fault");
