@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and
 the plan. They worked concrete cases through it and reported the faults they could show, each with its failing
-case. A second review of the plan added four cases (S1 to S4), and rows W1 to W3 are weaknesses found since,
+case. A second review of the plan added four cases (S1 to S4), and rows W1 to W4 are weaknesses found since,
 while the RTL, the protocol models and the testbench were written. The table keeps the result. Severity is high
 where the design would fail a requirement, lose data or hang, medium where it would cost a target or a rework,
 and low where it costs only effort.
@@ -179,12 +179,13 @@ failure that fails any run.
        line
      - Not covered. A directed bench case (planned)
    * - W2
-     - The top's own logic maps to about 33,600 ASAP7 cells against the plan's 13,000, mainly the front ends
-       with their 64 range comparators (4 x 2,600 cells) and the return buffer of S3 (8,462 cells)
+     - The top's own logic synthesizes to 52,516 ASAP7 cells against the plan's 13,000, mainly the return buffer
+       of S3 with its fill lanes (8,291 cells), the four front ends with their 64 range comparators (3,230 each),
+       the write-back queue (3,893) and the surface match table (3,439)
      - medium
-     - None in the RTL yet. The top still fits by area in the space outside the partitions, but its cells now
-       take about half of it, much of it in the spine
-     - Synthesis of the top. The top's first placement and global route (planned)
+     - None in the RTL yet. The top still places (7,617 um2 of cells in about 24,100 um2 outside the
+       partitions), but sign-off's size check will fail at the top
+     - Synthesis and placement of the top (runs/first_synthesis.rst, runs/current_rtl_tree.rst)
    * - W3
      - The series path of S4, from the M-stage line registers through decode and the compare with clear to the
        farthest macro's write enable, has not been placed or timed. The base forms each write enable as the AND,
@@ -192,6 +193,15 @@ failure that fails any run.
      - high (ECO revision)
      - None yet. The patched bank RTL is to be placed on the base floorplan and timed before RTL freeze, as in S4
      - Not covered. A placement and timing of the patched bank (planned)
+   * - W4
+     - Three partition interfaces are not registered on the top's side: the write-back lanes through the west
+       merge, the responses through the return crossbar's arbiter and the requests through the crossbar's
+       select. The partitions' budgets give the top 470 ps, and an earlier top placement took 640 to 730 ps
+       there, so flat timing across the hierarchy would fail although each level meets its own budgets
+     - high
+     - None yet. Each of these needs a register on the top's side at the partition pin, which adds a cycle to
+       the hit latency on the response side (9 to 10 cycles, within the limit)
+     - Not covered. Flat timing of the hierarchy (planned)
 
 Second review
 =============

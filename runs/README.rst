@@ -273,3 +273,33 @@ DRC count. Cells exclude taps and fill.
      - 7,619.3
      - 53,219
      - top_place_views.rst
+   * - 26
+     - ``ccc_tlb``, 24 entries, 76.032 um tile, tree build
+     - clock tree
+     - 52.4
+     - 0
+     - 14.4
+     -
+     - 3,452.3
+     - 22,408
+     - current_rtl_tree.rst
+   * - 27
+     - ``ccc_top``, tree build, 336.96 um die
+     - placement
+     - -71.0
+     - -2,937.3
+     - -3.3
+     -
+     - 7,624.2
+     - 53,191
+     - current_rtl_tree.rst
+   * - 28
+     - ``ccc_top``, tree build, write-back in flight registered, 324.864 um die
+     - placement
+     - -14.8
+     - -436.6
+     - -4.5
+     -
+     - 7,616.9
+     - 53,198
+     - current_rtl_tree.rst
