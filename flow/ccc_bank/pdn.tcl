@@ -10,13 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M1 and M2 rails carry most of the drop to the clock leaf buffers in the pin channels, so the M5 straps
+# stand 2.16 um apart. At 5.4 um such a row dropped 10 mV.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply bars meet the M5 straps that cross them
+# SRAMs: straps of their own 1.08 um apart, so that no point of an M4 supply bar is more than about 0.5 um
+# from a via. With only the core straps crossing them, the bars and the few vias took most of the drop.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x21} \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -5,10 +5,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 SRAMS = fakeram7_128x64
 
-# Outline: 76.032 um wide (44 x 1.728), sized from the trial synthesis with
-# 24 first-level entries, and 103.68 um tall like the banks
-export DIE_AREA  = 0 0 76.032 103.68
-export CORE_AREA = 1.08 2.16 74.952 102.6
+# Outline: 81.216 um wide (47 x 1.728), 48% of the free core with 24
+# first-level entries and the scan flops in, and 103.68 um tall like the banks
+export DIE_AREA  = 0 0 81.216 103.68
+export CORE_AREA = 1.08 2.16 80.136 102.6
 
 # Starting utilization of the free core, against which the outline is sized
 export FREE_CORE_UTILIZATION = 48

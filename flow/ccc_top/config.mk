@@ -25,10 +25,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call pa
 endif
 
 # Outline: two rows of tiles, each 103.68 um tall, around a 43.2 um spine
-# (5 x 8.64, so that the upper row stays on track), 324.864 um wide (188 x
-# 1.728). The partitions sit flush with the die edge, so core and die agree.
-export DIE_AREA  = 0 0 324.864 250.56
-export CORE_AREA = 0 0 324.864 250.56
+# (5 x 8.64, so that the upper row stays on track), 340.416 um wide (197 x
+# 1.728): two banks, the TLB and two 5.184 um channels. The partitions sit
+# flush with the die edge, so core and die agree.
+export DIE_AREA  = 0 0 340.416 250.56
+export CORE_AREA = 0 0 340.416 250.56
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
