@@ -10,7 +10,7 @@ interface specification. These notes cover what the GPU top must do around the b
 Outline and pins
 ================
 
-The outline is 324.864 x 250.56 um, an estimate until RTL freeze. Pins are on the edge that faces their partner.
+The outline is 340.416 x 259.2 um, set at RTL freeze. Pins are on the edge that faces their partner.
 
 .. list-table::
    :header-rows: 1

@@ -311,8 +311,8 @@ front end with the error flag and never reaches a bank.
 
 The crossbar selects, for each bank, one of the four ports' queue heads in round robin at the west end of the spine,
 beside the front ends, so only the selected request crosses the spine. The winner is loaded into the bank's 2-entry
-register slice, whose head flops drive the bank's ``req_*`` pins. The bank's ``req_ready`` only opens the clock gate
-of those flops and picks the next state of the slice's two valid flops, and the arbiter advances on the slice's own
+register slice, whose head flops drive the bank's ``req_*`` pins. The bank's ``req_ready`` only enables those flops
+and picks the next state of the slice's two valid flops, and the arbiter advances on the slice's own
 flops, so a request that the bank refuses waits in the slice's spare entry. Requests from one port to one bank stay
 in order.
 
@@ -531,19 +531,19 @@ and SLVT is kept under 32% of cells.
 Floorplan
 =========
 
-The die is 324.864 x 250.56 um (1.30:1) in two rows of tiles with a spine between them. The outline is an
-estimate until RTL freeze, when it is set from the measured areas at 48% utilization of each partition's free
-core. Widths are multiples of 1.728 um, the common multiple of the site and every vertical track.
+The die is 340.416 x 259.2 um (1.31:1) in two rows of tiles with a spine between them. The outline was set at
+RTL freeze from the measured areas, at 48% utilization of each partition's free core (see Outlines). Widths are
+multiples of 1.728 um, the common multiple of the site and every vertical track.
 
 ::
 
    north: mmu_ pins
    +-----------+---+--------+---+-----------+
    | u_bank0   |   | u_tlb  |   | u_bank1   |   banks MX: pin edge faces the spine
-   | 119.232 x |   | 76.032 |   |           |
+   | 124.416 x |   | 81.216 |   |           |
    | 103.68    |   | 103.68 |   |           |
    +-----------+---+--------+---+-----------+
-   | front ends, crossbar | miss units | memory engine |  spine, 43.2
+   | front ends, crossbar | miss units | memory engine |  spine, 51.84
    +------+-----------+---+-----------+-----+
    | CSR  | u_bank2   |   | u_bank3   | mem |  banks R0
    | 36   |           |   |           | 36  |
@@ -581,15 +581,36 @@ We size each partition from its cell estimate at 48% of its free core, the area 
      - about 18,300
      - 19,000
 
-The bank's outline fits its estimate. The TLB tile is sized after the entry count is set, and it is the first
-candidate to widen at freeze. Each 4 um of width adds about 415 um2 of free core, about 1,250 cells, and would
-widen the die by the same amount.
+The estimates above sized the first outlines (119.232 and 76.032 um wide). With the scan flops in, the
+floorplans of those outlines were filled to 51.4% (bank, 3,362 um2 of cells) and 51.8% (TLB, 2,994 um2), so
+at RTL freeze each partition was widened by 5.184 um, three steps of 1.728 um:
 
-The top row is 119.232 + 5.184 + 76.032 + 5.184 + 119.232 = 324.864 um, and the bottom row holds banks 2 and 3
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Outline at freeze (um)
+     - Cells on the floorplan (um2)
+     - Free core (um2)
+   * - ``ccc_bank``
+     - 124.416 x 103.68
+     - 3,370
+     - 7,059 (47.7%)
+   * - ``ccc_tlb``
+     - 81.216 x 103.68
+     - 2,994
+     - about 6,300 (47.5%)
+
+The bank's figures are measured on its floorplan at the new outline, the TLB's cell area on its floorplan at
+the old one, which the width does not change.
+
+The top row is 124.416 + 5.184 + 81.216 + 5.184 + 124.416 = 340.416 um, and the bottom row holds banks 2 and 3
 one 5.184 um channel apart, centred between the register tile and the memory tile of about 40 um each. Plain
-channels are 5.184 um (three sites of 1.728 um, the limit is 8). Two rows of 103.68 um leave 43.2 um
-(5 x 8.64) of the 250.56 um height for the spine, so the upper row stays on track. The area outside the
-partitions is about 24,100 um2.
+channels are 5.184 um (three sites of 1.728 um, the limit is 8). Two rows of 103.68 um leave 51.84 um
+(6 x 8.64) of the 259.2 um height for the spine, so the upper row stays on track and the die is 1.31:1. The
+spine grew by one step at freeze, because the top's own logic is about four times its estimate and fills the
+spine. The area outside the partitions is about 28,200 um2.
 
 The plan gave the top 13,000 cells of its own. Synthesis maps the top's own logic to about 33,600 ASAP7 cells,
 mainly because of the 64 range comparators of the surface match and the return buffer that the second review
@@ -666,8 +687,8 @@ meet the east banks' requests.
    * - Total
      - about 710
 
-A 43.2 um cut has 900 M4 tracks at 48 nm and 675 M6 tracks at 64 nm, about 1,575 in all, so the long nets use
-under half of them before straps. With 256-bit lanes the fill and write-back lanes alone would add about 390
+A 51.84 um cut has 1,080 M4 tracks at 48 nm and 810 M6 tracks at 64 nm, about 1,890 in all, so the long nets
+use under half of them before straps. With 256-bit lanes the fill and write-back lanes alone would add about 390
 nets, which is why the lanes are 128 bits wide and carry a line in two beats, while the memory port stays 256 bits
 wide. The spine's height is confirmed from the top's first global-route congestion map.
 

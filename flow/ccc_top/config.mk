@@ -24,12 +24,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call pa
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_fast.lib))
 endif
 
-# Outline: two rows of tiles, each 103.68 um tall, around a 43.2 um spine
-# (5 x 8.64, so that the upper row stays on track), 340.416 um wide (197 x
-# 1.728): two banks, the TLB and two 5.184 um channels. The partitions sit
-# flush with the die edge, so core and die agree.
-export DIE_AREA  = 0 0 340.416 250.56
-export CORE_AREA = 0 0 340.416 250.56
+# Outline: two rows of tiles, each 103.68 um tall, around a 51.84 um spine
+# (6 x 8.64, so that the upper row stays on track), 340.416 um wide (197 x
+# 1.728): two banks, the TLB and two 5.184 um channels. That is 1.31:1. The
+# partitions sit flush with the die edge, so core and die agree.
+export DIE_AREA  = 0 0 340.416 259.2
+export CORE_AREA = 0 0 340.416 259.2
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50

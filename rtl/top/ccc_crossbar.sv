@@ -7,7 +7,6 @@ module ccc_crossbar
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_en,
 
   // From the front ends' queue heads
   input  logic      [PORTS-1:0]        port_valid,
@@ -53,7 +52,6 @@ module ccc_crossbar
     ) u_slice (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .in_valid  (|want[b]),
       .in_ready  (slice_ready[b]),
       .in_data   (selected[b]),

@@ -1,14 +1,14 @@
 // Two-entry register slice toward a partition input. Valid and data leave from the head flops,
 // and the upstream ready is the spare entry's empty flop, so a request that the partition
 // refuses waits in the spare entry. The partition's ready only picks between next states formed
-// from flops and the upstream side, and for the data it only opens the head's clock gate, to
-// keep the path from its pin to these flops short.
+// from flops and the upstream side. The data flops are not clock gated: behind their own gates
+// the tree clocked them about 35 ps ahead of the other registers, which the path from the
+// arbiters could not afford.
 module ccc_register_slice #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -25,8 +25,7 @@ module ccc_register_slice #(
   logic [WIDTH-1:0] spare_data;
   logic             push;
   logic             stay_spare;
-  logic             head_clk;
-  logic             spare_clk;
+  logic             head_load;
 
   assign push       = in_valid & in_ready;
   assign stay_spare = spare_valid | (out_valid & push);
@@ -44,27 +43,17 @@ module ccc_register_slice #(
   assign in_ready = !spare_valid;
 
   // Head loads whenever it is empty or leaving, from the spare entry first
-  ccc_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (out_ready | !out_valid),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  assign head_load = out_ready | !out_valid;
 
-  always_ff @(posedge head_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+  always_ff @(posedge clk) begin
+    if (head_load)
+      out_data <= spare_valid ? spare_data : in_data;
   end
 
   // The spare entry is empty whenever the upstream ready is high
-  ccc_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (in_ready),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (in_ready)
+      spare_data <= in_data;
   end
 
   assign empty = !out_valid;

@@ -243,7 +243,6 @@ module ccc_top
   ccc_crossbar u_crossbar (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .port_valid   (head_valid),
     .port_bank    (head_bank),
     .port_request (head_request),
