@@ -1,9 +1,4 @@
-# Slew and setup repair on the routed database, as a metal-and-placement ECO
-#
-# Reads the base variant's final database and its extracted parasitics,
-# repairs, places only what changed, reroutes the nets whose pins changed or
-# moved and writes 6_1_fill.odb of the eco variant, from which the stock final
-# stage writes the report, netlist, SPEF and GDS.
+# Slew and setup repair of the routed database, written as the eco variant
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -12,10 +7,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set eco_reports [file join [file dirname $::env(REPORTS_DIR)] eco]
+file mkdir $eco_reports
 
 # Connections and places before the repair
-set before {}
-foreach inst [$block getInsts] {
+proc cell_state { inst } {
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -23,7 +19,12 @@ foreach inst [$block getInsts] {
       lappend pins [[$iterm getMTerm] getName]=[$net getName]
     }
   }
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 remove_fillers
@@ -32,9 +33,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 5
 
-# Only new and resized cells move, a site clear of their neighbours. A cell
-# upsized in place overlaps its neighbour and hides its pins from the router
-# (DRT-1231) unless the legaliser may move it.
+# Only new and resized cells move, a site clear of their neighbours
 set locked {}
 set added {}
 foreach inst [$block getInsts] {
@@ -56,78 +55,96 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires
+# Nets whose pins changed or moved
+proc mark_net { net } {
+  global dirty
+  if { $net ne "NULL" && ![$net isSpecial] } {
+    dict set dirty [$net getName] $net
+  }
+}
+
 set dirty {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" } {
-      lappend pins [[$iterm getMTerm] getName]=[$net getName]
-    }
+  if { [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] } {
+    continue
   }
-  set now [list [$inst getLocation] [[$inst getMaster] getName] $pins]
-  if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set dirty [$net getName] $net
-      }
-    }
-    if { [dict exists $before $name] } {
-      foreach pin [lindex [dict get $before $name] 2] {
-        set net [$block findNet [lindex [split $pin =] 1]]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          dict set dirty [$net getName] $net
-        }
-      }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    mark_net [$iterm getNet]
+  }
+  if { [dict exists $before $name] } {
+    foreach pin [lindex [dict get $before $name] 2] {
+      mark_net [$block findNet [lindex [split $pin = ] 1]]
     }
   }
 }
 dict for {name entry} $before {
-  if { [$block findInst $name] eq "NULL" } {
+  if { [$block findInst $name] eq "NULL" && [llength [lindex $entry 2]] > 0 } {
+    incr changed
     foreach pin [lindex $entry 2] {
-      set net [$block findNet [lindex [split $pin =] 1]]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set dirty [$net getName] $net
-      }
+      mark_net [$block findNet [lindex [split $pin = ] 1]]
     }
   }
 }
-# The router finds no access point on a pin whose old wires crowd a new or
-# resized neighbour (DRT-1231), so the nets of cells within 2 um of a changed
-# cell are rerouted too
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" } {
-      lappend pins [[$iterm getMTerm] getName]=[$net getName]
-    }
-  }
-  if { ![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] $pins] } {
-    set box [$inst getBBox]
-    lappend changed [list [expr { [$box xMin] - 2000 }] [expr { [$box yMin] - 2000 }] [expr { [$box xMax] + 2000 }] [expr { [$box yMax] + 2000 }]]
-  }
+set repaired [dict size $dirty]
+
+# Kept wires split on a gcell line over their own pin
+#
+# The router of the base run cut wires at its worker edges, which lie on gcell
+# lines. Where such a cut falls on a pin that reaches only a few nanometres
+# past the line, the ECO router's worker on the far side inherits the pin
+# without any of its access points and stops with DRT-1231. Such nets are
+# rerouted whole, since their wires are otherwise untouched.
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
 }
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach window $changed {
-    lassign $window x0 y0 x1 y1
-    if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          dict set dirty [$net getName] $net
+set lines_y {}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+
+set decoder [odb::dbWireDecoder]
+set split 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $dirty [$net getName]] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $decoder begin $wire
+  set op [$decoder next]
+  while { $op != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      if { [dict exists $lines_x $x] || [dict exists $lines_y $y] } {
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+            mark_net $net
+            incr split
+            break
+          }
+        }
+        if { [dict exists $dirty [$net getName]] } {
+          break
         }
       }
-      break
     }
+    set op [$decoder next]
   }
 }
+utl::info FLW 970 "$changed cells changed, $repaired nets on them, $split kept nets split over a pin"
 
 dict for {name net} $dirty {
   set wire [$net getWire]
@@ -135,10 +152,46 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 970 "[dict size $dirty] nets rerouted after the repair"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Detailed routing
+#
+# A pin that still has no access point is reported once per run, so its net
+# loses its wire too and the router starts again, at most three times.
+set attempts 0
+while { 1 } {
+  incr attempts
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+    utl::error FLW 971 "Detailed routing failed on attempt $attempts: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+    utl::error FLW 972 "No wire to remove for pin $pin"
+  }
+  utl::warn FLW 973 "Rerouting net [[$iterm getNet] getName] for pin $pin"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+
+set violations [drt::detailed_route_num_drvs]
+if { $violations != 0 } {
+  utl::error FLW 974 "Detailed routing ended with $violations violations"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 975 "Nets are left unrouted"
+}
+set antennas [check_antennas -report_file $eco_reports/eco_antennas.log]
+if { $antennas != 0 } {
+  utl::error FLW 976 "$antennas nets break the antenna rules"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
