@@ -152,20 +152,23 @@ sources.VSS = [
   ["M9", 305.000, 192.000], ["M9", 305.000, 196.000], ["M9", 305.000, 200.000], ["M9", 305.000, 204.000], ["M9", 305.000, 208.000],
 ]
 
-# MMU port fields that the interface specification fixes or ignores
+# Port fields that the interface specification fixes or ignores
 [[allow]]
 what = "constant_output"
-names = ["mmu_req_data[38]", "mmu_req_data[39]"]
-reason = "mmu_req_data[39:36] is the walk slot, and the TLB has slots 0 to 3 only"
+names = ["mem_req_id[2]", "mem_req_id[3]", "mmu_req_data[38]", "mmu_req_data[39]"]
+reason = "mem_req_id is {bank[1:0], 2'b00, mshr[1:0]} for a fill and 0 for a write-back, and mmu_req_data[39:36] is the walk slot, of which the TLB has 0 to 3"
 
 [[allow]]
 what = "unread_input"
 names = [
-  "mmu_rsp_data[1]", "mmu_rsp_data[2]", "mmu_rsp_data[3]", "mmu_rsp_data[4]", "mmu_rsp_data[5]", "mmu_rsp_data[6]",
-  "mmu_rsp_data[7]", "mmu_rsp_data[8]", "mmu_rsp_data[9]", "mmu_rsp_data[10]", "mmu_rsp_data[11]", "mmu_rsp_data[40]",
-  "mmu_rsp_data[41]", "mmu_rsp_data[42]", "mmu_rsp_data[43]", "mmu_rsp_data[44]", "mmu_rsp_data[45]", "mmu_rsp_data[46]",
-  "mmu_rsp_data[47]", "mmu_rsp_data[48]", "mmu_rsp_data[49]", "mmu_rsp_data[50]", "mmu_rsp_data[51]", "mmu_rsp_data[52]",
-  "mmu_rsp_data[53]", "mmu_rsp_data[54]", "mmu_rsp_data[55]", "mmu_rsp_data[56]", "mmu_rsp_data[57]", "mmu_rsp_data[58]",
-  "mmu_rsp_data[59]", "mmu_rsp_data[60]", "mmu_rsp_data[61]", "mmu_rsp_data[62]", "mmu_rsp_data[63]"
+  "rop0_req_data[0]", "rop0_req_data[1]", "rop0_req_data[2]", "rop0_req_data[3]",
+  "rop0_req_data[4]", "rop0_req_data[5]", "rop0_req_data[6]", "rop0_req_data[7]",
+  "rop1_req_data[0]", "rop1_req_data[1]", "rop1_req_data[2]", "rop1_req_data[3]",
+  "rop1_req_data[4]", "rop1_req_data[5]", "rop1_req_data[6]", "rop1_req_data[7]",
+  "rop2_req_data[0]", "rop2_req_data[1]", "rop2_req_data[2]", "rop2_req_data[3]",
+  "rop2_req_data[4]", "rop2_req_data[5]", "rop2_req_data[6]", "rop2_req_data[7]",
+  "rop3_req_data[0]", "rop3_req_data[1]", "rop3_req_data[2]", "rop3_req_data[3]",
+  "rop3_req_data[4]", "rop3_req_data[5]", "rop3_req_data[6]", "rop3_req_data[7]",
+  "mem_rsp_id[2]", "mem_rsp_id[3]"
 ]
-reason = "the PTE's bits 1 to 11 and 40 to 63 are ignored by the interface specification (valid is bit 0, the ppn bits 39 to 12)"
+reason = "va[7:0] of a ROP request addresses inside one 256-byte tile and is ignored, and mem_rsp_id[3:2] returns the fill's zero bits"
