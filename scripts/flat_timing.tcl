@@ -163,8 +163,35 @@ if { $parasitics ne "none" } {
        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
     fault "report_parasitic_annotation gave no counts: [string trim $annotation]"
   } elseif { $unannotated + $partial > $unannotated_limit } {
-    fault "$unannotated unannotated and $partial partially annotated drivers, at most $unannotated_limit"
-    report_parasitic_annotation -report_unannotated > $out/unannotated.rpt
+    # Drivers of no load (clock-tree dummy loads, unread inputs) have no net to extract, so only the others count
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set counted {}
+    foreach line [lrange [split $listing "\n"] 1 end] {
+      set name [string trim $line]
+      if { $name eq "" || [string match "Found *" $name] } {
+        continue
+      }
+      set object [get_pins -quiet $name]
+      if { $object eq "" } {
+        set object [get_ports -quiet $name]
+      }
+      if { $object eq "" } {
+        fault "report_parasitic_annotation listed $name, which is neither a pin nor a port"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $object]
+      if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+        lappend counted $name
+      }
+    }
+    set out_file [open $out/unannotated.rpt w]
+    puts $out_file $listing
+    close $out_file
+    if { [llength $counted] > $unannotated_limit } {
+      fault "[llength $counted] unannotated or partially annotated drivers with loads, at most $unannotated_limit: [join [lrange $counted 0 4] {, }]"
+    }
   }
 }
 

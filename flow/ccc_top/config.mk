@@ -27,9 +27,11 @@ endif
 # Outline: two rows of tiles, each 103.68 um tall, around a 51.84 um spine
 # (6 x 8.64, so that the upper row stays on track), 340.416 um wide (197 x
 # 1.728): two banks, the TLB and two 5.184 um channels. That is 1.31:1. The
-# partitions sit flush with the die edge, so core and die agree.
+# partitions sit flush with the die edge. The rows start two rows in from the
+# south and north edges, because a rail on the die edge gets no via to the
+# straps, and the cells of the first row were left off VSS.
 export DIE_AREA  = 0 0 340.416 259.2
-export CORE_AREA = 0 0 340.416 259.2
+export CORE_AREA = 0 0.54 340.416 258.66
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50

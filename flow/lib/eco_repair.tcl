@@ -32,6 +32,7 @@ global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move, a site clear of their neighbours
 set locked {}
