@@ -7,8 +7,9 @@ read by ``flow/lib/report_timing.tcl`` on the placed database, with the
 placer's parasitic estimate and ideal clocks, so hold before the clock tree is
 only indicative, and after the clock tree the clocks are propagated. Setup
 is at the slow corner and hold at the fast one. The overflow column is the
-global placer's final overflow. No level has been routed yet, so there is no
-DRC count. Cells exclude taps and fill.
+global placer's final overflow, or the global router's where the run was
+routed. Routed runs give sign-off's slack where it was run. Cells exclude taps
+and fill.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,46 @@ DRC count. Cells exclude taps and fill.
      -
      -
      - bank_eco.rst
+   * - 39
+     - ``ccc_bank``, ECO on run 32's final database, with the nets cut on a gcell line inside their own pin
+       rerouted whole
+     - GDS (eco variant, 97 min of detailed routing at 4 threads, 0 violations)
+     - +3.1 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     -
+     -
+     - bank_eco.rst
+   * - 40
+     - ``ccc_top``, run 37's global route detailed-routed to the end
+     - GDS (27 router iterations, 3 h 22 min at 8 threads); the final report stopped at VSS cut off in the first row
+     - -134.7 (sign-off)
+     - -20,293
+     - -80.6 (sign-off)
+     - 0
+     -
+     -
+     - top_routed.rst
+   * - 41
+     - ``ccc_bank`` at the freeze outline (124.416 um), SRAM straps and M5 at 2.16 um, flops keeping RTL names,
+       repair with a 20% slew margin
+     - GDS (8 router iterations, 2 h 51 min at 4 threads on a loaded machine)
+     - +0.1 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 3,753.2 (tree)
+     - 24,786
+     - partition_grid.rst
+   * - 42
+     - ``ccc_tlb`` at the freeze outline (81.216 um), SRAM straps and M5 at 2.7 um, first level at 53% of its
+       region
+     - global route (not detailed-routed)
+     - +77.7 (tree)
+     - 0
+     - +14.4 (tree)
+     - 0
+     - 3,353.3 (tree)
+     - 21,007
+     - partition_grid.rst

@@ -173,15 +173,15 @@ if { $parasitics ne "none" } {
       if { $name eq "" || [string match "Found *" $name] } {
         continue
       }
-      set object [get_pins -quiet $name]
-      if { $object eq "" } {
-        set object [get_ports -quiet $name]
-      }
-      if { $object eq "" } {
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" } {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif { [get_ports -quiet $name] ne "" } {
+        set net [get_nets -quiet $name]
+      } else {
         fault "report_parasitic_annotation listed $name, which is neither a pin nor a port"
         continue
       }
-      set net [get_nets -quiet -of_objects $object]
       if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
         lappend counted $name
       }
