@@ -428,10 +428,10 @@ and fill.
    * - 41
      - ``ccc_bank`` at the freeze outline (124.416 um), SRAM straps and M5 at 2.16 um, flops keeping RTL names,
        repair with a 20% slew margin
-     - GDS (8 router iterations, 2 h 51 min at 4 threads on a loaded machine)
-     - +0.1 (global route)
+     - GDS and SIGNOFF PASS (8 router iterations, 2 h 51 min at 4 threads on a loaded machine)
+     - +0.2 (sign-off)
      - 0
-     - +15.0 (global route)
+     - +11.4 (sign-off)
      - 0
      - 3,753.2 (tree)
      - 24,786

@@ -179,12 +179,25 @@ the TLB). For the bank we chose 2.16 um over F, which makes fewer stacks, becaus
 2.7 um leaves a wide margin, so we did not take its M3 tracks to 2.16 um. The SRAM straps make no stacks,
 because there are no rails over the macros.
 
+The bank with the new grid (run 41)
+-----------------------------------
+
+The bank was built again with this grid, at the freeze outline (124.416 um) and with the synthesis settings that
+keep its flops' RTL names. Global routing had no overflow (29.7% of the resources), and detailed routing ended
+with no violation after 8 iterations in 171 minutes at 4 threads, on a machine that was running the top's routing
+beside it (12,403, 2,785 and 2,255 violations after the first three iterations). In its whole sign-off run every
+item of every check passed, and the verdict was FAIL only because four rows of the pending list (slack, slew,
+drop and the RTL comparison) had nothing left under them and the record was open. The drop is 0.473% (3.31 mV)
+over its 20 M6 pin shapes on each rail, setup +0.2 ps at SS and hold +11.4 ps at FF. With those rows removed, a
+second whole run with ``--record`` ended in SIGNOFF PASS and wrote ``runs/signoff.csv``. The TLB at the freeze outline with its grid has reached global route (no overflow, 34.8% of the
+resources) and is not detailed-routed yet.
+
 Open points
 -----------
 
-- Neither partition has been placed and routed with the new grid, so the router's time and violations are
-  unknown. The bank and the TLB took 100 and 200 minutes to route with the old grid.
+- The TLB with the new grid has not been detailed-routed. With the old grid it took 200 minutes.
 - With the SRAM straps, pdngen adds an extra M6 piece to the bank's VDD (x = 50.1 to 66.4 um, y = 15.0 um). It
   becomes a 20th pin shape, and it also feeds the analysis. We have not yet found what makes pdngen add it.
-- The bank's VDD margin is 0.18 mV. The drop depends on where the straps fall in each pin channel (D and its
-  shifted copy differ by 1.4 mV), so a change to the macro placement can take it over the limit.
+- The bank's margin is small: 0.473% against 0.5% in run 41. The drop depends on where the straps fall in each
+  pin channel (D and its shifted copy differ by 1.4 mV), so a change to the macro placement can take it over the
+  limit.

@@ -28,9 +28,9 @@ north edges.
 Sign-off
 --------
 
-``signoff run signoff/ccc_top.toml`` on this database, with the partitions' views of runs 32 and 36. The design,
-bench and coverage checks read the RTL of the commit that was checked out (45a3d2f), which is newer than this
-layout in the request slices only.
+``signoff run signoff/ccc_top.toml`` on this database, with the partitions' views of runs 32 and 36, took about 77
+minutes, most of it in DRC. The checks that read the RTL read that of the checkout (commit f41e0fb), which is
+newer than this layout in the request slices only, and the RTL comparison proves the two equal.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,18 @@ layout in the request slices only.
    * - Macros
      - the partitions' LEFs differ from those that the layout was made with (obstructions), because the views were
        written again from the routed partitions after the top was placed
-   * - Equivalence, placement, antennas, parasitics, corners, gate-level bench, bench, coverage, design
+   * - LVS
+     - VSS open at the first row, and one short from a top net (u_mem_engine/u_data_gate/net8363) into u_bank3:
+       the top was routed against the bank's clock-tree abstract, whose obstructions leave room that the routed
+       bank fills
+   * - IR drop
+     - VDD 14.0% (98.1 mV inside u_bank2) against 2.5%; VSS not analysed while in two pieces
+   * - Port skew
+     - 102 to 112 ps against 47 ps
+   * - DRC
+     - pass (172 of 858 windows; 93,140 markers in 18 rules that stock blocks break too, not judged)
+   * - Equivalence, RTL comparison, placement, antennas, parasitics, corners, routing, power, SDC, exceptions,
+       gate-level bench, bench, coverage (lines 99.4%, branches 98.3%), mutants (93.3% and 100%), design
      - pass
 
 Timing
@@ -76,3 +87,39 @@ place of the stock tree over registers scattered in the spine and channels. The 
 partitions' outputs (the bank's fill requests into the fill queue) and the ROP inputs. They had no hold repair on
 routing parasitics, since the global-route repair was skipped; how much of them such a repair would have removed
 was not measured.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the final netlists of all three levels (top of run 40, bank of run 32, TLB of run 36)
+with the parasitics that their sign-off runs extracted, one corner and one mode to a session of sta.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Across a partition edge, setup / hold (ps)
+   * - SS, func
+     - -154.2 (1,552 endpoints)
+     - -77.5 (641)
+     - -154.2 / -77.5
+   * - SS, shift
+     - +754.9
+     - -77.5 (641)
+     - +8,904.8 / -77.5
+   * - FF, func
+     - +183.3
+     - -120.2 (1,505)
+     - +206.3 / -92.2
+   * - FF, shift
+     - +844.8
+     - -120.2 (1,505)
+     - +9,265.3 / -92.2
+
+The worst setup path crosses into a bank: the core reset's synchroniser, clocked 755 ps after the edge by the
+top's tree, reaches u_bank0/u_mshr/fill_sent[1], which the bank clocks 486 ps after it. The worst hold paths are
+the ROP inputs into the front ends and the banks' write-back addresses into the write-back queue's pin registers.
+A first run of the script counted 2,135 drivers without parasitics, all of them clock-tree dummy loads and
+unread inputs, which have no net; it now counts only drivers with loads.
