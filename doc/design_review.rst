@@ -212,7 +212,9 @@ failure that fails any run.
        that the bank's ready, seen a cycle late, shows that it takes, and the done levels are registered
      - Synthesis of the top's own logic with the partitions as black boxes, whose netlist was traced from every
        partition pin to its flops. All 11 bench runs, with test=workload measuring 10 cycles and 1.0 lookups per
-       bank per cycle. Flat timing of the hierarchy (planned)
+       bank per cycle. Flat timing of the hierarchy (``make flat-timing``): run on the first routed top, where it
+       misses by 154.2 ps of setup and 120.2 ps of hold, from the top's clock tree and its skipped hold repair
+       (runs/top_routed.rst)
 
 Second review
 =============
