@@ -31,9 +31,8 @@ The bank's figures come from run 41 (flow and RTL of commit 9cde811, sign-off fr
 with the pending list of the commit that adds `runs/signoff.csv`), the TLB's from run 36 (commit 4f9e3c3), the
 top's from run 40 (its clock-tree database of run 35, commit 7a4df9a, routed and signed off from a checkout of
 commit f41e0fb, whose RTL differs from the layout's only in the request slices; the RTL comparison passes). The CI
-run of commit ab76cd8 (`bash .ci/run` in a clean clone with an empty HOME) passed 22 of 22 steps in about 28
-minutes, on a machine that was running two sign-off runs beside it (20 minutes on commit f41e0fb). Later commits
-change documents, run records, the pending list and `runs/signoff.csv` only.
+run of commit 74788ad (`bash .ci/run` in a clean clone with an empty HOME) passed 22 of 22 steps in 16 minutes;
+later commits change documents only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
