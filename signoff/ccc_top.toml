@@ -86,70 +86,83 @@ from = ["reg_rst_n"]
 reason = "the register port's reset pin, asynchronous to reg_clk, goes only into its synchroniser"
 
 # Bumps on a 50 um grid per rail, the two rails offset by half a pitch, each a 16 um pad over an M9 strap of its
-# rail and fed at five points along it (from scripts/bump_sources.tcl on the top's floorplan)
+# rail and fed at five points along it (from scripts/bump_sources.tcl on the top's floorplan).
+#
+# Each partition counts for IR with the power of its own run, but with the SRAMs at the specification's IR
+# estimates (1 mW per 64x64, 0.5 mW per 64x21 and 1.5 mW per 128x64) in place of the SRAM views' own internal
+# power, which the partitions' runs add those estimates to. Bank: 134.70 mW in all, of which 123.57 mW is SRAM,
+# so 11.13 + 18.0 mW. TLB: 20.72 mW in all, of which 17.95 mW is SRAM, so 2.77 + 6.0 mW.
 [power]
+macro_mw.ccc_bank = 29.13
+macro_mw.ccc_tlb = 8.77
 sources.VDD = [
-  ["M9", 17.500, 17.000], ["M9", 17.500, 21.000], ["M9", 17.500, 25.000], ["M9", 17.500, 29.000], ["M9", 17.500, 33.000],
-  ["M9", 17.500, 67.000], ["M9", 17.500, 71.000], ["M9", 17.500, 75.000], ["M9", 17.500, 79.000], ["M9", 17.500, 83.000],
-  ["M9", 17.500, 117.000], ["M9", 17.500, 121.000], ["M9", 17.500, 125.000], ["M9", 17.500, 129.000], ["M9", 17.500, 133.000],
-  ["M9", 17.500, 167.000], ["M9", 17.500, 171.000], ["M9", 17.500, 175.000], ["M9", 17.500, 179.000], ["M9", 17.500, 183.000],
-  ["M9", 17.500, 217.000], ["M9", 17.500, 221.000], ["M9", 17.500, 225.000], ["M9", 17.500, 229.000], ["M9", 17.500, 233.000],
-  ["M9", 67.500, 17.000], ["M9", 67.500, 21.000], ["M9", 67.500, 25.000], ["M9", 67.500, 29.000], ["M9", 67.500, 33.000],
-  ["M9", 67.500, 67.000], ["M9", 67.500, 71.000], ["M9", 67.500, 75.000], ["M9", 67.500, 79.000], ["M9", 67.500, 83.000],
-  ["M9", 67.500, 117.000], ["M9", 67.500, 121.000], ["M9", 67.500, 125.000], ["M9", 67.500, 129.000], ["M9", 67.500, 133.000],
-  ["M9", 67.500, 167.000], ["M9", 67.500, 171.000], ["M9", 67.500, 175.000], ["M9", 67.500, 179.000], ["M9", 67.500, 183.000],
-  ["M9", 67.500, 217.000], ["M9", 67.500, 221.000], ["M9", 67.500, 225.000], ["M9", 67.500, 229.000], ["M9", 67.500, 233.000],
-  ["M9", 117.500, 17.000], ["M9", 117.500, 21.000], ["M9", 117.500, 25.000], ["M9", 117.500, 29.000], ["M9", 117.500, 33.000],
-  ["M9", 117.500, 67.000], ["M9", 117.500, 71.000], ["M9", 117.500, 75.000], ["M9", 117.500, 79.000], ["M9", 117.500, 83.000],
-  ["M9", 117.500, 117.000], ["M9", 117.500, 121.000], ["M9", 117.500, 125.000], ["M9", 117.500, 129.000], ["M9", 117.500, 133.000],
-  ["M9", 117.500, 167.000], ["M9", 117.500, 171.000], ["M9", 117.500, 175.000], ["M9", 117.500, 179.000], ["M9", 117.500, 183.000],
-  ["M9", 117.500, 217.000], ["M9", 117.500, 221.000], ["M9", 117.500, 225.000], ["M9", 117.500, 229.000], ["M9", 117.500, 233.000],
-  ["M9", 167.500, 17.000], ["M9", 167.500, 21.000], ["M9", 167.500, 25.000], ["M9", 167.500, 29.000], ["M9", 167.500, 33.000],
-  ["M9", 167.500, 67.000], ["M9", 167.500, 71.000], ["M9", 167.500, 75.000], ["M9", 167.500, 79.000], ["M9", 167.500, 83.000],
-  ["M9", 167.500, 117.000], ["M9", 167.500, 121.000], ["M9", 167.500, 125.000], ["M9", 167.500, 129.000], ["M9", 167.500, 133.000],
-  ["M9", 167.500, 167.000], ["M9", 167.500, 171.000], ["M9", 167.500, 175.000], ["M9", 167.500, 179.000], ["M9", 167.500, 183.000],
-  ["M9", 167.500, 217.000], ["M9", 167.500, 221.000], ["M9", 167.500, 225.000], ["M9", 167.500, 229.000], ["M9", 167.500, 233.000],
-  ["M9", 217.500, 17.000], ["M9", 217.500, 21.000], ["M9", 217.500, 25.000], ["M9", 217.500, 29.000], ["M9", 217.500, 33.000],
-  ["M9", 217.500, 67.000], ["M9", 217.500, 71.000], ["M9", 217.500, 75.000], ["M9", 217.500, 79.000], ["M9", 217.500, 83.000],
-  ["M9", 217.500, 117.000], ["M9", 217.500, 121.000], ["M9", 217.500, 125.000], ["M9", 217.500, 129.000], ["M9", 217.500, 133.000],
-  ["M9", 217.500, 167.000], ["M9", 217.500, 171.000], ["M9", 217.500, 175.000], ["M9", 217.500, 179.000], ["M9", 217.500, 183.000],
-  ["M9", 217.500, 217.000], ["M9", 217.500, 221.000], ["M9", 217.500, 225.000], ["M9", 217.500, 229.000], ["M9", 217.500, 233.000],
-  ["M9", 267.500, 17.000], ["M9", 267.500, 21.000], ["M9", 267.500, 25.000], ["M9", 267.500, 29.000], ["M9", 267.500, 33.000],
-  ["M9", 267.500, 67.000], ["M9", 267.500, 71.000], ["M9", 267.500, 75.000], ["M9", 267.500, 79.000], ["M9", 267.500, 83.000],
-  ["M9", 267.500, 117.000], ["M9", 267.500, 121.000], ["M9", 267.500, 125.000], ["M9", 267.500, 129.000], ["M9", 267.500, 133.000],
-  ["M9", 267.500, 167.000], ["M9", 267.500, 171.000], ["M9", 267.500, 175.000], ["M9", 267.500, 179.000], ["M9", 267.500, 183.000],
-  ["M9", 267.500, 217.000], ["M9", 267.500, 221.000], ["M9", 267.500, 225.000], ["M9", 267.500, 229.000], ["M9", 267.500, 233.000],
-  ["M9", 317.500, 17.000], ["M9", 317.500, 21.000], ["M9", 317.500, 25.000], ["M9", 317.500, 29.000], ["M9", 317.500, 33.000],
-  ["M9", 317.500, 67.000], ["M9", 317.500, 71.000], ["M9", 317.500, 75.000], ["M9", 317.500, 79.000], ["M9", 317.500, 83.000],
-  ["M9", 317.500, 117.000], ["M9", 317.500, 121.000], ["M9", 317.500, 125.000], ["M9", 317.500, 129.000], ["M9", 317.500, 133.000],
-  ["M9", 317.500, 167.000], ["M9", 317.500, 171.000], ["M9", 317.500, 175.000], ["M9", 317.500, 179.000], ["M9", 317.500, 183.000],
-  ["M9", 317.500, 217.000], ["M9", 317.500, 221.000], ["M9", 317.500, 225.000], ["M9", 317.500, 229.000], ["M9", 317.500, 233.000],
+  ["M9", 23.750, 17.000], ["M9", 23.750, 21.000], ["M9", 23.750, 25.000], ["M9", 23.750, 29.000], ["M9", 23.750, 33.000],
+  ["M9", 23.750, 67.000], ["M9", 23.750, 71.000], ["M9", 23.750, 75.000], ["M9", 23.750, 79.000], ["M9", 23.750, 83.000],
+  ["M9", 23.750, 117.000], ["M9", 23.750, 121.000], ["M9", 23.750, 125.000], ["M9", 23.750, 129.000], ["M9", 23.750, 133.000],
+  ["M9", 23.750, 167.000], ["M9", 23.750, 171.000], ["M9", 23.750, 175.000], ["M9", 23.750, 179.000], ["M9", 23.750, 183.000],
+  ["M9", 23.750, 217.000], ["M9", 23.750, 221.000], ["M9", 23.750, 225.000], ["M9", 23.750, 229.000], ["M9", 23.750, 233.000],
+  ["M9", 73.750, 17.000], ["M9", 73.750, 21.000], ["M9", 73.750, 25.000], ["M9", 73.750, 29.000], ["M9", 73.750, 33.000],
+  ["M9", 73.750, 67.000], ["M9", 73.750, 71.000], ["M9", 73.750, 75.000], ["M9", 73.750, 79.000], ["M9", 73.750, 83.000],
+  ["M9", 73.750, 117.000], ["M9", 73.750, 121.000], ["M9", 73.750, 125.000], ["M9", 73.750, 129.000], ["M9", 73.750, 133.000],
+  ["M9", 73.750, 167.000], ["M9", 73.750, 171.000], ["M9", 73.750, 175.000], ["M9", 73.750, 179.000], ["M9", 73.750, 183.000],
+  ["M9", 73.750, 217.000], ["M9", 73.750, 221.000], ["M9", 73.750, 225.000], ["M9", 73.750, 229.000], ["M9", 73.750, 233.000],
+  ["M9", 123.750, 17.000], ["M9", 123.750, 21.000], ["M9", 123.750, 25.000], ["M9", 123.750, 29.000], ["M9", 123.750, 33.000],
+  ["M9", 123.750, 67.000], ["M9", 123.750, 71.000], ["M9", 123.750, 75.000], ["M9", 123.750, 79.000], ["M9", 123.750, 83.000],
+  ["M9", 123.750, 117.000], ["M9", 123.750, 121.000], ["M9", 123.750, 125.000], ["M9", 123.750, 129.000], ["M9", 123.750, 133.000],
+  ["M9", 123.750, 167.000], ["M9", 123.750, 171.000], ["M9", 123.750, 175.000], ["M9", 123.750, 179.000], ["M9", 123.750, 183.000],
+  ["M9", 123.750, 217.000], ["M9", 123.750, 221.000], ["M9", 123.750, 225.000], ["M9", 123.750, 229.000], ["M9", 123.750, 233.000],
+  ["M9", 173.750, 17.000], ["M9", 173.750, 21.000], ["M9", 173.750, 25.000], ["M9", 173.750, 29.000], ["M9", 173.750, 33.000],
+  ["M9", 173.750, 67.000], ["M9", 173.750, 71.000], ["M9", 173.750, 75.000], ["M9", 173.750, 79.000], ["M9", 173.750, 83.000],
+  ["M9", 173.750, 117.000], ["M9", 173.750, 121.000], ["M9", 173.750, 125.000], ["M9", 173.750, 129.000], ["M9", 173.750, 133.000],
+  ["M9", 173.750, 167.000], ["M9", 173.750, 171.000], ["M9", 173.750, 175.000], ["M9", 173.750, 179.000], ["M9", 173.750, 183.000],
+  ["M9", 173.750, 217.000], ["M9", 173.750, 221.000], ["M9", 173.750, 225.000], ["M9", 173.750, 229.000], ["M9", 173.750, 233.000],
+  ["M9", 223.750, 17.000], ["M9", 223.750, 21.000], ["M9", 223.750, 25.000], ["M9", 223.750, 29.000], ["M9", 223.750, 33.000],
+  ["M9", 223.750, 67.000], ["M9", 223.750, 71.000], ["M9", 223.750, 75.000], ["M9", 223.750, 79.000], ["M9", 223.750, 83.000],
+  ["M9", 223.750, 117.000], ["M9", 223.750, 121.000], ["M9", 223.750, 125.000], ["M9", 223.750, 129.000], ["M9", 223.750, 133.000],
+  ["M9", 223.750, 167.000], ["M9", 223.750, 171.000], ["M9", 223.750, 175.000], ["M9", 223.750, 179.000], ["M9", 223.750, 183.000],
+  ["M9", 223.750, 217.000], ["M9", 223.750, 221.000], ["M9", 223.750, 225.000], ["M9", 223.750, 229.000], ["M9", 223.750, 233.000],
+  ["M9", 273.750, 17.000], ["M9", 273.750, 21.000], ["M9", 273.750, 25.000], ["M9", 273.750, 29.000], ["M9", 273.750, 33.000],
+  ["M9", 273.750, 67.000], ["M9", 273.750, 71.000], ["M9", 273.750, 75.000], ["M9", 273.750, 79.000], ["M9", 273.750, 83.000],
+  ["M9", 273.750, 117.000], ["M9", 273.750, 121.000], ["M9", 273.750, 125.000], ["M9", 273.750, 129.000], ["M9", 273.750, 133.000],
+  ["M9", 273.750, 167.000], ["M9", 273.750, 171.000], ["M9", 273.750, 175.000], ["M9", 273.750, 179.000], ["M9", 273.750, 183.000],
+  ["M9", 273.750, 217.000], ["M9", 273.750, 221.000], ["M9", 273.750, 225.000], ["M9", 273.750, 229.000], ["M9", 273.750, 233.000],
+  ["M9", 323.750, 17.000], ["M9", 323.750, 21.000], ["M9", 323.750, 25.000], ["M9", 323.750, 29.000], ["M9", 323.750, 33.000],
+  ["M9", 323.750, 67.000], ["M9", 323.750, 71.000], ["M9", 323.750, 75.000], ["M9", 323.750, 79.000], ["M9", 323.750, 83.000],
+  ["M9", 323.750, 117.000], ["M9", 323.750, 121.000], ["M9", 323.750, 125.000], ["M9", 323.750, 129.000], ["M9", 323.750, 133.000],
+  ["M9", 323.750, 167.000], ["M9", 323.750, 171.000], ["M9", 323.750, 175.000], ["M9", 323.750, 179.000], ["M9", 323.750, 183.000],
+  ["M9", 323.750, 217.000], ["M9", 323.750, 221.000], ["M9", 323.750, 225.000], ["M9", 323.750, 229.000], ["M9", 323.750, 233.000],
 ]
 sources.VSS = [
   ["M9", 55.000, 42.000], ["M9", 55.000, 46.000], ["M9", 55.000, 50.000], ["M9", 55.000, 54.000], ["M9", 55.000, 58.000],
   ["M9", 55.000, 92.000], ["M9", 55.000, 96.000], ["M9", 55.000, 100.000], ["M9", 55.000, 104.000], ["M9", 55.000, 108.000],
   ["M9", 55.000, 142.000], ["M9", 55.000, 146.000], ["M9", 55.000, 150.000], ["M9", 55.000, 154.000], ["M9", 55.000, 158.000],
   ["M9", 55.000, 192.000], ["M9", 55.000, 196.000], ["M9", 55.000, 200.000], ["M9", 55.000, 204.000], ["M9", 55.000, 208.000],
+  ["M9", 55.000, 242.000], ["M9", 55.000, 246.000], ["M9", 55.000, 250.000], ["M9", 55.000, 254.000], ["M9", 55.000, 258.000],
   ["M9", 105.000, 42.000], ["M9", 105.000, 46.000], ["M9", 105.000, 50.000], ["M9", 105.000, 54.000], ["M9", 105.000, 58.000],
   ["M9", 105.000, 92.000], ["M9", 105.000, 96.000], ["M9", 105.000, 100.000], ["M9", 105.000, 104.000], ["M9", 105.000, 108.000],
   ["M9", 105.000, 142.000], ["M9", 105.000, 146.000], ["M9", 105.000, 150.000], ["M9", 105.000, 154.000], ["M9", 105.000, 158.000],
   ["M9", 105.000, 192.000], ["M9", 105.000, 196.000], ["M9", 105.000, 200.000], ["M9", 105.000, 204.000], ["M9", 105.000, 208.000],
+  ["M9", 105.000, 242.000], ["M9", 105.000, 246.000], ["M9", 105.000, 250.000], ["M9", 105.000, 254.000], ["M9", 105.000, 258.000],
   ["M9", 155.000, 42.000], ["M9", 155.000, 46.000], ["M9", 155.000, 50.000], ["M9", 155.000, 54.000], ["M9", 155.000, 58.000],
   ["M9", 155.000, 92.000], ["M9", 155.000, 96.000], ["M9", 155.000, 100.000], ["M9", 155.000, 104.000], ["M9", 155.000, 108.000],
   ["M9", 155.000, 142.000], ["M9", 155.000, 146.000], ["M9", 155.000, 150.000], ["M9", 155.000, 154.000], ["M9", 155.000, 158.000],
   ["M9", 155.000, 192.000], ["M9", 155.000, 196.000], ["M9", 155.000, 200.000], ["M9", 155.000, 204.000], ["M9", 155.000, 208.000],
+  ["M9", 155.000, 242.000], ["M9", 155.000, 246.000], ["M9", 155.000, 250.000], ["M9", 155.000, 254.000], ["M9", 155.000, 258.000],
   ["M9", 205.000, 42.000], ["M9", 205.000, 46.000], ["M9", 205.000, 50.000], ["M9", 205.000, 54.000], ["M9", 205.000, 58.000],
   ["M9", 205.000, 92.000], ["M9", 205.000, 96.000], ["M9", 205.000, 100.000], ["M9", 205.000, 104.000], ["M9", 205.000, 108.000],
   ["M9", 205.000, 142.000], ["M9", 205.000, 146.000], ["M9", 205.000, 150.000], ["M9", 205.000, 154.000], ["M9", 205.000, 158.000],
   ["M9", 205.000, 192.000], ["M9", 205.000, 196.000], ["M9", 205.000, 200.000], ["M9", 205.000, 204.000], ["M9", 205.000, 208.000],
+  ["M9", 205.000, 242.000], ["M9", 205.000, 246.000], ["M9", 205.000, 250.000], ["M9", 205.000, 254.000], ["M9", 205.000, 258.000],
   ["M9", 255.000, 42.000], ["M9", 255.000, 46.000], ["M9", 255.000, 50.000], ["M9", 255.000, 54.000], ["M9", 255.000, 58.000],
   ["M9", 255.000, 92.000], ["M9", 255.000, 96.000], ["M9", 255.000, 100.000], ["M9", 255.000, 104.000], ["M9", 255.000, 108.000],
   ["M9", 255.000, 142.000], ["M9", 255.000, 146.000], ["M9", 255.000, 150.000], ["M9", 255.000, 154.000], ["M9", 255.000, 158.000],
   ["M9", 255.000, 192.000], ["M9", 255.000, 196.000], ["M9", 255.000, 200.000], ["M9", 255.000, 204.000], ["M9", 255.000, 208.000],
+  ["M9", 255.000, 242.000], ["M9", 255.000, 246.000], ["M9", 255.000, 250.000], ["M9", 255.000, 254.000], ["M9", 255.000, 258.000],
   ["M9", 305.000, 42.000], ["M9", 305.000, 46.000], ["M9", 305.000, 50.000], ["M9", 305.000, 54.000], ["M9", 305.000, 58.000],
   ["M9", 305.000, 92.000], ["M9", 305.000, 96.000], ["M9", 305.000, 100.000], ["M9", 305.000, 104.000], ["M9", 305.000, 108.000],
   ["M9", 305.000, 142.000], ["M9", 305.000, 146.000], ["M9", 305.000, 150.000], ["M9", 305.000, 154.000], ["M9", 305.000, 158.000],
   ["M9", 305.000, 192.000], ["M9", 305.000, 196.000], ["M9", 305.000, 200.000], ["M9", 305.000, 204.000], ["M9", 305.000, 208.000],
+  ["M9", 305.000, 242.000], ["M9", 305.000, 246.000], ["M9", 305.000, 250.000], ["M9", 305.000, 254.000], ["M9", 305.000, 258.000],
 ]
 
 # Port fields that the interface specification fixes or ignores

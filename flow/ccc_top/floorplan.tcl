@@ -36,18 +36,25 @@ set tlb_x [snap [expr { $bank_width + $channel }] $grid]
 set lower_channel [expr { ceil(4.0 / $grid) * $grid }]
 set bank2_x [snap [expr { ($die_width - 2 * $bank_width - $lower_channel) / 2 }] $grid]
 
+# The partitions sit flush with the die edge, outside the rows, where
+# place_macro refuses them. The bank heights are multiples of 8.64 um, so a
+# mirrored copy placed by its lower-left corner stays on track.
+proc place_partition { inst x y orient } {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
 foreach inst $banks {
   regexp {(\d+)$} [$inst getName] -> index
   switch $index {
-    0 { place_macro -macro_name [$inst getName] -location [list 0 $upper_y] -orientation MX }
-    1 { place_macro -macro_name [$inst getName] -location [list [expr { $die_width - $bank_width }] $upper_y] -orientation MX }
-    2 { place_macro -macro_name [$inst getName] -location [list $bank2_x 0] -orientation R0 }
-    3 { place_macro -macro_name [$inst getName] -location [list [expr { $bank2_x + $bank_width + $lower_channel }] 0] -orientation R0 }
+    0 { place_partition $inst 0 $upper_y MX }
+    1 { place_partition $inst [expr { $die_width - $bank_width }] $upper_y MX }
+    2 { place_partition $inst $bank2_x 0 R0 }
+    3 { place_partition $inst [expr { $bank2_x + $bank_width + $lower_channel }] 0 R0 }
   }
-  $inst setPlacementStatus FIRM
 }
-place_macro -macro_name [$tlb getName] -location [list $tlb_x $upper_y] -orientation MX
-$tlb setPlacementStatus FIRM
+place_partition $tlb $tlb_x $upper_y MX
 
 # Pins
 # ROP ports on the west edge beside the register tile and the spine, port 0
