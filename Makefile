@@ -22,7 +22,7 @@ endef
 .PHONY: all
 all:
 	$(MAKE) synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank route-ccc_bank final-ccc_bank abstract-ccc_bank
-	$(MAKE) synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb route-ccc_tlb final-ccc_tlb abstract-ccc_tlb
+	$(MAKE) synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb route-ccc_tlb final-ccc_tlb eco-ccc_tlb abstract-ccc_tlb
 	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top final-ccc_top
 
 synth-%:
@@ -33,8 +33,8 @@ synth-%:
 synth-ccc_top:
 	$(call require,ccc_bank,ccc_bank_slow.lib,abstract)
 	$(call require,ccc_bank,ccc_bank_fast.lib,abstract)
-	$(call require,ccc_tlb,ccc_tlb_slow.lib,abstract)
-	$(call require,ccc_tlb,ccc_tlb_fast.lib,abstract)
+	@test -f $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_slow.lib || { echo "the TLB's ECO views are missing: run make eco-ccc_tlb abstract-ccc_tlb first"; exit 1; }
+	@test -f $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_fast.lib || { echo "the TLB's ECO views are missing: run make eco-ccc_tlb abstract-ccc_tlb first"; exit 1; }
 	rm -f $(call result_dir,ccc_top)/1_*
 	$(call orfs,ccc_top) synth
 
@@ -99,11 +99,16 @@ eco-%:
 # database, since an unbuffered clock net would show the top 2.3 pF at a
 # bank's clock pin.
 ABSTRACT_STAGE ?= 6_final
+#
+# The TLB is delivered from its ECO stage, which splits clock leaves and
+# repairs slew on the extracted database, so its views come from there.
+DELIVERED_VARIANT_ccc_tlb = eco
+delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
 abstract-%:
-	$(call require,$*,$(ABSTRACT_STAGE).odb,$(if $(filter 4_cts,$(ABSTRACT_STAGE)),cts,final))
-	$(call orfs,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
-	$(call orfs,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
-	$(call orfs,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=typical run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
+	@test -f $(BUILD_ROOT)/$*/results/asap7/$*/$(call delivered,$*)/$(ABSTRACT_STAGE).odb || { echo "no $(ABSTRACT_STAGE).odb in the $(call delivered,$*) variant of $*"; exit 1; }
+	$(call orfs,$*) FLOW_VARIANT=$(call delivered,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
+	$(call orfs,$*) FLOW_VARIANT=$(call delivered,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
+	$(call orfs,$*) FLOW_VARIANT=$(call delivered,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=typical run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
 
 .PHONY: layout-picture
 layout-picture:

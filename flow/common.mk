@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/lib/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 15
+# The ECO stage splits clock leaves whose sinks see more than this at the
+# slow corner, against sign-off's 60 ps at the typical one
+export ECO_CLOCK_SLEW_PS ?= 55
 # Macros clocked ahead of the registers: a partition's SRAMs by 80 ps at SS
 export MACRO_CLOCK_MASTERS ?= $(SRAMS)
 export MACRO_CLOCK_ADVANCE ?= 80

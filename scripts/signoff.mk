@@ -98,6 +98,7 @@ signoff-build:
 	$(MAKE) cts-ccc_tlb
 	$(MAKE) route-ccc_tlb
 	$(MAKE) final-ccc_tlb
+	$(MAKE) eco-ccc_tlb
 	$(MAKE) abstract-ccc_tlb
 	$(MAKE) synth-ccc_top
 	$(MAKE) floorplan-ccc_top

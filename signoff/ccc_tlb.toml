@@ -2,10 +2,15 @@ include = "signoff/ccc_tlb.limits.toml"
 design = "designs/ccc_tlb.json"
 patience = 2
 
+# The flow's variant: the TLB is delivered from its ECO stage (make eco-ccc_tlb), which splits clock leaves and
+# repairs slew on the extracted database. "base" reads the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/ccc_tlb/results/asap7/ccc_tlb/base/1_2_yosys.v"
-odb = "build/ccc_tlb/results/asap7/ccc_tlb/base/6_final.odb"
-gds = "build/ccc_tlb/results/asap7/ccc_tlb/base/6_final.gds"
+odb = "build/ccc_tlb/results/asap7/ccc_tlb/$variant/6_final.odb"
+gds = "build/ccc_tlb/results/asap7/ccc_tlb/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -6,9 +6,10 @@ gds = "build/ccc_bank/results/asap7/ccc_bank/base/6_final.gds"
 lib = { slow = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_slow.lib", typical = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_typical.lib", fast = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_fast.lib" }
 model = ["rtl/bank/*.sv"]
 
+# The TLB is delivered from its ECO stage
 [[macro]]
 name = "ccc_tlb"
-lef = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb.lef"
-gds = "build/ccc_tlb/results/asap7/ccc_tlb/base/6_final.gds"
-lib = { slow = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_slow.lib", typical = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_typical.lib", fast = "build/ccc_tlb/results/asap7/ccc_tlb/base/ccc_tlb_fast.lib" }
+lef = "build/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb.lef"
+gds = "build/ccc_tlb/results/asap7/ccc_tlb/eco/6_final.gds"
+lib = { slow = "build/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_slow.lib", typical = "build/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_typical.lib", fast = "build/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_fast.lib" }
 model = ["rtl/tlb/*.sv"]

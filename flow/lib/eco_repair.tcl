@@ -30,6 +30,69 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock leaves over the clock-pin slew limit
+#
+# Sign-off holds register clock pins to 60 ps at the typical corner, about 62
+# ps at the slow one, and a few leaf nets of the TLB's tree reached 67 ps once
+# extracted. Such a leaf is split: a copy of its buffer, on the same input net,
+# takes the half of the sinks on the far side of the median along the leaf's
+# longer extent.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS) } {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slow_leaves [$net getName] $net
+  }
+}
+set split_leaves 0
+dict for {name net} $slow_leaves {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    utl::warn FLW 977 "clock leaf $name has no buffer to copy"
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set half [expr { [llength $sorted] / 2 }]
+  set near [lrange $sorted 0 [expr { $half - 1 }]]
+  set far [lrange $sorted $half end]
+  set near_centre [expr { [lindex $near [expr { [llength $near] / 2 }] $axis] }]
+  set driver_coordinate [expr { $axis == 1 ? $driver_x : $driver_y }]
+  if { abs($driver_coordinate - $near_centre) > abs($driver_coordinate - [lindex $far [expr { [llength $far] / 2 }] $axis]) } {
+    set moved $near
+  } else {
+    set moved $far
+  }
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] eco_clock_leaf_$split_leaves]
+  set copy_net [odb::dbNet_create $block eco_clock_net_$split_leaves]
+  $copy_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  incr split_leaves
+}
+utl::info FLW 978 "$split_leaves clock leaves split over $::env(ECO_CLOCK_SLEW_PS) ps"
+
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
