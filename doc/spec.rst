@@ -525,8 +525,13 @@ after the register clock, which is easy for a pin register beside the pin, and i
 write-enable path must meet (ECO provisions). The macro outputs gain the same 80 ps, which pays for the 240 ps
 clock-to-output ahead of the way select.
 
-The top's clock tree is balanced to the partitions' internal insertion delay. Flops and clock buffers are LVT,
-and SLVT is kept under 32% of cells.
+The top's clock tree is balanced to the partitions' internal insertion delay. The ``clk`` pin sits on the south
+edge of the register tile, while the top's registers fill the spine and the partitions' clock pins face it. A
+chain of BUFx16f repeaters, one every 45 um, carries the clock north through the register tile and east along
+the spine to its centre, and the tree is built from there, with leaf clusters within 30 um and a repeater every
+40 um of tree wire. The partitions' clock pins hang on a small tree of their own, tapped from the chain or the
+register tree at the point that puts them 255 ps ahead of the mean top register at SS. Flops and clock buffers
+are LVT, and SLVT is kept under 32% of cells.
 
 Floorplan
 =========
@@ -720,6 +725,16 @@ top gets most of it because its mesh carries the whole block's current up to 25 
 partition's current flows a short way down from its M6 pins. The SRAM estimates alone give a bank 18 mW
 (16 x 1.0 + 4 x 0.5 mW), about 1.45 W/mm2 over its outline and 29 mA at 0.63 V, and the whole block 78 mW. The
 logic's power comes from the workload run's activity.
+
+The SRAM views carry internal power of their own, and a partition's sign-off adds the estimates to it, so a
+bank's own run reports 134.7 mW, of which 123.6 mW is SRAM. At the top, each partition is counted with its logic
+power and the SRAM estimates only: 29.1 mW for a bank and 8.8 mW for the TLB.
+
+The top's grid is shaped by where that current enters it. A partition draws its current at the centres of its
+M6 pin straps, so the top's M7 straps cross every partition every 5.4 um (0.544 um wide, one pair per pitch)
+to keep those M6 paths short. M8 and M9 run at their widest, 2 um, with VDD and VSS alternating every 6.25 um.
+With the partitions alone on the floorplan database, this grid drops 10.7 mV on VDD and 12.7 mV on VSS, against
+23.5 mV with M7 every 10.8 um and 1.6 um M8/M9 straps every 25 um.
 
 Scan and test
 =============

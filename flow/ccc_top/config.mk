@@ -7,7 +7,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # timing view per corner
 SRAMS =
 PARTITIONS = ccc_bank ccc_tlb
-partition_view = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base/$(1)$(2)
+# The TLB's views come from its ECO stage
+partition_variant = $(if $(filter ccc_tlb,$(1)),eco,base)
+partition_view = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(call partition_variant,$(1))/$(1)$(2)
 
 # Without the partitions' views (PARTITION_VIEWS=none) the top's own logic is
 # synthesized against their RTL as black boxes, so that CI can check its
@@ -18,7 +20,7 @@ export SYNTH_BLACKBOXES = $(PARTITIONS)
 SRAMS = fakeregfile_64x64 fakeram7_64x21 fakeram7_128x64
 else
 export ADDITIONAL_LEFS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),.lef))
-export ADDITIONAL_GDS  += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/results/asap7/$(p)/base/6_final.gds)
+export ADDITIONAL_GDS  += $(foreach p,$(PARTITIONS),$(BUILD_ROOT)/$(p)/results/asap7/$(p)/$(call partition_variant,$(p))/6_final.gds)
 export ADDITIONAL_LIBS += $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_fast.lib))
@@ -36,6 +38,11 @@ export CORE_AREA = 0 0.54 340.416 258.66
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 
+# The MMU pins move onto M7 tracks clear of the straps once the grid exists,
+# and their port buffers into the spine below them after placement
+export POST_PDN_TCL = $(LEVEL_DIR)/mmu_pins.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
+
 # The mesh layers need a resistance before the final report
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
@@ -47,3 +54,15 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 # while setup into the gated register slices fell to -190 ps.
 export MACRO_CLOCK_MASTERS = $(PARTITIONS)
 export MACRO_CLOCK_ADVANCE = 255
+
+# The tree starts at the end of a repeater chain from the clk pin to the
+# middle of the spine. The partitions may tap the chain too.
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CLOCK_ENTRY_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_ENTRY_SPACING = 45
+export MACRO_CLOCK_TAP_ROOT = clk
+
+# Leaf clusters stay within 30 um and tree wires get a repeater every 40 um,
+# because a 122 um leaf net of the first routed top cost 160 ps
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 40

@@ -52,8 +52,12 @@ proc macro_clock_attach {} {
     return
   }
 
-  # Candidate taps: every buffered net of the tree above the clock gates
+  # Candidate taps: every buffered net of the tree above the clock gates, from
+  # MACRO_CLOCK_TAP_ROOT where repeaters stand ahead of the tree
   set root [$block findNet [lindex $::macro_clock_pins 0 1]]
+  if { [info exists ::env(MACRO_CLOCK_TAP_ROOT)] } {
+    set root [$block findNet $::env(MACRO_CLOCK_TAP_ROOT)]
+  }
   set taps [list $root]
   set frontier [list $root]
   while { [llength $frontier] > 0 } {

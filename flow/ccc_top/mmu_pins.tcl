@@ -1,0 +1,80 @@
+# MMU pins between the M7 straps
+#
+# The mmu_ pins sit on M7 at the north edge over the TLB, which blocks M1 to
+# M6, so each of their nets runs straight down on M7 to the spine. A pin under
+# a supply strap has no way down there, and global routing overflowed over the
+# TLB with 7,000 such edges. Once the grid exists, the pins are spread over the
+# M7 tracks that keep clear of every strap, in their order along the edge.
+
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+
+set pins {}
+foreach bterm [$block getBTerms] {
+  if { ![string match mmu_* [$bterm getName]] } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    if { [$box getTechLayer] ne $m7 } {
+      utl::error FLW 971 "[$bterm getName] is not on M7"
+    }
+    lappend pins [list [expr { ([$box xMin] + [$box xMax]) / 2 }] $bterm $bpin $box]
+  }
+}
+set pins [lsort -integer -index 0 $pins]
+set low [lindex $pins 0 0]
+set high [lindex $pins end 0]
+
+# Strap edges on M7
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [$wire getTechLayer] eq $m7 } {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+
+# Free tracks: a pin's edge keeps the layer's spacing from every strap
+set half_width [expr { ([[lindex $pins 0 3] xMax] - [[lindex $pins 0 3] xMin]) / 2 }]
+set clearance [expr { [$m7 getSpacing] + $half_width }]
+set free {}
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  if { $x < $low || $x > $high } {
+    continue
+  }
+  set clear 1
+  foreach strap $straps {
+    lassign $strap strap_low strap_high
+    if { $x > $strap_low - $clearance && $x < $strap_high + $clearance } {
+      set clear 0
+      break
+    }
+  }
+  if { $clear } {
+    lappend free $x
+  }
+}
+if { [llength $free] < [llength $pins] } {
+  utl::error FLW 972 "[llength $free] free M7 tracks for [llength $pins] mmu_ pins"
+}
+
+# Even spread over the free tracks
+set count [llength $pins]
+set index 0
+foreach pin $pins {
+  lassign $pin x bterm bpin box
+  set track [lindex $free [expr { ($index * ([llength $free] - 1)) / max(1, $count - 1) }]]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
+  set status [$bpin getPlacementStatus]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m7 [expr { $track - $half_width }] $y_low [expr { $track + $half_width }] $y_high
+  $bpin setPlacementStatus $status
+  incr index
+}
+utl::info FLW 973 "$count mmu_ pins on $count of [llength $free] M7 tracks clear of the straps"
