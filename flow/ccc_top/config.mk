@@ -41,7 +41,13 @@ export PLACE_DENSITY = 0.50
 # The MMU pins move onto M7 tracks clear of the straps once the grid exists,
 # and their port buffers into the spine below them after placement
 export POST_PDN_TCL = $(LEVEL_DIR)/mmu_pins.tcl
+export MMU_PIN_CLEARANCE = 0.6
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
+
+# The global router's top layer is M8 without capacity, so that M7 stays open
+# over the partitions; detailed routing keeps to M7
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/drt_layers.tcl
 
 # The mesh layers need a resistance before the final report
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

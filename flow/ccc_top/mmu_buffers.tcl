@@ -50,9 +50,18 @@ proc port_buffer_chain { bterm } {
 }
 
 set moved 0
+set kept 0
 foreach bterm [$block getBTerms] {
   if { ![string match mmu_* [$bterm getName]] } {
     continue
+  }
+  # The net from the pin across the TLB takes no buffer: the legaliser put
+  # the hold buffers that the clock-tree stage gave these nets beside the pin
+  # in the nearest rows, the channels on either side of the TLB, and the
+  # nets crossed the TLB sideways again. Repair buffers them below, in the spine.
+  if { [[$bterm getNet] getITerms] ne {} } {
+    [$bterm getNet] setDoNotTouch 1
+    incr kept
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
@@ -64,5 +73,5 @@ foreach bterm [$block getBTerms] {
     incr moved
   }
 }
-utl::info FLW 974 "$moved MMU port buffers moved below their pins"
+utl::info FLW 974 "$moved MMU port buffers moved below their pins, $kept pin nets kept from repair"
 detailed_placement

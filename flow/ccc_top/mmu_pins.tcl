@@ -38,9 +38,13 @@ foreach supply {VDD VSS} {
   }
 }
 
-# Free tracks: a pin's edge keeps the layer's spacing from every strap
+# Free tracks: a pin keeps a global-routing cell's width (MMU_PIN_CLEARANCE)
+# from every strap. The router counts a cell's tracks less its strap shapes,
+# so a track in the 0.48 um gap between the two straps of a pair, though
+# clear by the spacing rule, lies in cells without capacity, and its net had
+# to turn over the TLB, where no layer runs east-west.
 set half_width [expr { ([[lindex $pins 0 3] xMax] - [[lindex $pins 0 3] xMin]) / 2 }]
-set clearance [expr { [$m7 getSpacing] + $half_width }]
+set clearance [expr { max([$m7 getSpacing] + $half_width, [ord::microns_to_dbu $::env(MMU_PIN_CLEARANCE)]) }]
 set free {}
 foreach x [[$block findTrackGrid $m7] getGridX] {
   if { $x < $low || $x > $high } {
