@@ -92,6 +92,8 @@ eco-%:
 	$(call require,$*,6_1_fill.odb,final)
 	$(call orfs,$*) ECO_RESULTS_DIR=$(abspath $(BUILD_ROOT))/$*/results/asap7/$*/eco \
 	  run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl
+	@# the final SDC is the ECO's own; the stock copy step reads a 5_route.sdc that this variant has not
+	cp $(BUILD_ROOT)/$*/results/asap7/$*/eco/6_1_fill.sdc $(BUILD_ROOT)/$*/results/asap7/$*/eco/6_final.sdc
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # Timing views of a partition for the top, one corner per session, from the
