@@ -733,8 +733,9 @@ power and the SRAM estimates only: 29.1 mW for a bank and 8.8 mW for the TLB.
 The top's grid is shaped by where that current enters it. A partition draws its current at the centres of its
 M6 pin straps, so the top's M7 straps cross every partition every 5.4 um (0.544 um wide, one pair per pitch)
 to keep those M6 paths short. M8 and M9 run at their widest, 2 um, with VDD and VSS alternating every 6.25 um.
-With the partitions alone on the floorplan database, this grid drops 10.7 mV on VDD and 12.7 mV on VSS, against
-23.5 mV with M7 every 10.8 um and 1.6 um M8/M9 straps every 25 um.
+In a study on the freeze-outline floorplan with the partitions alone drawing current (run 44), this grid dropped
+10.7 mV on VDD and 12.7 mV on VSS, against 23.5 mV with M7 every 10.8 um and 1.6 um M8/M9 straps every 25 um,
+and 16.8 mV with M7 every 10.8 um under the new M8/M9 straps.
 
 Scan and test
 =============

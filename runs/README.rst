@@ -447,3 +447,54 @@ and fill.
      - 3,353.3 (tree)
      - 21,007
      - partition_grid.rst
+   * - 43
+     - ``ccc_tlb`` of run 42 routed (8 router iterations at 8 threads) and through its whole sign-off
+     - GDS; sign-off FAIL on clock-pin slew (66.8 ps at 9 pins) and one net's slew (45 pins at 0.339 ns)
+     - +55.4 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     -
+     - 21,208
+     - freeze_outline_build.rst
+   * - 44
+     - ``ccc_top`` at the freeze outline on the partitions' clock-tree views, clock entry chain, denser grid
+     - clock tree; global route overflowed on the MMU nets over the TLB
+     - -35 (tree)
+     -
+     -
+     - MMU nets only
+     -
+     - 52,126 (placed)
+     - freeze_outline_build.rst
+   * - 45
+     - ``ccc_bank`` of run 41 rebuilt on a new machine (commit 22a4f78, 4 threads)
+     - GDS and SIGNOFF PASS, equal to run 41 (8 router iterations, 2 h 53 min)
+     - +0.2 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 3,753.2 (tree)
+     - 24,786
+     - freeze_outline_build.rst
+   * - 46
+     - ``ccc_tlb`` rebuilt as run 43 (8 threads), then its ECO stage with clock-leaf splitting
+     - GDS (eco variant); sign-off FAIL on one clock pin's slew (78.7 ps against 60 ps), every other check passes
+     - +55.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     -
+     - 21,242
+     - freeze_outline_build.rst
+   * - 47
+     - ``ccc_top`` at the freeze outline, M7 open to the global router over the partitions, MMU pins and nets
+       kept clear for routing
+     - global route, overflow on 688 cell edges, all MMU nets over the TLB (not detailed-routed)
+     - -18.8 (tree)
+     - -166.1 (tree)
+     - -5.5 (tree)
+     - 688 edges
+     - 8,871.7 (tree)
+     - 62,787
+     - freeze_outline_build.rst
