@@ -77,7 +77,7 @@ PASS** with the figures of run 41 (setup +0.2 ps at SS, hold +11.4 ps at FF), an
 database equals the one from the clock-tree database byte for byte. The routed views' clock tree paths are
 shorter than the clock-tree database's estimate (126 to 244 ps against 155 to 284 ps at SS).
 
-**TLB (run 46).** The run repeated run 43 through detailed routing (21,007 cells after the tree, the same eight
+**TLB (run 46).** The run repeated runs 42 and 43 through detailed routing (21,007 cells after the tree, the same eight
 router iterations, 2 h 9 min at 8 threads with a peak of 19 GB). The ECO stage split 2 clock leaves, inserted 28
 buffers on 22 nets over the slew limit and 4 hold buffers, and rerouted the 1,044 nets on the changed cells
 (5,224, 679, 552, 28, 1, 1 and 0 violations over about 1 h 40 min at 8 threads). The ECO variant's final SDC is
@@ -110,13 +110,15 @@ Its whole sign-off run (``signoff run signoff/ccc_tlb.toml --record``) ended in 
 
 The failing pin is the one sink of a 5-sink leaf (``clknet_2_1__leaf_..g_entry[5].answer_clk``, a BUFx24 at y =
 84.6 um) that lies 70 um from the other four (y = 29.3 um against 98 to 100 um): the tree builder clustered a
-far register of the same clock gate into that leaf. The ECO's split at the median along the leaf's longer side
-moved the three sinks at the far end to a copy of the buffer and left the outlier on the original, so its wire
-stayed. A split at the widest gap between sinks would give the outlier a buffer of its own; it is not built yet.
+far register of the same clock gate into that leaf. The leaf still drives all five after the ECO; whether the
+ECO read this pin over its 55 ps threshold at SS was not checked. Its split at the median along the leaf's
+longer side could not have helped: it keeps a single outlier with the nearer half, on the original buffer. A
+split at the widest gap between sinks would give the outlier a buffer of its own; it is not built yet.
 ``--record`` wrote the run's figures to ``runs/signoff.csv`` although the run failed.
 
 **Top (run 47).** Placed on the partitions' clock-tree views of runs 45 and 46, the top repeated run 44 (52,129
-cells, setup +1.3 ps). Two causes kept the MMU nets from running straight down over the TLB:
+cells, setup +1.3 ps); with the MMU pins moved as below, placement gave 52,100 cells and -11.4 ps at one MMU
+output on placement estimates. Two causes kept the MMU nets from running straight down over the TLB:
 
 - The global router blocks its top layer over a macro whose obstructions reach the layer below, so with M7 as the
   top layer it saw no M7 over any partition, whose obstructions end on M6. With the MMU nets alone on the placed
@@ -137,10 +139,14 @@ spine.
 With all three fixes, global routing of the whole top (``make ... do-5_1_grt`` from the clock-tree database of
 run 47, 4 threads, 31 minutes) still overflowed on 688 cell edges (M6 668, M4 20), again only on MMU nets over
 the TLB, while the MMU nets alone routed with no overflow on the same database and only one other net (an MMU
-port net) used M7 over the TLB. The nets now turn back from their port buffers in the spine's top rows, where the
-TLB's 472 pins leave the macro and where every MMU via stack lands, and detour over the TLB. This was read from
-the guides of a few nets and was not measured further; the next run moves the port buffers deeper into the spine,
-so that the MMU nets come down M7 past that strip. The top has not been detailed-routed at the freeze outline.
+port net) used M7 over the TLB. The guides of a few nets turn back from their port buffers in the spine's top
+rows, where the TLB's 472 pins leave the macro and where every MMU via stack lands, and detour over the TLB. In a
+global route of the same database with the MMU port buffer chains (317 cells) moved 40 rows (10.8 um) further
+into the spine and legalised again (a script of its own, not the flow), the overflow fell to 472 cell edges (M6
+453, M4 19) on 58 MMU nets. That strip is therefore part of the cause but not all of it, and the rest was not
+found in this run. A route that cannot detour is the next thing to try: the MMU nets drawn as fixed M7 wires
+from their pins straight down into the spine before global routing. The top has not been detailed-routed at the
+freeze outline.
 
 Clock tree of the top
 ---------------------

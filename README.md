@@ -23,8 +23,8 @@ detailed-routed. The RTL is frozen (see below).
 - `ccc_tlb` (runs 43 and 46): routed at the freeze outline with its new grid. Its routed database missed
   sign-off's clock-pin slew at one leaf and one repair net's slew (run 43); it is now delivered from its ECO stage,
   which splits slow clock leaves and repairs slew on the extracted database. Its whole sign-off run (run 46)
-  passes every check but one: the clock slew at one register pin is 78.7 ps against 60 ps, at an outlier sink that the ECO's median split left on its
-  leaf. Setup +55.4 ps at SS, hold +8.1 ps at FF, drop 0.204%, electrical, DRC and LVS pass.
+  passes every check but one: the clock slew at one register pin is 78.7 ps against 60 ps, at an outlier sink 70 um from the rest of its
+  leaf, which the ECO's split at the median cannot separate. Setup +55.4 ps at SS, hold +8.1 ps at FF, drop 0.204%, electrical, DRC and LVS pass.
 - `ccc_top` (run 47): placed at the freeze outline against the partitions' clock-tree views, with the clock entry
   chain, the denser grid, and the MMU pins and nets changed for routing over the TLB. Global routing still
   overflows on 688 cell edges, all MMU nets over the TLB, and the top is not detailed-routed. Its register clock
@@ -37,7 +37,8 @@ detailed-routed. The RTL is frozen (see below).
 The bank's figures come from run 45 (flow and RTL of commit 22a4f78, sign-off from the tree of commit 11f2c91),
 which equal those of run 41; the TLB's from run 46 (commit 22a4f78, its ECO stage and sign-off from the tree of
 commit 11f2c91 with this commit's pending list); the top's from run 47 (commit 11f2c91) and run 40 (commit
-f41e0fb). CI_LINE
+f41e0fb). The CI run of commit a868a37 (`bash .ci/run` in a clean clone with an empty HOME) passed 22 of 22
+steps in 17 minutes; the later commit changes documents only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -68,9 +69,9 @@ f41e0fb). CI_LINE
 ## What is open
 
 - The top at the freeze outline (run 47) has reached global route, which overflows on 688 cell edges, all on MMU
-  nets that detour over the TLB from the spine's strip below it, where the TLB's pins and the MMU port buffers
-  meet. The global router's top layer and the MMU pins are fixed (M7 is now open over the partitions); the next
-  run moves the MMU port buffers deeper into the spine.
+  nets that detour over the TLB. The global router's top layer and the MMU pins are fixed (M7 is now open over
+  the partitions, and the MMU nets alone route clean); moving the MMU port buffers 10.8 um deeper into the spine
+  cut the overflow to 472 edges only. The next try draws the MMU nets as fixed M7 wires before global routing.
 - The top's clock tree: register arrivals spread over about 170 ps at SS with about 670 ps of insertion, which
   costs about 9,400 hold buffers and breaks the 47 ps port window at the ROP registers. The tree builder's
   cluster and buffer settings do not change it (runs/freeze_outline_build.rst); the top needs a clock trunk of
