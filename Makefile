@@ -158,6 +158,20 @@ layout-picture:
 	$(call orfs,ccc_tlb) FLOW_VARIANT=$(call delivered,ccc_tlb) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl \
 	  PICTURE_STAGE=6_final PICTURE=$(CURDIR)/doc/tlb_routed.png
 
+# Hand-off of each revision into $(HANDOFF_DIR)/<rev>, with handoff/<rev>.manifest.tsv. LEVELS=ccc_bank,ccc_tlb
+# hands off those levels alone, with the manifest beside the files. RUN_<level>=N gives a level's run where
+# runs/signoff.csv has none, for one REV at a time.
+REV ?= base eco
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_MANIFESTS ?=
+HANDOFF_THREADS ?= 2
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py --rev "$(REV)" --levels "$(LEVELS)" --build-root $(BUILD_ROOT) --out $(HANDOFF_DIR) \
+	  $(if $(HANDOFF_MANIFESTS),--manifests $(HANDOFF_MANIFESTS)) --threads $(HANDOFF_THREADS) \
+	  --liberty-slow "$(call flat_liberty,slow)" --liberty-fast "$(call flat_liberty,fast)" \
+	  $(foreach level,ccc_bank ccc_tlb ccc_top,$(if $(RUN_$(level)),--run $(level)=$(RUN_$(level))))
+
 .PHONY: clean-%
 clean-%:
 	rm -rf build/$*/results build/$*/logs build/$*/reports build/$*/objects

@@ -2,57 +2,134 @@
 Integration notes
 =================
 
-Regulus-CCC is delivered as one hard macro, ``ccc_top``, with the four ``ccc_bank`` partitions and the ``ccc_tlb``
-partition inside it. The GPU places one instance per ROP slice, eight in all, and each instance has its own
+Regulus-CCC is delivered as one hard macro, ``ccc_top``, which contains four ``ccc_bank`` partitions and one
+``ccc_tlb`` partition. The GPU places one instance per ROP slice, eight in all, and each instance has its own
 surface table and its own links to its ROP, the MMU and L2. The ports and their protocols are in the Regulus-CCC
-interface specification. These notes cover what the GPU top must do around the block.
+interface specification. These notes cover what the GPU top must do around the block and what we hand off to it.
 
 Outline and pins
 ================
 
-The outline is 340.416 x 259.2 um, set at RTL freeze. Pins are on the edge that faces their partner.
+The outline is 340.416 x 259.2 um. It was frozen at RTL freeze together with the pins, so both revisions have the
+same outline and pin map. Every pin sits on the edge that faces its partner. Positions are measured from the
+south-west corner of the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 9 40 8 8 35
 
    * - Edge
      - Ports
-     - Placed
+     - Pins
+     - Layer
+     - Span along the edge (um)
    * - West
-     - ``rop0_`` to ``rop3_``
-     - at the spine and the west end tile
+     - ``rop0_`` to ``rop3_``, port 0 uppermost
+     - 332
+     - M4
+     - y = 1.0 to 154.5, beside the register tile and the spine
    * - North
      - ``mmu_``
-     - above the TLB
+     - 107
+     - M7
+     - x = 130.6 to 209.8, over the TLB, each pin on an M7 track clear of the straps
    * - East
      - ``mem_``
-     - at the east end tile and the spine
+     - 563
+     - M4
+     - y = 1.0 to 154.5, beside the memory tile and the spine
    * - South
-     - ``csr_``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - along the south edge
+     - ``csr_``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 135
+     - M5
+     - x = 1.0 to 42.2, under the register tile
+   * - South
+     - ``clk``
+     - 1
+     - M5
+     - x = 167.6 to 172.8, at the foot of the channel between banks 2 and 3
 
-The block routes signals on M1 to M7 and its power mesh on M8 and M9, so the GPU top routes no signal over it.
-The pin layers and exact positions are in the block's LEF.
+The block routes its signals on M1 to M7 and covers the whole outline with its M8/M9 power mesh, so the GPU top
+must not route any signal over it. The exact pin shapes are in ``ccc_top.lef``.
 
-Clocks
-======
+Clocks and port budgets
+=======================
 
-``clk`` is 1.0625 GHz (941 ps) and must reach the ROP, the MMU and L2 port logic balanced to the block's own
-clock-pin insertion delay, which the Liberty view gives. Each port's budget in the interface specification is the
-neighbour's share of the cycle, measured from the mean clock arrival at the block's port registers, so the
-neighbour must meet it against that arrival. ``reg_clk`` is 100 MHz and needs no phase relation to ``clk``. No
-port runs on a divided clock.
+``clk`` runs at 1.0625 GHz (941 ps). ``reg_clk`` runs at 100 MHz and needs no phase relation to ``clk``. No port
+runs on a divided clock. In scan shift both clocks run at 10 ns with ``scan_en`` high.
 
-In scan shift both clocks run at 10 ns with ``scan_en`` high.
+Each port's budget is the part of the cycle that the neighbour uses outside the block, as input or output delay.
+It counts from the mean clock arrival at the block's registers on the port's clock, at each corner. The GPU top
+must therefore bring ``clk`` to the ROP, MMU and L2 port logic balanced to the block's own insertion delay, which
+``ccc_top``'s Liberty gives. In the hand-off SDC the reference is the clock pin of the register nearest that mean
+(``-reference_pin``), and sign-off holds every register on a port path within 5% of the period (47 ps) of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Ports
+     - Clock
+     - Outside, max (ps)
+     - Left inside (ps)
+   * - ROP, adjacent neighbour
+     - ``clk``
+     - 376
+     - 537
+   * - MMU
+     - ``clk``
+     - 470
+     - 443
+   * - Memory, L2 across the die
+     - ``clk``
+     - 518
+     - 395
+   * - Register
+     - ``reg_clk``
+     - 4,500
+     - 5,472
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` (chain 23 on ``reg_clk``)
+     - 100
+     -
+
+The minimum outside is 0 ps on every port, so the block meets hold against a neighbour whose output changes at
+the clock edge itself. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 10 fF load.
+
+The top is not routed at the freeze outline yet, so its insertion delay has no routed figure. After the clock tree
+of run 51 the top's registers see the clock 654.9 to 719.9 ps after the ``clk`` pin at SS (684.2 ps mean), on
+placement parasitics (record "Top clock trunk and partition clock taps").
+
+Partition clock advance
+-----------------------
+
+Each partition has its own clock tree, so its registers see the clock well after its ``clk`` pin. Their mean
+register arrival at SS is 256.7 ps in the bank (run 45) and 258.6 ps in the TLB (run 43), read with their SPEF.
+Every partition port meets a register of the top across the spine with only 470 ps outside the partition, so the
+partitions' registers and the top's must see the edge at about the same time. The top's clock tree therefore
+clocks each partition's ``clk`` pin 255 ps ahead of the mean arrival at the top's own registers
+(``MACRO_CLOCK_ADVANCE`` in the top's flow settings). Each partition's leaf buffer taps the latest clock net within
+40 um of it that is still early enough, and a chain of pad buffers makes up the rest.
+
+We did not leave this to the tree builder, because it balanced the top's ungated registers to the partitions'
+views with 100 delay buffers, and setup into the register slices at the partition pins, which are behind clock
+gates, started repair at -193 ps (run 34, record "Top clock tree"). With the advance, the partitions stood 246.2
+to 269.7 ps ahead of the register mean at SS in run 51, and 130 to 146 ps at FF, where the partitions' mean
+register arrivals are 131.6 and 133.6 ps. The top's hold check at the partition pins counts the difference.
+
+The advance is internal to the block. It matters to the GPU top only when the block is timed from the partition
+abstracts, because their Liberty arcs count from the partitions' ``clk`` pins, which arrive early by design. The
+partitions' constraints give 470 ps outside on every partition port in both modes (0 ps minimum), a
+``BUFx4_ASAP7_75t_L`` driver and a 4 fF load.
 
 Resets and the link reset rule
 ==============================
 
 Each reset may be asserted asynchronously and must be held for the minimum width that the interface
-specification gives, with its clock running, because every flop resets synchronously. The block synchronises the
-release inside, so the GPU top needs no synchroniser of its own for them. After power-up both resets must be
-asserted.
+specification gives (Resets), with its clock running, because every flop resets synchronously. The block
+synchronises the release inside, so the GPU top needs no synchroniser of its own. The path from each reset pin to
+its synchroniser is bounded to one core period inside the block and needs no timing outside. After power-up both
+resets must be asserted.
 
 A core reset is also a reset of the block's links to L2 and the MMU. The block cannot refuse a late credit, fill
 or PTE, and it restarts its credit count, so the partners must forget this block's traffic:
@@ -104,47 +181,197 @@ Scan
 The block has 24 chains, scan-in ``scan_in[23:0]`` and scan-out ``scan_out[23:0]``. Chains 0 to 15 run through
 the banks (bank k on 4k to 4k+3), 16 to 19 through the TLB and 20 to 23 through the top's own logic. Chain 23 is
 on ``reg_clk`` and the others are on ``clk``. Every clock gate's test enable is ``scan_en``, and the SRAMs are not
-on the chains. The ASAP7 scan flop has only an inverted output, so a chain may invert. The flow records the
-inversion of each chain, and pattern generation must take it into account. ``scan_en`` must be 0 in functional
-mode. The scan ports leave only 100 ps outside the block, so the test controller must register the chain ends at
-its pins beside the south edge.
+on the chains. Shift runs at 100 MHz on both clocks with ``scan_en`` held at 1, and ``scan_en`` must be 0 in
+functional mode.
 
-Power
-=====
+The ASAP7 scan flop has only an inverted output, so the polarity of the stored bit alternates along a chain. The
+flow records each level's chain order and clock with its results (``scan_chains.txt``), and pattern generation
+must use that order and each flop's polarity. That record is not part of the hand-off set. The scan ports leave
+only 100 ps outside the block, so the test controller must register the chain ends at its pins beside the south
+edge.
 
-The block's top has an M8/M9 mesh, which the GPU top feeds from bumps on a square grid of 50 um per rail, with the
-two rails offset by half a pitch. Each bump is a 16 um pad on the nearest M9 strap of its rail.
-The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is measured inside the block from its bumps, split as
-2.5% in ``ccc_top`` and 0.5% in each partition. The drop in the package and bumps is outside that budget. The
-SRAMs alone draw about 78 mW per instance, an estimate for IR analysis. The logic's power is taken from the
-workload run's activity.
+Power and bumps
+===============
+
+The block runs from one supply, 0.63 V at the SS corner. Its top level has an M8/M9 mesh of 2 um straps with VDD
+and VSS alternating every 6.25 um, and the GPU top feeds it from bumps on a square grid of 50 um per rail, with the
+two rails offset by half a pitch. Each bump is a 16 um pad on the M9 strap of its rail nearest to its grid
+column. Sign-off is given these pads, each as five points along its strap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - Rail
+     - x of the pad centres (um)
+     - y of the pad centres (um)
+     - Pads
+   * - VDD
+     - 23.75 + 50 i, i = 0 to 6
+     - 25 + 50 j, j = 0 to 4
+     - 35
+   * - VSS
+     - 55 + 50 i, i = 0 to 6
+     - 50 + 50 j, j = 0 to 4
+     - 35
+
+The pads sit on the nearest strap of their rail, which is why the two rails' columns are 31.25 um apart and not
+25 um. A GPU bump map that moves a pad must keep it on a strap of its rail.
+
+The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is measured inside the block from its bumps, and is
+split as 2.5% in ``ccc_top`` and 0.5% in each partition, since the drops of the levels add. The drop in the
+package and the bumps is outside that budget. Signed off, the bank drops 0.473% on VDD and 0.459% on VSS (run 45),
+and the TLB 0.204% and 0.190% (run 48). The top has no signed-off figure. Our grid study on the placed top of run
+49, with an estimate of 23.4 mW for the top's own cells, gives the top 1.574% on VDD and 1.833% on VSS, and 2.048%
+and 2.292% with the partitions (record "Top grid study at the freeze outline").
+
+For power, the SRAMs draw about 78 mW per instance at the specification's IR estimates. Sign-off gives 134.7 mW for
+a bank (run 41, repeated by run 45) and 20.8 mW for the TLB (run 48) at the workload run's activity. Both figures
+are estimates, because most of them is the internal power of typical-only SRAM views. The top's own power has no
+sign-off figure yet.
 
 Hand-off
 ========
 
-For both the base and the ECO revision, make builds the hand-off views of ``ccc_top``:
+``make handoff`` copies the views of each revision from the build folder into ``build/handoff/<rev>/``, one
+folder per level, and lists them in ``handoff/<rev>.manifest.tsv``, which is committed. ``REV=base`` or
+``REV=eco`` picks one revision (both by default). Every level contributes the same set of files:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 22 44
 
-   * - View
+   * - File
+     - Written by
      - Contents
-   * - GDS
-     - Layout of the whole block, partitions included
-   * - LEF
-     - Abstract with the outline, pins, routing blockages and power pins
-   * - Liberty
-     - Timing at the slow and the fast corner, one file each
-   * - Netlist
-     - Verilog of the top and of each partition
-   * - SPEF
-     - Parasitics of the top and of each partition
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+   * - ``<level>.gds``
+     - the final stage
+     - Layout. The top's contains the layouts of its partitions
+   * - ``<level>.v``
+     - the final stage
+     - Routed netlist. The top's instantiates the partitions by name
+   * - ``<level>.spef``
+     - the final stage
+     - Parasitics of the flow's extraction, one set, as the kit has one set of rules
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``make handoff``
+     - Constraints of the functional and the scan shift mode
+   * - ``<level>.lef``
+     - ``make abstract-<level>``
+     - Outline, pins, and obstructions over the whole outline on every layer that the level uses
+   * - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``
+     - ``make abstract-<level>``
+     - Timing models at SS, FF and TT
 
-The partition abstracts (LEF and Liberty of ``ccc_bank`` and ``ccc_tlb``, written one corner at a time) are
-delivered as well, for hierarchical timing at the GPU top.
+The constraints of a mode are the mode's own file read ahead of the level's shared constraints, as sign-off reads
+them. Their port budgets name the register nearest the mean clock arrival, which only the routed netlist knows,
+so ``make handoff`` reads them in ``sta`` on the delivered netlist and SPEF at SS and FF and writes them out with
+that register as the reference pin. They need none of our scripts.
+
+Each row of the manifest gives a file's path in the revision's folder, its size in bytes, its SHA-256 and the
+run that built its level, as numbered in the run table. The run is read from the sign-off figures (a row
+``<name>,run,N`` under the level's sign-off name) or given as ``RUN_<level>=N`` for one revision at a time, and
+the hand-off fails when a level's run is unknown. It also fails, naming every missing file, when any view of any
+level is missing, and when ``sta`` reports anything about the netlist, SPEF or SDC. It then writes no manifest.
+``LEVELS=ccc_bank,ccc_tlb`` hands off the partitions alone, with the manifest beside the files instead of in
+``handoff/``.
+
+The views come from these variants of each level's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Revision
+     - ``ccc_bank``
+     - ``ccc_tlb``
+     - ``ccc_top``
+   * - ``base``
+     - ``base``
+     - ``eco``
+     - ``base``
+   * - ``eco``
+     - ``rev_eco``
+     - ``eco``
+     - ``rev_eco``
+
+The TLB's ``eco`` variant is its repair stage on the routed database (``make eco-ccc_tlb``), from which it is
+delivered in both revisions. It is not a functional ECO. The base revision needs every level built to GDS
+(``make signoff-build``) and the top's abstract (``make abstract-ccc_top``). The ECO revision's bank is built by
+``make synth-rev-ccc_bank eco-rev-ccc_bank`` and its abstract by ``make abstract-ccc_bank
+DELIVERED_VARIANT_ccc_bank=rev_eco``. No make target builds the top's ECO stage yet.
+
+The top is not routed at the freeze outline, so neither revision can be handed off whole today, and no manifest
+is committed yet.
+
+Revisions
+=========
+
+Both revisions have the same outline, pins, macros, power grid and clock tree. They differ in two functional
+ECOs, each within 2% of its level's instances (specification, ECO provisions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Revision
+     - Changes
+     - Seen at the ports
+   * - ``base``
+     - none, the frozen RTL
+     - COND_UPDATE (op 3) is answered with the error flag, and the kept flag is always 0
+   * - ``eco``
+     - The conditional update in ``ccc_bank`` (ECO a) and the memory-port arbiter in ``ccc_top`` (ECO b)
+     - With ECO a, a COND_UPDATE writes the new state unless the stored state is clear, and otherwise returns it
+       with the kept flag (interface specification, op codes). With ECO b, fills go ahead of write-backs until
+       the write-back queue holds three entries, and then the two alternate. The memory-port protocol and its
+       order rules do not change
+
+A ROP of the next stepping that sends COND_UPDATE needs a block with ECO a. A base block answers it with the error
+flag and changes nothing.
+
+ECO a has been placed into the routed base bank, where it passes equivalence with the patched RTL and the frozen
+checks, and its detailed routing has not finished (run 52, record "Bank ECO stage: conditional update on the
+routed base bank"). ECO b exists as an RTL patch with its bench cases and has no ECO stage yet.
+
+The top with ECO a alone
+------------------------
+
+ECO b waits for the L2 owner's approval, while the ROP's next stepping needs ECO a. Until ECO b is approved, the
+block is taken with ECO a alone, which is the ECO revision's bank in the base revision's top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Level
+     - Files
+     - Taken from
+   * - ``ccc_bank``
+     - all nine
+     - ``build/handoff/eco/ccc_bank/``, rows of ``handoff/eco.manifest.tsv``
+   * - ``ccc_tlb``
+     - all nine
+     - ``build/handoff/base/ccc_tlb/``, the same files in both revisions
+   * - ``ccc_top``
+     - netlist, SPEF, both SDC files, LEF, the three Liberty files
+     - ``build/handoff/base/ccc_top/``, rows of ``handoff/base.manifest.tsv``
+   * - ``ccc_top``
+     - layout
+     - ``build/handoff/base/ccc_top/ccc_top.gds``, with its ``ccc_bank`` cell replaced by the ECO revision's
+       ``ccc_bank.gds``
+
+The bank's outline, pins and clock tree are frozen, so the ECO bank drops into the base top's placement, and the
+top's netlist links it by name. The top's ports are registered in the top's own logic, so its LEF, Liberty and
+constraints do not depend on the inside of the bank. The base top's layout holds the base bank's layout, which is
+merged in when the top's GDS is written, so the combination's layout needs that cell replaced. No make target
+writes that merge.
+
+This combination is not signed off. No sign-off configuration of ours covers it, and no run has been made of it.
+The ECO bank and the base top are each meant to be signed off on a configuration of their own, and today neither
+is, since the ECO bank and the top are not routed. Signing off the combination takes the ECO bank's sign-off,
+timing across the hierarchy with the ECO bank's netlist and parasitics in the base top (``make flat-timing``),
+and DRC and LVS on the merged layout.
 
 What the GPU top provides
 =========================
@@ -154,5 +381,8 @@ What the GPU top provides
   rule.
 * Neighbours that meet the port budgets and the protocols of the interface specification, driving each input
   at least as strongly as a ``BUFx4_ASAP7_75t_L`` and loading each output with at most 10 fF.
-* ``scan_en`` held at 0 in functional mode, and a scan controller that shifts at 100 MHz.
-* Power bumps on a 50 um grid per rail over the block, placed as above, and no signal routing over it.
+* ``scan_en`` held at 0 in functional mode, and a scan controller that shifts at 100 MHz and registers the chain
+  ends beside the south edge.
+* Power bumps on a 50 um grid per rail over the block, each pad on a strap of its rail as above, and no signal
+  routing over the block.
+* A ROP stepping that matches the revision: COND_UPDATE only with ECO a.
