@@ -124,6 +124,35 @@ ifneq ($(ECO_ROUTE),0)
 	$(call orfs,ccc_bank) FLOW_VARIANT=rev_eco do-6_report do-gds
 endif
 
+# Top ECO of the ECO revision: the arbiter's new terms, mapped alone and placed into the routed base top.
+# ECO_START names the base database that the stage starts from.
+ECO_START ?= 6_final
+rev_eco_top_results = $(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/rev_eco
+rev_eco_top_verilog = $(addprefix $(CURDIR)/$(REV_ECO_DIR)/rtl/,common/ccc_pkg.sv \
+                        $(filter-out common/ccc_pkg.sv,$(sort $(patsubst rtl/%,%,$(wildcard rtl/common/*.sv)))) \
+                        $(sort $(patsubst rtl/%,%,$(wildcard rtl/top/*.sv))))
+
+synth-rev-ccc_top: rev-eco
+	$(call require,ccc_bank,ccc_bank_slow.lib,abstract)
+	$(call require,ccc_bank,ccc_bank_fast.lib,abstract)
+	@test -f $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_slow.lib || { echo "the TLB's ECO views are missing: run make eco-ccc_tlb abstract-ccc_tlb first"; exit 1; }
+	@test -f $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb/eco/ccc_tlb_fast.lib || { echo "the TLB's ECO views are missing: run make eco-ccc_tlb abstract-ccc_tlb first"; exit 1; }
+	rm -f $(rev_eco_top_results)/1_*
+	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco VERILOG_FILES="$(rev_eco_top_verilog)" synth
+
+eco-rev-ccc_top: rev-eco
+	$(call require,ccc_top,$(ECO_START).odb,final)
+	mkdir -p $(rev_eco_top_results)
+	yosys -q -p "read_verilog -sv flow/ccc_top/eco_arbiter.v; synth -top ccc_top_eco_arbiter -flatten; \
+	  abc $(eco_map_libs) $(foreach cell,$(DONT_USE),-dont_use $(cell)) -D 941; opt_clean -purge; \
+	  write_verilog -noattr -noexpr $(rev_eco_top_results)/eco_arbiter.v"
+	$(call orfs,ccc_top) ECO_RESULTS_DIR=$(rev_eco_top_results) ECO_NETLIST=$(rev_eco_top_results)/eco_arbiter.v \
+	  ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/eco_arbiter.tcl
+ifneq ($(ECO_ROUTE),0)
+	cp $(rev_eco_top_results)/6_1_fill.sdc $(rev_eco_top_results)/6_final.sdc
+	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco do-6_report do-gds
+endif
+
 # Timing views of a partition for the top, one corner per session, from the
 # routed database. ABSTRACT_STAGE=4_cts gives early views from the clock-tree
 # database, since an unbuffered clock net would show the top 2.3 pF at a

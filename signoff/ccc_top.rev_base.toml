@@ -1,2 +1,7 @@
 # Base revision, the frozen RTL
 design = "design.json"
+
+[files]
+synth = "$root/ccc_top/results/asap7/ccc_top/base/1_2_yosys.v"
+odb = "$root/ccc_top/results/asap7/ccc_top/base/$stage.odb"
+gds = "$root/ccc_top/results/asap7/ccc_top/base/6_final.gds"

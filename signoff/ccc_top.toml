@@ -2,15 +2,15 @@ include = ["signoff/ccc_top.limits.toml", "signoff/ccc_top.$views.toml", "signof
 patience = 4
 
 # The partitions' views: "placed" reads the flow's abstracts, "rtl" only their RTL, for an early run before
-# any partition is placed. The design's revision: "eco" reads the RTL with the patches of eco/ (make rev-eco).
+# any partition is placed. The design's revision: "eco" reads the RTL with the patches of eco/ (make rev-eco)
+# and the database of make eco-rev-ccc_top. Each revision's include names its files, under the build folder
+# "root" and from the database of "stage". The ECO's frozen items compare with the base database "eco_start".
 [vars]
 views = "placed"
 rev = "base"
-
-[files]
-synth = "build/ccc_top/results/asap7/ccc_top/base/1_2_yosys.v"
-odb = "build/ccc_top/results/asap7/ccc_top/base/6_final.odb"
-gds = "build/ccc_top/results/asap7/ccc_top/base/6_final.gds"
+root = "build"
+stage = "6_final"
+eco_start = "6_final"
 
 # SRAMs inside the partitions
 [[macro]]
