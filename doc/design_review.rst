@@ -61,8 +61,8 @@ failure that fails any run.
      - It waits in its replay entry for an MSHR, and new issue stops until it has one. Every younger request
        that reaches C meanwhile goes back into the replay queue behind it, whatever its line
      - test=misses, 24 missing lines per bank from every port with slow fills, and every tag answered exactly
-       once. make model, pipeline model (covers a miss with no free MSHR). The wider rule for other lines is
-       not covered (W1)
+       once. make model, pipeline model (covers a miss with no free MSHR and a younger request sent back). The
+       wider rule for other lines is not needed for order (W1)
    * - 6
      - A new request issued right after a FILL hit ahead of an older request to the same tile that was still
        joining the replay queue, so the tile ended at 4:1 instead of 8:1
@@ -178,21 +178,20 @@ failure that fails any run.
    * - W1
      - While a request waits for an MSHR, the bank sends every younger request that reaches C back into the
        replay queue behind it, whatever its line, to keep arrival order when a line is evicted twice while the
-       older request waits. No bench run fails with that rule removed, and the protocol models do not hold it
-     - medium
-     - None in the design. The directed cases below reach the situation, but none of them fails with the rule
-       removed, so the weakness stands. A copy of the RTL that sends no younger request back, and one that sends
-       back only those to the waiting request's own line, both pass test=misses, and 48 further runs of similar
-       hot-set traffic on them with other seeds and set sizes found no fault. The order then seems to be kept by
-       the rest of the bank (new issue stops while a request waits, waiting requests are woken oldest first, and
-       a request to a line with an MSHR waits behind it), which has not been shown. The pipeline model still
-       holds only the narrower rule
-     - test=misses, with each port on its own bank so that the order of every line is checked at its port. In
-       bank 0, L2 holds back three fills and lets the fourth go at 21 offsets around a WRITE, WRITE, READ of one
-       tile of a missing line, so that the first WRITE finds every MSHR taken around the cycle in which one is
-       freed. Then 4,000 cycles of traffic on 16 lines of one set in every bank, with slow fills in bursts, which
-       fails unless some request waits through two write-backs of its own line. Whether that request waited for
-       an MSHR is not seen at the ports. Both cases pass on the RTL of both revisions
+       older request waits. No bench run fails with that rule removed
+     - low
+     - None needed for order. The pipeline model now holds the wider rule as the RTL has it, with the wake-up of
+       one waiting request at a time and the MSHR freed at its install op's M. At six READs on four lines with
+       two MSHRs, the smallest size at which a line is evicted twice while a request to it waits, order holds
+       with the rule (967,505 states), with no divert (908,515) and with a divert only for the waiting request's
+       own line (908,515). Without the wider rule the case is never reached at that size. A request then waits
+       only after it missed its line with no MSHR for it, new issue stops, and the line can come back only through
+       an older request, woken first. The wider rule is what lets a request wait while its line is present, and
+       so lets that line be evicted twice while it waits. The rule stays in the RTL, since the frozen netlist has
+       it. An RTL copy without it passes test=misses and test=random with seed 1
+     - make model, pipeline model at both sizes. make model-cases, both variants at both sizes (pass), and the
+       order size with the rule stopped at the second eviction (fails there as expected, 612,550 states). The
+       bench cases of test=misses stay as they are
    * - W2
      - The top's own logic synthesizes to 52,516 ASAP7 cells (51,117 with the pin registers of W4) against the
        plan's 13,000, mainly the return buffer

@@ -113,8 +113,9 @@ Pipeline model
 ==============
 
 The model holds one set of a bank and advances all stages in one step per clock cycle. Stage I issues, in
-order of priority, nothing in the slot after an allocating op, a fill, the oldest replay that may issue, or the
-request in the input register. R reads both ways of the tag and data SRAMs on the edge that ends the cycle, and
+order of priority, nothing in the slot after an allocating op, a fill, a faulted fill, the oldest ready replay,
+or the request in the input register. A request waiting for an MSHR is woken as in the RTL, one at a time and
+oldest first while an MSHR is free, and C sends lookups back behind it by the RTL's wider rule. R reads both ways of the tag and data SRAMs on the edge that ends the cycle, and
 a data word that M writes on the same edge is marked unknown. C compares tags with the allocation or eviction of
 the op at M applied over the tags it read, reads the valid, dirty and LRU flops with the op at M's update
 applied, and chooses the victim. M forwards from its own output register, then from W, then takes the C
@@ -165,13 +166,41 @@ We left out the following:
   for the ways.
 * The flush sweep, reserved ops and states, and the conditional update of the bank ECO.
 * Back-pressure on the response queue and a full replay queue. The 4 entries hold every request of a run.
-* The bank's wider rule for a request that waits for an MSHR, under which every younger request goes back into
-  the replay queue behind it, whatever its line. The model sends back only the younger requests to the waiting
-  request's own line, so it does not check the wider rule.
-* A replay whose line was evicted again before it reached M. The model keeps the rule for it (decision 3 below),
-  but at this size the case cannot occur, since it needs a third MSHR and more waiting requests. A one-off run
-  with 3 MSHRs, 5 replay entries and 5 requests, without the liveness pass, reached the case 31,563 times among
-  19.1 million states in 255 s and found no error. That size is too slow for ``make model``.
+* A line evicted twice while a request to it waits for an MSHR. It needs six requests, so ``make model`` also
+  runs the order size below.
+
+The order size has 2 MSHRs, 6 replay entries, 6 READs, 4 lines and no faults, and leaves out the covers and
+the liveness pass. It is the smallest size at which a line is evicted twice while a request to it waits, found
+with READs alone. With all three ops, 5 requests on 4 lines reached 42 million states in 420 s without the case
+and without an error, and were stopped. ``make model-cases`` runs the divert variants, with no divert and with a
+divert only for the waiting request's own line, at both sizes, and the order size with a stop at the second
+eviction.
+
+.. list-table:: Divert variants (make model and make model-cases)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Divert rule
+     - Base size
+     - Order size
+     - Second eviction while waiting
+   * - Every younger lookup (RTL)
+     - 2,223,037 states, no error
+     - 967,505 states, no error
+     - reached (612,550 states)
+   * - None
+     - 2,212,473 states, no error
+     - 908,515 states, no error
+     - never
+   * - The waiting request's line
+     - 2,212,473 states, no error
+     - 908,515 states, no error
+     - never
+
+Order holds in every variant. Without the wider rule a request waits only after it missed its line with no MSHR
+of that line, new requests are held, and the line can come back only through an older request, which is woken
+first. The wider rule lets a request wait while its line is present, and only then is the line evicted twice
+while it waits.
 
 Results
 =======
@@ -188,13 +217,18 @@ Results
    * - ccc_messages
      - 3,119,556
      - 13,214,464
-     - 120 s
+     - 83 s
      - no error, 8 covers hit
    * - ccc_pipeline
-     - 2,255,297
-     - 5,180,357
-     - 129 s
-     - no error, 11 covers hit
+     - 2,223,037
+     - 5,093,544
+     - 95 s
+     - no error, 13 covers hit
+   * - ccc_pipeline_order
+     - 967,505
+     - 2,773,657
+     - 11 s
+     - no error
 
 About four fifths of each run is the final liveness pass, which rumur runs on one thread. An earlier pipeline
 model in which a WRITE could also store 0 reached 4.7 million states and took 261 s, so a WRITE now stores 1 and
@@ -262,14 +296,11 @@ decisions, each of which is a rule for the specification.
 #. A request takes its replay entry when it issues and keeps it until its response. Entries are kept in arrival
    order, stage I replays the oldest entry that may issue, and a replay that misses again keeps its entry and
    its place. The arrival order of requests to one line rests on this.
-#. An MSHR is freed when its FILL, allocate op or faulted fill has passed M and no request refers to it, waiting
-   or in flight. Freeing it as soon as the last waiting request has issued is too early. After a faulted fill, a
-   waiter still in flight would then miss at M, take a new MSHR and start a new fill instead of being answered
-   with the error flag.
-#. A replay that misses at M because its line was installed and then evicted again re-arms the line's MSHR, for
-   a new fill, or for a new allocate op when the replay is a CLEAR_LINE. At 4 ways this needs four allocations
-   in the set between the install and the replay, which needs a long run of older replays. The pipeline model
-   reaches the case only at the larger size of its one-off run.
+#. An MSHR is freed at the M stage of its FILL, allocate op or faulted fill, as in the RTL. Its waiting requests
+   are marked ready when that op issues, and those of a faulted fill keep the error flag in their entries, so
+   none needs the MSHR afterwards.
+#. A replay that misses at M because its line was installed and then evicted again takes an MSHR like any miss,
+   or waits for one.
 #. A fill whose translation faults is issued at I as a FILL that installs nothing and takes neither the tag slot
    nor a write-back buffer. The FILL's issue rule applies, and the waiting requests replay behind it and are
    answered with the error flag at M, in arrival order.

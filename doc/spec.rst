@@ -218,21 +218,28 @@ order at the bank, while requests to other lines pass.
 A miss that finds no free MSHR waits in its entry until one is freed, and then takes it. A CLEAR_LINE waits the
 same way and becomes the allocate op of the MSHR that it gets. While any request waits for an MSHR, stage I takes
 no new request, and every younger request that reaches C, new or replayed, goes back into the replay queue behind
-it, whatever its line. We need this wider rule because a line can be evicted twice while an older request to it
-waits, and the requests to that line must still complete in arrival order.
+it, whatever its line. The waiting requests are woken one at a time, oldest first, whenever an MSHR is free, and
+replay through the pipeline to take it.
+
+The wider rule was added so that a line evicted twice while an older request to it waits could not break the
+arrival order. The pipeline model shows that order holds without it. A request waits only after it missed its line
+with no MSHR of that line, and since new requests are held, only an older request to the line can bring it back,
+and that request is woken first. The rule itself lets a request wait while its line is present, and that is the
+only way the model reaches a line evicted twice while a request to it waits. The rule stays, since it costs only
+replays. The model leaves out more sets, tiles and state bits, the flush sweep, the conditional update, response
+back-pressure and a full replay queue, and its order size has READs alone and no translation faults.
 
 A returned fill enters at I as a FILL op and installs the line at M. After a FILL or an allocate op issues,
 stage I issues only fills and replays until every request waiting on that MSHR has issued, including those that
 reach M up to the op's own M stage. New requests follow them.
 
-An MSHR is freed only when its FILL or allocate op has passed M and no request refers to it, including requests
-in flight. Freeing it once the last waiting request has issued is too early, because after a faulted fill a
-waiter still in flight would then start a new fill instead of getting the error flag. The bank frees it at the M
-stage of its FILL or allocate op, by which time the waiting requests are marked ready to replay and new requests
-are held.
+The bank frees an MSHR at the M stage of its FILL, allocate op or faulted fill. By then the waiting requests are
+marked ready to replay and new requests are held. The waiters of a faulted fill keep the error flag in their
+entries, because a waiter still in flight would otherwise miss at M and start a new fill instead of getting the
+flag.
 
-A replay that misses because its line was installed and then evicted again re-arms the line's MSHR, for a new
-fill, or for a new allocate op when the replay is a CLEAR_LINE.
+A replay that misses because its line was installed and then evicted again takes an MSHR like any other miss,
+for a new fill, or as a new allocate op when the replay is a CLEAR_LINE.
 
 Write-backs and ordering
 ------------------------

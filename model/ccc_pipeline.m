@@ -1,4 +1,7 @@
 -- Regulus-CCC bank pipeline, one set, cycle by cycle
+-- Left out: more sets, tiles and state bits, the flush sweep, reserved ops, the conditional update, response
+-- back-pressure and a full replay queue. model.mk also derives the order size (six READs on four lines, two MSHRs,
+-- no faults) and the divert variants from this file, with the covers and the liveness pass taken out.
 
 const
   WAY_COUNT: 2;
@@ -17,6 +20,18 @@ const
   FILL_WAITS_FOR_WRITE_BACK: true;
   HOLD_YOUNGER_WRITE_BACK: true;
 
+  -- Lookups that C sends back into the replay queue while a request waits for an MSHR. The design sends every
+  -- younger one (DIVERT_EVERY_LINE), whatever its line.
+  DIVERT_NONE: 0;
+  DIVERT_OWN_LINE: 1;
+  DIVERT_EVERY_LINE: 2;
+  DIVERT_RULE: DIVERT_EVERY_LINE;
+
+  -- Order size. The stop is an error at the second eviction of a line while a request to it waits for an MSHR,
+  -- so that a run shows whether the case is reached.
+  STOP_AT_SECOND_EVICTION: false;
+  ONLY_READS: false;
+
 type
   Way: scalarset(WAY_COUNT);
   Line: scalarset(LINE_COUNT);
@@ -27,7 +42,8 @@ type
   Position: 1..ENTRY_COUNT;
 
   Op: enum { READ, WRITE, CLEAR_LINE };
-  Kind: enum { EMPTY, LOOKUP, FILL, ALLOCATE };
+  Kind: enum { EMPTY, LOOKUP, FAULTED, FILL, FAULT, ALLOCATE };
+  Evictions: 0..2;
 
   MshrState: enum {
     MSHR_FREE,
@@ -37,9 +53,7 @@ type
     MSHR_ARRIVED,
     MSHR_FAULTED,
     MSHR_ALLOC_WAIT,
-    MSHR_ISSUED,
-    MSHR_INSTALLED,
-    MSHR_ANSWERING_ERROR
+    MSHR_INSTALLING
   };
 
   SlotState: enum { SLOT_FREE, SLOT_RESERVED, SLOT_XLATE, SLOT_READY };
@@ -54,8 +68,12 @@ type
   Entry: record
     request: Request;
     inflight: boolean;
+    ready: boolean;
+    no_mshr: boolean;
     mshr: Mshr;
     allocate: boolean;
+    fault: boolean;
+    evicted: Evictions;
   end;
 
   MshrEntry: record
@@ -77,12 +95,16 @@ type
     kind: Kind;
     entry: EntryIndex;
     mshr: Mshr;
+    replay: boolean;
+    woken: boolean;
   end;
 
   CStage: record
     kind: Kind;
     entry: EntryIndex;
     mshr: Mshr;
+    replay: boolean;
+    woken: boolean;
     tag: array [Way] of Line;
     data: array [Way] of Bit;
     stale: array [Way] of boolean;
@@ -92,6 +114,8 @@ type
     kind: Kind;
     entry: EntryIndex;
     mshr: Mshr;
+    woken: boolean;
+    divert: boolean;
     hit: boolean;
     way: Way;
     victim_dirty: boolean;
@@ -118,6 +142,7 @@ var
   write_back: array [WbSlot] of WriteBack;
   entry: array [Position] of Entry;
   entries: EntryIndex;
+  woken_in_flight: boolean;
   staging_busy: boolean;
 
   input_valid: boolean;
@@ -140,30 +165,31 @@ var
 
 function MAllocating(): boolean;
 begin
-  if m_stage.kind = ALLOCATE then
-    return true;
-  endif;
-  if m_stage.kind = FILL then
-    return !mshr[m_stage.mshr].fault;
-  endif;
-  return false;
+  return m_stage.kind = FILL | m_stage.kind = ALLOCATE;
 end;
 
 function CAllocating(): boolean;
 begin
-  if c_stage.kind = ALLOCATE then
-    return true;
-  endif;
-  if c_stage.kind = FILL then
-    return !mshr[c_stage.mshr].fault;
-  endif;
-  return false;
+  return c_stage.kind = FILL | c_stage.kind = ALLOCATE;
+end;
+
+function Installs(kind: Kind): boolean;
+begin
+  return kind = FILL | kind = FAULT | kind = ALLOCATE;
+end;
+
+function Carries(kind: Kind): boolean;
+begin
+  return kind = LOOKUP | kind = FAULTED | kind = ALLOCATE;
 end;
 
 -- the op at M writes the data SRAM at the end of this cycle
 function MWrites(): boolean;
 begin
   if m_stage.kind = LOOKUP then
+    if m_stage.divert then
+      return false;
+    endif;
     if m_stage.hit then
       return entry[m_stage.entry].request.op != READ;
     endif;
@@ -193,56 +219,39 @@ begin
   return !mshr[m].no_fill;
 end;
 
-function Waiting(m: Mshr): boolean;
+function AnyWithoutMshr(): boolean;
 begin
   for k: Position do
     if k <= entries then
-      if !entry[k].inflight & !isundefined(entry[k].mshr) then
-        if entry[k].mshr = m then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function Referenced(m: Mshr): boolean;
-begin
-  for k: Position do
-    if k <= entries then
-      if !isundefined(entry[k].mshr) then
-        if entry[k].mshr = m then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function NewIssueBlocked(): boolean;
-begin
-  for k: Position do
-    if k <= entries then
-      if !entry[k].inflight & isundefined(entry[k].mshr) then
+      if entry[k].no_mshr then
         return true;
       endif;
     endif;
   endfor;
-  if DRAIN_AFTER_FILL then
-    for m: Mshr do
-      if Visible(m) then
-        if mshr[m].state = MSHR_ISSUED then
-          return true;
-        endif;
-        if (mshr[m].state = MSHR_INSTALLED | mshr[m].state = MSHR_ANSWERING_ERROR) & Waiting(m) then
+  return false;
+end;
+
+-- entries older than e, or every entry for a new request, that wait for an MSHR, for the C-stage divert
+function OlderWithoutMshr(e: EntryIndex; replay: boolean; own_line: boolean): boolean;
+begin
+  for k: Position do
+    if k <= entries & k != e & (k < e | !replay) then
+      if entry[k].no_mshr then
+        if !own_line | entry[k].request.line = entry[e].request.line then
           return true;
         endif;
       endif;
-    endfor;
-  endif;
+    endif;
+  endfor;
   return false;
+end;
+
+function InstallInFlight(): boolean;
+begin
+  if !DRAIN_AFTER_FILL then
+    return false;
+  endif;
+  return Installs(r_stage.kind) | Installs(c_stage.kind) | Installs(m_stage.kind);
 end;
 
 procedure Touch(w: Way);
@@ -319,8 +328,8 @@ begin
   assert done "clean victim returns its reserved slot";
 end;
 
--- Remove entry k and renumber the entries behind it, in the pipeline and in stage I's choice.
-procedure RemoveEntry(k: EntryIndex; var chosen: EntryIndex);
+-- Remove entry k and renumber the entries behind it, in the pipeline, in stage I's choice and in the wake-up.
+procedure RemoveEntry(k: EntryIndex; var chosen: EntryIndex; var woken: EntryIndex);
 begin
   for j: Position do
     if j >= k & j <= entries - 1 then
@@ -329,18 +338,21 @@ begin
   endfor;
   undefine entry[entries];
   entries := entries - 1;
-  if r_stage.kind = LOOKUP | r_stage.kind = ALLOCATE then
+  if Carries(r_stage.kind) then
     if r_stage.entry > k then
       r_stage.entry := r_stage.entry - 1;
     endif;
   endif;
-  if c_stage.kind = LOOKUP | c_stage.kind = ALLOCATE then
+  if Carries(c_stage.kind) then
     if c_stage.entry > k then
       c_stage.entry := c_stage.entry - 1;
     endif;
   endif;
   if chosen > k then
     chosen := chosen - 1;
+  endif;
+  if woken > k then
+    woken := woken - 1;
   endif;
 end;
 
@@ -372,73 +384,113 @@ begin
   endfor;
 end;
 
--- A missing CLEAR_LINE holds its MSHR without a fill request and becomes the MSHR's allocate op.
+-- entry e waits on MSHR m, or is ready at once when m's install op has issued or issues now
+procedure Join(m: Mshr; e: EntryIndex; installing: boolean);
+begin
+  if installing then
+    entry[e].ready := true;
+    entry[e].fault := mshr[m].fault;
+  else
+    entry[e].mshr := m;
+  endif;
+end;
+
+-- A missing CLEAR_LINE holds its MSHR without a fill request and replays as the MSHR's allocate op.
 procedure Arm(m: Mshr; e: EntryIndex);
 begin
-  entry[e].mshr := m;
   mshr[m].line := entry[e].request.line;
   mshr[m].fault := false;
   undefine mshr[m].data;
+  entry[e].mshr := m;
   if entry[e].request.op = CLEAR_LINE then
     mshr[m].state := MSHR_ALLOC_WAIT;
     mshr[m].no_fill := true;
     entry[e].allocate := true;
+    entry[e].ready := true;
   else
     mshr[m].state := MSHR_XLATE;
     mshr[m].no_fill := false;
   endif;
 end;
 
-procedure Miss(e: EntryIndex);
+procedure ToReplay(e: EntryIndex);
+begin
+  entry[e].inflight := false;
+  entry[e].ready := false;
+  entry[e].no_mshr := false;
+  entry[e].allocate := false;
+  entry[e].fault := false;
+  entry[e].evicted := 0;
+  undefine entry[e].mshr;
+end;
+
+-- A request sent back at C, or a miss with no MSHR of its line and none free, waits for an MSHR and keeps its
+-- fault flag.
+procedure WaitForMshr(e: EntryIndex; fault: boolean);
+begin
+  ToReplay(e);
+  entry[e].no_mshr := true;
+  entry[e].fault := fault;
+end;
+
+-- returns true when the request waits for an MSHR
+function Miss(e: EntryIndex): boolean;
 var found: boolean;
 begin
   found := false;
-  entry[e].inflight := false;
-  entry[e].allocate := false;
-  undefine entry[e].mshr;
+  ToReplay(e);
 
   -- the line's own MSHR
   for m: Mshr do
     if mshr[m].state != MSHR_FREE & Visible(m) then
       if mshr[m].line = entry[e].request.line then
         found := true;
-        entry[e].mshr := m;
-        cover "request joins an MSHR whose op has issued" mshr[m].state = MSHR_ISSUED;
-        -- installed and evicted again before this replay: fetch it anew, keeping the entry's place
-        if mshr[m].state = MSHR_INSTALLED then
-          Arm(m, e);
-        endif;
+        cover "request joins an MSHR whose install op has issued" mshr[m].state = MSHR_INSTALLING;
+        Join(m, e, mshr[m].state = MSHR_INSTALLING);
       endif;
     endif;
   endfor;
   if found then
-    return;
+    return false;
   endif;
 
-  -- behind an older request to the line that still waits for an MSHR
-  for k: Position do
-    if k <= e - 1 then
-      if !entry[k].inflight & isundefined(entry[k].mshr) & entry[k].request.line = entry[e].request.line then
-        cover "request queues behind one that waits for an MSHR" true;
-        return;
-      endif;
-    endif;
-  endfor;
-
-  cover "miss finds no free MSHR" !exists m: Mshr do mshr[m].state = MSHR_FREE endexists;
   for m: Mshr do
     if !found & mshr[m].state = MSHR_FREE then
       found := true;
       Arm(m, e);
     endif;
   endfor;
+  if found then
+    return false;
+  endif;
+
+  cover "miss finds no free MSHR" true;
+  WaitForMshr(e, false);
+  return true;
 end;
 
-procedure Answer(e: EntryIndex; old: Bit; var chosen: EntryIndex);
+procedure Answer(e: EntryIndex; old: Bit; var chosen: EntryIndex; var woken: EntryIndex);
 begin
   CheckOrder(e);
   assert old = newest[entry[e].request.line] "a read sees the last write";
-  RemoveEntry(e, chosen);
+  RemoveEntry(e, chosen, woken);
+end;
+
+-- a line leaves the set, counted for every request to it that waits for an MSHR
+procedure CountEviction(l: Line);
+begin
+  for k: Position do
+    if k <= entries then
+      if entry[k].no_mshr & entry[k].request.line = l then
+        cover "line evicted while a request to it waits for an MSHR" true;
+        if entry[k].evicted < 2 then
+          entry[k].evicted := entry[k].evicted + 1;
+        endif;
+        assert !(STOP_AT_SECOND_EVICTION & entry[k].evicted = 2)
+          "line evicted twice while a request to it waits for an MSHR";
+      endif;
+    endif;
+  endfor;
 end;
 
 -- one clock cycle of the bank
@@ -449,6 +501,14 @@ var
   issue_entry: EntryIndex;
   issue_new: boolean;
   issue_mshr: Mshr;
+  oldest_ready: EntryIndex;
+  wake_entry: EntryIndex;
+  held_divert: boolean;
+  to_wait: boolean;
+  wait_same_line: boolean;
+  was_waiting: boolean;
+  evicted_before: Evictions;
+  woken_done: boolean;
   read_tag: array [Way] of Line;
   read_data: array [Way] of Bit;
   read_stale: array [Way] of boolean;
@@ -458,8 +518,7 @@ var
   w: Way;
   l: Line;
   d: Bit;
-  faulted: boolean;
-  first: boolean;
+  installed: Line;
   tag_seen: array [Way] of Line;
 begin
   -- fill requests, held while the bank has a write-back of the line
@@ -474,14 +533,38 @@ begin
     endif;
   endfor;
 
-  -- stage I: the slot after an allocating op, else fill, replay, new
+  -- wake-up of the oldest request that waits for an MSHR, one at a time while an MSHR is free
+  wake_entry := 0;
+  if !woken_in_flight & exists m: Mshr do mshr[m].state = MSHR_FREE endexists then
+    for k: Position do
+      if k <= entries then
+        if wake_entry = 0 & entry[k].no_mshr & !entry[k].ready & !entry[k].inflight then
+          wake_entry := k;
+        endif;
+      endif;
+    endfor;
+  endif;
+  woken_done := m_stage.kind = LOOKUP | m_stage.kind = FAULTED;
+  if woken_done then
+    woken_done := m_stage.woken;
+  endif;
+
+  -- C-stage divert from the replay queue's flops
+  held_divert := false;
+  if c_stage.kind = LOOKUP | c_stage.kind = FAULTED then
+    if DIVERT_RULE = DIVERT_EVERY_LINE then
+      held_divert := OlderWithoutMshr(c_stage.entry, c_stage.replay, false);
+    elsif DIVERT_RULE = DIVERT_OWN_LINE then
+      held_divert := OlderWithoutMshr(c_stage.entry, c_stage.replay, true);
+    endif;
+  endif;
+
+  -- stage I: the slot after an allocating op, else fill, fault, oldest ready replay, new
   issue := EMPTY;
   issue_entry := 0;
   issue_new := false;
   undefine issue_mshr;
-  if EMPTY_TAG_SLOT & CAllocating() then
-    issue := EMPTY;
-  else
+  if !(EMPTY_TAG_SLOT & CAllocating()) then
     for m: Mshr do
       if issue = EMPTY & mshr[m].state = MSHR_ARRIVED & FreeSlot() then
         issue := FILL;
@@ -490,38 +573,50 @@ begin
     endfor;
     for m: Mshr do
       if issue = EMPTY & mshr[m].state = MSHR_FAULTED then
-        issue := FILL;
+        issue := FAULT;
         issue_mshr := m;
       endif;
     endfor;
-    for k: Position do
-      if k <= entries then
-        if issue = EMPTY & !entry[k].inflight & !isundefined(entry[k].mshr) then
-          switch mshr[entry[k].mshr].state
-          case MSHR_ISSUED, MSHR_INSTALLED, MSHR_ANSWERING_ERROR:
-            issue := LOOKUP;
-            issue_entry := k;
-          case MSHR_ALLOC_WAIT:
-            if entry[k].allocate & FreeSlot() then
-              issue := ALLOCATE;
-              issue_entry := k;
-              issue_mshr := entry[k].mshr;
-            endif;
-          endswitch;
+    if issue = EMPTY then
+      oldest_ready := 0;
+      for k: Position do
+        if k <= entries then
+          if oldest_ready = 0 & entry[k].ready then
+            oldest_ready := k;
+          endif;
         endif;
+      endfor;
+      if oldest_ready != 0 then
+        -- an allocate op without a free buffer holds every replay and new request behind it
+        if entry[oldest_ready].allocate then
+          if FreeSlot() then
+            issue := ALLOCATE;
+            issue_entry := oldest_ready;
+            issue_mshr := entry[oldest_ready].mshr;
+          endif;
+        elsif entry[oldest_ready].fault then
+          issue := FAULTED;
+          issue_entry := oldest_ready;
+        else
+          issue := LOOKUP;
+          issue_entry := oldest_ready;
+        endif;
+      elsif input_valid & entries < ENTRY_COUNT & !InstallInFlight() & !AnyWithoutMshr() then
+        issue := LOOKUP;
+        issue_new := true;
       endif;
-    endfor;
-    if issue = EMPTY & input_valid & entries < ENTRY_COUNT & !NewIssueBlocked() then
-      issue := LOOKUP;
-      issue_new := true;
     endif;
+  endif;
+  -- a request that joins this MSHR at M in this cycle is ready at once
+  if Installs(issue) then
+    mshr[issue_mshr].state := MSHR_INSTALLING;
   endif;
 
   -- stage R: the whole set is read on the edge that ends this cycle, before M's write lands
   undefine read_tag;
   undefine read_data;
   undefine read_stale;
-  if r_stage.kind != EMPTY then
+  if r_stage.kind = LOOKUP | r_stage.kind = FILL | r_stage.kind = ALLOCATE then
     assert !MAllocating() "tag SRAM read and written in one cycle";
     for v: Way do
       if !isundefined(tag[v]) then
@@ -540,11 +635,18 @@ begin
   -- stage M
   undefine result;
   result.valid := false;
+  to_wait := false;
   switch m_stage.kind
   case LOOKUP:
     e := m_stage.entry;
     l := entry[e].request.line;
-    if m_stage.hit then
+    was_waiting := entry[e].no_mshr;
+    evicted_before := entry[e].evicted;
+    if m_stage.divert then
+      cover "younger request sent back behind one that waits for an MSHR" true;
+      WaitForMshr(e, false);
+      to_wait := true;
+    elsif m_stage.hit then
       w := m_stage.way;
       d := LineAtM(w);
       Touch(w);
@@ -562,61 +664,73 @@ begin
         result.way := w;
         result.data := 0;
       endswitch;
-      Answer(e, d, issue_entry);
+      Answer(e, d, issue_entry, wake_entry);
       if result.valid then
         newest[l] := result.data;
       endif;
     else
-      -- a faulted fill answers its waiting requests with the error flag
-      faulted := false;
-      for m: Mshr do
-        if mshr[m].state = MSHR_ANSWERING_ERROR then
-          if mshr[m].line = l then
-            faulted := true;
-          endif;
-        endif;
-      endfor;
-      if faulted then
-        cover "faulted fill answers a waiting request with the error flag" true;
-        CheckOrder(e);
-        RemoveEntry(e, issue_entry);
-      else
-        Miss(e);
+      to_wait := Miss(e);
+    endif;
+    if to_wait & was_waiting then
+      entry[e].evicted := evicted_before;
+    endif;
+
+  -- a faulted fill answers its waiting requests with the error flag
+  case FAULTED:
+    e := m_stage.entry;
+    was_waiting := entry[e].no_mshr;
+    evicted_before := entry[e].evicted;
+    if m_stage.divert then
+      WaitForMshr(e, true);
+      to_wait := true;
+      if was_waiting then
+        entry[e].evicted := evicted_before;
       endif;
+    else
+      cover "faulted fill answers a waiting request with the error flag" true;
+      CheckOrder(e);
+      RemoveEntry(e, issue_entry, wake_entry);
     endif;
 
   case FILL:
-    if mshr[m_stage.mshr].fault then
-      mshr[m_stage.mshr].state := MSHR_ANSWERING_ERROR;
-    else
-      w := m_stage.way;
-      l := mshr[m_stage.mshr].line;
-      if m_stage.victim_dirty then
-        cover "dirty victim forwarded at M" (m_out.valid & m_out.way = w) | (w_reg.valid & w_reg.way = w);
-        d := LineAtM(w);
-        assert d = newest[m_stage.victim_line] "the victim is written back with its newest data";
-        CaptureVictim(m_stage.victim_line, d);
-        cover "fill evicts a dirty line" true;
-      else
-        FreeReserved();
-      endif;
-      assert mshr[m_stage.mshr].data = newest[l] "a fill brings the newest line";
-      tag[w] := l;
-      valid[w] := true;
-      dirty[w] := false;
-      line_sram[w] := mshr[m_stage.mshr].data;
-      Touch(w);
-      result.valid := true;
-      result.way := w;
-      result.data := mshr[m_stage.mshr].data;
-      mshr[m_stage.mshr].state := MSHR_INSTALLED;
-      undefine mshr[m_stage.mshr].data;
+    w := m_stage.way;
+    l := mshr[m_stage.mshr].line;
+    if valid[w] then
+      CountEviction(tag[w]);
     endif;
+    if m_stage.victim_dirty then
+      cover "dirty victim forwarded at M" (m_out.valid & m_out.way = w) | (w_reg.valid & w_reg.way = w);
+      d := LineAtM(w);
+      assert d = newest[m_stage.victim_line] "the victim is written back with its newest data";
+      CaptureVictim(m_stage.victim_line, d);
+      cover "fill evicts a dirty line" true;
+    else
+      FreeReserved();
+    endif;
+    assert mshr[m_stage.mshr].data = newest[l] "a fill brings the newest line";
+    tag[w] := l;
+    valid[w] := true;
+    dirty[w] := false;
+    line_sram[w] := mshr[m_stage.mshr].data;
+    Touch(w);
+    installed := l;
+    result.valid := true;
+    result.way := w;
+    result.data := mshr[m_stage.mshr].data;
+    undefine mshr[m_stage.mshr];
+    mshr[m_stage.mshr].state := MSHR_FREE;
+
+  case FAULT:
+    undefine mshr[m_stage.mshr];
+    mshr[m_stage.mshr].state := MSHR_FREE;
 
   case ALLOCATE:
     e := m_stage.entry;
     w := m_stage.way;
     l := mshr[m_stage.mshr].line;
+    if valid[w] then
+      CountEviction(tag[w]);
+    endif;
     if m_stage.victim_dirty then
       d := LineAtM(w);
       assert d = newest[m_stage.victim_line] "the victim is written back with its newest data";
@@ -630,26 +744,37 @@ begin
     dirty[w] := true;
     line_sram[w] := 0;
     Touch(w);
+    installed := l;
     result.valid := true;
     result.way := w;
     result.data := 0;
-    mshr[m_stage.mshr].state := MSHR_INSTALLED;
+    undefine mshr[m_stage.mshr];
+    mshr[m_stage.mshr].state := MSHR_FREE;
     -- allocated without a fill, so the old state returned is clear whatever L2 holds
     CheckOrder(e);
-    RemoveEntry(e, issue_entry);
+    RemoveEntry(e, issue_entry, wake_entry);
     newest[l] := 0;
   endswitch;
 
-  -- stage C: tag compare and victim, with the op at M already applied to the flops and over the tags read
+  -- stage C: divert, tag compare and victim, with the op at M already applied to the flops and over the tags read
   undefine next_m;
   next_m.kind := c_stage.kind;
-  if c_stage.kind = LOOKUP | c_stage.kind = ALLOCATE then
+  if Carries(c_stage.kind) then
     next_m.entry := c_stage.entry;
   endif;
-  if c_stage.kind = FILL | c_stage.kind = ALLOCATE then
+  if c_stage.kind = FILL | c_stage.kind = FAULT | c_stage.kind = ALLOCATE then
     next_m.mshr := c_stage.mshr;
   endif;
-  if c_stage.kind = LOOKUP | CAllocating() then
+  if c_stage.kind = LOOKUP | c_stage.kind = FAULTED then
+    next_m.woken := c_stage.woken;
+    wait_same_line := false;
+    if to_wait then
+      wait_same_line := entry[m_stage.entry].request.line = entry[c_stage.entry].request.line;
+    endif;
+    next_m.divert := held_divert | (DIVERT_RULE = DIVERT_EVERY_LINE & to_wait)
+                     | (DIVERT_RULE = DIVERT_OWN_LINE & wait_same_line);
+  endif;
+  if (c_stage.kind = LOOKUP & !next_m.divert) | CAllocating() then
     if c_stage.kind = LOOKUP then
       l := entry[c_stage.entry].request.line;
     else
@@ -662,7 +787,7 @@ begin
       endif;
     endfor;
     if MAllocating() then
-      tag_seen[m_stage.way] := mshr[m_stage.mshr].line;
+      tag_seen[m_stage.way] := installed;
     endif;
     next_m.hit := false;
     for v: Way do
@@ -703,13 +828,17 @@ begin
   -- pipeline advances
   undefine c_stage;
   c_stage.kind := r_stage.kind;
-  if r_stage.kind = LOOKUP | r_stage.kind = ALLOCATE then
+  if Carries(r_stage.kind) then
     c_stage.entry := r_stage.entry;
   endif;
-  if r_stage.kind = FILL | r_stage.kind = ALLOCATE then
+  if r_stage.kind = FILL | r_stage.kind = FAULT | r_stage.kind = ALLOCATE then
     c_stage.mshr := r_stage.mshr;
   endif;
-  if r_stage.kind != EMPTY then
+  if r_stage.kind = LOOKUP | r_stage.kind = FAULTED then
+    c_stage.replay := r_stage.replay;
+    c_stage.woken := r_stage.woken;
+  endif;
+  if r_stage.kind = LOOKUP | r_stage.kind = FILL | r_stage.kind = ALLOCATE then
     for v: Way do
       if !isundefined(read_tag[v]) then
         c_stage.tag[v] := read_tag[v];
@@ -724,67 +853,62 @@ begin
   w_reg := m_out;
   m_out := result;
 
-  -- stage I takes effect
+  -- stage I takes effect, and an install op wakes the requests waiting on its MSHR
   undefine r_stage;
   r_stage.kind := issue;
   switch issue
   case FILL:
     r_stage.mshr := issue_mshr;
-    if !mshr[issue_mshr].fault then
-      ReserveSlot();
-    endif;
-    mshr[issue_mshr].state := MSHR_ISSUED;
+    ReserveSlot();
+  case FAULT:
+    r_stage.mshr := issue_mshr;
   case ALLOCATE:
     r_stage.mshr := issue_mshr;
     r_stage.entry := issue_entry;
     entry[issue_entry].inflight := true;
+    entry[issue_entry].ready := false;
     ReserveSlot();
-    mshr[issue_mshr].state := MSHR_ISSUED;
-  case LOOKUP:
+  case LOOKUP, FAULTED:
+    r_stage.replay := !issue_new;
     if issue_new then
       entries := entries + 1;
       undefine entry[entries];
       entry[entries].request := input;
+      ToReplay(entries);
       entry[entries].inflight := true;
-      entry[entries].allocate := false;
       r_stage.entry := entries;
+      r_stage.woken := false;
       input_valid := false;
       undefine input;
     else
+      r_stage.woken := entry[issue_entry].no_mshr;
       entry[issue_entry].inflight := true;
+      entry[issue_entry].ready := false;
       r_stage.entry := issue_entry;
     endif;
   endswitch;
-
-  -- MSHRs free once their op has passed M and no request refers to them
-  for m: Mshr do
-    if (mshr[m].state = MSHR_INSTALLED | mshr[m].state = MSHR_ANSWERING_ERROR) & !Referenced(m) then
-      undefine mshr[m];
-      mshr[m].state := MSHR_FREE;
-    endif;
-  endfor;
-
-  -- the oldest request without an MSHR takes a free one, and later requests to its line follow it
-  first := true;
-  for k: Position do
-    if k <= entries then
-      if first & !entry[k].inflight & isundefined(entry[k].mshr) then
-        first := false;
-        for m: Mshr do
-          if isundefined(entry[k].mshr) & mshr[m].state = MSHR_FREE then
-            Arm(m, k);
-            for j: Position do
-              if j > k & j <= entries then
-                if !entry[j].inflight & isundefined(entry[j].mshr) & entry[j].request.line = entry[k].request.line then
-                  entry[j].mshr := m;
-                endif;
-              endif;
-            endfor;
+  if Installs(issue) then
+    for k: Position do
+      if k <= entries then
+        if !entry[k].inflight & !entry[k].ready & !entry[k].no_mshr & !entry[k].allocate then
+          if entry[k].mshr = issue_mshr then
+            entry[k].ready := true;
+            entry[k].fault := mshr[issue_mshr].fault;
+            undefine entry[k].mshr;
           endif;
-        endfor;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
+
+  -- wake-up flag, set by a wake-up and cleared when the woken request passes M
+  if wake_entry != 0 then
+    cover "request waiting for an MSHR woken" true;
+    entry[wake_entry].ready := true;
+    woken_in_flight := true;
+  elsif woken_done then
+    woken_in_flight := false;
+  endif;
 end;
 
 -- start: any two lines in the set, each clean or dirty, and L2 all clear
@@ -840,6 +964,7 @@ ruleset first_way: Way; second_way: Way; a: Line; b: Line; fill_a: 0..2; fill_b:
       lru := first_way;
     endif;
     entries := 0;
+    woken_in_flight := false;
     staging_busy := false;
     input_valid := false;
     r_stage.kind := EMPTY;
@@ -856,7 +981,7 @@ end;
 
 ruleset op: Op; l: Line; value: Bit do
   rule "request arrives"
-    !input_valid & requests_left > 0 & ((op = WRITE) = (value = 1))
+    !input_valid & requests_left > 0 & ((op = WRITE) = (value = 1)) & (op = READ | !ONLY_READS)
   ==>
   begin
     undefine input;
@@ -961,7 +1086,7 @@ invariant "one MSHR per line"
 
 invariant "a line waiting for its fill or allocation is absent"
   forall m: Mshr do forall v: Way do
-    (mshr[m].state != MSHR_FREE & mshr[m].state != MSHR_INSTALLED & mshr[m].state != MSHR_ANSWERING_ERROR & valid[v])
+    (mshr[m].state != MSHR_FREE & mshr[m].state != MSHR_INSTALLING & valid[v])
       -> tag[v] != mshr[m].line
   endforall endforall;
 
