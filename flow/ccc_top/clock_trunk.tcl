@@ -41,7 +41,7 @@ foreach fanout $::env(CLOCK_TRUNK_LEVELS) {
     set inst [odb::dbInst_create $block $trunk_master clock_trunk_${level}_$index]
     $inst setLocation [expr { $x - [$trunk_master getWidth] / 2 }] $root_y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_trunk_${level}_$index]
+    set net [odb::dbNet_create $block clock_trunk_net_${level}_$index]
     $net setSigType CLOCK
     [$inst findITerm A] connect [lindex $parents [expr { $index / $fanout }]]
     [$inst findITerm Y] connect $net

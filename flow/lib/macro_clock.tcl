@@ -221,7 +221,7 @@ proc macro_clock_pads { leaf tap count } {
     set pad [odb::dbInst_create $block $master "[$leaf getName]_pad_$index"]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "[$leaf getName]_pad_$index"]
+    set net [odb::dbNet_create $block "[$leaf getName]_pad_net_$index"]
     $net setSigType CLOCK
     [$pad findITerm A] connect $input
     [$pad findITerm Y] connect $net
