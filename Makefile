@@ -83,6 +83,12 @@ route-%:
 	$(call require,$*,4_cts.odb,cts)
 	$(call orfs,$*) do-route
 
+# The top's MMU nets are routed alone before its global route
+route-ccc_top:
+	$(call require,ccc_top,4_cts.odb,cts)
+	$(call orfs,ccc_top) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/mmu_route.tcl
+	$(call orfs,ccc_top) do-route
+
 final-%:
 	$(call require,$*,5_route.odb,route)
 	$(call orfs,$*) do-finish do-gds
@@ -203,7 +209,7 @@ handoff:
 
 .PHONY: clean-%
 clean-%:
-	rm -rf build/$*/results build/$*/logs build/$*/reports build/$*/objects
+	rm -rf $(BUILD_ROOT)/$*/results $(BUILD_ROOT)/$*/logs $(BUILD_ROOT)/$*/reports $(BUILD_ROOT)/$*/objects
 
 # Floorplan and scan targets of the placed levels
 include scripts/check_floorplan.mk

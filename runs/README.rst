@@ -552,3 +552,87 @@ and fill.
      -
      - 484 added or changed of 496
      - bank_eco_stage.rst
+   * - 53
+     - ``ccc_bank`` ECO revision: run 52's stage with its detailed routing (``make eco-rev-ccc_bank``, 6 threads)
+     - detailed routing, 1,357 violations after the router's first pass; stopped by a machine restart
+     -
+     -
+     -
+     -
+     -
+     -
+     - bank_eco_stage.rst
+   * - 54
+     - ``ccc_bank``: the base rebuilt on a new machine from commit 9b417a9 (4 threads)
+     - signed off (SIGNOFF PASS), the same figures as run 45; detailed routing 66 minutes, no violation left
+     - +0.2 (sign-off)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 3,785.5
+     - 21,679 (synthesis)
+     - stage_times.rst
+   * - 55
+     - ``ccc_tlb``: the base and its ECO stage rebuilt from commit 9b417a9 (4 threads)
+     - see stage_times.rst
+     -
+     -
+     -
+     -
+     -
+     -
+     - stage_times.rst
+   * - 56
+     - ``ccc_top`` from the partitions' clock-tree views of runs 54 and 55, commit 9b417a9 (4 threads)
+     - clock tree; ten global-route trials on its database (a to j), none without overflow
+     - +2.6 (tree)
+     - 0
+     - +14.9 (tree, FF)
+     - 75 to 772 edges (trials)
+     - 8,671.2 (tree)
+     - 59,164
+     - top_mmu_routing.rst
+   * - 57
+     - ``ccc_top``: run 56's clock tree again with the trunk's and pad buffers' nets renamed
+     - clock tree, identical to run 56's
+     - +2.6 (tree)
+     - 0
+     - +14.9 (tree, FF)
+     -
+     - 8,671.2 (tree)
+     - 59,164
+     - top_mmu_routing.rst
+   * - 58
+     - ``ccc_top``: run 56's synthesis, the MMU pins spread over the TLB and both channels, the cells below the
+       spine moved up before detailed placement (64) and global routing (0), M2 to M7 not derated
+     - global route, 62 overflowing edges (M4 18, M6 44), all on MMU nets near the north edge
+     - -0.3 (tree)
+     - -0.3
+     - +14.8 (tree, FF)
+     - 62 edges
+     - 8,632.4 (tree)
+     - 58,691
+     - top_mmu_routing.rst
+   * - 59
+     - ``ccc_top``: run 58's clock tree, the MMU nets routed alone first and left out of the global route
+       (``make route-ccc_top``, 8 threads)
+     - global route without overflow, setup +1.5 ps at SS after its repair; detailed routing started
+     - +1.5 (global route)
+     -
+     - +15.0 (margin, global route)
+     - 0
+     -
+     -
+     - top_mmu_routing.rst
+   * - 60
+     - ``ccc_bank`` ECO revision: the conditional update on the routed base of run 54 (``make eco-rev-ccc_bank``,
+       4 threads)
+     - routed (no violation after 8 router passes, 75 minutes); 397 cells added, 11 moved, 86 resized, 1 removed
+       against a bound of 496; sign-off see bank_eco_stage.rst
+     - -1.8 (routed, flow's estimate)
+     - -3.7
+     -
+     - 0
+     -
+     - 484 added or changed of 496
+     - bank_eco_stage.rst

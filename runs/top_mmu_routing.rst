@@ -34,10 +34,10 @@ half of the TLB (y from 212 to 257 um) on MMU nets:
 .. image:: ../doc/top_grt_congestion.png
    :width: 480
 
-The picture marks the overflowing cells of run 50's global route (671 edges) over the partitions' outlines
-(``scripts/congestion_outline.tcl`` and ``scripts/congestion_picture.py`` draw it from the database and the
-router's congestion report). They gather at the TLB's upper corners, where MMU nets come out of the channels
-beside the TLB and run east-west to their pins.
+The picture marks the overflowing cells of run 58's global route (62 edges, before the MMU nets were routed
+first) over the partitions' outlines (``scripts/congestion_outline.tcl`` and ``scripts/congestion_picture.py`` draw
+it from the database and the router's congestion report). Run 50's 671 edges gathered at the TLB's upper corners,
+where MMU nets came out of the channels beside the TLB, and run 58's lie along the north edge over the TLB.
 
 Second cause, not yet found
 ---------------------------
@@ -107,8 +107,154 @@ So the MMU nets need nearly every M7 track that the router counts in their colum
 counting far fewer M7 tracks over the TLB than the 8 or 9 that a 0.57 um routing cell holds. The flow keeps the
 platform's derating until that count is understood.
 
-What is left to try, in order: read the router's M7 capacity over the TLB directly, to find why it is so low;
-pre-route each MMU net as a fixed M7 wire from its pin down into the spine and keep the global router off those
-nets; move the MMU port off the TLB (the north edge over the two channels has only about 74 free M7 tracks for
-107 pins, so that means the east or west edge of the spine, a change to the plan's pin map). The top has not been
-detailed-routed at the freeze outline.
+Router capacity over the TLB
+----------------------------
+
+We then read the global router's own grid and capacities on run 51's clock-tree database (the OpenROAD Tcl and
+odb interfaces, no routing). Its routing cell is 0.57 um square, fifteen times the median M2 to M4 pitch of 38
+database units, and it cannot be changed by writing a cell grid into the database. ``global_route -grid_origin``
+gives results identical to the default origin in this OpenROAD, which explains why the origin trial above changed
+nothing. With no nets routed and no power grid, the router withholds 5 of the 9 M7 tracks of each routing cell
+over the TLB and 4 over a bank, and none in the spine. With the grid, the M7 straps (VDD and VSS pairs, each
+0.544 um wide, every 5.4 um) take more. The TLB's abstract has obstructions on M1 to M6 only, its signal pins on
+M5 and its supply pins on M6.
+
+Subsets of run 51's nets, routed with 10 congestion iterations and the flow's layer settings (M2 to M7 derated by
+0.25, M8 by 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets routed, setting changed
+     - Overflow (edges)
+   * - MMU nets and the TLB's pin nets
+     - 0 (M7 demand 19,582, straight columns)
+   * - MMU nets and the 3,093 spine nets with a pin within 12 um below the TLB (no bank or TLB pins)
+     - 2,812 (M6 2,678, all on MMU nets)
+   * - Either half, or any quarter, of those spine nets with the MMU nets
+     - 0
+   * - The same 3,093 nets, MMU port buffers 4 or 11 um deeper in the spine
+     - 2,812
+   * - The same, M2 to M6 derated by 0.20, 0.15 or 0.10
+     - 2,812 to 2,885
+   * - The same, M2 to M6 not derated (M7 kept at 0.25)
+     - 0 (the MMU nets straight down on M7, M7 demand 9,325)
+   * - The same, M7 alone not derated
+     - 329
+   * - The same with the alternative global router (``-use_cugr``)
+     - 8, but 5,007 on the 23,281 nets of the 12 um band
+   * - The same with region adjustments over the spine (``set_global_routing_region_adjustment``)
+     - capacities read back without meaning, not used
+
+No standard cell has a pin in the row of routing cells that straddles the TLB's south edge, so crowding of pins
+at that edge is ruled out. In the full route of run 51 the congestion report lists only MMU nets, on east-west
+edges over the TLB, while the spine under the TLB uses 75 to 82% of M2 with the derating counted, with few full
+cells. The MMU nets therefore leave their M7 columns when the spine's lower layers are full in the router's count
+near the via stacks that take them down to their port buffers, and M6 over the TLB, where the abstract leaves no
+capacity, is the only way round. Removing the derating of M2 to M6 gives those via stacks room in the subset.
+
+Whole global routes of run 56
+-----------------------------
+
+Run 56 rebuilt every level on a new machine from commit 9b417a9 (bank and TLB with 4 threads each, the top with
+4 threads from the partitions' clock-tree views). Its placement took 12 minutes and its tree 5, with setup at
++2.6 ps at SS and hold at +14.9 ps at FF after the tree (5,428 hold buffers). We routed its clock-tree database
+globally in folders of our own, with 2 or 3 threads, the flow's settings otherwise and 30 congestion iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against the flow
+     - Overflow (edges)
+     - Where
+   * - a
+     - M2 to M6 not derated, M7 at 0.25
+     - 772 (M4 144, M6 628)
+     - MMU nets over the TLB
+   * - b
+     - M2 to M7 not derated
+     - 524 (M2 219, M4 235, M6 70)
+     - two scan nets over bank 2 (438), MMU nets at the TLB's edges and the north edge
+   * - c
+     - M4 to M6 not derated
+     - 624 (M4 66, M6 558)
+     - MMU nets
+   * - d
+     - b, and M2 to M6 closed in the channels beside the TLB
+     - 534
+     - as b
+   * - e
+     - d, and the cells in the channel between banks 2 and 3 moved up into the spine
+     - 88 (M6)
+     - MMU nets
+   * - f
+     - a, and the channels closed as in d
+     - 700 (M6 698)
+     - MMU nets
+   * - g
+     - e, with the MMU pins spread over the TLB less 8 um at each side
+     - 281 (M6)
+     - MMU nets, 238 to 257 um
+   * - h
+     - b, and the channel cells moved as in e (channels open)
+     - 86 (M4 24, M6 62)
+     - MMU nets
+   * - i
+     - h, with the MMU pins 1.2 um clear of the M7 straps (315 free tracks instead of 583)
+     - 161 (M4 32, M6 129)
+     - MMU nets
+   * - j
+     - h, with the MMU pins spread over the TLB and both channels beside it (698 free tracks)
+     - 75 (M4 2, M6 73)
+     - MMU nets near the north edge
+
+The scan nets of trial b show a second cause. The global placer left 13 of the MMU port's output inverters over
+bank 3, and the placement repair buffered the scan nets from the banks' pins to the scan ports (south edge, west of
+bank 2) along straight lines across bank 2. The legaliser put both kinds deep in the channel between banks 2 and 3
+(y from 1.6 to 75 um). ``scan_out[12]``, driven from (169.8, 1.6) um in that channel to its port at (38.7, 0) um,
+then had no path but over bank 2, 219 cells with no capacity. ``flow/ccc_top/spine_cells.tcl`` now moves every
+cell more than ten rows below the spine (except clock drivers) up into the spine's bottom rows, before the
+detailed placement (67 cells in run 56's database) and again before global routing (22 cells), and M2 to M7 are no
+longer derated in global routing (``flow/ccc_top/grt_layers.tcl``).
+
+The MMU nets that still overflow leave their columns by 1 to 10 routing cells. The ones at the TLB's edges (for
+instance ``mmu_req_data[3]``, pin at x = 134 um) climb M7 in the channel and cross east on M6 at 230 to 245 um,
+and the others jog near the north edge, at the rows of the M8 straps (242.5 to 244.5, 248.75 to 250.75 and 255 to
+257 um). Pins packed more closely (trial g) or kept further from the straps on fewer tracks (trial i) made it
+worse, and the span over both channels (trial j) gave the fewest. The global router's segments of the flow's
+settings (``grt::write_segments`` on run 56's database, 93 edges) show that no net but the MMU nets and one TLB scan
+net uses M7 over the TLB. At mid-height over the TLB, 56 routing-cell columns carry one MMU net, 20 carry two and
+2 carry three, so the columns are not all limited to one net. Yet ``mmu_rsp_data[32]``, whose pin shares a column
+with ``mmu_rsp_data[33]``, runs three columns east for 96 um and comes back on M6 at both ends. The router's
+capacity of each M7 column near the straps therefore decides the result, and we have not read it out: the
+router's Python interface takes an output vector that we did not get to work.
+
+MMU nets routed first (run 59)
+------------------------------
+
+Since the MMU nets route clean alone and nothing else uses M7 over the TLB, the top's route stage now routes them
+alone first. ``make route-ccc_top`` runs ``flow/ccc_top/mmu_route.tcl`` in a session of its own (pin access, the
+flow's layer settings and a global route of the 107 MMU nets, 770 guides written), and the global route of the
+flow then leaves the MMU nets out as special nets (``flow/ccc_top/pre_global_route.tcl``) and gives them their
+own guides back before the database is written (``flow/ccc_top/mmu_guides.tcl``). A first version that routed
+the MMU nets and then the rest in one session crashed in the detailed router's pin access, and a second that let
+the full route overflow on the MMU nets with ``-allow_congestion`` stopped in the incremental route after timing
+repair (GRT-0232), so both were dropped.
+
+Run 59's global route of run 58's clock-tree database, with 8 threads, has no overflow, and setup after the
+route's repair is +1.5 ps at SS (688 hold buffers and 18 slew buffers added)::
+
+   M2              989802        283025           28.59%             0 /  0 /  0
+   M3             1313071        311214           23.70%             0 /  0 /  0
+   M4             1001055        239361           23.91%             0 /  0 /  0
+   M5              966585         83991            8.69%             0 /  0 /  0
+   M6              671284         63872            9.51%             0 /  0 /  0
+   M7             1088848           881            0.08%             0 /  0 /  0
+   Total          6030645        982344           16.29%             0 /  0 /  0
+
+The MMU nets' own M7 use is not in that table, since they were left out. Detailed routing started from this
+database.
+
+Not tried, and kept for a later look: reading the router's capacity of each M7 column over the TLB, thinning the
+M7 straps over the TLB, and fixed M7 wires for the MMU nets.

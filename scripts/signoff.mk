@@ -80,32 +80,50 @@ signoff:
 	$(MAKE) signoff-build
 	$(MAKE) signoff-checks
 
-# The partitions are routed first, since the top reads their abstracts of the final database
+# The levels run side by side. The top starts from the partitions' clock-tree views, whose LEFs equal the routed
+# ones by construction, and waits for their final GDS only at its finish stage. Each partition's final views then
+# replace the early ones before the top's own sign-off reads them.
+STAMPS = $(BUILD_ROOT)/stamps
+BANK_CORES ?= 4
+TLB_CORES ?= 4
+TOP_CORES ?= 8
+
 signoff-build:
 	$(MAKE) clean-ccc_bank
 	$(MAKE) clean-ccc_tlb
 	$(MAKE) clean-ccc_top
-	$(MAKE) synth-ccc_bank
-	$(MAKE) floorplan-ccc_bank
-	$(MAKE) place-ccc_bank
-	$(MAKE) cts-ccc_bank
-	$(MAKE) route-ccc_bank
-	$(MAKE) final-ccc_bank
-	$(MAKE) abstract-ccc_bank
-	$(MAKE) synth-ccc_tlb
-	$(MAKE) floorplan-ccc_tlb
-	$(MAKE) place-ccc_tlb
-	$(MAKE) cts-ccc_tlb
-	$(MAKE) route-ccc_tlb
-	$(MAKE) final-ccc_tlb
-	$(MAKE) eco-ccc_tlb
-	$(MAKE) abstract-ccc_tlb
-	$(MAKE) synth-ccc_top
-	$(MAKE) floorplan-ccc_top
-	$(MAKE) place-ccc_top
-	$(MAKE) cts-ccc_top
-	$(MAKE) route-ccc_top
-	$(MAKE) final-ccc_top
+	rm -rf $(STAMPS)
+	$(MAKE) -j3 $(STAMPS)/ccc_top.final
+
+$(STAMPS)/ccc_bank.cts:
+	$(MAKE) -j1 synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank NUM_CORES=$(BANK_CORES)
+	$(MAKE) -j1 abstract-ccc_bank ABSTRACT_STAGE=4_cts NUM_CORES=$(BANK_CORES)
+	mkdir -p $(STAMPS) && touch $@
+
+$(STAMPS)/ccc_bank.final: $(STAMPS)/ccc_bank.cts
+	$(MAKE) -j1 route-ccc_bank final-ccc_bank abstract-ccc_bank NUM_CORES=$(BANK_CORES)
+	touch $@
+
+# The TLB's early views come from its base variant, where the top looks for its ECO variant's
+tlb_results = $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb
+$(STAMPS)/ccc_tlb.cts:
+	$(MAKE) -j1 synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb NUM_CORES=$(TLB_CORES)
+	$(MAKE) -j1 abstract-ccc_tlb ABSTRACT_STAGE=4_cts DELIVERED_VARIANT_ccc_tlb=base NUM_CORES=$(TLB_CORES)
+	mkdir -p $(tlb_results)/eco
+	cp $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(tlb_results)/base/ccc_tlb$(view)) $(tlb_results)/eco/
+	mkdir -p $(STAMPS) && touch $@
+
+$(STAMPS)/ccc_tlb.final: $(STAMPS)/ccc_tlb.cts
+	$(MAKE) -j1 route-ccc_tlb final-ccc_tlb eco-ccc_tlb abstract-ccc_tlb NUM_CORES=$(TLB_CORES)
+	touch $@
+
+$(STAMPS)/ccc_top.route: $(STAMPS)/ccc_bank.cts $(STAMPS)/ccc_tlb.cts
+	$(MAKE) -j1 synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top NUM_CORES=$(TOP_CORES)
+	touch $@
+
+$(STAMPS)/ccc_top.final: $(STAMPS)/ccc_top.route $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
+	$(MAKE) -j1 final-ccc_top NUM_CORES=$(TOP_CORES)
+	touch $@
 
 # Each check runs even when one before it failed, and the failures are listed at the end. The top's run follows the
 # partitions' runs, whose verdicts its levels check reads, and flat timing reads the parasitics of all three. signoff

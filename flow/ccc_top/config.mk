@@ -49,7 +49,11 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
 # The global router's top layer is M8 without capacity, so that M7 stays open
 # over the partitions; detailed routing keeps to M7
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
+# The MMU nets are routed alone first (mmu_route.tcl, make route-ccc_top), and
+# the global route of the rest leaves them out and gives them their guides back
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/mmu_guides.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/drt_layers.tcl
 
 # The mesh layers need a resistance before the final report

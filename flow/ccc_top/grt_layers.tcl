@@ -8,3 +8,17 @@
 # carries the supply mesh, keeps no capacity, so that no signal is routed on it.
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M8 1.0
+
+# No derating below M8. The router keeps only about 4 of the 9 M7 tracks of a
+# routing cell over a partition, and with the platform's 25% taken off as well
+# the 107 MMU nets left their columns over the TLB and turned east-west on M6,
+# where the TLB leaves no capacity (runs/top_mmu_routing.rst). M2 to M6 are 18
+# to 30% used at the top, so the detailed router keeps room without it.
+set_global_routing_layer_adjustment M2-M7 0.0
+
+# Repair after the tree left buffers in the channel between banks 2 and 3
+source $::env(LEVEL_DIR)/spine_cells.tcl
+if { [set moved [spine_cells_from_lower_row]] > 0 } {
+  detailed_placement
+}
+utl::info FLW 986 "$moved cells moved up from the lower row into the spine before global routing"

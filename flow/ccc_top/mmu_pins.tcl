@@ -23,8 +23,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 set pins [lsort -integer -index 0 $pins]
-set low [lindex $pins 0 0]
-set high [lindex $pins end 0]
+
+# The span runs over the TLB and the channels on either side of it, between
+# the banks' edges. Over the TLB alone, the nets at its edges climbed the
+# channels and turned east-west on M6 into the TLB to reach their pins (86
+# overflowing edges in run 56's trial h, 75 with the wider span).
+set tlb_box [[$block findInst u_tlb] getBBox]
+set low [[$block getDieArea] xMin]
+set high [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [$inst getName] eq "u_tlb" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMin] != [$tlb_box yMin] } {
+    continue
+  }
+  if { [$box xMax] <= [$tlb_box xMin] } {
+    set low [expr { max($low, [$box xMax]) }]
+  } else {
+    set high [expr { min($high, [$box xMin]) }]
+  }
+}
 
 # Strap edges on M7
 set straps {}
@@ -91,7 +111,6 @@ utl::info FLW 973 "$count mmu_ pins on $count of [llength $free] M7 tracks clear
 # run 47 overflowed on 688 edges there. The rows of both channels of the upper
 # row, with their end caps and taps, are removed, so that the MMU logic stays
 # in the spine.
-set tlb_box [[$block findInst u_tlb] getBBox]
 set channels {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] || [$inst getName] eq "u_tlb" } {

@@ -22,3 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 983 "$moved cells moved down from the upper row into the spine"
+
+# and cells below it move up
+source $::env(LEVEL_DIR)/spine_cells.tcl
+utl::info FLW 985 "[spine_cells_from_lower_row] cells moved up from the lower row into the spine"
