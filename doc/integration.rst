@@ -32,7 +32,7 @@ south-west corner of the block.
      - ``mmu_``
      - 107
      - M7
-     - x = 130.6 to 209.8, over the TLB, each pin on an M7 track clear of the straps
+     - x = 124.4 to 216.0, over the TLB and the channels beside it, each pin on an M7 track clear of the straps
    * - East
      - ``mem_``
      - 563
@@ -299,7 +299,7 @@ The TLB's ``eco`` variant is its repair stage on the routed database (``make eco
 delivered in both revisions. It is not a functional ECO. The base revision needs every level built to GDS
 (``make signoff-build``) and the top's abstract (``make abstract-ccc_top``). The ECO revision's bank is built by
 ``make synth-rev-ccc_bank eco-rev-ccc_bank`` and its abstract by ``make abstract-ccc_bank
-DELIVERED_VARIANT_ccc_bank=rev_eco``. No make target builds the top's ECO stage yet.
+DELIVERED_VARIANT_ccc_bank=rev_eco``, and the top's ECO stage by ``make synth-rev-ccc_top eco-rev-ccc_top``.
 
 The top is not routed at the freeze outline, so neither revision can be handed off whole today, and no manifest
 is committed yet.
@@ -330,9 +330,9 @@ ECOs, each within 2% of its level's instances (specification, ECO provisions).
 A ROP of the next stepping that sends COND_UPDATE needs a block with ECO a. A base block answers it with the error
 flag and changes nothing.
 
-ECO a has been placed into the routed base bank, where it passes equivalence with the patched RTL and the frozen
-checks, and its detailed routing has not finished (run 52, record "Bank ECO stage: conditional update on the
-routed base bank"). ECO b exists as an RTL patch with its bench cases and has no ECO stage yet.
+ECO a has been placed into the routed base bank and routed (run 60, record "Bank ECO stage: conditional update on
+the routed base bank"). ECO b has an ECO stage that was tried on the top's clock-tree database, where it passes
+equivalence with the patched RTL (record "Top ECO stage"), and it has not run on a routed top.
 
 The top with ECO a alone
 ------------------------
