@@ -636,3 +636,13 @@ and fill.
      -
      - 484 added or changed of 496
      - bank_eco_stage.rst
+   * - 61
+     - ``ccc_top``: run 59's detailed routing, finish and GDS (8 threads)
+     - routed, 126 router violations left after 64 passes (1 h 45 min); not signed off
+     - -3.2 (finish report)
+     - -5.4
+     -
+     - 0
+     -
+     -
+     - top_mmu_routing.rst

@@ -208,3 +208,21 @@ Not done
   gate-level simulation have not run on its netlist.
 - Hold was read on the placed database only, and the stage runs no hold repair.
 - The first version's setup repair did not finish, so its repaired figures are unknown.
+
+Routed run on the rebuilt base (run 60)
+---------------------------------------
+
+Run 60 repeated the stage on the base bank of run 54 with its detailed routing (4 threads, 79 minutes in all). The
+counts were 397 cells added, 11 moved, 86 resized and 1 removed against the bound of 496. The router reached no
+violation after eight passes (8,970, 1,431, 1,019, 66, 7, 6, 6, 0). The flow's report on the routed database read
+setup -1.8 ps at SS (the series path +225.3 ps, the M loop into ``recent_q`` +19.8 ps and into the dirty flops
+-1.8 ps). Sign-off (``signoff run signoff/ccc_bank.toml -D rev=eco``) passed every check but slack and record:
+
+::
+
+   FAIL  slack   setup/func/SS -0.077521 ns, g_column[2].u_column/write_fields_q[12]$_DFFE_PP_/QN
+                 to u_update/recent_q[65]$_DFF_P_/D; 714 of 12176 endpoints miss, by 16.72 ns in all
+
+So the M loop through the ECO logic is 77.5 ps short with extracted parasitics, against 1.8 ps on the flow's
+estimate, and only 12 changes are left in the 2% budget. The margin has to come from the base bank, as the review's
+rows S4 and W3 allow. That step has not been taken.

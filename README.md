@@ -13,31 +13,30 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions are signed off; the top has its clock structure
-rebuilt at the freeze outline through its clock tree, but its global route still overflows over the TLB and it is
-not detailed-routed. The RTL is frozen (see below). Both functional ECOs exist as RTL patches with their bench
-cases, and the bank's also as an ECO stage on its routed base that places and passes equivalence but is not
-routed yet.
+The design is **not signed off** as a whole. Both partitions are signed off again after a rebuild on a new machine
+(runs 54 and 55, flow of commit 9b417a9). The top is routed at the freeze outline for the first time (run 59, flow
+of commit 759130e) but has not been through sign-off, and 126 router violations are left. The bank's ECO
+revision is routed but misses setup in sign-off. The RTL is frozen (see below).
 
-- `ccc_bank` (run 45, a rebuild of run 41 that repeated it exactly): **SIGNOFF PASS** (setup +0.2 ps at SS, hold
-  +11.4 ps at FF, drop 0.473%, no DRC or LVS fault). The ECO revision's patch has been timed only in a placement
-  trial (below).
-- `ccc_tlb` (run 48): **SIGNOFF PASS**. Its ECO stage now splits a slow clock leaf at the widest gap between its
-  sinks, which gave the outlier register of run 46 a buffer of its own (clock-pin slew 78.7 to 51.1 ps at TT).
-  Setup +50.6 ps at SS, hold +8.4 ps at FF, port skew 19.2 ps, drop 0.204% (runs/tlb_clock_leaf.rst).
-- `ccc_top` (runs 49 to 51): `clk` now enters below the spine's centre, a trunk of two levels of fanout four
-  along the spine gives the tree builder 16 roots, each partition's clock pin taps its own early net, and the
-  scan chains are stitched again by clock leaf after the tree. In run 51 the registers' arrivals at SS spread
-  over 65 ps around a mean of 684 ps (172 ps around 673 ps in run 47), the partitions stand 246 to 270 ps ahead
-  of the register mean (255 ps asked), setup is +1.0 ps and hold +15.0 ps at FF after the tree, and the hold
-  buffers fell from about 9,400 to 6,160 (runs/top_clock_trunk.rst). Global routing still overflows on 616 cell
-  edges, all MMU nets detouring over the TLB; one cause (MMU logic placed in the channels beside the TLB) is
-  fixed, and the other lies in how many M7 tracks the router counts over the TLB (runs/top_mmu_routing.rst). The last routed and signed-off top is run 40, on the old outline.
+- `ccc_bank` (run 54, a rebuild that repeated run 45 exactly): **SIGNOFF PASS** (setup +0.2 ps at SS, hold
+  +11.4 ps at FF, drop 0.473%, no DRC or LVS fault).
+- `ccc_tlb` (run 55, base and ECO stage rebuilt): **SIGNOFF PASS**.
+- `ccc_top` (runs 56 to 59): the MMU nets are now routed alone first and left out of the full global route, and
+  cells stranded in the channel below the spine move into it, so the global route has no overflow (62 to 772
+  edges before, runs/top_mmu_routing.rst). Setup after global routing is +1.5 ps at SS. Detailed routing took
+  1 h 45 min at 8 threads and stopped after 64 passes with 126 violations (100 shorts, mostly MMU nets on M6 at
+  the TLB's obstruction and supply nets, 26 cut-spacing faults). The flow's finish report reads setup -3.2 ps at
+  SS. Sign-off and flat timing were not run on it.
+- Bank ECO revision (run 60, `make eco-rev-ccc_bank` on run 54): 397 cells added, 11 moved, 86 resized and 1
+  removed against a bound of 496, routed without violations, equivalence and frozen checks pass, but sign-off
+  reads setup **-77.5 ps** at SS on the M loop into `recent_q` (714 endpoints), so the margin must come from the
+  base bank (review rows S4 and W3, runs/bank_eco_stage.rst).
+- The top's ECO stage (`make eco-rev-ccc_top`) was tried on the clock-tree database only (runs/top_eco_stage.rst).
+- Review weakness W1 is settled in the pipeline model: arrival order holds with the bank's divert rule, without it
+  and with an own-line rule (doc/design_review.rst).
 
-The bank's figures come from run 45 (flow and RTL of commit 22a4f78), the TLB's from run 48 (commit c664a9a's ECO
-stage on run 43's routed database), the top's from runs 49 to 51 (run 51 with the flow of commit 1c54e6c, runs 49
-and 50 with the four-level trunk of commit ec7883f) and run 40 (commit f41e0fb), the bank ECO stage's from run 52
-(commit d2e2ca7). See "Building and testing" for the last CI run.
+The last CI run, of commit 525b645 in a clean clone with an empty HOME, passed 25 of 25 steps. The table below
+still gives the top's routed figures of run 40 (old outline) where run 59 has none from sign-off.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -67,15 +66,10 @@ and 50 with the four-level trunk of commit ec7883f) and run 40 (commit f41e0fb),
 
 ## What is open
 
-- The top's global route (run 51) overflows on 616 cell edges, MMU nets detouring east-west over the TLB. The MMU
-  nets alone route clean, and with either the TLB's pin nets or the other nets near the TLB's edge they detour
-  although under 2% of the resources are used, so the cause is in how the global router treats nets that climb
-  onto M7 beside the TLB's pin edge, not in track supply; pulling the TLB's obstruction back from its pin edge
-  changed nothing. Removing the global router's 25% derating on M7 alone cut the MMU overflow to 175 edges
-  in a whole global route of run 51 (394 in all), so the router counts too few M7 tracks over the TLB
-  (runs/top_mmu_routing.rst). Next tries: read that capacity directly, fixed M7 wires for the MMU nets, and,
-  failing those, the MMU port moved off the TLB.
-- The top is not detailed-routed or signed off at the freeze outline, so its slack, electrical, port skew, grid,
+- The top of run 59 needs its last 126 router violations fixed (a scripted ECO on the routed database) and then
+  sign-off, flat timing and the grid check; its clock figures after routing are not measured yet.
+- The bank ECO revision misses setup by 77.5 ps in sign-off with 12 changes left in its 2% budget.
+- The top is not signed off at the freeze outline, so its slack, electrical, port skew, grid,
   drop, DRC and LVS rows in signoff/pending still hold run 40's figures, and flat timing has not been run on this
   hierarchy. The partitions' routed mean register arrivals (256.7 ps bank, 258.6 ps TLB at SS) confirm the 255 ps
   advance.
@@ -92,8 +86,6 @@ and 50 with the four-level trunk of commit ec7883f) and run 40 (commit f41e0fb),
   and frozen checks pass, 484 cells are added or changed against a bound of 496, the series path keeps +236.9 ps
   and the M loop +0.5 ps after repair on placement parasitics, but its detailed routing did not finish
   (runs/bank_eco_stage.rst). The top's ECO waits for a routed base top, and neither revision is signed off.
-- Review weakness W1: the bench now reaches a line evicted twice while an older request waits, but no case fails
-  with the divert rule removed (doc/design_review.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 - A clean `make signoff` of both revisions does not fit in the six hours the release needs: about 14 h 40 min in
