@@ -23,7 +23,7 @@ endef
 all:
 	$(MAKE) synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank route-ccc_bank final-ccc_bank abstract-ccc_bank
 	$(MAKE) synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb route-ccc_tlb final-ccc_tlb eco-ccc_tlb abstract-ccc_tlb
-	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top final-ccc_top
+	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top final-ccc_top eco-ccc_top
 
 synth-%:
 	rm -f $(call result_dir,$*)/1_*
@@ -131,8 +131,10 @@ ifneq ($(ECO_ROUTE),0)
 endif
 
 # Top ECO of the ECO revision: the arbiter's new terms, mapped alone and placed into the routed base top.
-# ECO_START names the base database that the stage starts from.
+# ECO_START names the base database that the stage starts from, in the base top's delivered variant
+# ECO_START_VARIANT (its ECO stage, make eco-ccc_top).
 ECO_START ?= 6_final
+ECO_START_VARIANT ?= eco
 rev_eco_top_results = $(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/rev_eco
 rev_eco_top_verilog = $(addprefix $(CURDIR)/$(REV_ECO_DIR)/rtl/,common/ccc_pkg.sv \
                         $(filter-out common/ccc_pkg.sv,$(sort $(patsubst rtl/%,%,$(wildcard rtl/common/*.sv)))) \
@@ -147,13 +149,13 @@ synth-rev-ccc_top: rev-eco
 	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco VERILOG_FILES="$(rev_eco_top_verilog)" synth
 
 eco-rev-ccc_top: rev-eco
-	$(call require,ccc_top,$(ECO_START).odb,final)
+	@test -f $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/$(ECO_START_VARIANT)/$(ECO_START).odb || { echo "no $(ECO_START).odb in the $(ECO_START_VARIANT) variant of ccc_top: run make eco-ccc_top first"; exit 1; }
 	mkdir -p $(rev_eco_top_results)
 	yosys -q -p "read_verilog -sv flow/ccc_top/eco_arbiter.v; synth -top ccc_top_eco_arbiter -flatten; \
 	  abc $(eco_map_libs) $(foreach cell,$(DONT_USE),-dont_use $(cell)) -D 941; opt_clean -purge; \
 	  write_verilog -noattr -noexpr $(rev_eco_top_results)/eco_arbiter.v"
 	$(call orfs,ccc_top) ECO_RESULTS_DIR=$(rev_eco_top_results) ECO_NETLIST=$(rev_eco_top_results)/eco_arbiter.v \
-	  ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/eco_arbiter.tcl
+	  ECO_START=../$(ECO_START_VARIANT)/$(ECO_START) ECO_ROUTE=$(ECO_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/eco_arbiter.tcl
 ifneq ($(ECO_ROUTE),0)
 	cp $(rev_eco_top_results)/6_1_fill.sdc $(rev_eco_top_results)/6_final.sdc
 	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco do-6_report do-gds

@@ -258,3 +258,37 @@ database.
 
 Not tried, and kept for a later look: reading the router's capacity of each M7 column over the TLB, thinning the
 M7 straps over the TLB, and fixed M7 wires for the MMU nets.
+
+Detailed route of run 59 (run 61) and the MMU pins' tracks
+----------------------------------------------------------
+
+Run 61 routed run 59's database in detail (8 threads, 1 h 45 min, 64 passes) and stopped with 126 violations: 100
+shorts on M6 and 26 cut-spacing faults on V6, all on MMU nets, in the TLB's upper half (y from 234 to 257 um) or
+beside the banks' edges. Sign-off's routing check on run 61 (``signoff run signoff/ccc_top.toml -D variant=base
+--only ...``) gave the same: 102 M6 shorts, 26 V6 faults and 45 shorts to VDD and VSS, the TLB's M6 supply pins.
+
+We read the wires of the 107 MMU nets in the routed DEF. Every violating net but seven runs on two M7 tracks: its
+trunk from the port buffer's via stack in the spine on one track, and its last stretch to the pin on another, one to
+six tracks away (64 to 384 nm), joined by a step on M6 over the TLB (``mmu_req_data[21]``: trunk on x = 141.584 um
+from y = 154.4 to 240.4 um, step on M6 to x = 141.520 um, the pin's track, at y = 240.4 um). Of the nets with two
+tracks, 56 have such a step over the TLB and 1 does not; of the nets on one track, 7 have a step and 43 are clean.
+The trunk's track is set by the track assignment from the via stack at the spine, and the pin's by
+``mmu_pins.tcl``, which knew nothing of the port buffers. The step then falls in the router's worker under the
+pin, which lies wholly over the TLB, where M6 is obstructed, and no worker of a later pass reaches down into the
+spine, so the router could never move it there. The seven nets on one track have pins on the first track past a
+bank's edge (x = 124.432 um beside bank 0's edge at 124.416 um, and at the TLB's east end), where the step from the
+channel's M3 onto the pin touches the bank's obstruction.
+
+Only MMU nets use M7 over the TLB in run 61: the DEF has 149 M7 segments there, all of MMU nets, so the M7
+columns are not shared with other nets.
+
+ECO stage on the routed top (run 62)
+------------------------------------
+
+The top now has an ECO stage on its routed database, like the TLB's (``make eco-ccc_top``, ``flow/lib/eco_repair.tcl``
+into the ``eco`` variant, which sign-off reads). Besides the repairs of every level (clock leaves over 55 ps split,
+slew, setup and hold repaired), it sources ``flow/ccc_top/mmu_realign.tcl`` before the wires of the changed nets
+are removed. That script reads each MMU net's wire and, where the net runs on more than one M7 track, steps on M6
+above the spine, or has its pin within 0.2 um (``MMU_EDGE_CLEARANCE``) of a partition's edge, it moves the pin onto
+the trunk's track (or the nearest track clear of the straps, the edges and the other MMU pins) and reroutes the
+net. On run 61 it moved 59 pins by 64 to 384 nm and rerouted 65 nets, which include all 55 nets with violations.

@@ -9,6 +9,6 @@ odb = "$root/ccc_top/results/asap7/ccc_top/rev_eco/$stage.odb"
 gds = "$root/ccc_top/results/asap7/ccc_top/rev_eco/6_final.gds"
 
 [frozen]
-start = "$root/ccc_top/results/asap7/ccc_top/base/$eco_start.odb"
+start = "$root/ccc_top/results/asap7/ccc_top/$variant/$eco_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the outline, pins, macros and clock tree of the base top are frozen for its ECO"

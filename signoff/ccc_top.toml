@@ -5,7 +5,11 @@ patience = 4
 # any partition is placed. The design's revision: "eco" reads the RTL with the patches of eco/ (make rev-eco)
 # and the database of make eco-rev-ccc_top. Each revision's include names its files, under the build folder
 # "root" and from the database of "stage". The ECO's frozen items compare with the base database "eco_start".
+# The base top is delivered from the flow's "variant": "eco" is its ECO stage on the routed database (make
+# eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted, clock leaves split, slew, setup and
+# hold repaired), "base" the routed database before it.
 [vars]
+variant = "eco"
 views = "placed"
 rev = "base"
 root = "build"
@@ -168,8 +172,8 @@ sources.VSS = [
 # Port fields that the interface specification fixes or ignores
 [[allow]]
 what = "constant_output"
-names = ["mem_req_id[2]", "mem_req_id[3]", "mmu_req_data[38]", "mmu_req_data[39]"]
-reason = "mem_req_id is {bank[1:0], 2'b00, mshr[1:0]} for a fill and 0 for a write-back, and mmu_req_data[39:36] is the walk slot, of which the TLB has 0 to 3"
+names = ["mem_req_id[2]", "mem_req_id[3]"]
+reason = "mem_req_id is {bank[1:0], 2'b00, mshr[1:0]} for a fill and 0 for a write-back"
 
 [[allow]]
 what = "unread_input"

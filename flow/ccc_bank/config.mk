@@ -19,3 +19,7 @@ export PLACE_DENSITY = 0.62
 
 # Flops keep their RTL names for sign-off's comparison with the RTL
 export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_names.tcl
+
+# ECO a: the new gates are sized with this setup margin (ps) before the
+# bank's own repair, to allow for routing and extraction (flow/ccc_bank/eco_cond_update.tcl)
+export ECO_GATE_SETUP_MARGIN = 100

@@ -392,6 +392,29 @@ legalize
 estimate_parasitics -placement
 report_paths "ECO, repaired" placement
 
+# Then the ECO's own gates, sized and moved to faster thresholds with a margin
+# for routing, while every base cell is held. In run 60 the mapped gates stood
+# at the smallest LVT sizes, and the M loop into recent_q read +0.5 ps on
+# placement estimates after repair but -77.5 ps once routed and extracted
+# (runs/bank_eco_stage.rst). Sizing the new gates changes no base cell, so it
+# costs nothing of the 2% bound. Run the other way round, the bank's repair
+# after it stopped at once with GRT-0703.
+set held {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $created $inst] < 0 && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $::env(ECO_GATE_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+legalize
+estimate_parasitics -placement
+report_paths "ECO, new gates sized" placement
+
 # Counts against the 2% of the bank's cells and macros, taps and fill aside
 set added 0
 set moved 0

@@ -91,3 +91,9 @@ export SCAN_RESTITCH = 1
 # because a 122 um leaf net of the first routed top cost 160 ps
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 40
+
+# ECO stage on the routed database (make eco-ccc_top): besides the repairs of
+# every level, the MMU pins move onto their trunks' tracks, at least
+# MMU_EDGE_CLEARANCE from a partition's edge, and their nets are rerouted
+export ECO_NETS_TCL = $(LEVEL_DIR)/mmu_realign.tcl
+export MMU_EDGE_CLEARANCE = 0.2

@@ -1,11 +1,12 @@
 # Fill-priority arbiter ECO on the base top, written as the rev_eco variant
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# ECO_START is the start database's path from the base variant's results, such as ../eco/6_final
 set start $::env(ECO_START)
 load_design $start.odb $start.sdc
 
 # Clocks are ideal before the tree stage
-if { [string index $start 0] >= 4 } {
+if { [string index [file tail $start] 0] >= 4 } {
   set_propagated_clock [all_clocks]
 }
 set_wire_rc -clock -layer M5

@@ -224,6 +224,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "$changed cells changed, $repaired nets on them, $split kept nets split over a pin"
 
+# Nets that the level's own script adds, such as the top's MMU nets whose pins
+# move onto their trunks' tracks (flow/ccc_top/mmu_realign.tcl)
+if { [info exists ::env(ECO_NETS_TCL)] && $::env(ECO_NETS_TCL) ne "" } {
+  source $::env(ECO_NETS_TCL)
+}
+
 dict for {name net} $dirty {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -261,6 +267,8 @@ while { 1 } {
 
 set violations [drt::detailed_route_num_drvs]
 if { $violations != 0 } {
+  file mkdir $::env(ECO_RESULTS_DIR)
+  write_db $::env(ECO_RESULTS_DIR)/5_eco_route-failed.odb
   utl::error FLW 974 "Detailed routing ended with $violations violations"
 }
 if { ![design_is_routed] } {
