@@ -170,6 +170,8 @@ ABSTRACT_STAGE ?= 6_final
 # The TLB is delivered from its ECO stage, which splits clock leaves and
 # repairs slew on the extracted database, so its views come from there.
 DELIVERED_VARIANT_ccc_tlb = eco
+# The top too is delivered from its ECO stage (make eco-ccc_top)
+DELIVERED_VARIANT_ccc_top = eco
 delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
 abstract-%:
 	@test -f $(BUILD_ROOT)/$*/results/asap7/$*/$(call delivered,$*)/$(ABSTRACT_STAGE).odb || { echo "no $(ABSTRACT_STAGE).odb in the $(call delivered,$*) variant of $*"; exit 1; }
@@ -194,6 +196,8 @@ layout-picture:
 	  PICTURE_STAGE=6_final PICTURE=$(CURDIR)/doc/bank_routed.png
 	$(call orfs,ccc_tlb) FLOW_VARIANT=$(call delivered,ccc_tlb) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl \
 	  PICTURE_STAGE=6_final PICTURE=$(CURDIR)/doc/tlb_routed.png
+	$(call orfs,ccc_top) FLOW_VARIANT=$(call delivered,ccc_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl \
+	  PICTURE_STAGE=6_final PICTURE=$(CURDIR)/doc/top_routed.png
 
 # Hand-off of each revision into $(HANDOFF_DIR)/<rev>, with handoff/<rev>.manifest.tsv. LEVELS=ccc_bank,ccc_tlb
 # hands off those levels alone, with the manifest beside the files. RUN_<level>=N gives a level's run where

@@ -214,7 +214,10 @@ failure that fails any run.
        timed every data macro's write enable at the clock tree. With the first patch the series path kept 1.1 to
        23.7 ps at SS. With the present one it keeps 137.9 to 288.3 ps, 203.2 ps at the macro farthest from the
        decode, and every path into a write enable keeps 107.5 ps or more. Before setup repair the M loop misses
-       by 16.2 ps into the dirty flops. The ECO on the routed, frozen database has not been run
+       by 16.2 ps into the dirty flops. The ECO on the routed base (runs 60 and 63, runs/bank_eco_stage.rst) adds
+       or changes 484 cells of the 496 allowed and misses setup at SS: -77.5 ps in sign-off (run 60) and -62.9 ps
+       on the flow's final report once its own gates are sized (run 63). The margin in the base bank has not
+       been made
    * - W4
      - Three partition interfaces were not registered on the top's side: the write-back lanes through the west
        merge into the queue's tail logic, the responses through the return crossbar's arbiter, and the requests

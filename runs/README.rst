@@ -646,3 +646,28 @@ and fill.
      -
      -
      - top_mmu_routing.rst
+   * - 62
+     - ``ccc_top``: ECO stage on run 61's routed database (``make eco-ccc_top``, 8 threads, 73 minutes)
+     - routed with no violation (43 router passes); 59 MMU pins moved onto their trunks' tracks and 65 MMU nets
+       rerouted, 3 clock leaves split, 82 cells resized and 10 buffers added for slew, 3 VT swaps for setup, 17
+       hold buffers; sign-off: every check but ``rtl`` (a tool fault, signoff/pending) passes in the checks that
+       had ended when this was written
+     - +6.7 (sign-off, SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     -
+     -
+     - top_mmu_routing.rst
+   * - 63
+     - ``ccc_bank`` ECO revision again on run 54, the ECO's own gates sized with a 100 ps margin while the base
+       cells are held (``make eco-rev-ccc_bank``, 4 threads, 88 minutes)
+     - routed, no violation; 397 added, 11 moved, 86 resized, 1 removed against a bound of 496; global-route
+       estimate +59.2 ps, flow's final report -62.9 ps; sign-off not rerun
+     - -62.9 (flow's final report)
+     -
+     - +7.7 (flow's final report)
+     - 0
+     -
+     - 484 added or changed of 496
+     - bank_eco_stage.rst

@@ -226,3 +226,29 @@ setup -1.8 ps at SS (the series path +225.3 ps, the M loop into ``recent_q`` +19
 So the M loop through the ECO logic is 77.5 ps short with extracted parasitics, against 1.8 ps on the flow's
 estimate, and only 12 changes are left in the 2% budget. The margin has to come from the base bank, as the review's
 rows S4 and W3 allow. That step has not been taken.
+
+ECO gates sized with a margin (run 63)
+--------------------------------------
+
+Run 60's ECO gates were mapped at the smallest LVT sizes (``INVx1``, ``AND5x1``, ``OR4x1``), and its path into
+``u_update/recent_q[65]`` spent 503 ps in eight of them. The stage (``flow/ccc_bank/eco_cond_update.tcl``) now runs
+the bank's setup repair as before and then a second repair with a setup margin of ``ECO_GATE_SETUP_MARGIN`` (100 ps)
+in which every base cell is held by a do-not-touch flag and no buffer is added, so only the ECO's own gates are
+sized or moved to a faster threshold and the 2% count does not change. Run the other way round, the bank's own
+repair after it stopped at once with GRT-0703, so the order was turned.
+
+Run 63 (4 threads, 88 minutes in all) kept the counts of run 60 (397 added, 11 moved, 86 resized, 1 removed, 484
+of 496) and routed with no violation. The stage's own report::
+
+   ECO, new gates sized, setup at SS with placement parasitics
+     bank WNS: 2.2 ps, TNS 0.0 ps
+     M loop into recent_q: 96.3 ps
+   ECO, routed, setup at SS with global-route parasitics
+     bank WNS: 59.2 ps, TNS 0.0 ps
+     series path, line registers to write enables: 260.4 ps
+     M loop into recent_q: 121.0 ps
+
+The flow's final report on the extracted database reads **-62.9 ps** at SS (from ``m_forward_recent`` to
+``u_response/entry[3][7]``), against -77.5 ps in run 60, where that report equalled sign-off. So about 120 ps
+are lost between the global-route estimate and the extracted parasitics on this stage's database, and the cause
+has not been read yet. Sign-off was not rerun on run 63.

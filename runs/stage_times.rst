@@ -144,3 +144,63 @@ threads) and short placement trials of the bank (4 threads):
 The TLB's sign-off took three times as long as in run 46 because its mutants ran beside the top's global route and
 the bank trials. None of these changes the sums above: the top's detailed route and sign-off at the freeze outline
 are still not measured.
+
+Runs 54 to 63 (a new machine)
+-----------------------------
+
+The build folder of this machine started empty. The bank (run 54, 4 threads) and the TLB (run 55, 4 threads) were
+rebuilt side by side, and the top (runs 56 to 62, 8 threads) followed on their clock-tree views, so these figures
+too were measured on a shared machine. Times are the elapsed times at the end of each step log, and the make
+command's wall time for the ECO stages and sign-off runs.
+
+.. list-table:: Wall time in minutes
+   :header-rows: 1
+
+   * - Stage
+     - ``ccc_bank``, run 54, 4 threads
+     - ``ccc_tlb``, run 55, 4 threads
+     - ``ccc_top``, runs 58 to 62, 8 threads
+   * - Synthesis
+     - 1.0
+     - 0.7
+     - 1.2
+   * - Floorplan
+     - 1.0
+     - 0.8
+     - 1.5
+   * - Placement
+     - 3.9
+     - 4.0
+     - 16.6
+   * - Clock tree
+     - 2.0
+     - 1.0
+     - 6.0
+   * - MMU nets alone, then global route
+     - 5.1
+     - 3.5
+     - about 8, then 8.0
+   * - Detailed route and fill cells
+     - 66.2
+     - 95.0
+     - 105.0 (run 61, 126 violations left)
+   * - Finish (final report, GDS)
+     - 1.8
+     - 1.8
+     - 4.0
+   * - ECO stage on the routed database, with its report and GDS
+     - none
+     - 72
+     - 73 (run 62, 43 router passes over the whole top)
+   * - Sign-off (``signoff run``)
+     - 27 (3 threads)
+     - not measured
+     - run 62 with 8 threads: routing, LVS, IR and timing within 19 minutes; its DRC had not ended when this was
+       written
+
+The ECO stages take as long as they do because the detailed router passes over the whole level again, not only
+over the rerouted nets. The bank's ECO revision (run 63, 4 threads) took 88 minutes. Adding the top's ECO stage
+makes the top's chain about 3 h 45 min from its synthesis (the sum of the column), after the partitions'
+clock-tree views (about 15 minutes in), so the base revision's flow alone takes about 4 hours before sign-off, if
+the top's route and ECO stage go as in runs 59 to 62, and a clean ``make
+signoff`` of both revisions within six or seven hours has still not been shown.

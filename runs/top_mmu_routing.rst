@@ -292,3 +292,33 @@ are removed. That script reads each MMU net's wire and, where the net runs on mo
 above the spine, or has its pin within 0.2 um (``MMU_EDGE_CLEARANCE``) of a partition's edge, it moves the pin onto
 the trunk's track (or the nearest track clear of the straps, the edges and the other MMU pins) and reroutes the
 net. On run 61 it moved 59 pins by 64 to 384 nm and rerouted 65 nets, which include all 55 nets with violations.
+
+Run 62 started from run 61's final database. The router needed 43 passes (about 60 minutes at 8 threads, since it
+passes over the whole top again): 3,078 violations after the first, 1 from the 23rd to the 42nd (one M2 spacing
+fault), and none after the 43rd. The stage also split 3 clock leaves over 55 ps (among them the leaf of
+``u_reg_block/access_addr[2]``, whose clock pin read 97 ps at TT in sign-off on run 61), repaired slew (82 cells
+resized, 10 buffers), setup (3 VT swaps) and hold (17 buffers). The whole stage with its report and GDS took 73
+minutes.
+
+Sign-off of run 62 (``signoff run signoff/ccc_top.toml --record -j 8``) on the ECO variant: routing (no open or
+short, the technology rules hold), LVS, grid, IR, clocks (port skew and clock slew), electrical, slack, bench,
+coverage, gatesim, equivalence, structure, crossings and the constraint checks pass, but ``rtl`` does not: it which finds ``mmu_req_data[38]`` and ``[39]`` different
+from the RTL in cycle 0 only (signoff/pending, a tool fault). Worst slack over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - SS
+     - +6.7
+     - +25.5
+   * - TT
+     - +147.1
+     - +13.9
+   * - FF
+     - +215.0
+     - +1.8
+
+The checks drc, mutants, faults, levels, goals and record had not ended when this record was written.

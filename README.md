@@ -13,30 +13,43 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions are signed off again after a rebuild on a new machine
-(runs 54 and 55, flow of commit 9b417a9). The top is routed at the freeze outline for the first time (run 59, flow
-of commit 759130e) but has not been through sign-off, and 126 router violations are left. The bank's ECO
-revision is routed but misses setup in sign-off. The RTL is frozen (see below).
+The design is **not signed off** as a whole. Both partitions are signed off (runs 54 and 55, flow of commit
+9b417a9). The top is routed at the freeze outline without a router violation (run 62, flow of commit b91f7d0), and
+its sign-off passes routing, LVS, grid, IR drop, clocks, electrical and slack at every corner and mode, but not the
+`rtl` check, which we hold to be a fault of the check (signoff/pending, row `ccc_top:rtl`). The bank's ECO
+revision still misses setup. The RTL is frozen (see below).
 
-- `ccc_bank` (run 54, a rebuild that repeated run 45 exactly): **SIGNOFF PASS** (setup +0.2 ps at SS, hold
-  +11.4 ps at FF, drop 0.473%, no DRC or LVS fault).
-- `ccc_tlb` (run 55, base and ECO stage rebuilt): **SIGNOFF PASS**.
-- `ccc_top` (runs 56 to 59): the MMU nets are now routed alone first and left out of the full global route, and
-  cells stranded in the channel below the spine move into it, so the global route has no overflow (62 to 772
-  edges before, runs/top_mmu_routing.rst). Setup after global routing is +1.5 ps at SS. Detailed routing took
-  1 h 45 min at 8 threads and stopped after 64 passes with 126 violations (100 shorts, mostly MMU nets on M6 at
-  the TLB's obstruction and supply nets, 26 cut-spacing faults). The flow's finish report reads setup -3.2 ps at
-  SS. Sign-off and flat timing were not run on it.
-- Bank ECO revision (run 60, `make eco-rev-ccc_bank` on run 54): 397 cells added, 11 moved, 86 resized and 1
-  removed against a bound of 496, routed without violations, equivalence and frozen checks pass, but sign-off
-  reads setup **-77.5 ps** at SS on the M loop into `recent_q` (714 endpoints), so the margin must come from the
-  base bank (review rows S4 and W3, runs/bank_eco_stage.rst).
-- The top's ECO stage (`make eco-rev-ccc_top`) was tried on the clock-tree database only (runs/top_eco_stage.rst).
-- Review weakness W1 is settled in the pipeline model: arrival order holds with the bank's divert rule, without it
-  and with an own-line rule (doc/design_review.rst).
+- `ccc_bank` (run 54): **SIGNOFF PASS** (setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, no DRC or LVS
+  fault).
+- `ccc_tlb` (run 55, base and ECO stage): **SIGNOFF PASS**.
+- `ccc_top` (runs 59, 61, 62): the MMU nets are routed alone first, so the global route has no overflow (run 59).
+  Run 61's detailed route left 126 violations, all on MMU nets whose trunk from the port buffer ran on another M7
+  track than their pin, with the step between them on M6 over the TLB. The top's new ECO stage on the routed
+  database (`make eco-ccc_top`, run 62) moves those pins onto their trunks' tracks and reroutes the nets, splits
+  3 clock leaves and repairs slew, setup and hold: no router violation is left. Sign-off of run 62 (`signoff run
+  signoff/ccc_top.toml`, 8 threads) reads setup **+6.7 ps** at SS and hold **+1.8 ps** at FF, and passes routing,
+  LVS, grid, IR, clocks (port skew and clock slew), electrical, equivalence, bench, coverage, gatesim, structure,
+  crossings and the constraint checks. `rtl` fails on `mmu_req_data[39:38]` in cycle 0 only: the check reduces
+  the port registers that copy the TLB's constant walk-slot bits to constants, with a power-up value that the RTL
+  does not have. runs/top_mmu_routing.rst holds the whole record, including which checks had not ended when it
+  was written.
+- Bank ECO revision (runs 60 and 63, `make eco-rev-ccc_bank` on run 54): 397 cells added, 11 moved, 86 resized and
+  1 removed against a bound of 496, routed without violations. The ECO's own gates are now sized with a 100 ps
+  margin while the base is held (run 63). The flow's final report, which equalled sign-off in run 60, reads
+  **-62.9 ps** at SS (from -77.5 ps), although the global-route estimate reads +59.2 ps. The margin must come from
+  the base bank (review rows S4 and W3, runs/bank_eco_stage.rst).
+- The top's ECO revision (`make eco-rev-ccc_top`) was tried on the clock-tree database only (runs/top_eco_stage.rst);
+  it now starts from the base top's ECO stage.
+- Review weakness W1 is settled in the pipeline model (doc/design_review.rst).
 
-The last CI run, of commit 525b645 in a clean clone with an empty HOME, passed 25 of 25 steps. The table below
-still gives the top's routed figures of run 40 (old outline) where run 59 has none from sign-off.
+![The routed top](doc/top_routed.png)
+
+The routed top of run 62 (340.4 x 259.2 um): four banks and the TLB (top middle) as blocks, the spine between the
+rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the die's east and west
+edges.
+
+CI_LINE The table below
+gives the top's routed figures of run 62 where its sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -49,47 +62,40 @@ still gives the top's routed figures of run 40 (old outline) where run 59 has no
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,550 at synthesis; 17,067 logic cells placed | run 48 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +1.0 ps after its tree (run 51), **-134.7 ps** routed (run 40); flat **-154.2 ps** (run 40) | runs 45, 48, 51, 40, `make flat-timing` |
-| Hold at every corner | bank +11.4 ps (FF); TLB +8.4 ps (FF); top +15.0 ps after its tree (run 51), **-80.6 ps** routed (run 40); flat **-120.2 ps** (FF, run 40) | runs 45, 48, 51, 40, `make flat-timing` |
-| Slew, capacitance, fanout | bank and TLB pass (TLB clock pins at most 51.1 ps against 60 ps); top **111 pins** (run 40) | runs 45, 48, 40 |
-| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top **112 ps** against 47 ps routed (run 40); after the new tree the ROP registers stand at most 36 ps after the mean (run 51, not signed off) | runs 41, 48, 40, 51 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +6.7 ps routed (run 62, sign-off); flat timing FLAT_SETUP | runs 54, 48, 62, `make flat-timing` |
+| Hold at every corner | bank +11.4 ps (FF); TLB +8.4 ps (FF); top +1.8 ps (FF) routed (run 62, sign-off); flat timing FLAT_HOLD | runs 54, 48, 62, `make flat-timing` |
+| Slew, capacitance, fanout | bank, TLB and top pass (TLB clock pins at most 51.1 ps against 60 ps) | runs 54, 48, 62 |
+| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top within sign-off's 47 ps (its clocks check passes) | runs 41, 48, 62 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
 | Uncertainty 28 and 8 ps, port budgets, 5% OCV | in the SDC of every level and mode; sign-off's sdc, clocks and exceptions checks pass in the bank | run 41 |
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
 | SLVT at most 32% of cells | 18.5% over the design (bank 19.9%, TLB 10.5%, top 18.9%) on the routed databases of runs 32, 36, 40; bank 19.8% in run 41 | `make check-targets` |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top **14.0%** on VDD routed on the old grid (run 40); the freeze-outline grid gives the top 1.574% VDD and 1.833% VSS in the project's grid study with an estimate of its own cells' power, 2.048% and 2.292% with the partitions (run 49's placement, not signed off) | runs 45, 48, 40, `make grid-study` |
-| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: **LVS open** (VSS, one short) in run 40; the rebuilt top **overflows in global route** (616 edges, run 51) | runs 45, 48, 40, 51 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.56% on VDD and 1.86% on VSS in sign-off (partitions by their Liberty power only) | runs 54, 48, 62 |
+| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC TOP_DRC | runs 54, 48, 62 |
 | Scan shift through every chain | bank's 4 and TLB's 4 in their routed netlists, the top's 24 in its routed netlist | `make scan-shift`, runs 32, 36, 40 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- The top of run 59 needs its last 126 router violations fixed (a scripted ECO on the routed database) and then
-  sign-off, flat timing and the grid check; its clock figures after routing are not measured yet.
-- The bank ECO revision misses setup by 77.5 ps in sign-off with 12 changes left in its 2% budget.
-- The top is not signed off at the freeze outline, so its slack, electrical, port skew, grid,
-  drop, DRC and LVS rows in signoff/pending still hold run 40's figures, and flat timing has not been run on this
-  hierarchy. The partitions' routed mean register arrivals (256.7 ps bank, 258.6 ps TLB at SS) confirm the 255 ps
-  advance.
-- Most of the top's 6,160 remaining hold buffers sit on port inputs, whose budgets count from the mean clock
-  arrival while the 5% derate applies to the capturing register's whole 684 ps clock path; the tree builder's
-  balancing delays in the trunk (114 buffers) are the next part of that insertion to win back
-  (runs/top_clock_trunk.rst).
-- The bank ECO (conditional update), placed on the base floorplan as a trial: with the kept test taken from each
-  column's registered write mask instead of the field decode, its series path to the SRAM write enables keeps
-  +137.9 ps at SS (the first patch kept 1.1 ps against the specification's 40 ps). The M loop closes only after
-  the flow's setup repair (+3.2 ps into the M output register, -11.3 ps before repair), which an ECO on the frozen
-  database must repeat within its 2% (runs/bank_eco_trial.rst, review rows S4 and W3). The bank's ECO stage
-  (`make eco-rev-ccc_bank`, run 52) places the patch's gates into the routed base bank: sign-off's equivalence
-  and frozen checks pass, 484 cells are added or changed against a bound of 496, the series path keeps +236.9 ps
-  and the M loop +0.5 ps after repair on placement parasitics, but its detailed routing did not finish
-  (runs/bank_eco_stage.rst). The top's ECO waits for a routed base top, and neither revision is signed off.
+- `ccc_top`: the `rtl` check's cycle-0 difference on `mmu_req_data[39:38]` (pending row `ccc_top:rtl`, a tool
+  fault as we read it). No own check stands in for those four registers yet; tying the two bits in `u_mmu_port`
+  at the next RTL revision would remove them. Run 62's DRC, faults, levels, goals and record checks, and flat
+  timing across the hierarchy, are given in runs/top_mmu_routing.rst as far as they had ended.
+- The top's mutants pass, with two survivors that no test yet catches: `rtl/top/ccc_miss_address.sv:125`
+  (`!request_valid` stuck at 1 in the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert`
+  stuck at 1 in `insert && tile_select[t]` of `u_bank3`). Each needs a better test.
+- The bank ECO revision misses setup (-62.9 ps at SS on the flow's final report of run 63) with 12 changes left in
+  its 2% budget; about 120 ps are lost between its global-route estimate and the extracted parasitics, and the
+  cause has not been read. The margin must come from the base bank (review rows S4 and W3), which then has to be
+  rerouted, and the top with it.
+- The top's ECO revision (ECO b) has not been run on the routed top; neither revision is signed off as a whole,
+  and the hand-off and release 1.0 are not done.
+- A clean `make signoff` of both revisions has not been shown to fit in six or seven hours; the base revision's flow
+  alone takes about four hours before sign-off on this machine (runs/stage_times.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
-- A clean `make signoff` of both revisions does not fit in the six hours the release needs: about 14 h 40 min in
-  sequence and 10 h 50 min with the partitions side by side (runs/stage_times.rst).
 
 ## RTL freeze and the outline
 
