@@ -650,8 +650,8 @@ and fill.
      - ``ccc_top``: ECO stage on run 61's routed database (``make eco-ccc_top``, 8 threads, 73 minutes)
      - routed with no violation (43 router passes); 59 MMU pins moved onto their trunks' tracks and 65 MMU nets
        rerouted, 3 clock leaves split, 82 cells resized and 10 buffers added for slew, 3 VT swaps for setup, 17
-       hold buffers; sign-off: every check but ``rtl`` (a tool fault, signoff/pending) passes in the checks that
-       had ended when this was written
+       hold buffers; sign-off (41 minutes): DRC, LVS, routing, IR, timing and every other check pass but
+       ``rtl`` (a tool fault, signoff/pending) and items held by stale pending rows
      - +6.7 (sign-off, SS)
      - 0
      - +1.8 (sign-off, FF)

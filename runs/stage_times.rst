@@ -195,8 +195,7 @@ command's wall time for the ECO stages and sign-off runs.
    * - Sign-off (``signoff run``)
      - 27 (3 threads)
      - not measured
-     - run 62 with 8 threads: routing, LVS, IR and timing within 19 minutes; its DRC had not ended when this was
-       written
+     - 41 (run 62, 8 threads; DRC 41, the rest within 29)
 
 The ECO stages take as long as they do because the detailed router passes over the whole level again, not only
 over the rerouted nets. The bank's ECO revision (run 63, 4 threads) took 88 minutes. Adding the top's ECO stage

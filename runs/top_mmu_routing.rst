@@ -321,4 +321,27 @@ from the RTL in cycle 0 only (signoff/pending, a tool fault). Worst slack over b
      - +215.0
      - +1.8
 
-The checks drc, mutants, faults, levels, goals and record had not ended when this record was written.
+DRC passes (the kit's deck on 182 of the die's 910 windows, as sign-off draws them), and so do mutants (two
+survivors, listed in the README), levels (reading the bank's run 54 and the TLB's run 55), goals and placement. The
+run took 41 minutes. It ended in SIGNOFF FAIL: besides ``rtl``, the structure, LVS, slack, clocks, electrical and
+record items failed only because their pending rows, written for run 40, no longer matched a fault; those rows are
+removed. Its figures written to runs/signoff.csv by ``--record`` were not kept, since the run did not pass::
+
+   figures: synth_cells=51566 die_area_um2=88236 cell_area_um2=8692.5 wire_length_um=5.7671e+05
+   power_mw=143.65 period_ns=0.941 setup_slack_ns=0.006687 hold_slack_ns=0.001806 timed_endpoints=46646
+   SIGNOFF FAIL ccc_top (not signed off): 23 passed; failed: rtl, structure, lvs, slack, clocks, electrical, record
+
+Flat timing of run 62 (``make flat-timing FLAT_THREADS=6``) with the bank of run 54 and the TLB of run 55, on
+sign-off's netlists and parasitics of each level:
+
+::
+
+   slow  func   setup WNS -5.1 TNS -11.2 ps 6 violating    hold WNS 13.8 ps   FAIL
+   slow  shift  setup WNS 764.8 ps                          hold WNS 13.8 ps   PASS
+   fast  func   setup WNS 216.7 ps                          hold WNS -6.5 TNS -141.2 ps 41 violating  FAIL
+   fast  shift  setup WNS 850.4 ps                          hold WNS -6.5 TNS -141.2 ps 41 violating  FAIL
+
+The setup misses run from the core reset's synchroniser (``u_core_reset_sync/sync_out``) into ``u_bank1``'s state
+flops, and the hold misses from the TLB's result registers (``u_tlb/u_miss_table/result_tag[25]``) into
+``g_miss[2].u_miss_address/xlate_rsp_data[5]``: all cross a partition's edge. The top alone reads +6.7 and +1.8 ps
+there on the partitions' views.
