@@ -47,7 +47,7 @@ The routed top of run 62 (340.4 x 259.2 um): four banks and the TLB (top middle)
 rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the die's east and west
 edges.
 
-CI of commit dea3938 in a clean clone with an empty HOME passed 25 of 25 steps in 15 minutes; later commits change records, the README, the picture target and the hand-off's variant of the base top. The table below
+CI of commit 1409c38 in a clean clone with an empty HOME passed 25 of 25 steps in 16 minutes; the commit after it changes only this line. The table below
 gives the top's routed figures of run 62 where its sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
