@@ -172,8 +172,8 @@ sources.VSS = [
 # Port fields that the interface specification fixes or ignores
 [[allow]]
 what = "constant_output"
-names = ["mem_req_id[2]", "mem_req_id[3]"]
-reason = "mem_req_id is {bank[1:0], 2'b00, mshr[1:0]} for a fill and 0 for a write-back"
+names = ["mem_req_id[2]", "mem_req_id[3]", "mmu_req_data[38]", "mmu_req_data[39]"]
+reason = "mem_req_id is {bank[1:0], 2'b00, mshr[1:0]} for a fill and 0 for a write-back, and mmu_req_data[39:36] is the walk slot, of which the TLB has 0 to 3"
 
 [[allow]]
 what = "unread_input"

@@ -97,3 +97,11 @@ export CTS_BUF_DISTANCE = 40
 # MMU_EDGE_CLEARANCE from a partition's edge, and their nets are rerouted
 export ECO_NETS_TCL = $(LEVEL_DIR)/mmu_realign.tcl
 export MMU_EDGE_CLEARANCE = 0.2
+
+# Flat timing of run 62 (routed partitions' parasitics under one timer) read
+# setup 12 ps worse than the top's views on the core reset into u_bank1 (-5.1
+# ps against +6.7 ps) and hold about 8 ps worse on the TLB's results into the
+# miss address units (-6.5 ps against +1.8 ps), so the top's ECO stage repairs
+# against the partitions' final views to 15 ps on both
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 15

@@ -107,9 +107,12 @@ dict for {name net} $slow_leaves {
 }
 utl::info FLW 978 "$split_leaves clock leaves split over $::env(ECO_CLOCK_SLEW_PS) ps"
 
+# The margins are 5 ps unless a level sets ECO_SETUP_MARGIN or ECO_HOLD_MARGIN
+set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
+set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move, a site clear of their neighbours
 set locked {}

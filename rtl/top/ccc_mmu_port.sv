@@ -11,7 +11,7 @@ module ccc_mmu_port (
   // TLB side
   input  logic        tlb_req_valid,
   output logic        tlb_req_ready,
-  input  logic [39:0] tlb_req_data,
+  input  logic [37:0] tlb_req_data,
   output logic        tlb_rsp_valid,
   output logic [63:0] tlb_rsp_data,
 
@@ -25,7 +25,8 @@ module ccc_mmu_port (
 
   // Request buffer, with the next states for a request arriving from the TLB and for none
   logic        spare_valid;
-  logic [39:0] spare_data;
+  logic [37:0] spare_data;
+  logic [37:0] head_data;
   logic        head_free;
   logic        head_from_spare;
   logic        head_from_tlb;
@@ -66,8 +67,11 @@ module ccc_mmu_port (
   );
 
   always_ff @(posedge head_clk) begin
-    mmu_req_data <= spare_valid ? spare_data : tlb_req_data;
+    head_data <= spare_valid ? spare_data : tlb_req_data;
   end
+
+  // The TLB has walk slots 0 to 3, so the slot's upper two bits are 0 and get no flops
+  assign mmu_req_data = {2'b00, head_data};
 
   ccc_clock_gate u_spare_gate (
     .clk         (clk),

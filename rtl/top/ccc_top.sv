@@ -318,14 +318,13 @@ module ccc_top
   logic        inval_req;
   logic        inval_done;
 
-  // The TLB has walk slots 0 to 3, so the slot's upper two bits are 0 and need no flops
   ccc_mmu_port u_mmu_port (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .tlb_req_valid (tlb_mmu_req_valid),
     .tlb_req_ready (tlb_mmu_req_ready),
-    .tlb_req_data  ({2'b00, tlb_mmu_req_data[37:0]}),
+    .tlb_req_data  (tlb_mmu_req_data[37:0]),
     .tlb_rsp_valid (tlb_mmu_rsp_valid),
     .tlb_rsp_data  (tlb_mmu_rsp_data),
     .mmu_req_valid (mmu_req_valid),
