@@ -1412,36 +1412,40 @@ module ccc_tb;
     rop_serial(0, OP_COND_UPDATE, 15, va_of(0, line, 5));
     check_cond_updates(first, 1, 2, 2, "one at a time");
 
-    // Back to back on one line through the forwarding path, at distance 1 and, with another line between, 2
-    line = set_line(1, 3, 0);
-    other = set_line(1, 3, 1);
-    rop_serial(1, OP_READ, 0, va_of(0, line, 0));
-    rop_serial(1, OP_READ, 0, va_of(0, other, 0));
-    first = model.requests.size();
-    sync();
-    rop_push(1, OP_WRITE, STATE_CLEAR, va_of(0, line, 1));
-    rop_push(1, OP_COND_UPDATE, 3, va_of(0, line, 1));
-    rop_push(1, OP_COND_UPDATE, 2, va_of(0, line, 1));
-    rop_push(1, OP_WRITE, 4, va_of(0, line, 1));
-    rop_push(1, OP_COND_UPDATE, 1, va_of(0, line, 1));
-    rop_push(1, OP_COND_UPDATE, 2, va_of(0, line, 1));
-    rop_push(1, OP_READ, 0, va_of(0, line, 1));
-    rop_push(1, OP_WRITE, STATE_CLEAR, va_of(0, line, 2));
-    rop_push(1, OP_READ, 0, va_of(0, other, 2));
-    rop_push(1, OP_COND_UPDATE, 3, va_of(0, line, 2));
-    rop_push(1, OP_WRITE, 3, va_of(0, line, 3));
-    rop_push(1, OP_WRITE, 1, va_of(0, other, 3));
-    rop_push(1, OP_COND_UPDATE, 1, va_of(0, line, 3));
-    rop_push(1, OP_COND_UPDATE, 4, va_of(0, line, 3));
-    rop_push(1, OP_CLEAR_LINE, 0, va_of(0, line, 0));
-    rop_push(1, OP_COND_UPDATE, 2, va_of(0, line, 9));
-    rop_push(1, OP_READ, 0, va_of(0, other, 9));
-    rop_push(1, OP_COND_UPDATE, 2, va_of(0, line, 10));
-    rop_push(1, OP_READ, 0, va_of(0, line, 3));
-    wait_idle();
-    check_cond_updates(first, 5, 4, 0, "back to back");
+    // Back to back on one line through the forwarding path, at distance 1 and, with another line between, 2.
+    // Every bank runs it, because each has its own forwarding registers.
+    for (int b = 0; b < 4; b++) begin
+      line = set_line(b, 3, 0);
+      other = set_line(b, 3, 1);
+      rop_serial(b, OP_READ, 0, va_of(0, line, 0));
+      rop_serial(b, OP_READ, 0, va_of(0, other, 0));
+      first = model.requests.size();
+      sync();
+      rop_push(b, OP_WRITE, STATE_CLEAR, va_of(0, line, 1));
+      rop_push(b, OP_COND_UPDATE, 3, va_of(0, line, 1));
+      rop_push(b, OP_COND_UPDATE, 2, va_of(0, line, 1));
+      rop_push(b, OP_WRITE, 4, va_of(0, line, 1));
+      rop_push(b, OP_COND_UPDATE, 1, va_of(0, line, 1));
+      rop_push(b, OP_COND_UPDATE, 2, va_of(0, line, 1));
+      rop_push(b, OP_READ, 0, va_of(0, line, 1));
+      rop_push(b, OP_WRITE, STATE_CLEAR, va_of(0, line, 2));
+      rop_push(b, OP_READ, 0, va_of(0, other, 2));
+      rop_push(b, OP_COND_UPDATE, 3, va_of(0, line, 2));
+      rop_push(b, OP_WRITE, 3, va_of(0, line, 3));
+      rop_push(b, OP_WRITE, 1, va_of(0, other, 3));
+      rop_push(b, OP_COND_UPDATE, 1, va_of(0, line, 3));
+      rop_push(b, OP_COND_UPDATE, 4, va_of(0, line, 3));
+      rop_push(b, OP_CLEAR_LINE, 0, va_of(0, line, 0));
+      rop_push(b, OP_COND_UPDATE, 2, va_of(0, line, 9));
+      rop_push(b, OP_READ, 0, va_of(0, other, 9));
+      rop_push(b, OP_COND_UPDATE, 2, va_of(0, line, 10));
+      rop_push(b, OP_READ, 0, va_of(0, line, 3));
+      wait_idle();
+      check_cond_updates(first, 5, 4, 0, $sformatf("back to back in bank %0d", b));
+    end
 
     // Two ports on one tile, in an order that the bank chooses
+    line = set_line(1, 3, 0);
     sync();
     for (int trial = 0; trial < 8; trial++) begin
       rop_push(2, trial % 2 ? OP_WRITE : OP_COND_UPDATE, 4'(trial % 5), va_of(0, line, 12));
