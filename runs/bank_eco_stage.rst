@@ -252,3 +252,52 @@ The flow's final report on the extracted database reads **-62.9 ps** at SS (from
 ``u_response/entry[3][7]``), against -77.5 ps in run 60, where that report equalled sign-off. So about 120 ps
 are lost between the global-route estimate and the extracted parasitics on this stage's database, and the cause
 has not been read yet. Sign-off was not rerun on run 63.
+
+Where the setup goes (run 68)
+-----------------------------
+
+Run 68 repeated run 63 on the rebuilt base bank of run 64 (4 threads, 77 minutes) and gave the same counts and
+the same final report, -62.9 ps at SS from ``m_forward_recent`` to ``u_response/entry[3][7]``. We then timed that
+path on the base and on the ECO database with three kinds of parasitics, at SS with propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_forward_recent`` to ``u_response/entry[3][7]``
+     - Base (run 64)
+     - ECO (run 68)
+   * - Placement estimate
+     - +79.0 ps
+     - +21.1 ps
+   * - Global-route estimate, taken afresh on the routed database
+     - +32.2 ps
+     - -28.6 ps
+   * - Extracted (``6_final.spef``)
+     - +12.8 ps
+     - -62.9 ps
+   * - ``m_forward_recent/QN``, extracted
+     - fanout 2, 3.3 fF, 78.4 ps
+     - fanout 9, 17.7 fF, 140.5 ps
+
+Two things add up to the miss.
+
+- Every cell on this path is a base cell. The ECO reads the two forward-select registers straight from their
+  ``QN`` pins, which gives each ``SDFHx1`` seven more loads. The register's delay grows by 62 ps and its output
+  slew from 48 to 171 ps, which slows the inverter behind it too. Sizing the ECO's own gates cannot help here, and
+  the first repair saw the path at +21.1 ps, so it left it alone.
+- On this bank the placement estimate reads 66 ps (base) to 84 ps (ECO) better than extraction on the same path.
+  The stage's own global-route figure of +59.2 ps does not agree with a fresh global-route estimate of the routed
+  database, which reads -28.6 ps on the same path. The stage takes its figure after an incremental route of the
+  touched nets only, and why the two differ has not been read. The 100 ps margin of the gate sizing, taken on
+  placement estimates, was therefore about the size of the estimate error, and left no margin of its own.
+
+The other failing endpoints start at ``c_line[0]`` (213 endpoints, worst -20.8 ps through ``eco_cond_update598``
+into the columns' write data), ``u_replay/ready[10]`` and ``valid[10]`` (57 endpoints, worst -34.2 ps through
+three ECO gates into ``u_tags/set_q``) and ``m_forward_recent`` (32 endpoints). These run through ECO gates that
+were already sized, and they need about 35 ps that sizing alone cannot give.
+
+What would close it, in order: a buffer between each forward-select register and the ECO's loads (two cells of
+the 12 left), timing the stage on extracted parasitics after the route rather than on estimates, and about 40 ps
+of margin in the base bank on the replay and column write-data paths that the ECO joins (review rows S4 and W3).
+The last needs a base re-route and a top rebuild, which did not fit in this session, so no further ECO run was
+made.
