@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and
 the plan. They worked concrete cases through it and reported the faults they could show, each with its failing
-case. A second review of the plan added four cases (S1 to S4), and rows W1 to W4 are weaknesses found since,
+case. A second review of the plan added four cases (S1 to S4), and rows W1 to W5 are weaknesses found since,
 while the RTL, the protocol models and the testbench were written. The table keeps the result. Severity is high
 where the design would fail a requirement, lose data or hang, medium where it would cost a target or a rework,
 and low where it costs only effort.
@@ -216,8 +216,9 @@ failure that fails any run.
        decode, and every path into a write enable keeps 107.5 ps or more. Before setup repair the M loop misses
        by 16.2 ps into the dirty flops. The ECO on the routed base (runs 60 and 63, runs/bank_eco_stage.rst) adds
        or changes 484 cells of the 496 allowed and misses setup at SS: -77.5 ps in sign-off (run 60) and -62.9 ps
-       on the flow's final report once its own gates are sized (run 63). The margin in the base bank has not
-       been made
+       on the flow's final report once its own gates are sized (runs 63 and 68). Run 68 shows where it goes: the
+       ECO's seven loads on each forward-select register's output add 62 ps to a base path, and the bank's
+       placement estimate reads 66 to 84 ps better than extraction. The margin in the base bank has not been made
    * - W4
      - Three partition interfaces were not registered on the top's side: the write-back lanes through the west
        merge into the queue's tail logic, the responses through the return crossbar's arbiter, and the requests
@@ -237,6 +238,19 @@ failure that fails any run.
        bank per cycle. Flat timing of the hierarchy (``make flat-timing``): run on the first routed top, where it
        misses by 154.2 ps of setup and 120.2 ps of hold, from the top's clock tree and its skipped hold repair
        (runs/top_routed.rst)
+   * - W5
+     - Two parts of the base RTL cannot be seen at any port, so a mutant in them survives every test. The flush
+       controller's drain step waits for every miss address unit to be idle, but it is entered only after every
+       bank reports its flush done, and by then no bank can send a translation request, so that term never
+       decides anything. In the bank's line update, the insert term of the tile select matters only for a line
+       that is later forwarded, and in the base only an insert, a clear or a fill sets the forwarding flag
+     - low
+     - None in the RTL (the frozen design keeps both). In the ECO revision the second one is a real fault, since a
+       kept conditional update forwards its line without an insert
+     - The bench's conditional-update run sends its back-to-back sequence through the forwarding path in every
+       bank. With the insert term stuck at 1 in ``u_bank3`` of the ECO revision it fails (4 kept where 5 are
+       expected), and on the base RTL the same mutant and the idle mutant in ``g_miss[1]`` pass every run, as the
+       reasoning above predicts. The top's sign-off lists both as survivors
 
 Second review
 =============
