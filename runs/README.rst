@@ -671,3 +671,55 @@ and fill.
      -
      - 484 added or changed of 496
      - bank_eco_stage.rst
+   * - 64
+     - ``ccc_bank``: rebuilt from an empty build folder (``make signoff-build``, 4 threads, 88 minutes)
+     - routed, **SIGNOFF PASS** (27 minutes), the figures of run 54
+     - +0.2 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 3,786
+     - 21,679 at synthesis
+     - clean_rebuild.rst
+   * - 65
+     - ``ccc_tlb``: rebuilt with its ECO stage (4 threads, about 3 h 5 min)
+     - routed, **SIGNOFF PASS** (15 minutes), the figures of run 55
+     - +50.6 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 3,385
+     - 18,550 at synthesis
+     - clean_rebuild.rst
+   * - 66
+     - ``ccc_top``: rebuilt on the partitions' clock-tree views, RTL before the MMU port change
+     - stopped in detailed routing for the change
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean_rebuild.rst
+   * - 67
+     - ``ccc_top``: from synthesis with the walk slot's bits tied inside the MMU port, and the ECO stage's margins
+       at 15 ps (8 threads)
+     - routed with 103 violations, all on MMU nets; ECO stage stopped in its fourth router pass (1,598 violations
+       after the third), with 2,946 hold buffers from the 15 ps margin
+     - +1.7 (flow's final report, before the ECO stage)
+     - 0
+     - -5.2 (flow's final report, FF)
+     - 0
+     -
+     - 52,096 placed
+     - clean_rebuild.rst
+   * - 68
+     - ``ccc_bank`` ECO revision on run 64 (``make eco-rev-ccc_bank``, 4 threads, 77 minutes)
+     - routed, no violation; 484 of 496 changes, as run 63
+     - -62.9 (flow's final report)
+     - -3,949
+     -
+     -
+     -
+     - 484 added or changed of 496
+     - bank_eco_stage.rst

@@ -203,3 +203,59 @@ makes the top's chain about 3 h 45 min from its synthesis (the sum of the column
 clock-tree views (about 15 minutes in), so the base revision's flow alone takes about 4 hours before sign-off, if
 the top's route and ECO stage go as in runs 59 to 62, and a clean ``make
 signoff`` of both revisions within six or seven hours has still not been shown.
+
+Runs 64 to 68 (rebuild from an empty build folder)
+---------------------------------------------------
+
+``make signoff-build`` started the bank and the TLB at 18:40, each with 4 threads, and the top at 8 threads once
+their clock-tree views were written. The step logs give these elapsed times in minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``ccc_bank``, run 64
+     - ``ccc_tlb``, run 65
+     - ``ccc_top``, run 67
+   * - Synthesis
+     - 1.3
+     - 0.9
+     - 1.4
+   * - Floorplan
+     - 1.0
+     - 1.0
+     - 1.3
+   * - Placement
+     - 3.9
+     - 4.2
+     - 17.2
+   * - Clock tree
+     - 1.9
+     - 0.9
+     - 4.4
+   * - Global route (the top's after its MMU nets alone)
+     - 5.9
+     - 3.6
+     - 10.1
+   * - Detailed route
+     - 70.7 (12.7 GB)
+     - 100.3 (18.1 GB)
+     - 107.6 (22.4 GB), second start
+   * - Finish
+     - 2.1
+     - 2.2
+     - about 5
+   * - ECO stage
+     - none
+     - 70
+     - stopped after about 85 minutes (three router passes)
+   * - Sign-off
+     - 27 (3 threads)
+     - 15 (4 threads)
+     - not run
+
+The top's first start was stopped for an RTL change and its second detailed route was killed by the kernel's
+memory limit, with the bank's ECO revision and sign-off running beside it (runs/clean_rebuild.rst), so its third
+start began at 20:58 and its ECO stage at 22:52. Without those losses the top's finish would have waited only for
+the TLB's views (about 21:50), and its ECO stage of run 62's size (73 minutes) would have ended the base flow after
+about 4 h 20 min. Run 67's ECO stage, with its 15 ps margins, had not ended after about 85 minutes.

@@ -1,0 +1,121 @@
+Rebuild from an empty build folder (runs 64 to 68)
+==================================================
+
+This machine started with an empty build folder, so every level was built again from the committed files with
+``make signoff-build``, which runs the bank and the TLB side by side (4 threads each) and starts the top (8
+threads) on their clock-tree views. The partitions' runs repeat runs 54 and 55 to the picosecond, because the
+flow is pinned to the same thread counts.
+
+Two changes went into the top before its synthesis was rerun. Neither touches a partition.
+
+- The MMU port now ties the walk slot's upper two bits itself (``rtl/top/ccc_mmu_port.sv``). Before, the top
+  tied them at the port's input, so synthesis, which keeps the port as a module, left four registers
+  (``mmu_req_data[39:38]`` and ``spare_data[39:38]``) fed from a constant across the module's edge. Sign-off's
+  ``rtl`` check, which reads the RTL flat, reduced them to constants and then found the netlist's registers
+  different in cycle 0. Without the registers the check passes (``signoff run signoff/ccc_top.toml -D
+  variant=base -D stage=3_place --only rtl``, 90 s), so the pending row that called this a fault of the check
+  is gone. The bench passes all 12 runs on the changed RTL.
+- The top's ECO stage repairs setup and hold to 15 ps instead of 5 ps (``ECO_SETUP_MARGIN`` and
+  ``ECO_HOLD_MARGIN`` in ``flow/ccc_top/config.mk``). Flat timing of run 62 read setup 12 ps and hold 8 ps worse
+  than the top's own sign-off on the partitions' views, on paths that cross a partition's edge.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Flow
+     - Sign-off
+     - Setup at SS
+     - Hold at FF
+   * - ``ccc_bank``
+     - 64
+     - 18:40 to 20:08, 4 threads (detailed route 70.7 minutes)
+     - **SIGNOFF PASS**, 27 minutes at 3 threads
+     - +0.2 ps
+     - +11.4 ps
+   * - ``ccc_tlb``, delivered from its ECO stage
+     - 65
+     - 18:40 to about 21:45, 4 threads (detailed route 100.3 minutes, ECO stage 70 minutes)
+     - **SIGNOFF PASS**, 15 minutes at 4 threads
+     - +50.6 ps
+     - +8.4 ps
+
+``signoff run --record`` wrote the same figures to runs/signoff.csv as the runs before, so that file has no change.
+
+The bank's ECO revision (run 68, ``make synth-rev-ccc_bank eco-rev-ccc_bank``, 4 threads, 77 minutes) repeated
+run 63 as well, with -62.9 ps at SS on the flow's final report. Its analysis is in runs/bank_eco_stage.rst.
+
+Top
+---
+
+Run 66 was the first start of the top, on the RTL before the MMU port change. It was stopped in its detailed
+route when the ``rtl`` result came in, and it has no figures.
+
+Run 67 started from synthesis at 19:34. Its detailed route was killed by the kernel after 17 minutes, at 17.6 GB,
+while the bank's ECO stage (11.5 GB), the TLB's ECO stage (10 GB) and the bank's sign-off ran beside it on the
+machine's 47 GB::
+
+   Out of memory: Killed process 23216 (openroad.bin) total-vm:17783220kB, anon-rss:17077156kB
+
+The detailed route was then started again from the saved global route (``5_1_grt.odb``), with the two ECO
+stages marked as the kernel's first choice to stop. In the build alone, the bank's router ends before the top's begins,
+and the top's (22.4 GB at its peak) runs beside the TLB's (18.1 GB) and then the TLB's ECO stage (about 10 GB),
+which fits. A bank ECO stage or a sign-off run beside them does not.
+
+.. list-table:: The top's stages in run 67, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Synthesis and floorplan
+     - 2.3
+   * - Placement
+     - 16.8
+   * - Clock tree
+     - 4.4
+   * - MMU nets alone, then global route
+     - about 14
+   * - Detailed route (second start, peak 22.4 GB)
+     - 107.6, 103 violations left, all on MMU nets
+   * - Finish
+     - about 5
+   * - ECO stage
+     - stopped at the end of the session, after about 85 minutes, in its fourth router pass
+
+The detailed route left 103 violations, all of them on MMU nets (70 on ``mmu_req_data``, 33 on ``mmu_rsp_data``,
+86 shorts and 17 cut-spacing faults, most against the TLB's M6 obstruction), the same class as run 61's 126.
+
+ECO stage
+---------
+
+The ECO stage moved 53 MMU pins onto their trunks' tracks and rerouted 59 MMU nets, split 2 clock leaves, and
+repaired slew (81 cells resized, 12 buffers). With the new 15 ps margins, setup repair swapped 2 cells to a
+faster threshold for 9 endpoints (worst +17.6 ps after it), and hold repair found 2,886 endpoints under 15 ps and
+inserted 2,946 hold buffers, most of them at scan inputs::
+
+   [INFO RSZ-0046] Found 2886 endpoints with hold violations.
+       final |       0 |    2946 |            0 |    +0.3% |  15.000 |   0.000 | u_mem_engine/u_return_buffer/g_line[6].stored[226]$_DFF_P_/SI
+   [INFO FLW-0970] 114254 cells changed, 10096 nets on them, 111 kept nets split over a pin
+
+Run 62 had inserted 17 hold buffers at 5 ps. The margin was meant for the 41 partition-edge endpoints that flat
+timing found, and applied to every path it costs about 10,000 rerouted nets: the router's first pass ended with
+17,101 violations, against 3,078 in run 62. The next fix is a margin on the partition-edge paths alone.
+
+The stage was stopped at the end of the session in its fourth router pass, after 17,101, 1,946 and 1,598
+violations at the ends of the first three (each pass over the whole top takes 10 to 26 minutes here). It wrote
+no database, so the top of run 67 has neither an ECO variant nor a sign-off run.
+
+Before the ECO stage, the flow's final report on run 67's routed database read setup +1.7 ps (the worst over the
+corners) and hold -5.2 ps at FF, from ``rop3_req_data[54]`` into ``g_front_end[3].u_front_end/matched[38]``,
+which the ECO stage's hold repair covers.
+
+Not run
+-------
+
+- The top's ECO stage to its end, the top's sign-off and ``make flat-timing`` on the rebuilt levels. The top's
+  latest sign-off figures remain those of run 62, on the RTL before the MMU port change.
+- ECO b on the routed top, and the sign-off of the bank's ECO revision.

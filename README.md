@@ -13,33 +13,29 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-The design is **not signed off** as a whole. Both partitions are signed off (runs 54 and 55, flow of commit
-9b417a9). The top is routed at the freeze outline without a router violation (run 62, flow of commit b91f7d0), and
-its sign-off passes routing, LVS, grid, IR drop, clocks, electrical and slack at every corner and mode, but not the
-`rtl` check, which we hold to be a fault of the check (signoff/pending, row `ccc_top:rtl`). The bank's ECO
-revision still misses setup. The RTL is frozen (see below).
+The design is **not signed off** as a whole. This machine started with an empty build folder, and every level was
+built again from the committed files with `make signoff-build` (runs 64 to 67, runs/clean_rebuild.rst).
 
-- `ccc_bank` (run 54): **SIGNOFF PASS** (setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, no DRC or LVS
-  fault).
-- `ccc_tlb` (run 55, base and ECO stage): **SIGNOFF PASS**.
-- `ccc_top` (runs 59, 61, 62): the MMU nets are routed alone first, so the global route has no overflow (run 59).
-  Run 61's detailed route left 126 violations, all on MMU nets whose trunk from the port buffer ran on another M7
-  track than their pin, with the step between them on M6 over the TLB. The top's new ECO stage on the routed
-  database (`make eco-ccc_top`, run 62) moves those pins onto their trunks' tracks and reroutes the nets, splits
-  3 clock leaves and repairs slew, setup and hold: no router violation is left. Sign-off of run 62 (`signoff run
-  signoff/ccc_top.toml`, 8 threads) reads setup **+6.7 ps** at SS and hold **+1.8 ps** at FF, and passes routing,
-  LVS, grid, IR, clocks (port skew and clock slew), electrical, equivalence, bench, coverage, gatesim, structure,
-  crossings and the constraint checks. `rtl` fails on `mmu_req_data[39:38]` in cycle 0 only: the check reduces
-  the port registers that copy the TLB's constant walk-slot bits to constants, with a power-up value that the RTL
-  does not have. DRC, mutants, levels and goals pass too; the run took 41 minutes (runs/top_mmu_routing.rst).
-- Bank ECO revision (runs 60 and 63, `make eco-rev-ccc_bank` on run 54): 397 cells added, 11 moved, 86 resized and
-  1 removed against a bound of 496, routed without violations. The ECO's own gates are now sized with a 100 ps
-  margin while the base is held (run 63). The flow's final report, which equalled sign-off in run 60, reads
-  **-62.9 ps** at SS (from -77.5 ps), although the global-route estimate reads +59.2 ps. The margin must come from
-  the base bank (review rows S4 and W3, runs/bank_eco_stage.rst).
-- The top's ECO revision (`make eco-rev-ccc_top`) was tried on the clock-tree database only (runs/top_eco_stage.rst);
-  it now starts from the base top's ECO stage.
-- Review weakness W1 is settled in the pipeline model (doc/design_review.rst).
+- `ccc_bank` (run 64, flow of commit a1e3238): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop
+  0.473%, no DRC or LVS fault. The figures equal run 54's.
+- `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps.
+- `ccc_top` (run 67): the top was built again from synthesis on the rebuilt partitions and routed, with 103
+  router violations, all on MMU nets, as in run 61. Its ECO stage on the routed database, which moves those pins
+  and now repairs setup and hold to 15 ps, inserted 2,946 hold buffers and rerouted about 10,000 nets. Its router
+  still had 1,598 violations after its third pass when the session ended, so the run has no ECO variant and no
+  sign-off. The top's latest sign-off figures are still those of run 62 (setup +6.7 ps at SS, hold +1.8 ps at FF,
+  every item but `rtl` passing), on the RTL before the MMU port change.
+- The top's `rtl` check now passes on run 67's placed database. The MMU port ties the walk slot's two constant bits
+  itself, so no register is left that the check reduces to a constant (commit a1e3238), and the pending row that
+  called this a fault of the check is gone.
+- Bank ECO revision (run 68, `make eco-rev-ccc_bank` on run 64): 397 cells added, 11 moved, 86 resized and 1
+  removed against a bound of 496, routed without violations, and **-62.9 ps** at SS on the flow's final report,
+  as in run 63. The ECO's seven loads on each forward-select register add 62 ps to a base path, and the bank's
+  placement estimate reads 66 to 84 ps better than extraction (runs/bank_eco_stage.rst). The margin must come
+  from the base bank (review rows S4 and W3).
+- The top's ECO revision (ECO b) has not been run on the routed top.
+- Review weakness W1 is settled in the pipeline model, and W5 lists two parts of the base RTL that no port shows
+  (doc/design_review.rst).
 
 ![The routed top](doc/top_routed.png)
 
@@ -47,7 +43,8 @@ The routed top of run 62 (340.4 x 259.2 um): four banks and the TLB (top middle)
 rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the die's east and west
 edges.
 
-CI of commit 1409c38 in a clean clone with an empty HOME passed 25 of 25 steps in 16 minutes; the commit after it changes only this line. The table below
+CI of commit e5a4909 in a clean clone with an empty HOME passed 25 of 25 steps in 14 minutes; the commits after it
+change run records, the design review and this README only. The table below
 gives the top's routed figures of run 62 where its sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
@@ -78,26 +75,28 @@ gives the top's routed figures of run 62 where its sign-off measured them, and o
 
 ## What is open
 
-- `ccc_top`: the `rtl` check's cycle-0 difference on `mmu_req_data[39:38]` (pending row `ccc_top:rtl`, a tool
-  fault as we read it). No own check stands in for those four registers yet; tying the two bits in `u_mmu_port`
-  at the next RTL revision would remove them. Sign-off's other items of run 62 pass, and runs/signoff.csv has no
-  row of the top, since no top run has passed.
-- Flat timing across the hierarchy on run 62 and the partitions' runs 54 and 55 (`make flat-timing`) misses:
-  setup -5.1 ps at SS in the functional mode (6 endpoints, from `u_core_reset_sync` into `u_bank1`'s state
-  flops) and hold -6.5 ps at FF in both modes (41 endpoints, from the TLB's result registers into the top's miss
-  address units), where the top alone, on the partitions' views, keeps +6.7 and +1.8 ps. The hold gap is the 4 to
-  6 ps by which a block's view is known to read better than flat timing; the top's hold repair needs that margin.
-- The top's mutants pass, with two survivors that no test yet catches: `rtl/top/ccc_miss_address.sv:125`
-  (`!request_valid` stuck at 1 in the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert`
-  stuck at 1 in `insert && tile_select[t]` of `u_bank3`). Each needs a better test.
-- The bank ECO revision misses setup (-62.9 ps at SS on the flow's final report of run 63) with 12 changes left in
-  its 2% budget; about 120 ps are lost between its global-route estimate and the extracted parasitics, and the
-  cause has not been read. The margin must come from the base bank (review rows S4 and W3), which then has to be
-  rerouted, and the top with it.
-- The top's ECO revision (ECO b) has not been run on the routed top; neither revision is signed off as a whole,
+- `ccc_top`: no sign-off of the rebuilt top yet (see Status). runs/signoff.csv has no row of the top, since no
+  top run has passed.
+- Flat timing across the hierarchy was last read on run 62 with the partitions' runs 54 and 55 (`make
+  flat-timing`): setup -5.1 ps at SS in the functional mode (6 endpoints, from `u_core_reset_sync` into
+  `u_bank1`'s state flops) and hold -6.5 ps at FF in both modes (41 endpoints, from the TLB's result registers into
+  the top's miss address units), where the top alone, on the partitions' views, kept +6.7 and +1.8 ps. Run 67's ECO
+  stage repairs the top to 15 ps against the partitions' final views for that reason. Applied to every path, the
+  margin cost 2,946 hold buffers, most of them at scan inputs, where run 62 needed 17, and a router that had not
+  converged after three passes. The next try puts the margin on the partition-edge paths alone.
+- The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
+  idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
+  be seen at a port of the base design (review row W5). The bench now catches the second in the ECO revision,
+  where it is a real fault.
+- The bank ECO revision misses setup (-62.9 ps at SS, runs 63 and 68) with 12 changes left in its 2% budget. The
+  fix is buffers on the forward-select registers, timing the stage on extracted parasitics, and about 40 ps of
+  margin in the base bank, which then has to be rerouted, and the top with it.
+- The top's ECO revision (ECO b) has not been run on the routed top. Neither revision is signed off as a whole,
   and the hand-off and release 1.0 are not done.
-- A clean `make signoff` of both revisions has not been shown to fit in six or seven hours; the base revision's flow
-  alone takes about four hours before sign-off on this machine (runs/stage_times.rst).
+- A clean `make signoff` of both revisions has not been shown to fit in six or seven hours. From an empty build
+  folder the partitions were signed off 2 h and 3 h 30 min in, and the top's detailed route took 108 minutes; the
+  top's ECO stage with the 15 ps margins had not ended after 85 minutes (runs/clean_rebuild.rst,
+  runs/stage_times.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
@@ -107,7 +106,8 @@ RTL freeze is declared with the RTL of commit db56298. The last changes before i
 request slices at the bank pins lost their clock gates (setup into them at the top's global route,
 runs/top_clock_tree.rst), and the top no longer registers the TLB's two constant walk-slot bits (sign-off's
 constrained and crossings checks, runs/top_routed.rst). After freeze an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. The one change since freeze ties the walk slot's two bits inside the MMU port
+(commit a1e3238), on the report of sign-off's `rtl` check.
 
 | Partition | Cells on the floorplan, with scan | Free core | Utilization | Outline |
 | --- | --- | --- | --- | --- |
