@@ -43,8 +43,8 @@ The routed top of run 62 (340.4 x 259.2 um): four banks and the TLB (top middle)
 rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the die's east and west
 edges.
 
-CI of commit e5a4909 in a clean clone with an empty HOME passed 25 of 25 steps in 14 minutes; the commits after it
-change run records, the design review and this README only. The table below
+CI of commit ed85576 in a clean clone with an empty HOME passed 25 of 25 steps in 14 minutes; the commits after it
+change run records and this README only. The table below
 gives the top's routed figures of run 62 where its sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
