@@ -704,11 +704,11 @@ and fill.
    * - 67
      - ``ccc_top``: from synthesis with the walk slot's bits tied inside the MMU port, and the ECO stage's margins
        at 15 ps (8 threads)
-     - routed with 103 violations, all on MMU nets; ECO stage stopped in its fourth router pass (1,598 violations
-       after the third), with 2,946 hold buffers from the 15 ps margin
-     - +1.7 (flow's final report, before the ECO stage)
+     - routed with 103 violations, all on MMU nets; the ECO stage (2,946 hold buffers from the 15 ps margin, 104
+       minutes) routed with no violation after 9 passes; sign-off not run
+     - +19.4 (flow's final report, ECO stage; +1.7 before it)
      - 0
-     - -5.2 (flow's final report, FF)
+     - +9.4 (flow's final report, FF; -5.2 before it)
      - 0
      -
      - 52,096 placed

@@ -84,7 +84,7 @@ which fits. A bank ECO stage or a sign-off run beside them does not.
    * - Finish
      - about 5
    * - ECO stage
-     - stopped at the end of the session, after about 85 minutes, in its fourth router pass
+     - 104, of which about 90 detailed routing (9 passes)
 
 The detailed route left 103 violations, all of them on MMU nets (70 on ``mmu_req_data``, 33 on ``mmu_rsp_data``,
 86 shorts and 17 cut-spacing faults, most against the TLB's M6 obstruction), the same class as run 61's 126.
@@ -105,9 +105,10 @@ Run 62 had inserted 17 hold buffers at 5 ps. The margin was meant for the 41 par
 timing found, and applied to every path it costs about 10,000 rerouted nets: the router's first pass ended with
 17,101 violations, against 3,078 in run 62. The next fix is a margin on the partition-edge paths alone.
 
-The stage was stopped at the end of the session in its fourth router pass, after 17,101, 1,946 and 1,598
-violations at the ends of the first three (each pass over the whole top takes 10 to 26 minutes here). It wrote
-no database, so the top of run 67 has neither an ECO variant nor a sign-off run.
+The router's passes ended with 17,101, 1,946, 1,598, 55, 22, 22, 3, 3 and 0 violations. The first three passes
+over the whole top took 10 to 26 minutes each, and the stage ended 104 minutes after it started, with its report
+and GDS. The flow's final report on the ECO database reads setup +19.4 ps (worst over the corners, TNS 0) and hold
++9.4 ps at FF, from ``rop0_req_data[13]`` into ``g_front_end[0].u_front_end/matched[5]``.
 
 Before the ECO stage, the flow's final report on run 67's routed database read setup +1.7 ps (the worst over the
 corners) and hold -5.2 ps at FF, from ``rop3_req_data[54]`` into ``g_front_end[3].u_front_end/matched[38]``,
@@ -116,6 +117,7 @@ which the ECO stage's hold repair covers.
 Not run
 -------
 
-- The top's ECO stage to its end, the top's sign-off and ``make flat-timing`` on the rebuilt levels. The top's
-  latest sign-off figures remain those of run 62, on the RTL before the MMU port change.
+- The top's sign-off and ``make flat-timing`` on run 67's ECO database. They would have ended about 7 h 10 min
+  into the session, past the time by which it had to land. The top's latest sign-off figures remain those of run
+  62, on the RTL before the MMU port change.
 - ECO b on the routed top, and the sign-off of the bank's ECO revision.

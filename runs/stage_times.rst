@@ -248,7 +248,7 @@ their clock-tree views were written. The step logs give these elapsed times in m
    * - ECO stage
      - none
      - 70
-     - stopped after about 85 minutes (three router passes)
+     - 104 (9 router passes)
    * - Sign-off
      - 27 (3 threads)
      - 15 (4 threads)
@@ -258,4 +258,4 @@ The top's first start was stopped for an RTL change and its second detailed rout
 memory limit, with the bank's ECO revision and sign-off running beside it (runs/clean_rebuild.rst), so its third
 start began at 20:58 and its ECO stage at 22:52. Without those losses the top's finish would have waited only for
 the TLB's views (about 21:50), and its ECO stage of run 62's size (73 minutes) would have ended the base flow after
-about 4 h 20 min. Run 67's ECO stage, with its 15 ps margins, had not ended after about 85 minutes.
+about 4 h 20 min. Run 67's ECO stage, with its 15 ps margins, took 104 minutes instead.

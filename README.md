@@ -22,8 +22,9 @@ built again from the committed files with `make signoff-build` (runs 64 to 67, r
 - `ccc_top` (run 67): the top was built again from synthesis on the rebuilt partitions and routed, with 103
   router violations, all on MMU nets, as in run 61. Its ECO stage on the routed database, which moves those pins
   and now repairs setup and hold to 15 ps, inserted 2,946 hold buffers and rerouted about 10,000 nets. Its router
-  still had 1,598 violations after its third pass when the session ended, so the run has no ECO variant and no
-  sign-off. The top's latest sign-off figures are still those of run 62 (setup +6.7 ps at SS, hold +1.8 ps at FF,
+  reached **0 violations** after 9 passes (104 minutes in all), and the flow's final report on the ECO database
+  reads setup +19.4 ps and hold +9.4 ps (at FF, an input port's path). Sign-off and flat timing were not run on
+  it, so the top's latest sign-off figures are still those of run 62 (setup +6.7 ps at SS, hold +1.8 ps at FF,
   every item but `rtl` passing), on the RTL before the MMU port change.
 - The top's `rtl` check now passes on run 67's placed database. The MMU port ties the walk slot's two constant bits
   itself, so no register is left that the check reduces to a constant (commit a1e3238), and the pending row that
@@ -75,15 +76,15 @@ gives the top's routed figures of run 62 where its sign-off measured them, and o
 
 ## What is open
 
-- `ccc_top`: no sign-off of the rebuilt top yet (see Status). runs/signoff.csv has no row of the top, since no
+- `ccc_top`: no sign-off of the rebuilt top yet (run 67's ECO database is routed without violations, see Status). runs/signoff.csv has no row of the top, since no
   top run has passed.
 - Flat timing across the hierarchy was last read on run 62 with the partitions' runs 54 and 55 (`make
   flat-timing`): setup -5.1 ps at SS in the functional mode (6 endpoints, from `u_core_reset_sync` into
   `u_bank1`'s state flops) and hold -6.5 ps at FF in both modes (41 endpoints, from the TLB's result registers into
   the top's miss address units), where the top alone, on the partitions' views, kept +6.7 and +1.8 ps. Run 67's ECO
   stage repairs the top to 15 ps against the partitions' final views for that reason. Applied to every path, the
-  margin cost 2,946 hold buffers, most of them at scan inputs, where run 62 needed 17, and a router that had not
-  converged after three passes. The next try puts the margin on the partition-edge paths alone.
+  margin cost 2,946 hold buffers, most of them at scan inputs, where run 62 needed 17, and a router that started
+  from 17,101 violations, although it ended at none. Flat timing has not been read on run 67.
 - The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
   idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
   be seen at a port of the base design (review row W5). The bench now catches the second in the ECO revision,
@@ -95,8 +96,8 @@ gives the top's routed figures of run 62 where its sign-off measured them, and o
   and the hand-off and release 1.0 are not done.
 - A clean `make signoff` of both revisions has not been shown to fit in six or seven hours. From an empty build
   folder the partitions were signed off 2 h and 3 h 30 min in, and the top's detailed route took 108 minutes; the
-  top's ECO stage with the 15 ps margins had not ended after 85 minutes (runs/clean_rebuild.rst,
-  runs/stage_times.rst).
+  top's ECO stage with the 15 ps margins took 104 minutes, so the base flow ended about 6 h in, with the losses
+  of this session (runs/clean_rebuild.rst, runs/stage_times.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
