@@ -244,6 +244,37 @@ foreach {check min_max} {crossing_setup max crossing_hold min} {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/$check.rpt
 }
 
+# Violating endpoints, for the top's flat-timing ECO stage (flow/ccc_top/flat_fix.tcl): one line each, with the
+# check, the slack in ps, the endpoint pin, and the cells of the top that the data path runs through (a name with a
+# partition's instance name in front is inside that partition). Every violating endpoint of both checks is listed,
+# and a count that differs from the slack figures is a fault.
+set fixes [open $out/fixes.tsv w]
+foreach {check min_max} {setup max hold min} {
+  set listed 0
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max 0] {
+    set slack [get_property $path slack]
+    if { $slack >= 0 } {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { ![regexp {^(u_bank[0-3]|u_tlb)/} $name] && [lsearch -exact $cells $name] < 0 } {
+        lappend cells $name
+      }
+    }
+    puts $fixes [join [list $check [format %.1f $slack] [get_full_name [get_property $path endpoint]] {*}$cells] "\t"]
+    incr listed
+  }
+  set counted [lindex [dict get $figures $check] 2]
+  if { $listed != $counted } {
+    fault "$listed violating $check endpoints listed in fixes.tsv, but $counted counted"
+  }
+}
+close $fixes
+
 # Verdict
 dict for {check values} $figures {
   lassign $values worst total count

@@ -1,10 +1,11 @@
-# Partitions, as the flow's abstracts of them
+# Partitions, as the flow's abstracts of them. The bank's come from its base or its ECO stage (bank_variant).
 [[macro]]
 name = "ccc_bank"
-lef = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank.lef"
-gds = "build/ccc_bank/results/asap7/ccc_bank/base/6_final.gds"
-lib = { slow = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_slow.lib", typical = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_typical.lib", fast = "build/ccc_bank/results/asap7/ccc_bank/base/ccc_bank_fast.lib" }
-model = ["rtl/bank/*.sv"]
+lef = "build/ccc_bank/results/asap7/ccc_bank/$bank_variant/ccc_bank.lef"
+gds = "build/ccc_bank/results/asap7/ccc_bank/$bank_variant/6_final.gds"
+lib = { slow = "build/ccc_bank/results/asap7/ccc_bank/$bank_variant/ccc_bank_slow.lib", typical = "build/ccc_bank/results/asap7/ccc_bank/$bank_variant/ccc_bank_typical.lib", fast = "build/ccc_bank/results/asap7/ccc_bank/$bank_variant/ccc_bank_fast.lib" }
+model = ["$bank_rtl/*.sv"]
+report = "$bank_report"
 
 # The TLB is delivered from its ECO stage
 [[macro]]

@@ -20,6 +20,10 @@ export PLACE_DENSITY = 0.62
 # Flops keep their RTL names for sign-off's comparison with the RTL
 export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_names.tcl
 
-# ECO a: the new gates are sized with this setup margin (ps) before the
-# bank's own repair, to allow for routing and extraction (flow/ccc_bank/eco_cond_update.tcl)
+# ECO a: the new gates are sized with this setup margin (ps) on placement
+# estimates, to allow for routing and extraction, and then, while the routed
+# and extracted bank misses, sized again with the second margin and rerouted,
+# at most ECO_ROUTED_ROUNDS times (flow/ccc_bank/eco_cond_update.tcl)
 export ECO_GATE_SETUP_MARGIN = 100
+export ECO_GATE_ROUTED_MARGIN = 15
+export ECO_ROUTED_ROUNDS = 2

@@ -146,6 +146,92 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Two parts of the patch are one op-code bit on an early input of one base gate, so that input moves and no gate
+# is added after the base logic. Added there, each cost a late path 40 to 130 ps (run 68: -20.8 ps from c_line
+# into the columns' write data, -34.2 ps from u_replay into u_tags). Both gates are found by their function and
+# checked, and sign-off's equivalence check proves the result against the patched RTL.
+#
+# An input pin of a cell moves from one net to another that the cell already reads
+set rewired {}
+proc rewire { inst pin net } {
+  global rewired
+  set iterm [$inst findITerm $pin]
+  utl::info FLW 970 "[$inst getName]/$pin moves from [[$iterm getNet] getName] to [$net getName]"
+  $iterm disconnect
+  $iterm connect $net
+  lappend rewired $inst
+}
+
+# Readers of a net, through the buffers that placement and repair added
+proc readers { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+      lappend pins {*}[readers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Write hit at C: the base ANDs op == write as op[33] & !op[34] (with !op[35] and !op[36] in the hit term), and
+# the patched RTL takes op == write or op == conditional update, which is op[33] & !op[35] & !op[36]. The gate
+# that drives the columns' write_field port reads op[34] straight from the register's QN, and that input moves to
+# its own op[33] net, so it ANDs op[33] twice.
+set write_hit [[root_net [reader_net {g_column[0].u_column} write_field]] getFirstOutput]
+if { $write_hit eq "NULL" || ![string match AND3* [[[$write_hit getInst] getMaster] getName]] } {
+  utl::error FLW 971 "the write hit is not driven by an AND3"
+}
+set write_hit [$write_hit getInst]
+set op34_n [flop_output "c_op\[34\]\$_DFF_P_"]
+set op33 [find_net "c_op\[33\]"]
+set pin34 ""
+set has33 0
+foreach iterm [$write_hit getITerms] {
+  if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  if { [root_net [$iterm getNet]] eq $op34_n } {
+    set pin34 [[$iterm getMTerm] getName]
+  } elseif { [$iterm getNet] eq $op33 } {
+    set has33 1
+  }
+}
+if { $pin34 eq "" || !$has33 } {
+  utl::error FLW 972 "the write hit [$write_hit getName] does not read !c_op\[34\] and c_op\[33\]"
+}
+rewire $write_hit $pin34 $op33
+
+# Reserved op at issue: the base rejects op[33] & (op[34] | state > 4) | op[35] | op[36], which for op code 3 is
+# every state, and the patched RTL rejects op code 3 only with state > 4. One OR3 reads op[34] from the input
+# queue's head together with state[3] (head_data[40]); its op[34] input moves to head_data[40].
+set head34 [find_net "head_data\[34\]"]
+set head40 [find_net "head_data\[40\]"]
+set reserved {}
+foreach iterm [readers $head34] {
+  set inst [$iterm getInst]
+  if { [string match OR3* [[$inst getMaster] getName]] } {
+    foreach other [$inst getITerms] {
+      if { [$other isInputSignal] && [$other getNet] eq $head40 } {
+        lappend reserved $iterm
+      }
+    }
+  }
+}
+if { [llength $reserved] != 1 } {
+  utl::error FLW 973 "[llength $reserved] OR3 gates read head_data\[34\] with head_data\[40\], not one"
+}
+set iterm [lindex $reserved 0]
+if { [$iterm getNet] ne $head34 } {
+  utl::error FLW 974 "the reserved-op gate reads head_data\[34\] through a buffer"
+}
+rewire [$iterm getInst] [[$iterm getMTerm] getName] $head40
+
 # Nets of the ECO module's ports
 #
 # Inputs read base nets. An output either takes over a base net, whose readers then move to it, or drives the
@@ -164,44 +250,25 @@ for { set column 0 } { $column < 4 } { incr column } {
       [flop_output "g_column\[$column\].u_column/write_fields_q\[$field\]\$_DFFE_PP_"]
   }
   dict set port_nets "write_enable_n\[$column\]" [flop_output "g_column\[$column\].u_column/write_enable_q\$_SDFF_PN0_"]
-  dict set port_nets "column_write_base\[$column\]" [root_net [find_net "column_write\[$column\]"]]
   for { set way 0 } { $way < 4 } { incr way } {
     set macro [$block findInst [db_name "g_column\[$column\].u_column/g_way\[$way\].u_sram/u_macro"]]
     dict set port_nets "macro_write_base\[[expr { 4 * $column + $way }]\]" [root_net [[$macro findITerm wen_in] getNet]]
   }
 }
 
-# op code [36:33] and kind [62:60] of the ops at C and M, and the column bits of the tile [5:4]
-foreach {port first} {m_op_n 33 c_op_n 33 m_kind_n 60 c_kind_n 60} {
-  set stage [string index $port 0]
+# op code [36:33] and kind [62:60] of the op at M
+foreach {port first} {m_op_n 33 m_kind_n 60} {
   set width [expr { $first == 33 ? 4 : 3 }]
   for { set bit 0 } { $bit < $width } { incr bit } {
-    dict set port_nets "$port\[$bit\]" [flop_output "${stage}_op\[[expr { $first + $bit }]\]\$_DFF_P_"]
+    dict set port_nets "$port\[$bit\]" [flop_output "m_op\[[expr { $first + $bit }]\]\$_DFF_P_"]
   }
 }
-dict set port_nets "c_column_n\[0\]" [flop_output "c_op\[4\]\$_DFF_P_"]
-dict set port_nets "c_column_n\[1\]" [flop_output "c_op\[5\]\$_DFF_P_"]
 dict set port_nets m_valid_n [flop_output "m_valid\$_SDFF_PN0_"]
-dict set port_nets c_valid_n [flop_output "c_valid\$_SDFF_PN0_"]
 dict set port_nets m_hit_n [flop_output "m_hit\$_DFF_P_"]
 dict set port_nets m_divert_n [flop_output "m_divert\$_DFF_P_"]
-dict set port_nets c_hit [root_net [find_net c_hit]]
-dict set port_nets c_divert [root_net [find_net c_divert]]
-
-# head of the input queue: op [36:33], state [40:37]
-for { set bit 0 } { $bit < 4 } { incr bit } {
-  dict set port_nets "head_op\[$bit\]" [find_net "head_data\[[expr { 33 + $bit }]\]"]
-  dict set port_nets "head_state\[$bit\]" [find_net "head_data\[[expr { 37 + $bit }]\]"]
-}
-for { set bit 0 } { $bit < 3 } { incr bit } {
-  dict set port_nets "i_kind_base\[$bit\]" [root_net [find_net "i_op\[[expr { 60 + $bit }]\]"]]
-}
 
 dict set port_nets insert_base [reader_net u_update insert]
 dict set port_nets set_dirty_base [reader_net u_state update_set_dirty]
-dict set port_nets write_field_base [reader_net {g_column[0].u_column} write_field]
-dict set port_nets read_load_base [reader_net {g_column[0].u_column} read_load]
-dict set port_nets writes_base [root_net [find_net c_writes]]
 
 # Outputs, the base nets that they take over, and the module whose readers move. Synthesis shares a port's net
 # with other logic (the insert term also feeds the top's dirty term), and such readers keep the base value, since
@@ -209,16 +276,9 @@ dict set port_nets writes_base [root_net [find_net c_writes]]
 set takeovers {
   insert insert_base u_update
   set_dirty set_dirty_base u_state
-  write_field write_field_base g_column
-  writes writes_base {}
-  read_load read_load_base {}
-  i_kind_0 {i_kind_base[0]} {}
 }
 for { set bit 0 } { $bit < 16 } { incr bit } {
   lappend takeovers "macro_write\[$bit\]" "macro_write_base\[$bit\]" {}
-}
-for { set bit 0 } { $bit < 4 } { incr bit } {
-  lappend takeovers "column_write\[$bit\]" "column_write_base\[$bit\]" {}
 }
 
 # A reader inside the module, or a buffer that feeds only such readers
@@ -354,6 +414,17 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
   }
 }
+# An isolation buffer starts at the register that drives it, so that the register sees one short wire more. At the
+# mean of its loads (run 69) it sat 25 um away, and the forward select's wire missed by 38 ps.
+foreach cell $created {
+  if { [string match eco_cond_updateuiso* [$cell getName]] } {
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      utl::error FLW 969 "isolation buffer [$cell getName] has no driver"
+    }
+    dict set places $cell [[$driver getInst] getLocation]
+  }
+}
 foreach cell $created {
   if { ![dict exists $places $cell] } {
     utl::error FLW 990 "no start place for [$cell getName]"
@@ -452,9 +523,18 @@ dict for {name entry} $before {
   }
 }
 incr changed $removed
+# A base cell whose input moved to another net counts as changed, unless it moved or was resized as well
+set rewired_only 0
+foreach inst $rewired {
+  lassign [dict get $before [$inst getName]] location master
+  if { $location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] } {
+    incr rewired_only
+  }
+}
+incr changed $rewired_only
 set bound [expr { int(0.02 * ($counted - $added + $removed)) }]
-line "cells added $added, moved $moved, resized $resized, removed $removed ($changed base cells changed),\
-  of [expr { $counted - $added + $removed }] base cells and macros, bound $bound"
+line "cells added $added, moved $moved, resized $resized, removed $removed, rewired [llength $rewired]\
+  ($changed base cells changed), of [expr { $counted - $added + $removed }] base cells and macros, bound $bound"
 
 # Written before the bound is judged, so that a failing ECO can be inspected
 write_db $eco_results/5_eco_place.odb
@@ -559,44 +639,104 @@ global_route -end_incremental
 
 # A pin that the router finds without an access point loses its net's wire too, and the router starts again,
 # at most three times (as in the TLB's ECO stage)
-set attempts 0
-while { 1 } {
-  incr attempts
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    break
+proc route_eco { } {
+  global block eco_reports
+  set attempts 0
+  while { 1 } {
+    incr attempts
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+      utl::error FLW 996 "detailed routing failed on attempt $attempts: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+      utl::error FLW 997 "no wire to remove for pin $pin"
+    }
+    utl::warn FLW 998 "rerouting net [[$iterm getNet] getName] for pin $pin"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
   }
-  if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
-    utl::error FLW 996 "detailed routing failed on attempt $attempts: $message"
+  set violations [drt::detailed_route_num_drvs]
+  if { $violations != 0 } {
+    utl::error FLW 992 "detailed routing ended with $violations violations"
   }
-  set iterm [$block findITerm $pin]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
-    utl::error FLW 997 "no wire to remove for pin $pin"
+  if { ![design_is_routed] } {
+    utl::error FLW 993 "nets are left unrouted"
   }
-  utl::warn FLW 998 "rerouting net [[$iterm getNet] getName] for pin $pin"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
+  set antennas [check_antennas -report_file $eco_reports/eco_antennas.log]
+  if { $antennas != 0 } {
+    utl::error FLW 994 "$antennas nets break the antenna rules"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-set violations [drt::detailed_route_num_drvs]
-if { $violations != 0 } {
-  utl::error FLW 992 "detailed routing ended with $violations violations"
-}
-if { ![design_is_routed] } {
-  utl::error FLW 993 "nets are left unrouted"
-}
-set antennas [check_antennas -report_file $eco_reports/eco_antennas.log]
-if { $antennas != 0 } {
-  utl::error FLW 994 "$antennas nets break the antenna rules"
-}
+route_eco
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Timing on extracted parasitics, as the final report reads it. On this bank the placement estimate read 66 to
+# 84 ps better than extraction on the forward-select path (run 68), so the gates sized on estimates are sized
+# again on the routed, extracted database, with every base cell held, and their nets routed again.
+define_process_corner -ext_model_index 0 X
+proc extract { } {
+  global eco_results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file delete $::env(DESIGN_NAME).totCap
+  # The timer reads extracted parasitics only from SPEF (in run 69 it kept the placement estimates)
+  write_spef $eco_results/6_eco_extracted.spef
+  read_spef $eco_results/6_eco_extracted.spef
+}
+extract
+report_paths "ECO, routed" extracted
 
-estimate_parasitics -global_routing
-report_paths "ECO, routed" global-route
+set rounds 0
+while { [sta::worst_slack -corner slow -max] < 0 && $rounds < $::env(ECO_ROUTED_ROUNDS) } {
+  incr rounds
+  remove_fillers
+  global_route -start_incremental
+  set snapshot {}
+  foreach cell $created {
+    dict set snapshot [$cell getName] [cell_state $cell]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $created $inst] < 0 && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -setup -setup_margin $::env(ECO_GATE_ROUTED_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  legalize
+  set touched {}
+  foreach cell $created {
+    if { [dict get $snapshot [$cell getName]] ne [cell_state $cell] } {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  line "routed round $rounds: [dict size $touched] nets of resized or moved ECO cells rerouted"
+  dict for {name net} $touched {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_eco
+  extract
+  report_paths "ECO, routed round $rounds" extracted
+}
 close $report
 
 write_db $eco_results/6_1_fill.odb

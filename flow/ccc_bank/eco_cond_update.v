@@ -1,6 +1,16 @@
 // Gates of the conditional-update ECO, between nets of the routed base bank.
 // Register outputs come in as the scan flops' QN, and each *_base input is the net that the matching output
 // takes over. This module is mapped on its own and placed into the base database by eco_cond_update.tcl.
+//
+// The write hit at C and the reserved-op test at issue are not in this module: in the base netlist each differs
+// from the patched RTL by one op-code bit on an early input, and eco_cond_update.tcl moves that input of the
+// one gate instead of adding gates after the base logic (runs/bank_eco_stage.rst, run 69).
+
+// Isolation buffer, kept as placed so that the forward selects and the hit register each see one more load
+(* blackbox *)
+module BUFx2_ASAP7_75t_SL (input A, output Y);
+endmodule
+
 module ccc_bank_cond_update (
   // M stage
   input  logic [255:0] recent_n,
@@ -16,41 +26,18 @@ module ccc_bank_cond_update (
   input  logic         m_hit_n,
   input  logic         m_divert_n,
 
-  // C stage
-  input  logic [3:0]   c_op_n,
-  input  logic [2:0]   c_kind_n,
-  input  logic [1:0]   c_column_n,
-  input  logic         c_valid_n,
-  input  logic         c_hit,
-  input  logic         c_divert,
-
-  // issue
-  input  logic [3:0]   head_op,
-  input  logic [3:0]   head_state,
-  input  logic [2:0]   i_kind_base,
-
   // nets taken over
   input  logic         insert_base,
   input  logic         set_dirty_base,
   input  logic [15:0]  macro_write_base,
-  input  logic         write_field_base,
-  input  logic         writes_base,
-  input  logic [3:0]   column_write_base,
-  input  logic         read_load_base,
 
   output logic         insert,
   output logic         set_dirty,
   output logic [15:0]  macro_write,
-  output logic         kept_flag,
-  output logic         write_field,
-  output logic         writes,
-  output logic [3:0]   column_write,
-  output logic         read_load,
-  output logic         i_kind_0
+  output logic         kept_flag
 );
 
   localparam logic [3:0] OP_COND_UPDATE     = 4'd3;
-  localparam logic [3:0] STATE_UNCOMPRESSED = 4'd4;
 
   logic [63:0] recent_clear;
   logic [63:0] older_clear;
@@ -63,12 +50,19 @@ module ccc_bank_cond_update (
   logic        m_hit_done;
   logic        m_is_cond;
   logic        cond_store;
-  logic        c_cond_hit;
-  logic        unreserved;
+  logic        forward_recent_b;
+  logic        forward_older_b;
+  logic        m_hit_b;
+
+  // The base reads each forward select with the line mux's first inverter and the hit register with one buffer;
+  // the ECO's loads come after one buffer each. Read straight from QN, they slowed the select by 62 ps (run 68).
+  BUFx2_ASAP7_75t_SL u_iso_forward_recent (.A(forward_recent_n), .Y(forward_recent_b));
+  BUFx2_ASAP7_75t_SL u_iso_forward_older  (.A(forward_older_n),  .Y(forward_older_b));
+  BUFx2_ASAP7_75t_SL u_iso_hit            (.A(m_hit_n),          .Y(m_hit_b));
 
   // Kept test in M
   assign m_is_cond  = ~m_op_n == OP_COND_UPDATE;
-  assign m_hit_done = !m_valid_n && (m_kind_n == 3'b111) && m_divert_n && !m_hit_n;
+  assign m_hit_done = !m_valid_n && (m_kind_n == 3'b111) && m_divert_n && !m_hit_b;
 
   // The test runs on each forwarding source's registers and the forward select picks the result. Testing the
   // forwarded line instead puts the select's fan-out to 256 bits ahead of the test.
@@ -83,7 +77,7 @@ module ccc_bank_cond_update (
       older_kept[k]  = |(older_clear[16*k +: 16] & ~write_fields_n[16*k +: 16]);
       lookup_kept[k] = |(lookup_clear[16*k +: 16] & ~write_fields_n[16*k +: 16]);
       column_kept[k] = m_is_cond && !write_enable_n[k]
-                    && (!forward_recent_n ? recent_kept[k] : (!forward_older_n ? older_kept[k] : lookup_kept[k]));
+                    && (!forward_recent_b ? recent_kept[k] : (!forward_older_b ? older_kept[k] : lookup_kept[k]));
     end
   end
 
@@ -99,23 +93,5 @@ module ccc_bank_cond_update (
       for (int w = 0; w < 4; w++)
         macro_write[4*k + w] = macro_write_base[4*k + w] && !column_kept[k];
   end
-
-  // Write hit in C
-  assign c_cond_hit = !c_valid_n && (c_kind_n == 3'b111) && c_hit && !c_divert && (~c_op_n == OP_COND_UPDATE);
-
-  assign write_field = write_field_base || c_cond_hit;
-  assign writes      = writes_base || c_cond_hit;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      column_write[k] = column_write_base[k] || (c_cond_hit && (~c_column_n == 2'(k)));
-  end
-
-  // Op code 3 with a legal state is no longer rejected at issue. A rejected op is always a new request, so the
-  // head of the input queue is the op being issued.
-  assign unreserved = (i_kind_base == 3'b001) && (head_op == OP_COND_UPDATE) && (head_state <= STATE_UNCOMPRESSED);
-
-  assign i_kind_0  = i_kind_base[0] && !unreserved;
-  assign read_load = read_load_base || unreserved;
 
 endmodule

@@ -7,8 +7,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # timing view per corner
 SRAMS =
 PARTITIONS = ccc_bank ccc_tlb
-# The TLB's views come from its ECO stage
-partition_variant = $(if $(filter ccc_tlb,$(1)),eco,base)
+# The TLB's views come from its ECO stage. In the ECO revision (the rev_eco
+# variant, make eco-rev-ccc_top) the bank's come from its ECO stage too.
+partition_variant = $(if $(filter ccc_tlb,$(1)),eco,$(if $(filter rev_eco,$(FLOW_VARIANT)),rev_eco,base))
 partition_view = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(call partition_variant,$(1))/$(1)$(2)
 
 # Without the partitions' views (PARTITION_VIEWS=none) the top's own logic is
@@ -105,3 +106,10 @@ export MMU_EDGE_CLEARANCE = 0.2
 # against the partitions' final views to 15 ps on both
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 15
+
+# Flat-timing ECO (make eco-flat-ccc_top): hold misses get BUFx2 delay buffers
+# until the view-based hold slack has grown by the miss and this margin (ps),
+# and setup at the repaired pin must keep the floor (ps)
+export ECO_FLAT_HOLD_MARGIN = 5
+export ECO_FLAT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_FLAT_SETUP_FLOOR = 10
