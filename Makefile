@@ -23,7 +23,7 @@ endef
 all:
 	$(MAKE) synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank route-ccc_bank final-ccc_bank abstract-ccc_bank
 	$(MAKE) synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb route-ccc_tlb final-ccc_tlb eco-ccc_tlb abstract-ccc_tlb
-	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top final-ccc_top eco-ccc_top eco-flat-ccc_top
+	$(MAKE) synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top final-ccc_top eco-ccc_top
 
 synth-%:
 	rm -f $(call result_dir,$*)/1_*
@@ -153,9 +153,9 @@ endif
 
 # Top ECO of the ECO revision: the arbiter's new terms, mapped alone and placed into the routed base top.
 # ECO_START names the base database that the stage starts from, in the base top's delivered variant
-# ECO_START_VARIANT (its flat-timing ECO, make eco-flat-ccc_top).
+# ECO_START_VARIANT (its ECO stage, make eco-ccc_top).
 ECO_START ?= 6_final
-ECO_START_VARIANT ?= flat
+ECO_START_VARIANT ?= eco
 rev_eco_top_results = $(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/rev_eco
 rev_eco_top_verilog = $(addprefix $(CURDIR)/$(REV_ECO_DIR)/rtl/,common/ccc_pkg.sv \
                         $(filter-out common/ccc_pkg.sv,$(sort $(patsubst rtl/%,%,$(wildcard rtl/common/*.sv)))) \
@@ -202,9 +202,10 @@ ABSTRACT_STAGE ?= 6_final
 # The TLB is delivered from its ECO stage, which splits clock leaves and
 # repairs slew on the extracted database, so its views come from there.
 DELIVERED_VARIANT_ccc_tlb = eco
-# The top is delivered from its flat-timing ECO (make eco-flat-ccc_top), which
-# follows its ECO stage (make eco-ccc_top)
-DELIVERED_VARIANT_ccc_top = flat
+# The top is delivered from its ECO stage (make eco-ccc_top). Its flat-timing
+# ECO (make eco-flat-ccc_top, the flat variant) did not yet route clean
+# (runs/flat_fix.rst), so it is not in the build.
+DELIVERED_VARIANT_ccc_top = eco
 delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
 abstract-%:
 	@test -f $(BUILD_ROOT)/$*/results/asap7/$*/$(call delivered,$*)/$(ABSTRACT_STAGE).odb || { echo "no $(ABSTRACT_STAGE).odb in the $(call delivered,$*) variant of $*"; exit 1; }

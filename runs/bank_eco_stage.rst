@@ -301,3 +301,66 @@ the 12 left), timing the stage on extracted parasitics after the route rather th
 of margin in the base bank on the replay and column write-data paths that the ECO joins (review rows S4 and W3).
 The last needs a base re-route and a top rebuild, which did not fit in this session, so no further ECO run was
 made.
+
+Early inputs, isolation buffers and extracted timing (runs 69, 70 and 72)
+-----------------------------------------------------------------------
+
+Run 68's three classes of misses were read against the base netlist (``1_2_yosys.v`` and the routed database of
+run 64, with its SPEF), and the stage was changed at each cause.
+
+- **Write hit at C** (-20.8 ps from ``c_line[0]``). The base computes the write hit as ``AND3(!c_op[34],
+  c_op[33], AND5(c_valid, kind, c_hit, !c_divert, ...))`` (cells ``_2279_`` and ``_2278_``), and the columns'
+  ``write_field``, ``column_write`` and ``c_writes`` all come from it. The patched RTL takes op codes 1 and 3, which
+  is the same AND without the ``!c_op[34]`` term. The ECO no longer ORs a new hit term after ``column_write`` (the
+  gate ``eco_cond_update598`` of run 68); it moves the AND3's ``!c_op[34]`` input to its own ``c_op[33]`` net. No
+  gate is added, and the late ``c_hit`` path keeps its base delay.
+- **Reserved op at issue** (-34.2 ps from ``u_replay/ready[10]``). The base rejects ``op[33] & (op[34] | state >
+  4) | op[35] | op[36]`` from the input queue's head (``_1375_``, an OR3 of ``head_data[40]``, ``head_data[34]``
+  and the state test, then ``_1377_``). The patched RTL rejects op code 3 only with a state above 4, which is the
+  same term without ``op[34]``. The ECO moves the OR3's ``head_data[34]`` input to ``head_data[40]``. Run 68 had
+  instead gated the issue kind and the read load after the issue select, three gates on a late path.
+- **Forward selects** (-62.9 ps). The ECO's loads on ``m_forward_recent``, ``m_forward_older`` and ``m_hit`` now
+  come after one BUFx2 each, instantiated in ``flow/ccc_bank/eco_cond_update.v``.
+
+Both moved inputs are found by function in the database (the gate that drives the columns' ``write_field`` port
+must be an AND3 reading ``!c_op[34]`` from the register and ``c_op[33]``; exactly one OR3 must read
+``head_data[34]`` together with ``head_data[40]``), or the stage stops. Each counts as a changed base cell. The ECO
+module lost its C-stage and issue ports and maps to 371 cells, three of them the buffers (397 in run 68).
+
+The stage now also extracts the routed database (OpenRCX with the platform's rules, written to SPEF and read back)
+and reports timing on it. On the base bank this reads +0.22 ps, as sign-off does (+0.2 ps). While the extracted
+ECO misses, it sizes the ECO's gates again with a 15 ps margin, then, in a second round, any cell with a 2 ps
+margin, counted against the bound, and reroutes the nets of the changed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added / base cells changed (bound 496)
+     - Setup at SS
+   * - 68
+     - as run 63
+     - 397 / 87
+     - -62.9 ps (flow's final report)
+   * - 69
+     - early inputs and isolation buffers
+     - 373 / 20 (4 moved, 18 resized, 2 inputs moved)
+     - -38.0 ps (flow's final report), 23 endpoints, all from ``m_forward_recent``
+   * - 70
+     - isolation buffers start at their registers
+     - 373 / 20
+     - -0.7 ps extracted in the stage, 1 endpoint; the sizing round stopped with EST-0104 and no database was
+       written
+   * - 72
+     - sizing round reads the extracted parasitics after a placement estimate
+     - see below
+     - see below
+
+In run 69 the isolation buffer of ``m_forward_recent`` started at the mean place of its loads and was legalized
+25 um from the register: the register's ``QN`` then drove 8.0 fF (3.3 fF in the base) and took 101.7 ps (78.4 ps),
+and its 23 paths missed by up to 38.0 ps. The buffers now start at their registers' places. In run 70 the stage's
+own extracted timing read -0.7 ps on one endpoint, and its sizing round stopped at once, since a placement estimate
+must come before the extracted parasitics once the incremental global route has started (tried on the base bank:
+the other order fails with EST-0104, this one runs). The stage also writes its first routed database
+(``6_1_fill_first_route.odb``) before the rounds.

@@ -29,3 +29,19 @@ ccc_tlb,setup_slack_ns,0.05056
 ccc_tlb,synth_cells,18550
 ccc_tlb,timed_endpoints,15440
 ccc_tlb,wire_length_um,179540
+ccc_top,bench_cycles,11625
+ccc_top,bench_hit_latency_cycles,10
+ccc_top,bench_lookups_per_bank_cycle,1
+ccc_top,cell_area_um2,8946.1
+ccc_top,core_area_um2,87500.5
+ccc_top,die_area_um2,88235.8
+ccc_top,excepted_endpoints,340
+ccc_top,exceptions,14
+ccc_top,hold_slack_ns,0.004537
+ccc_top,max_delays_ns,0.941
+ccc_top,period_ns,0.941
+ccc_top,power_mw,144.274
+ccc_top,setup_slack_ns,0.007584
+ccc_top,synth_cells,51558
+ccc_top,timed_endpoints,46630
+ccc_top,wire_length_um,573920

@@ -265,7 +265,7 @@ foreach {check min_max} {setup max hold min} {
         lappend cells $name
       }
     }
-    puts $fixes [join [list $check [format %.1f $slack] [get_full_name [get_property $path endpoint]] {*}$cells] "\t"]
+    puts $fixes [join [list $check [format %.2f $slack] [get_full_name [get_property $path endpoint]] {*}$cells] "\t"]
     incr listed
   }
   set counted [lindex [dict get $figures $check] 2]

@@ -122,7 +122,7 @@ $(STAMPS)/ccc_top.route: $(STAMPS)/ccc_bank.cts $(STAMPS)/ccc_tlb.cts
 	touch $@
 
 $(STAMPS)/ccc_top.final: $(STAMPS)/ccc_top.route $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
-	$(MAKE) -j1 final-ccc_top eco-ccc_top eco-flat-ccc_top NUM_CORES=$(TOP_CORES)
+	$(MAKE) -j1 final-ccc_top eco-ccc_top NUM_CORES=$(TOP_CORES)
 	touch $@
 
 # Each check runs even when one before it failed, and the failures are listed at the end. The top's run follows the

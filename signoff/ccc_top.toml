@@ -4,20 +4,20 @@ patience = 4
 # The partitions' views: "placed" reads the flow's abstracts, "rtl" only their RTL, for an early run before
 # any partition is placed. The design's revision: "eco" reads the RTL with the patches of eco/ (make rev-eco)
 # and the database of make eco-rev-ccc_top, and is run with the ECO bank: -D rev=eco -D bank_variant=rev_eco
-# -D bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco (the folder of the ECO bank's
+# -D bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json (the report of the ECO bank's
 # passing run, which the levels check reads). Each revision's include names its files, under the build folder
 # "root" and from the database of "stage". The ECO's frozen items compare with the base database "eco_start".
-# The base top is delivered from the flow's "variant": "flat" is its flat-timing ECO (make eco-flat-ccc_top: the
-# misses that only flat timing across the partitions shows, from the committed fix list), "eco" the ECO stage on
-# the routed database before it (make eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted,
-# clock leaves split, slew, setup and hold repaired), "base" the routed database before that.
+# The base top is delivered from the flow's "variant": "eco" is its ECO stage on the routed database (make
+# eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted, clock leaves split, slew, setup and
+# hold repaired), "base" the routed database before it. "flat" is the flat-timing ECO on "eco" (make
+# eco-flat-ccc_top), which did not yet route clean and is not delivered (runs/flat_fix.rst).
 [vars]
-variant = "flat"
+variant = "eco"
 views = "placed"
 rev = "base"
 bank_variant = "base"
 bank_rtl = "rtl/bank"
-bank_report = "build/signoff/ccc_bank"
+bank_report = "build/signoff/ccc_bank/report.json"
 root = "build"
 stage = "6_final"
 eco_start = "6_final"

@@ -21,9 +21,12 @@ export PLACE_DENSITY = 0.62
 export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_names.tcl
 
 # ECO a: the new gates are sized with this setup margin (ps) on placement
-# estimates, to allow for routing and extraction, and then, while the routed
-# and extracted bank misses, sized again with the second margin and rerouted,
-# at most ECO_ROUTED_ROUNDS times (flow/ccc_bank/eco_cond_update.tcl)
+# estimates, to allow for routing and extraction. While the routed and
+# extracted bank misses, at most ECO_ROUTED_ROUNDS times, the new gates are
+# sized again with the second margin, and in later rounds every cell with the
+# third, counted against the 2% bound, and rerouted
+# (flow/ccc_bank/eco_cond_update.tcl)
 export ECO_GATE_SETUP_MARGIN = 100
 export ECO_GATE_ROUTED_MARGIN = 15
+export ECO_BASE_ROUTED_MARGIN = 2
 export ECO_ROUTED_ROUNDS = 2

@@ -117,6 +117,11 @@ proc report_paths { stage parasitics } {
   global line_registers macro_writes update_flops dirty_flops
   line "$stage, setup at SS with $parasitics parasitics"
   line "  bank WNS: [format %.1f [sta::worst_slack -corner slow -max]] ps, TNS [format %.1f [sta::total_negative_slack -corner slow -max]] ps"
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] } {
+    set path [lindex $paths 0]
+    line "  worst path: [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
   line "  write enables: [worst -to $macro_writes]"
   line "  series path, line registers to write enables: [worst -from $line_registers -to $macro_writes]"
   line "  M loop into recent_q: [worst -to $update_flops]"
@@ -487,59 +492,67 @@ estimate_parasitics -placement
 report_paths "ECO, new gates sized" placement
 
 # Counts against the 2% of the bank's cells and macros, taps and fill aside
-set added 0
-set moved 0
-set resized 0
-set changed 0
-set counted 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if { [string match TAPCELL* $master_name] || [string match FILL* $master_name] || [string match DECAP* $master_name] } {
-    continue
+proc count_changes { } {
+  global block before rewired added changed bound
+  set added 0
+  set moved 0
+  set resized 0
+  set changed 0
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if { [string match TAPCELL* $master_name] || [string match FILL* $master_name] || [string match DECAP* $master_name] } {
+      continue
+    }
+    incr counted
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      incr added
+      continue
+    }
+    lassign [dict get $before $name] location master
+    if { $location ne [$inst getLocation] } {
+      incr moved
+    }
+    if { $master ne $master_name } {
+      incr resized
+    }
+    if { $location ne [$inst getLocation] || $master ne $master_name } {
+      incr changed
+    }
   }
-  incr counted
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    incr added
-    continue
+  set removed 0
+  dict for {name entry} $before {
+    set master_name [lindex $entry 1]
+    if { [$block findInst $name] eq "NULL" && ![string match TAPCELL* $master_name] && ![string match FILL* $master_name]
+         && ![string match DECAP* $master_name] } {
+      incr removed
+    }
   }
-  lassign [dict get $before $name] location master
-  if { $location ne [$inst getLocation] } {
-    incr moved
+  incr changed $removed
+  # A base cell whose input moved to another net counts as changed, unless it moved or was resized as well
+  set rewired_only 0
+  foreach inst $rewired {
+    lassign [dict get $before [$inst getName]] location master
+    if { $location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] } {
+      incr rewired_only
+    }
   }
-  if { $master ne $master_name } {
-    incr resized
+  incr changed $rewired_only
+  set bound [expr { int(0.02 * ($counted - $added + $removed)) }]
+  line "cells added $added, moved $moved, resized $resized, removed $removed, rewired [llength $rewired]\
+    ($changed base cells changed), of [expr { $counted - $added + $removed }] base cells and macros, bound $bound"
+  if { $added + $changed > $bound } {
+    return 0
   }
-  if { $location ne [$inst getLocation] || $master ne $master_name } {
-    incr changed
-  }
+  return 1
 }
-set removed 0
-dict for {name entry} $before {
-  set master_name [lindex $entry 1]
-  if { [$block findInst $name] eq "NULL" && ![string match TAPCELL* $master_name] && ![string match FILL* $master_name]
-       && ![string match DECAP* $master_name] } {
-    incr removed
-  }
-}
-incr changed $removed
-# A base cell whose input moved to another net counts as changed, unless it moved or was resized as well
-set rewired_only 0
-foreach inst $rewired {
-  lassign [dict get $before [$inst getName]] location master
-  if { $location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] } {
-    incr rewired_only
-  }
-}
-incr changed $rewired_only
-set bound [expr { int(0.02 * ($counted - $added + $removed)) }]
-line "cells added $added, moved $moved, resized $resized, removed $removed, rewired [llength $rewired]\
-  ($changed base cells changed), of [expr { $counted - $added + $removed }] base cells and macros, bound $bound"
+set within [count_changes]
 
 # Written before the bound is judged, so that a failing ECO can be inspected
 write_db $eco_results/5_eco_place.odb
 write_verilog $eco_results/5_eco_place.v
-if { $added + $changed > $bound } {
+if { !$within } {
   utl::error FLW 991 "the ECO adds or changes [expr { $added + $changed }] cells, over $bound"
 }
 
@@ -692,6 +705,7 @@ proc extract { } {
 }
 extract
 report_paths "ECO, routed" extracted
+write_db $eco_results/6_1_fill_first_route.odb
 
 set rounds 0
 while { [sta::worst_slack -corner slow -max] < 0 && $rounds < $::env(ECO_ROUTED_ROUNDS) } {
@@ -699,25 +713,38 @@ while { [sta::worst_slack -corner slow -max] < 0 && $rounds < $::env(ECO_ROUTED_
   remove_fillers
   global_route -start_incremental
   set snapshot {}
-  foreach cell $created {
-    dict set snapshot [$cell getName] [cell_state $cell]
-  }
-  set held {}
   foreach inst [$block getInsts] {
-    if { [lsearch -exact $created $inst] < 0 && ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
+    dict set snapshot [$inst getName] [cell_state $inst]
   }
-  repair_timing -setup -setup_margin $::env(ECO_GATE_ROUTED_MARGIN) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap
+  # The repair reads the extracted parasitics; placement estimates first, or it stops with EST-0104 once the
+  # incremental global route has started (seen in run 70)
+  estimate_parasitics -placement
+  read_spef $eco_results/6_eco_extracted.spef
+  # The first round sizes the ECO's gates alone. A later round may size base cells too, with a small margin, since
+  # a miss left after the first is on a base path that the ECO loads, and those changes count against the bound.
+  set held {}
+  if { $rounds == 1 } {
+    set margin $::env(ECO_GATE_ROUTED_MARGIN)
+    foreach inst [$block getInsts] {
+      if { [lsearch -exact $created $inst] < 0 && ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  } else {
+    set margin $::env(ECO_BASE_ROUTED_MARGIN)
+  }
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   foreach inst $held {
     $inst setDoNotTouch 0
   }
   legalize
+  if { ![count_changes] } {
+    utl::error FLW 968 "after routed round $rounds the ECO adds or changes [expr { $added + $changed }] cells, over $bound"
+  }
   set touched {}
-  foreach cell $created {
-    if { [dict get $snapshot [$cell getName]] ne [cell_state $cell] } {
+  foreach cell [$block getInsts] {
+    if { [dict exists $snapshot [$cell getName]] && [dict get $snapshot [$cell getName]] ne [cell_state $cell] } {
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
         if { $net ne "NULL" && ![$net isSpecial] } {
@@ -726,7 +753,7 @@ while { [sta::worst_slack -corner slow -max] < 0 && $rounds < $::env(ECO_ROUTED_
       }
     }
   }
-  line "routed round $rounds: [dict size $touched] nets of resized or moved ECO cells rerouted"
+  line "routed round $rounds: [dict size $touched] nets of resized or moved cells rerouted"
   dict for {name net} $touched {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]

@@ -67,7 +67,7 @@ foreach path $::env(FLAT_FIXES) {
       utl::error FLW 942 "unread line in $path: $text"
     }
     lassign $fields check slack endpoint
-    if { ![string is double -strict $slack] || $slack >= 0 } {
+    if { ![string is double -strict $slack] || $slack > 0 } {
       utl::error FLW 943 "unread slack in $path: $text"
     }
     if { $check eq "setup" } {
@@ -105,9 +105,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# The start database's extracted parasitics, as the top's ECO stage reads them. Placement estimates stop the buffer
+# insertion below with EST-0104 once the incremental global route has started.
+read_spef $::env(RESULTS_DIR)/$start.spef
 remove_fillers
+# The global router's layers of the route stage (grt_layers.tcl without its cell moves): M2 to M8, with M8 at no
+# capacity and no derating below it
+set_routing_layers -signal M2-M8
+set_global_routing_layer_adjustment M8 1.0
+set_global_routing_layer_adjustment M2-M7 0.0
 global_route -start_incremental
-estimate_parasitics -placement
 
 # Setup: the fastest threshold voltage of each cell's footprint. Cells of the clock network stay as they are.
 set swapped 0
@@ -169,7 +176,6 @@ dict for {endpoint slack} $hold_pins {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_flat_hold_$index -net_name eco_flat_hold_net_$index
     lappend added eco_flat_hold_$index
-    estimate_parasitics -placement
     set gained [expr { [get_property $pin slack_min] - $start_slack }]
   }
   set setup [get_property $pin slack_max]
@@ -243,7 +249,10 @@ set split 0
 dict for {iname inst} $touched_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL" } {
+    # Clock nets keep their wires: most of the 447 faults that run 71's router left after 64 passes were spacing
+    # between clock nets, which carry a non-default rule, and the rails
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $dirty [$net getName]]
+         || [$net getWire] eq "NULL" } {
       continue
     }
     set boxes {}
@@ -280,7 +289,10 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental
 
-# A pin that still has no access point loses its net's wire too, and the router starts again, at most three times
+# A pin that still has no access point loses its net's wire too, and the router starts again, at most three times.
+# The detailed router keeps to the top's signal layers, M2 to M7, as in the route stage (drt_layers.tcl). Run 71,
+# without it, ended with 447 faults, 52 of them M1 spacing against the rails; whether it routed on M1 was not read.
+source $::env(LEVEL_DIR)/drt_layers.tcl
 set attempts 0
 while { 1 } {
   incr attempts

@@ -1,0 +1,85 @@
+Top: flat-timing ECO (run 71)
+=============================
+
+What flat timing showed on run 67
+---------------------------------
+
+Run 67's top (its ECO stage, delivered as the ``eco`` variant) passed every item of its sign-off run except
+``record``, which failed only because the pending row for the first passing run was still listed: setup +7.6 ps at
+SS and hold +4.5 ps at FF, both modes, on the partitions' Liberty views. ``make flat-timing`` on the same layout,
+with the bank of run 64 and the TLB of run 65 read as their own netlists and parasitics, missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS, functional
+     - -10.9 (29 endpoints)
+     - -1.2 (1 endpoint)
+   * - SS, shift
+     - +752.1
+     - -1.2 (1 endpoint)
+   * - FF, functional
+     - +211.5
+     - -12.4 (10 endpoints)
+   * - FF, shift
+     - +843.3
+     - -12.4 (10 endpoints)
+
+Every setup miss starts at ``u_core_reset_sync/sync_out`` and ends at a state flop of ``u_bank1``
+(``u_state/valid[16][3]`` worst). The top's part of the path is the synchroniser's flop (108.8 ps into 8.2 fF),
+``u_core_reset_sync/_3_`` (INVx13) and three placement buffers (``place7561``, ``place7560``, ``place7558``, 89.0,
+67.2 and 95.5 ps), all LVT. Every hold miss is a top register fed from a partition's output pin:
+``u_mmu_port/spare_data[11]`` from the TLB (-12.4 ps), nine bits of ``u_mem_engine/u_fill_queue/input_request``
+from the MSHRs of banks 1 and 3 (-3.3 to -0.2 ps) and two bits of the miss address units' ``xlate_rsp_data`` from
+the TLB (-3.2 and -0.1 ps).
+
+Why the top did not see them
+----------------------------
+
+The top is timed against each partition's Liberty view, written by ``write_timing_model`` on the routed partition,
+one corner a session. A view gives the partition's clock tree as one delay inside each arc, while flat timing
+applies the constraints' 5% early and late derates to that tree, about 12 ps each way on 250 ps. The view's
+clock-to-output at FF is therefore longer than flat timing's early launch, so hold at the top reads too good, and
+its setup arcs do not take the capture clock early, so setup reads too good. On ``spare_data[11]`` the top read
++15.4 ps of hold where flat timing reads -12.4 ps, a gap of 27.8 ps (the stage's report below); the TLB's view gives
+208.6 to 214.2 ps from clock to ``mmu_req_data[11]`` at FF over 1.4 to 5.8 fF, where flat timing reads 196.8 ps
+from the TLB's clock pin to the register's data pin. Run 67's ECO stage had repaired the top to 15 ps against the
+views for this reason, and the misses remained.
+
+The stage
+---------
+
+``make eco-flat-ccc_top`` (``flow/ccc_top/flat_fix.tcl``) starts from the ``eco`` variant's routed database and
+writes the ``flat`` variant, from which the top is now delivered. It reads the committed fix list
+``flow/ccc_top/flat_fixes.tsv``, which ``make flat-fixes`` writes from the ``fixes.tsv`` of each flat-timing
+session (``scripts/flat_timing.tcl`` lists every violating endpoint, with its slack and the top's cells on its data
+path, and fails when the count differs from its slack figures).
+
+- A setup miss takes the top's cells of its path to the SLVT cell of the same footprint. The swap keeps every pin
+  and wire, so nothing is rerouted.
+- A hold miss at a top register gets BUFx2 delay buffers ahead of its data pin, until the view-based hold slack at
+  FF has grown by the flat miss and 5 ps. Setup at the pin must keep 10 ps at SS.
+- A hold miss inside a partition stops the stage: it is not handled.
+
+Run 71 (8 threads) read 5 top cells on setup misses and 11 hold endpoints, moved the 5 cells to SLVT and added 12
+buffers (two at ``spare_data[11]``, whose view-based hold went from 15.4 to 43.4 ps; one at each of the others).
+The view-based setup at the buffered pins stays between 639.8 and 751.1 ps.
+
+The stage changed 83 nets' wires (24 of them kept nets cut on a gcell line over one of their pins), and the
+detailed router's first attempt stopped with DRT-1231 on a scan-enable pin of the return buffer, whose net then
+lost its wire too. The second attempt started from 1,463 faults, went to 1,047 and 1,036, and stayed at 447 from
+about its tenth pass to its 64th: 322 metal spacing faults (52 on M1, 255 on M2), 83 shorts, 31 end-of-line
+keep-outs and 3 cut-spacing faults, most of them between clock nets, which carry a non-default rule, and the VDD
+and VSS rails, and some on the rerouted TLB and bank output nets. The stage stopped there (FLW-955) after 58
+minutes of routing, and wrote ``5_flat_route-failed.odb``.
+
+The stage differed from the top's ECO stage of run 67, which routed clean, in two ways that can matter: its
+router ran with the database's layer settings rather than the route stage's, and clock nets near the touched cells
+could lose their wires under the rule for wires cut over a pin. The script now sets the route stage's global and
+detailed routing layers (M2 to M8 with M8 at no capacity for the global router, M2 to M7 for the detailed one)
+and keeps every clock net's wires. It has not been run again. Until it routes clean, the top stays delivered from
+its ``eco`` variant, ``make eco-flat-ccc_top`` is not part of ``make signoff-build``, and flat timing misses as
+above.
