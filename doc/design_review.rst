@@ -174,7 +174,10 @@ failure that fails any run.
        from scratch and timed at the clock tree with placement parasitics (run record "Bank ECO trial:
        conditional update on the base floorplan"). They are not the ECO on the routed base. With the first patch
        the series path kept 1.1 ps at SS. With the present one it keeps 137.9 ps at the worst macro and 203.2 ps
-       at the farthest, against the 40 ps required. The signoff run of the bank's ECO revision is planned
+       at the farthest, against the 40 ps required. On the routed base, the ECO of run 72 keeps 252.7 ps on the
+       series path and 223.4 ps into every write enable at SS on extracted parasitics (the stage's own report,
+       runs/bank_eco_stage.rst), and its sign-off run passes the slack check; that run fails on routing and LVS
+       for a cause in the stage's extraction (W3)
    * - W1
      - While a request waits for an MSHR, the bank sends every younger request that reaches C back into the
        replay queue behind it, whatever its line, to keep arrival order when a line is evicted twice while the
@@ -218,7 +221,15 @@ failure that fails any run.
        or changes 484 cells of the 496 allowed and misses setup at SS: -77.5 ps in sign-off (run 60) and -62.9 ps
        on the flow's final report once its own gates are sized (runs 63 and 68). Run 68 shows where it goes: the
        ECO's seven loads on each forward-select register's output add 62 ps to a base path, and the bank's
-       placement estimate reads 66 to 84 ps better than extraction. The margin in the base bank has not been made
+       placement estimate reads 66 to 84 ps better than extraction. The margin was then found without changing the
+       base bank (runs 69 to 72): the write-hit and reserved-op terms of the patch are each one op-code bit on an
+       early input of one base gate, so the ECO moves that input instead of adding gates after the base logic,
+       the forward-select and hit registers drive the ECO's gates through one buffer each, placed at the register,
+       and the stage times itself on extracted parasitics and sizes again. Run 72 adds 373 cells and changes 22
+       base cells of the 496 allowed, and keeps +2.1 ps at SS on extraction; in its sign-off run the slack check
+       passes (36 of 36 items). That run fails on routing and LVS, because the stage's own extraction had dropped
+       the router's patch wires from the database it wrote; the stage now extracts a copy in a process of its
+       own, and has not been run again
    * - W4
      - Three partition interfaces were not registered on the top's side: the write-back lanes through the west
        merge into the queue's tail logic, the responses through the return crossbar's arbiter, and the requests

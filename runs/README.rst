@@ -723,3 +723,57 @@ and fill.
      -
      - 484 added or changed of 496
      - bank_eco_stage.rst
+   * - 67 (sign-off)
+     - ``ccc_top`` sign-off of run 67's ECO stage (``signoff run signoff/ccc_top.toml``, 8 threads, 41 minutes, run
+       twice: the first failed only on the stale pending row of the first passing run)
+     - **SIGNOFF PASS**; flat timing on the same layouts misses (setup -10.9 ps at SS, hold -12.4 ps at FF)
+     - +7.6 (sign-off)
+     -
+     - +4.5 (sign-off, FF)
+     -
+     - 8,946
+     - 51,558 at synthesis
+     - flat_fix.rst
+   * - 69
+     - ``ccc_bank`` ECO revision: write-hit and reserved-op inputs moved on base gates, isolation buffers (4
+       threads)
+     - routed, no violation; 373 added, 20 base cells changed, of 496
+     - -38.0 (flow's final report), 23 endpoints from ``m_forward_recent``
+     - -538
+     -
+     -
+     -
+     - 393 of 496
+     - bank_eco_stage.rst
+   * - 70
+     - ``ccc_bank`` ECO revision: isolation buffers start at their registers (4 threads)
+     - routed; the stage's extracted timing read -0.7 ps on one endpoint, and its sizing round stopped with
+       EST-0104 before writing a database
+     - -0.7 (stage, extracted)
+     - -0.7
+     -
+     -
+     -
+     - 393 of 496
+     - bank_eco_stage.rst
+   * - 71
+     - ``ccc_top`` flat-timing ECO on run 67 (``make eco-flat-ccc_top``, 8 threads)
+     - 5 cells to SLVT and 12 hold buffers; detailed routing stopped at 447 faults after 64 passes
+     -
+     -
+     -
+     -
+     -
+     - 12 added
+     - flat_fix.rst
+   * - 72
+     - ``ccc_bank`` ECO revision: the sizing round on extracted parasitics, a second round with base cells (4
+       threads, 98 minutes)
+     - routed, no violation; 373 added, 22 base cells changed, of 496
+     - +2.1 (stage, extracted, and the flow's final report)
+     - 0
+     -
+     -
+     -
+     - 395 of 496
+     - bank_eco_stage.rst

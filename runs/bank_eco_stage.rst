@@ -354,8 +354,8 @@ margin, counted against the bound, and reroutes the nets of the changed cells.
        written
    * - 72
      - sizing round reads the extracted parasitics after a placement estimate
-     - see below
-     - see below
+     - 373 / 22 (4 moved, 20 resized, 2 inputs moved)
+     - +2.1 ps extracted in the stage and on the flow's final report; sign-off's slack check passes
 
 In run 69 the isolation buffer of ``m_forward_recent`` started at the mean place of its loads and was legalized
 25 um from the register: the register's ``QN`` then drove 8.0 fF (3.3 fF in the base) and took 101.7 ps (78.4 ps),
@@ -364,3 +364,20 @@ own extracted timing read -0.7 ps on one endpoint, and its sizing round stopped 
 must come before the extracted parasitics once the incremental global route has started (tried on the base bank:
 the other order fails with EST-0104, this one runs). The stage also writes its first routed database
 (``6_1_fill_first_route.odb``) before the rounds.
+
+Run 72 (4 threads, 98 minutes) routed with no violation and read -0.7 ps on extraction, on the same path from
+``m_forward_recent``, which holds only base cells and the isolation buffer's load. The first sizing round (the
+ECO's gates alone, 15 ps margin) changed nothing, and the second (every cell, 2 ps margin) resized two base cells
+and rerouted 7 nets, after which the stage read +2.1 ps (worst path ``c_line[2]`` to
+``g_column[1].u_column/write_data_q[57]``), and so did the flow's final report. On extracted parasitics the
+series path of review row S4 keeps 252.7 ps, every write enable 223.4 ps, the M loop into ``recent_q`` 22.9 ps and
+into the dirty flops 32.8 ps. The counts are 373 cells added and 22 base cells changed, 395 of 496.
+
+Its sign-off run (``signoff run signoff/ccc_bank.toml -D rev=eco``) passes slack (36 of 36 items), equivalence
+with the patched RTL, the frozen items, RTL, electrical and corners, and fails routing (7,581 minimum-area faults
+on M2 and 1,479 on M3 to M5, 3,797 corner-spacing faults on M2 to M5, and 4 end-of-line and spacing faults on
+``wb_data[10]``) and LVS (4 wires of the database
+missing from the GDS). Sign-off's note names the cause: extraction drops the router's patch wires from the
+database it runs on, and the stage had extracted its own database before writing it. The stage now writes a copy
+and extracts it in an OpenROAD process of its own, reading only the SPEF back; on run 72's first routed database
+that gives the same -0.7 ps as before. The stage has not been run again.

@@ -694,13 +694,28 @@ route_eco
 # Timing on extracted parasitics, as the final report reads it. On this bank the placement estimate read 66 to
 # 84 ps better than extraction on the forward-select path (run 68), so the gates sized on estimates are sized
 # again on the routed, extracted database, with every base cell held, and their nets routed again.
-define_process_corner -ext_model_index 0 X
+# Extraction drops the router's patch wires from the database it runs on (run 72 lost them, and sign-off then
+# read about 12,900 minimum-area and corner-spacing faults and 4 wires missing from the GDS), so it runs in a process of
+# its own on a copy written for it, and this session only reads the SPEF.
 proc extract { } {
   global eco_results
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_db $eco_results/6_eco_extract.odb
+  set script $eco_results/6_eco_extract.tcl
+  set stream [open $script w]
+  puts $stream "read_db $eco_results/6_eco_extract.odb"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $eco_results/6_eco_extracted.spef"
+  close $stream
+  file delete $eco_results/6_eco_extracted.spef
+  if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 $script >@ stdout 2>@ stderr } message] } {
+    utl::error FLW 967 "extraction failed: $message"
+  }
   file delete $::env(DESIGN_NAME).totCap
+  if { ![file exists $eco_results/6_eco_extracted.spef] } {
+    utl::error FLW 966 "extraction wrote no SPEF"
+  }
   # The timer reads extracted parasitics only from SPEF (in run 69 it kept the placement estimates)
-  write_spef $eco_results/6_eco_extracted.spef
   read_spef $eco_results/6_eco_extracted.spef
 }
 extract
