@@ -151,14 +151,6 @@ ifneq ($(ECO_ROUTE),0)
 	$(call orfs,ccc_bank) FLOW_VARIANT=rev_eco do-6_report do-gds
 endif
 
-# The router run again on the bank ECO's routed database, then its final report and GDS
-reroute-rev-ccc_bank:
-	@test -f $(rev_eco_results)/6_1_fill.odb || { echo "no 6_1_fill.odb of the bank's ECO revision: run make eco-rev-ccc_bank first"; exit 1; }
-	cp $(rev_eco_results)/6_1_fill.odb $(rev_eco_results)/6_1_fill_before_reroute.odb
-	cp $(rev_eco_results)/6_1_fill.sdc $(rev_eco_results)/6_1_fill_before_reroute.sdc
-	$(call orfs,ccc_bank) FLOW_VARIANT=rev_eco REROUTE_STAGE=6_1_fill_before_reroute run RUN_SCRIPT=$(CURDIR)/flow/lib/reroute.tcl
-	$(call orfs,ccc_bank) FLOW_VARIANT=rev_eco do-6_report do-gds
-
 # Top ECO of the ECO revision: the arbiter's new terms, mapped alone and placed into the routed base top.
 # ECO_START names the base database that the stage starts from, in the base top's delivered variant
 # ECO_START_VARIANT (its ECO stage, make eco-ccc_top).

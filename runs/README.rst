@@ -777,3 +777,23 @@ and fill.
      -
      - 395 of 496
      - bank_eco_stage.rst
+   * - 73
+     - ``ccc_top`` flat-timing ECO, second attempt, with the route stage's layers and clock wires kept (8 threads)
+     - killed by the kernel's memory limit in detailed routing, with runs 74 and CI beside it
+     -
+     -
+     -
+     -
+     -
+     - 12 added
+     - flat_fix.rst
+   * - 74
+     - ``ccc_bank`` ECO revision: the detailed router run again alone on run 72's database
+     - crashed without global-route guides; nothing written
+     -
+     -
+     -
+     -
+     -
+     -
+     - bank_eco_stage.rst

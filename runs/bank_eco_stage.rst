@@ -381,3 +381,8 @@ missing from the GDS). Sign-off's note names the cause: extraction drops the rou
 database it runs on, and the stage had extracted its own database before writing it. The stage now writes a copy
 and extracts it in an OpenROAD process of its own, reading only the SPEF back; on run 72's first routed database
 that gives the same -0.7 ps as before. The stage has not been run again.
+
+Run 74 tried to restore run 72's patch wires by running the detailed router again, alone, on its routed database
+in a new session (a script and make target written for it). The router found no global-route guides, reported
+pins not visited on the ECO's nets, and crashed (segmentation fault) before it wrote anything. The script and
+target were removed; the stage's own fix (extraction on a copy) is the way to a clean database.

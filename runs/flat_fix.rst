@@ -83,3 +83,9 @@ detailed routing layers (M2 to M8 with M8 at no capacity for the global router, 
 and keeps every clock net's wires. It has not been run again. Until it routes clean, the top stays delivered from
 its ``eco`` variant, ``make eco-flat-ccc_top`` is not part of ``make signoff-build``, and flat timing misses as
 above.
+
+Run 73 started the changed stage at 04:50 with 8 threads and was killed by the kernel's memory limit at about 05:30,
+in its second detailed-route attempt (22.5 GB), after a bank run (run 74) and a CI run had been started beside it;
+its router had again stopped once with DRT-1231 on the same scan-enable pin. Its first passes read 638 and then 738
+faults at 20% and 30% of the first pass, where run 71 read more than 1,000 at that point; nothing more can be said
+of it. Run 75 started the same stage alone at 05:31.

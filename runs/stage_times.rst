@@ -259,3 +259,38 @@ memory limit, with the bank's ECO revision and sign-off running beside it (runs/
 start began at 20:58 and its ECO stage at 22:52. Without those losses the top's finish would have waited only for
 the TLB's views (about 21:50), and its ECO stage of run 62's size (73 minutes) would have ended the base flow after
 about 4 h 20 min. Run 67's ECO stage, with its 15 ps margins, took 104 minutes instead.
+
+Runs 67 (sign-off) to 72
+------------------------
+
+Wall times in minutes on this machine, each at its pinned thread count, from the logs' start and end times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+   * - ``ccc_top`` sign-off of run 67 (every check)
+     - 8
+     - 41 and 42 (two runs)
+   * - ``make flat-timing`` (four sessions of sta)
+     - 6 and 8
+     - 10
+   * - Bank ECO stage, run 69 (one route, no sizing round)
+     - 4
+     - 59
+   * - Bank ECO stage, run 72 (route, extraction, two sizing rounds, each with a detailed route of about 10
+       minutes, finish and GDS)
+     - 4
+     - 100
+   * - Top flat-timing ECO stage, run 71 (stopped at 447 router faults after 64 passes)
+     - 8
+     - 64
+   * - Bank ECO sign-off, run 72 (stopped after bench, 13 minutes in, once routing and LVS had failed)
+     - 4
+     - 13
+
+A bank ECO stage with its sizing rounds now takes about as long as the bank's whole base flow from synthesis (88
+minutes), most of it in three detailed routes, each of which starts with about 5 minutes of pin access on the whole
+bank.
