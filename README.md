@@ -38,7 +38,10 @@ a later session on the same build.
   parts of the patch are each one op-code bit on an early input of one base gate, so the stage moves that input
   instead of adding gates after the base logic; the forward-select and hit registers reach the ECO's gates through
   one buffer each, placed at the register; and the stage times itself on extracted parasitics and sizes again
-  (runs/bank_eco_stage.rst). Its sign-off is reported below.
+  (runs/bank_eco_stage.rst). Its sign-off run passes slack (36 of 36 items), equivalence with the patched RTL,
+  the frozen items and RTL, but **fails routing and LVS**: the stage's own extraction had dropped the router's
+  patch wires from the database it wrote (about 12,900 minimum-area and corner-spacing faults, 4 wires missing from
+  the GDS). The stage now extracts a copy in a process of its own; it has not been run again.
 - The top's ECO revision (ECO b) has not been run on the routed top.
 - Review weakness W1 is settled in the pipeline model, and W5 lists two parts of the base RTL that no port shows
   (doc/design_review.rst).
@@ -49,8 +52,8 @@ The routed top of run 67, from its ECO stage (340.4 x 259.2 um; `make layout-pic
 (top middle) as blocks, the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's
 logic at the spine and the die's east and west edges.
 
-CI of commit ed85576 in a clean clone with an empty HOME passed 25 of 25 steps in 14 minutes (see the end of this
-section for the latest). The table below gives the top's routed figures of run 67 where its sign-off measured them,
+CI of commit 387e9a9 in a clean clone with an empty HOME passed 25 of 25 steps in 18 minutes; the commits after it
+change run records, the pending list and this README. The table below gives the top's routed figures of run 67 where its sign-off measured them,
 and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
@@ -89,8 +92,10 @@ and of run 40 (old outline) elsewhere.
   run 71 (447 faults); the top therefore stays delivered from its ECO stage, and the base is not closed as a whole.
 - The top's ECO stage still repairs to 15 ps against the views on every path. That cost 2,946 hold buffers, most at
   scan inputs, and 104 minutes of routing, and it did not reach the flat misses, whose cause is in the views.
-- Bank ECO revision: routed at +2.1 ps on the flow's final report (run 72); its sign-off is in Status. The top's ECO
-  revision (ECO b) has not been run on the routed top, neither revision's top is signed off, and the hand-off and
+- Bank ECO revision: routed at +2.1 ps on the flow's final report (run 72), with slack passing in sign-off, but its
+  database lost the router's patch wires to the stage's extraction, so sign-off fails routing and LVS; the fixed
+  stage (about 100 minutes) and a sign-off run are next. The top's ECO revision (ECO b) has not been run on the
+  routed top, neither revision's top is signed off, and the hand-off and
   release 1.0 are not done.
 - The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
   idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
@@ -133,8 +138,8 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit d2e2ca7 in a clean clone with an empty HOME, passed 25 of 25
-steps in 17 minutes; the later commits change run records and this README only.
+`N passed, M failed`. Its last run here, on commit 387e9a9 in a clean clone with an empty HOME, passed 25 of 25
+steps in 18 minutes, beside two routers.
 
 | Command | Does |
 | --- | --- |
@@ -144,16 +149,18 @@ steps in 17 minutes; the later commits change run records and this README only.
 | `make abstract-LEVEL` | a partition's LEF and Liberty (slow, fast, typical) for the top, from its final database, one corner a session |
 | `make all` | every level to GDS, partitions first |
 | `make signoff` | every level from a clean tree to GDS, `signoff run` at each, and every check below |
-| `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes |
+| `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes; each session also lists its violating endpoints in `fixes.tsv` |
+| `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions, and the top's flat-timing ECO from it into the `flat` variant (not yet routed clean, so not delivered) |
 | `make check-targets` | SLVT share, starting utilization, channel widths, summed IR drop, latency and throughput |
 | `make scan-shift` | scan shift through every chain of every level, in Verilator |
 | `make xcheck` | four-state (Icarus) reset check of the whole design |
 | `make model` | both Murphi models (about 5 minutes) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make synth-rev-ccc_bank eco-rev-ccc_bank` | the bank's ECO revision: the patched RTL synthesized whole for the equivalence check, and the patch's gates placed into the routed base bank and rerouted (`ECO_ROUTE=0` stops after placement) |
+| `make abstract-rev-ccc_bank synth-rev-ccc_top eco-rev-ccc_top` | the ECO bank's views, and the top's ECO revision on them (`signoff run signoff/ccc_top.toml -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json`) |
 | `make rev-eco` | the ECO revision's RTL: the patches of `eco/` applied to a copy in `build/rev_eco`; `signoff run ... -D rev=eco` then judges it |
 | `make grid-study` | static drop of the top's grid with the partitions drawing their own power (`GRID_STAGE`, `GRID_PDN`, `GRID_TOP_MW`) |
-| `make layout-picture` | the pictures of the routed bank and TLB in `doc/` |
+| `make layout-picture` | the pictures of the routed bank, TLB and top in `doc/` |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; with `--record` it writes the level's figures to `runs/signoff.csv`, which is generated and committed |
 
 `build/` holds every result and is never committed.
