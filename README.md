@@ -30,8 +30,8 @@ a later session on the same build.
   TLB). The partitions' Liberty views carry each partition's clock tree at one delay, while flat timing derates it
   by 5% each way, so the top reads both checks about 13 to 28 ps too good there (runs/flat_fix.rst). A
   flat-timing ECO stage (`make eco-flat-ccc_top`, run 71) swapped the reset path's 5 top cells to SLVT and added
-  12 hold buffers, but its router stopped at 447 faults, so it is not delivered. A second attempt with the route
-  stage's layers and the clock nets' wires kept is under way at the time of writing (see runs/flat_fix.rst).
+  12 hold buffers, but its router stopped at 447 faults, so it is not delivered. The stage now sets the route
+  stage's layers and keeps the clock nets' wires; its runs 73 and 75 did not finish in this session (runs/flat_fix.rst).
 - **Bank ECO revision (ECO a)**, run 72 on run 64 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells
   changed (4 moved, 20 resized, 2 with one input moved to another net) against a bound of 496, routed without
   violations, and **+2.1 ps** at SS on the flow's final report (-62.9 ps in run 68). The write-hit and reserved-op
