@@ -797,3 +797,13 @@ and fill.
      -
      -
      - bank_eco_stage.rst
+   * - 75
+     - ``ccc_top`` flat-timing ECO, as run 73, alone (8 threads)
+     - stopped after the router's first pass at 1,398 faults (run 71: 1,463), to end the session
+     -
+     -
+     -
+     -
+     -
+     - 12 added
+     - flat_fix.rst

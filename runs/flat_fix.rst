@@ -89,3 +89,9 @@ in its second detailed-route attempt (22.5 GB), after a bank run (run 74) and a 
 its router had again stopped once with DRT-1231 on the same scan-enable pin. Its first passes read 638 and then 738
 faults at 20% and 30% of the first pass, where run 71 read more than 1,000 at that point; nothing more can be said
 of it. Run 75 started the same stage alone at 05:31.
+
+Run 75 (alone, 8 threads) again met DRT-1231 on the same scan-enable pin in its first attempt. Its second attempt's
+first pass ended with 1,398 faults, against 1,463 in run 71, so the route stage's layers and the kept clock wires
+did not change the router's start much. It was stopped there, 48 minutes in, to end the session between runs. The
+faults' nets and places were not read. The next try should read them first in the first pass's report, and avoid
+the DRT-1231 restart, which costs the whole first attempt (about 10 minutes).

@@ -31,7 +31,8 @@ a later session on the same build.
   by 5% each way, so the top reads both checks about 13 to 28 ps too good there (runs/flat_fix.rst). A
   flat-timing ECO stage (`make eco-flat-ccc_top`, run 71) swapped the reset path's 5 top cells to SLVT and added
   12 hold buffers, but its router stopped at 447 faults, so it is not delivered. The stage now sets the route
-  stage's layers and keeps the clock nets' wires; its runs 73 and 75 did not finish in this session (runs/flat_fix.rst).
+  stage's layers and keeps the clock nets' wires. Run 73 was killed by the memory limit, and run 75 was stopped
+  after the router's first pass, at 1,398 faults against run 71's 1,463 (runs/flat_fix.rst).
 - **Bank ECO revision (ECO a)**, run 72 on run 64 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells
   changed (4 moved, 20 resized, 2 with one input moved to another net) against a bound of 496, routed without
   violations, and **+2.1 ps** at SS on the flow's final report (-62.9 ps in run 68). The write-hit and reserved-op
@@ -52,8 +53,8 @@ The routed top of run 67, from its ECO stage (340.4 x 259.2 um; `make layout-pic
 (top middle) as blocks, the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's
 logic at the spine and the die's east and west edges.
 
-CI of commit 387e9a9 in a clean clone with an empty HOME passed 25 of 25 steps in 18 minutes; the commits after it
-change run records, the pending list and this README. The table below gives the top's routed figures of run 67 where its sign-off measured them,
+CI of commit b3fc7fd in a clean clone with an empty HOME passed 25 of 25 steps in 17 minutes; the commits after it
+change run records and this README only. The table below gives the top's routed figures of run 67 where its sign-off measured them,
 and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
@@ -89,7 +90,8 @@ and of run 40 (old outline) elsewhere.
   registers fed from partition pins). The top alone, on the partitions' views, keeps +7.6 and +4.5 ps. The views
   leave out the 5% early and late derates of each partition's clock tree (runs/flat_fix.rst). The flat-timing ECO
   stage (`make eco-flat-ccc_top` from the committed fix list `flow/ccc_top/flat_fixes.tsv`) did not route clean in
-  run 71 (447 faults); the top therefore stays delivered from its ECO stage, and the base is not closed as a whole.
+  run 71 (447 faults), and run 75 was stopped after its first pass (1,398 faults); the top therefore stays
+  delivered from its ECO stage, and the base is not closed as a whole.
 - The top's ECO stage still repairs to 15 ps against the views on every path. That cost 2,946 hold buffers, most at
   scan inputs, and 104 minutes of routing, and it did not reach the flat misses, whose cause is in the views.
 - Bank ECO revision: routed at +2.1 ps on the flow's final report (run 72), with slack passing in sign-off, but its
@@ -138,8 +140,8 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit 387e9a9 in a clean clone with an empty HOME, passed 25 of 25
-steps in 18 minutes, beside two routers.
+`N passed, M failed`. Its last run here, on commit b3fc7fd in a clean clone with an empty HOME, passed 25 of 25
+steps in 17 minutes, beside the top's router.
 
 | Command | Does |
 | --- | --- |
