@@ -15,8 +15,8 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 Every level of the base revision is **signed off on its own** (SIGNOFF PASS), but flat timing across the
 hierarchy misses, so the base is not closed as a whole. The levels were built from the committed files with `make
-signoff-build` on an empty build folder (runs 64 to 67, runs/clean_rebuild.rst), and the top's sign-off was run in
-a later session on the same build.
+signoff-build` on an empty build folder (runs 64 to 67, runs/clean_rebuild.rst), and the top's sign-off was run later
+on the same build.
 
 - `ccc_bank` (run 64, flow of commit a1e3238): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop
   0.473%, no DRC or LVS fault.
