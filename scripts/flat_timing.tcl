@@ -244,17 +244,23 @@ foreach {check min_max} {crossing_setup max crossing_hold min} {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/$check.rpt
 }
 
-# Violating endpoints, for the top's flat-timing ECO stage (flow/ccc_top/flat_fix.tcl): one line each, with the
-# check, the slack in ps, the endpoint pin, and the cells of the top that the data path runs through (a name with a
-# partition's instance name in front is inside that partition). Every violating endpoint of both checks is listed,
-# and a count that differs from the slack figures is a fault.
+# Violating endpoints and near misses, for the flat-timing fixes of the top's ECO stage (flow/ccc_top/flat_fix.tcl):
+# one line each, with the check, the slack in ps, the endpoint pin, and the cells of the top that the data path runs
+# through (a name with a partition's instance name in front is inside that partition). Every endpoint of both checks
+# below FLAT_FIX_WINDOW ps (0 unless set) is listed, since the ECO stage's reroute moves slacks by a few ps, and a
+# count of violating ones that differs from the slack figures is a fault.
+set window [expr { [info exists ::env(FLAT_FIX_WINDOW)] && $::env(FLAT_FIX_WINDOW) ne "" ? $::env(FLAT_FIX_WINDOW) : 0 }]
+if { ![string is double -strict $window] || $window < 0 } {
+  fault "unread FLAT_FIX_WINDOW $window"
+  set window 0
+}
 set fixes [open $out/fixes.tsv w]
 foreach {check min_max} {setup max hold min} {
   set listed 0
   foreach path [find_timing_paths -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 \
-                  -unique_paths_to_endpoint -slack_max 0] {
+                  -unique_paths_to_endpoint -slack_max $window] {
     set slack [get_property $path slack]
-    if { $slack >= 0 } {
+    if { $slack >= $window } {
       continue
     }
     set cells {}
@@ -266,7 +272,9 @@ foreach {check min_max} {setup max hold min} {
       }
     }
     puts $fixes [join [list $check [format %.2f $slack] [get_full_name [get_property $path endpoint]] {*}$cells] "\t"]
-    incr listed
+    if { $slack < 0 } {
+      incr listed
+    }
   }
   set counted [lindex [dict get $figures $check] 2]
   if { $listed != $counted } {

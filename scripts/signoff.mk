@@ -7,6 +7,8 @@ FLAT_THREADS ?= 3
 FLAT_SESSIONS := slow-func slow-shift fast-func fast-shift
 FLAT_NETLISTS ?=
 FLAT_PARASITICS ?=
+# Endpoints below this slack (ps) are listed in each session's fixes.tsv for the top's flat-timing fixes
+FLAT_FIX_WINDOW ?= 5
 
 # Liberty of one corner: the platform's cells in every flavour that the flow uses, and the SRAMs' typical views
 flat_cells = $(shell $(call orfs,ccc_bank) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
@@ -20,7 +22,7 @@ flat_sta = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_t
 define flat_run
 echo "flat timing, $(1) corner, $(2) mode" && mkdir -p $(FLAT_DIR)/$(1)-$(2) && rm -f $(FLAT_DIR)/$(1)-$(2)/summary.txt && \
 FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)-$(2) FLAT_SIGNOFF=$(FLAT_SIGNOFF) \
-  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
+  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" FLAT_FIX_WINDOW="$(FLAT_FIX_WINDOW)" \
   FLAT_LIBERTY="$(call flat_liberty,$(1))" $(flat_sta) > $(FLAT_DIR)/$(1)-$(2)/sta.log 2>&1 \
   || { grep '^FAIL' $(FLAT_DIR)/$(1)-$(2)/sta.log || tail -3 $(FLAT_DIR)/$(1)-$(2)/sta.log; exit 1; }
 endef

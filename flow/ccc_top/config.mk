@@ -107,9 +107,14 @@ export MMU_EDGE_CLEARANCE = 0.2
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 15
 
-# Flat-timing ECO (make eco-flat-ccc_top): hold misses get BUFx2 delay buffers
-# until the view-based hold slack has grown by the miss and this margin (ps),
-# and setup at the repaired pin must keep the floor (ps)
+# Flat-timing fixes in the ECO stage (flow/ccc_top/flat_fix.tcl) from the
+# committed fix list of make flat-fixes: hold entries get BUFx2 delay buffers
+# until the view-based hold slack has grown by the entry's flat slack and this
+# margin (ps), and setup at the repaired pin must keep the floor (ps)
+export ECO_FIXES_TCL = $(LEVEL_DIR)/flat_fix.tcl
+export FLAT_FIXES = $(LEVEL_DIR)/flat_fixes.tsv
 export ECO_FLAT_HOLD_MARGIN = 5
 export ECO_FLAT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_FLAT_SETUP_FLOOR = 10
+# One BUFx2's delay at the slow corner with its wire (ps), for the near misses' room
+export ECO_FLAT_BUFFER_PS = 30

@@ -114,6 +114,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Fixes that a level adds after the repairs, such as the top's flat-timing fixes (flow/ccc_top/flat_fix.tcl)
+if { [info exists ::env(ECO_FIXES_TCL)] && $::env(ECO_FIXES_TCL) ne "" } {
+  source $::env(ECO_FIXES_TCL)
+}
+
 # Only new and resized cells move, a site clear of their neighbours
 set locked {}
 set added {}
