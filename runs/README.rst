@@ -807,3 +807,26 @@ and fill.
      -
      - 12 added
      - flat_fix.rst
+   * - 76
+     - ``ccc_bank`` ECO revision: run 72's stage again, its extraction now on a written copy in a process of its
+       own (4 threads, 111 minutes)
+     - routed, no violation; 373 added, 22 base cells changed, of 496; sign-off passes routing and LVS
+     - +2.1 (stage, extracted, and the flow's final report)
+     - 0
+     -
+     -
+     -
+     - 395 of 496
+     - bank_eco_stage.rst
+   * - 77
+     - ``ccc_top`` ECO stage on run 67's routed base with the flat-timing fixes of run 67 in it (``make
+       eco-ccc_top``, 8 threads, 111 minutes)
+     - routed, no violation after 10 router passes (17,364 to 0); 7 cells to SLVT and 70 flat-timing hold buffers
+       beside the stage's own repairs
+     - +20.1 (flow's final report)
+     - 0
+     -
+     -
+     -
+     - 70 added by the fixes
+     - flat_fix.rst

@@ -386,3 +386,17 @@ Run 74 tried to restore run 72's patch wires by running the detailed router agai
 in a new session (a script and make target written for it). The router found no global-route guides, reported
 pins not visited on the ECO's nets, and crashed (segmentation fault) before it wrote anything. The script and
 target were removed; the stage's own fix (extraction on a copy) is the way to a clean database.
+
+Run 76: the fixed stage, signed off
+-----------------------------------
+
+Run 76 ran the stage of run 72 again with its extraction on a written copy in a process of its own (``make
+eco-rev-ccc_bank``, 4 threads, 111 minutes). It repeats run 72's decisions exactly: the same two inputs moved, 371
+ECO cells instantiated, 373 cells added and 22 base cells changed (4 moved, 20 resized, 2 rewired), 395 of 496, and
++2.1 ps at SS on extraction and in the flow's final report. Its database now keeps the router's patch wires.
+
+Its sign-off run (``signoff run signoff/ccc_bank.toml -D rev=eco --record``, 4 threads, 17 minutes) ends in
+**SIGNOFF PASS**, with routing and LVS passing. Sign-off reads setup +1.3 ps at SS and hold +11.2 ps at FF, 373
+cells added, 4 moved and 20 resized with 3,228 nets rerouted, equivalence with the patched RTL, the frozen items,
+RTL, IR drop 0.475%, coverage 100% of lines and branches, and mutants 86.7% of all and 95% of control mutants.
+Its figures are in runs/signoff.csv under ``ccc_bank-eco``, and the pending rows of the ECO revision are gone.

@@ -95,3 +95,34 @@ first pass ended with 1,398 faults, against 1,463 in run 71, so the route stage'
 did not change the router's start much. It was stopped there, 48 minutes in, to end the session between runs. The
 faults' nets and places were not read. The next try should read them first in the first pass's report, and avoid
 the DRT-1231 restart, which costs the whole first attempt (about 10 minutes).
+
+What the stuck faults were
+--------------------------
+
+Run 71's report of its last pass (447 faults) was read by place and net. The faults lie over the whole die, 90 of
+them in the match table's corner (x 0 to 50 um, y 50 to 100 um) and the rest spread over the rows of every bank
+and the spine, while the stage had changed only 83 nets at about a dozen places. 348 of the 447 involve a clock
+net, mostly on M1 and M2 against the VDD and VSS rails (VSS in 110 faults, VDD in 91). Run 75's stage kept every
+clock net's wires and its log counts the same 83 rerouted nets with 24 of them cut over a pin, so no clock net was
+rerouted in either run: the faults are on wires that the stage did not touch. The clock nets carry the tree's
+non-default rules (138 of them, ``CTS_NDR_0`` to ``CTS_NDR_137``, each with twice the minimum spacing on M1 to M3),
+the same in the ``base`` and ``eco`` databases. The router of run 67's ECO stage, in the session that drew these
+wires, ended with no fault, and sign-off's DRC and routing checks pass on the same layout (its routing check notes
+that it holds nets with a non-default rule to the LEF's spacing, not to that rule's). Why a router started on
+the written database reads them as faults was not found. Since its later passes do not reroute them, a stage of
+its own after the ECO stage cannot route clean this way.
+
+Fixes in the ECO stage (run 77)
+-------------------------------
+
+The fixes therefore moved into the top's ECO stage itself (``flow/ccc_top/flat_fix.tcl``, sourced by
+``flow/lib/eco_repair.tcl`` through ``ECO_FIXES_TCL`` after its repairs and before its placement and reroute),
+whose router converged on the whole top in run 67. ``make eco-flat-ccc_top`` and the ``flat`` variant are gone.
+
+Flat timing now also lists near misses: ``scripts/flat_timing.tcl`` writes every endpoint below
+``FLAT_FIX_WINDOW`` (5 ps) into ``fixes.tsv``, and still fails when the count of violating ones differs from its
+slack figures, since the ECO stage's reroute moves slacks by a few ps and an endpoint at +1 ps could open. The fix
+list of run 67 (``make flat-timing flat-fixes``, the same verdict as before) holds 94 setup entries through 7 top
+cells (the synchroniser's flop and inverter and five placement buffers), 29 of them violating, and 66 hold
+endpoints, 10 of them violating. A near miss whose view-based setup is below 10 ps plus one buffer's delay (30 ps)
+is left; a hold near miss inside a partition is left to it, and a violating one stops the stage.

@@ -14,6 +14,21 @@ ccc_bank,setup_slack_ns,0.000222
 ccc_bank,synth_cells,21679
 ccc_bank,timed_endpoints,24874
 ccc_bank,wire_length_um,203945
+ccc_bank-eco,bench_cycles,11625
+ccc_bank-eco,bench_hit_latency_cycles,10
+ccc_bank-eco,bench_lookups_per_bank_cycle,1
+ccc_bank-eco,cell_area_um2,3824.23
+ccc_bank-eco,core_area_um2,12279.4
+ccc_bank-eco,die_area_um2,12899.5
+ccc_bank-eco,excepted_endpoints,0
+ccc_bank-eco,exceptions,2
+ccc_bank-eco,hold_slack_ns,0.011187
+ccc_bank-eco,period_ns,0.941
+ccc_bank-eco,power_mw,134.797
+ccc_bank-eco,setup_slack_ns,0.00132
+ccc_bank-eco,synth_cells,22155
+ccc_bank-eco,timed_endpoints,24874
+ccc_bank-eco,wire_length_um,217004
 ccc_tlb,bench_cycles,11625
 ccc_tlb,bench_hit_latency_cycles,10
 ccc_tlb,bench_lookups_per_bank_cycle,1

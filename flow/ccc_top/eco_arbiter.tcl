@@ -527,6 +527,21 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental
 
+# Kept nets with a non-default rule are held to the LEF's rules in this route, as sign-off's routing check holds
+# them, and get their rule back before the database is written. A router started on a written top reads the kept
+# clock wires as spacing faults against the rails (27 nm on M2, where the tree's rules ask for 36 nm and the LEF for
+# 18 nm) and does not clear them: the top's flat-timing stage of runs 71 and 75 stopped at 447 such faults
+# (runs/flat_fix.rst). Rerouted nets keep their rule.
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && ![dict exists $dirty [$net getName]] } {
+    dict set kept_rules [$net getName] [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+line "[dict size $kept_rules] kept nets routed under the LEF's rules instead of their non-default rules"
+
 # A pin that the router finds without an access point loses its net's wire too, and the router starts again,
 # at most three times
 source $::env(LEVEL_DIR)/drt_layers.tcl
@@ -561,6 +576,11 @@ if { ![design_is_routed] } {
 set antennas [check_antennas -report_file $eco_reports/eco_antennas.log]
 if { $antennas != 0 } {
   utl::error FLW 903 "$antennas nets break the antenna rules"
+}
+
+dict for {name entry} $kept_rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 
 filler_placement $::env(FILL_CELLS)
