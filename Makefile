@@ -107,6 +107,17 @@ eco-%:
 # which make flat-fixes writes from the fixes.tsv of each flat-timing session on the delivered top.
 FLAT_FIXES ?= flow/ccc_top/flat_fixes.tsv
 FLAT_FIX_SESSIONS = slow-func slow-shift fast-func fast-shift
+
+# Flat-timing ECO of the top's routed ECO variant, into the flat variant (flow/ccc_top/flat_eco.tcl): the fixes of
+# flat timing on the ECO stage's result, from the committed list that make flat-fixes
+# FLAT_FIXES=flow/ccc_top/flat_fixes_routed.tsv writes
+FLAT_FIXES_ROUTED ?= flow/ccc_top/flat_fixes_routed.tsv
+eco-flat-ccc_top:
+	@test -f $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/eco/6_final.odb || { echo "no eco/6_final.odb of ccc_top: run make eco-ccc_top first"; exit 1; }
+	$(call orfs,ccc_top) ECO_RESULTS_DIR=$(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/flat ECO_START=../eco/6_final \
+	  FLAT_FIXES=$(abspath $(FLAT_FIXES_ROUTED)) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/flat_eco.tcl
+	cp $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/flat/6_1_fill.sdc $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/flat/6_final.sdc
+	$(call orfs,ccc_top) FLOW_VARIANT=flat do-6_report do-gds
 .PHONY: flat-fixes
 flat-fixes:
 	@for session in $(FLAT_FIX_SESSIONS); do \
@@ -196,7 +207,9 @@ ABSTRACT_STAGE ?= 6_final
 # repairs slew on the extracted database, so its views come from there.
 DELIVERED_VARIANT_ccc_tlb = eco
 # The top is delivered from its ECO stage (make eco-ccc_top), which applies
-# the flat-timing fixes (flow/ccc_top/flat_fix.tcl).
+# the flat-timing fixes (flow/ccc_top/flat_fix.tcl). Its flat-timing ECO on
+# the routed database (make eco-flat-ccc_top) did not route clean in run 79
+# (runs/flat_fix.rst), so it is not in the build.
 DELIVERED_VARIANT_ccc_top = eco
 delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
 abstract-%:

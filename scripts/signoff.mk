@@ -45,6 +45,17 @@ flat-timing:
 	@cat $(FLAT_DIR)/summary.txt
 	@! grep -qv ' PASS$$' $(FLAT_DIR)/summary.txt
 
+# Flat timing of the ECO revision, from the sign-off runs of the ECO bank (ccc_bank-eco), the TLB and the ECO top
+# (ccc_top-eco), named as flat timing reads them
+FLAT_REV_SIGNOFF ?= $(FLAT_SIGNOFF)-rev-eco
+.PHONY: flat-timing-rev
+flat-timing-rev:
+	rm -rf $(FLAT_REV_SIGNOFF) && mkdir -p $(FLAT_REV_SIGNOFF)
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_bank-eco $(FLAT_REV_SIGNOFF)/ccc_bank
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_tlb $(FLAT_REV_SIGNOFF)/ccc_tlb
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_top-eco $(FLAT_REV_SIGNOFF)/ccc_top
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(FLAT_REV_SIGNOFF) FLAT_DIR=$(FLAT_DIR)-rev-eco
+
 # The core clock at 500 ps must fail on setup
 flat-timing-cases:
 	@$(MAKE) --no-print-directory flat-timing-slow-func FLAT_DIR=$(FLAT_DIR)/cases \
@@ -95,7 +106,7 @@ signoff-build:
 	$(MAKE) clean-ccc_tlb
 	$(MAKE) clean-ccc_top
 	rm -rf $(STAMPS)
-	$(MAKE) -j3 $(STAMPS)/ccc_top.final
+	$(MAKE) -j3 $(STAMPS)/ccc_top.final $(STAMPS)/ccc_top.rev_eco
 
 $(STAMPS)/ccc_bank.cts:
 	$(MAKE) -j1 synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank NUM_CORES=$(BANK_CORES)
@@ -127,11 +138,24 @@ $(STAMPS)/ccc_top.final: $(STAMPS)/ccc_top.route $(STAMPS)/ccc_bank.final $(STAM
 	$(MAKE) -j1 final-ccc_top eco-ccc_top NUM_CORES=$(TOP_CORES)
 	touch $@
 
+# The ECO revision: the bank's ECO on its routed base, with the patched RTL synthesized whole for the equivalence
+# check, then the top's ECO on its delivered base with the ECO bank's views. The bank's stage waits for the TLB,
+# since its router (12 GB) beside the TLB's and the top's would pass the machine's 48 GB.
+$(STAMPS)/ccc_bank.rev_eco: $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
+	$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES)
+	touch $@
+
+$(STAMPS)/ccc_top.rev_eco: $(STAMPS)/ccc_top.final $(STAMPS)/ccc_bank.rev_eco
+	$(MAKE) -j1 synth-rev-ccc_top eco-rev-ccc_top NUM_CORES=$(TOP_CORES)
+	touch $@
+
 # Each check runs even when one before it failed, and the failures are listed at the end. The top's run follows the
 # partitions' runs, whose verdicts its levels check reads, and flat timing reads the parasitics of all three. signoff
 # exits with 0 on OPEN and PARTIAL too, so only a PASS in its report counts here.
 SIGNOFF_FAILED ?= build/signoff_failed.txt
 signoff_passed = grep -q '"verdict": "PASS"' build/signoff/$(1)/report.json
+top_rev_eco = -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/bank \
+  -D bank_report=build/signoff/ccc_bank-eco/report.json
 
 signoff-checks:
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
@@ -140,6 +164,11 @@ signoff-checks:
 	signoff run signoff/ccc_tlb.toml && $(call signoff_passed,ccc_tlb) || echo "signoff run signoff/ccc_tlb.toml" >> $(SIGNOFF_FAILED)
 	signoff run signoff/ccc_top.toml && $(call signoff_passed,ccc_top) || echo "signoff run signoff/ccc_top.toml" >> $(SIGNOFF_FAILED)
 	$(MAKE) flat-timing || echo "make flat-timing" >> $(SIGNOFF_FAILED)
+	signoff run signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco && $(call signoff_passed,ccc_bank-eco) \
+	  || echo "signoff run signoff/ccc_bank.toml -D rev=eco" >> $(SIGNOFF_FAILED)
+	signoff run signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco && $(call signoff_passed,ccc_top-eco) \
+	  || echo "signoff run signoff/ccc_top.toml $(top_rev_eco)" >> $(SIGNOFF_FAILED)
+	$(MAKE) flat-timing-rev || echo "make flat-timing-rev" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-targets || echo "make check-targets" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan-shift || echo "make scan-shift" >> $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || echo "make xcheck" >> $(SIGNOFF_FAILED)

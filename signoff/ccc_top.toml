@@ -10,6 +10,7 @@ patience = 4
 # The base top is delivered from the flow's "variant": "eco" is its ECO stage on the routed database (make
 # eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted, clock leaves split, slew, setup and
 # hold repaired, and the flat-timing fixes of flow/ccc_top/flat_fix.tcl), "base" the routed database before it.
+# "flat" is the flat-timing ECO on "eco" (make eco-flat-ccc_top), which did not route clean and is not delivered.
 [vars]
 variant = "eco"
 views = "placed"

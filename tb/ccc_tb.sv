@@ -2163,6 +2163,45 @@ module ccc_tb;
     wait_idle();
   endtask
 
+  // Hits right behind a request that finds every MSHR taken. They reach C while it waits, or as it goes to wait at
+  // M, so they must go back into the replay queue behind it. With all four fills kept back no MSHR can free, and
+  // none of the three may be answered until one returns.
+  task automatic hits_behind_wait(int bank);
+    bit [34:0] holder [4];
+    int port;
+    int first;
+    port = (bank + 2) % 4;
+    for (int k = 0; k < 2; k++)
+      rop_serial(port, OP_READ, 0, va_of(0, set_line(bank, 55 + k, 13), 0));
+
+    for (int j = 0; j < 4; j++) begin
+      holder[j] = pa_of(0, set_line(bank, 50 + j, 13));
+      u_l2.held_line[holder[j]] = 1;
+    end
+    sync();
+    for (int j = 0; j < 4; j++)
+      rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 50 + j, 13), 0));
+    for (int j = 0; j < 4; j++)
+      wait_fill_sent(holder[j]);
+    wait_cycles(10);
+
+    first = model.requests.size();
+    sync();
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 54, 13), 0));
+    rop_push(port, OP_WRITE, any_state(), va_of(0, set_line(bank, 55, 13), random.range(0, 63)));
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 56, 13), random.range(0, 63)));
+    wait_cycles(100);
+    if (model.requests.size() != first + 3)
+      model.fail($sformatf("hits behind a wait: %0d of 3 requests accepted", model.requests.size() - first));
+    for (int id = first; id < model.requests.size(); id++)
+      if (model.requests[id].responded >= 0)
+        model.fail($sformatf("answered while every MSHR was held: %s", model.describe(id)));
+
+    for (int j = 0; j < 4; j++)
+      u_l2.held_line.delete(holder[j]);
+    wait_port(port);
+  endtask
+
   // Waiting for an MSHR
   task automatic mshr_wait_cases();
     int waited_before;
@@ -2172,6 +2211,7 @@ module ccc_tb;
     u_l2.fill_latency_min = 10;
     u_l2.fill_latency_max = 10;
     freed_mshr_sweep(0);
+    hits_behind_wait(0);
     u_mmu.latency_min = 4;
     u_mmu.latency_max = 30;
     u_mmu.ready_percent = 85;

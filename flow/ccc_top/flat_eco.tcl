@@ -1,0 +1,217 @@
+# Flat-timing ECO of the top's routed ECO variant, written as the flat variant (make eco-flat-ccc_top)
+#
+# The top's ECO stage applies the fixes of flat timing on the layout before it (flow/ccc_top/flat_fix.tcl). Its
+# reroute moves slacks by a few ps, so flat timing on its result can still miss, and this stage applies the fixes
+# of that run (FLAT_FIXES, flow/ccc_top/flat_fixes_routed.tsv) on the routed database and reroutes only the nets
+# that they touch.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+# ECO_START is the start database's path from the base variant's results, ../eco/6_final
+set start $::env(ECO_START)
+load_design $start.odb $start.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set eco_results $::env(ECO_RESULTS_DIR)
+set flat_reports [file join [file dirname $::env(REPORTS_DIR)] flat]
+file mkdir $eco_results $flat_reports
+set report [open $flat_reports/flat_eco.rpt w]
+
+proc line { text } {
+  global report
+  puts $report $text
+  puts $text
+}
+
+proc cell_state { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# The start database's extracted parasitics, as the top's ECO stage reads them. Placement estimates stop the buffer
+# insertion with EST-0104 once the incremental global route has started.
+read_spef $::env(RESULTS_DIR)/$start.spef
+remove_fillers
+set_routing_layers -signal M2-M8
+set_global_routing_layer_adjustment M8 1.0
+set_global_routing_layer_adjustment M2-M7 0.0
+global_route -start_incremental
+
+set eco_reports $flat_reports
+source $::env(LEVEL_DIR)/flat_fix.tcl
+
+# Only new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, and the nets of new or moved cells, lose their wires. A threshold swap keeps the cell's
+# pins and wires.
+set dirty {}
+proc mark { names } {
+  global block dirty
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set dirty $name $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  lassign [cell_state $inst] location master pins
+  set nets [lmap pin $pins { lindex [split $pin =] 1 }]
+  if { ![dict exists $before [$inst getName]] } {
+    mark $nets
+    continue
+  }
+  lassign [dict get $before [$inst getName]] old_location old_master old_pins
+  if { $location ne $old_location || $pins ne $old_pins } {
+    mark $nets
+    mark [lmap pin $old_pins { lindex [split $pin =] 1 }]
+  }
+}
+
+# Kept wires cut on a gcell line over their own pin are rerouted whole, as in the other ECO stages: the router's
+# worker on the far side of such a cut gets the pin without its access points and stops with DRT-1231.
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y {}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set touched_insts {}
+dict for {name net} $dirty {
+  foreach iterm [$net getITerms] {
+    dict set touched_insts [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set decoder [odb::dbWireDecoder]
+set split 0
+dict for {iname inst} $touched_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    # clock nets keep their wires, so the tree stays as built
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $dirty [$net getName]]
+         || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set boxes {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $decoder begin [$net getWire]
+    set op [$decoder next]
+    while { $op != $odb::dbWireDecoder_END_DECODE && ![dict exists $dirty [$net getName]] } {
+      if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint] x y
+        if { [dict exists $lines_x $x] || [dict exists $lines_y $y] } {
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+              dict set dirty [$net getName] $net
+              incr split
+              break
+            }
+          }
+        }
+      }
+      set op [$decoder next]
+    }
+  }
+}
+line "[dict size $dirty] nets rerouted, $split of them kept nets cut over a pin"
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# Kept nets with a non-default rule are held to the LEF's rules in this route, as sign-off's routing check holds
+# them, and get their rule back before the database is written. Runs 71 and 75 kept the rules and stopped at 447
+# faults on untouched clock wires (runs/flat_fix.rst).
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && ![dict exists $dirty [$net getName]] } {
+    dict set kept_rules [$net getName] [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+line "[dict size $kept_rules] kept nets routed under the LEF's rules instead of their non-default rules"
+
+# A pin that still has no access point loses its net's wire too, and the router starts again, at most three times.
+# The detailed router keeps to the top's signal layers, M2 to M7, as in the route stage (drt_layers.tcl). Run 71,
+# without it, ended with 447 faults, 52 of them M1 spacing against the rails; whether it routed on M1 was not read.
+source $::env(LEVEL_DIR)/drt_layers.tcl
+set attempts 0
+while { 1 } {
+  incr attempts
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $flat_reports/flat_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+    utl::error FLW 952 "detailed routing failed on attempt $attempts: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+    utl::error FLW 953 "no wire to remove for pin $pin"
+  }
+  utl::warn FLW 954 "rerouting net [[$iterm getNet] getName] for pin $pin"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+set violations [drt::detailed_route_num_drvs]
+if { $violations != 0 } {
+  write_db $eco_results/5_flat_route-failed.odb
+  utl::error FLW 955 "detailed routing ended with $violations violations"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 956 "nets are left unrouted"
+}
+set antennas [check_antennas -report_file $flat_reports/flat_antennas.log]
+if { $antennas != 0 } {
+  utl::error FLW 957 "$antennas nets break the antenna rules"
+}
+
+dict for {name entry} $kept_rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+close $report
+
+write_db $eco_results/6_1_fill.odb
+write_sdc -no_timestamp $eco_results/6_1_fill.sdc
