@@ -262,6 +262,20 @@ failure that fails any run.
        bank. With the insert term stuck at 1 in ``u_bank3`` of the ECO revision it fails (4 kept where 5 are
        expected), and on the base RTL the same mutant and the idle mutant in ``g_miss[1]`` pass every run, as the
        reasoning above predicts. The top's sign-off lists both as survivors
+   * - W6
+     - The bank's sign-off leaves five mutant survivors in both revisions. With the lookup term of the divert class
+       stuck at 0 (``ccc_bank.sv:443``), a hit that reaches C while an older request waits for an MSHR is answered
+       at once. Bit 2 of the sweep compare stuck at 1 (``ccc_bank.sv:334``) and way 0's tag chip enable held on
+       (``ccc_sram_tag.sv:11``) only add SRAM reads whose data nothing uses. Entry 4 left out of the wake's age mask
+       (``ccc_bank_replay.sv:109``) can ready two entries at once, which changes only timing. Bit 13 of the issued
+       flags stuck at 0 (``ccc_bank_replay.sv:142``) could answer entry 13 twice if its MSHR were freed, taken and
+       installed within its four cycles in flight
+     - medium
+     - None in the RTL
+     - test=misses now holds all four fills and sends a miss with two hits behind it, and fails if a hit is answered
+       before a fill returns; it fails on the first mutant in both revisions. The next three were read from the
+       RTL, and a probe of every output of ``u_bank0`` saw no change for the second and third. The last is not
+       decided: stress runs of about 100,000 cycles never reached its trigger, and no test covers it
 
 Second review
 =============

@@ -830,3 +830,35 @@ and fill.
      -
      - 70 added by the fixes
      - flat_fix.rst
+   * - 77 (sign-off)
+     - ``ccc_top`` sign-off of run 77 (``signoff run signoff/ccc_top.toml --record``, 4 threads)
+     - SIGNOFF PASS; flat timing meets setup (+0.2 ps) and misses hold by 0.7 ps at one endpoint
+     - +8.1 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     -
+     -
+     - flat_fix.rst
+   * - 78
+     - ``ccc_top`` ECO revision (ECO b) on run 77 (``make eco-rev-ccc_top``, 8 threads, 26 minutes), kept nets
+       routed under the LEF's rules
+     - routed, no violation after 4 router passes (890 to 0); SIGNOFF PASS; flat timing misses hold by 0.8 ps at
+       one endpoint
+     - +0.0 (sign-off, SS, on the ECO's write-back path)
+     - 0
+     - +7.0 (sign-off, FF)
+     -
+     -
+     - 6 added, 7 removed, of 1,258
+     - top_eco_stage.rst
+   * - 79
+     - ``ccc_top`` flat-timing ECO on run 77's routed database (``make eco-flat-ccc_top``, 8 threads)
+     - 6 hold buffers; detailed routing stopped at 62 faults, all at the TLB's output pins
+     -
+     -
+     -
+     -
+     -
+     - 6 added
+     - flat_fix.rst

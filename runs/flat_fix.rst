@@ -126,3 +126,53 @@ list of run 67 (``make flat-timing flat-fixes``, the same verdict as before) hol
 cells (the synchroniser's flop and inverter and five placement buffers), 29 of them violating, and 66 hold
 endpoints, 10 of them violating. A near miss whose view-based setup is below 10 ps plus one buffer's delay (30 ps)
 is left; a hold near miss inside a partition is left to it, and a violating one stops the stage.
+
+Run 77 routed with no fault after 10 router passes (17,364, 1,956, 1,611, 70, 26, 25, 25, 2, 2, 0), in 111
+minutes at 8 threads, against run 67's 9 passes. The fixes moved the 7 cells to SLVT, which gained 54.4 ps of
+view-based setup through ``place7558`` against the 15.9 ps asked, and added 70 BUFx2 hold buffers, one at most
+endpoints and two at ``spare_data[11]``, ``g_miss[1]``'s ``xlate_rsp_data[18]`` and ``g_miss[0]``'s
+``xlate_rsp_data[30]``. The view-based setup at every buffered pin stays above 640 ps. The flow's final report reads
+setup +20.1 ps.
+
+Its sign-off run (``signoff run signoff/ccc_top.toml --record``, 4 threads, about 70 minutes beside the ECO
+revision's stage and sign-off) ends in **SIGNOFF PASS**: setup +8.1 ps at SS, hold +7.1 ps at FF, IR drop 1.86%,
+coverage 99.4% of lines and 98.3% of branches, mutants 93.3% and 100%, with the same two survivors as before.
+``make flat-timing`` on it, with the bank of run 64 and the TLB of run 65, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS, functional
+     - +0.2 (inside the banks, ``read_set_q``)
+     - +7.3
+   * - SS, shift
+     - +752.1
+     - +7.3
+   * - FF, functional
+     - +211.6
+     - -0.7 (1 endpoint)
+   * - FF, shift
+     - +843.3
+     - -0.7 (1 endpoint)
+
+Every setup miss and all ten hold misses of run 67 are gone. The setup paths that cross a partition edge keep
+38.2 ps. One new hold miss is left, ``g_miss[0].u_miss_address/xlate_rsp_data[21]`` from the TLB's
+``u_miss_table/result_ppn[14]``, which was not in the fix list, so it stood above 5 ps on run 67 and lost more than
+that to the reroute. Its net from the TLB's output buffer carries 14.5 fF.
+
+Run 79: the last miss on the routed database
+--------------------------------------------
+
+``make eco-flat-ccc_top`` (``flow/ccc_top/flat_eco.tcl``) applies a second fix list, written from run 77's flat
+timing into ``flow/ccc_top/flat_fixes_routed.tsv``, on the routed ``eco`` variant and reroutes only the nets it
+touches. Kept nets with a non-default rule are routed under the LEF's rules and get their rule back before the
+database is written, which let the ECO revision's stage (run 78) route clean in four passes. Run 79 added 6 hold
+buffers (one at ``xlate_rsp_data[21]``, whose view-based hold went from 12.4 to 21.5 ps, and five at near misses)
+and rerouted 37 nets. Its router again met DRT-1231 on the return buffer's scan-enable pin first, and its second
+attempt stopped at 62 faults (41 shorts, 15 end-of-line keep-outs, 5 spacing), no longer on clock wires but on the
+rerouted TLB output nets themselves (``result_ppn[13]``, ``result_ppn[14]``, ``fill_req_data[30]``) at the TLB's
+pins. The stage stopped there, so the top stays delivered from run 77, and flat timing keeps the one hold miss of
+0.7 ps. The next try should place the buffer away from the TLB's pin row, at the register's end of the net.

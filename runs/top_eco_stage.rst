@@ -184,3 +184,21 @@ Not done
   either revision of the top.
 - Hold is reported but not repaired by the stage. No timing, electrical, routing, DRC, LVS or power check of
   sign-off has run on the ECO revision, and the bench has not run on its netlist.
+
+Run 78 on the routed top
+------------------------
+
+Run 78 ran the stage on run 77's routed top (``make eco-rev-ccc_top``, ``ECO_START=6_final`` of the ``eco``
+variant, 8 threads, 26 minutes). It made the same six cells and removed the same seven, 13 changes against a bound
+of 1,258, and rerouted 149 nets, 135 of them kept nets cut over a pin. The 351 kept nets with a non-default rule
+were routed under the LEF's rules and got their rule back before the database was written, for the reason given
+in runs/flat_fix.rst, and the router went from 890 faults to none in four passes.
+
+Its sign-off run (``signoff run signoff/ccc_top.toml -D rev=eco -D bank_variant=rev_eco -D
+bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json --record``) ends in
+**SIGNOFF PASS**, with its levels check reading the ECO bank's run 76 and the TLB's run 65. Setup is +0.0 ps at SS
+(+0.007 ps), on the ECO's own path from ``u_fill_queue/read_pointer[1]`` through ``send_write_back`` to the data
+gate's clock-gate enable, and hold is +7.0 ps at FF. Equivalence with the patched RTL's synthesis and the frozen
+items pass. The stage's own report read +17.3 ps on that path after its repair with placement parasitics, and
++88.9 ps after routing, so its estimate is about 17 ps too good there. Its repair should aim at that margin, not
+at zero. ``make flat-timing-rev`` reads setup +0.0 ps and hold -0.8 ps at FF, at the same endpoint as the base.

@@ -13,39 +13,29 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-Every level of the base revision is **signed off on its own** (SIGNOFF PASS), but flat timing across the
-hierarchy misses, so the base is not closed as a whole. The levels were built from the committed files with `make
-signoff-build` on an empty build folder (runs 64 to 67, runs/clean_rebuild.rst), and the top's sign-off was run later
-on the same build.
+Every level of both revisions is **signed off on its own** (SIGNOFF PASS). Flat timing across the hierarchy meets
+setup in both revisions and misses hold by 0.7 ps (base) and 0.8 ps (ECO revision) at one endpoint, so neither
+revision is closed as a whole. Figures come from commit 8d1f05d's flow.
 
-- `ccc_bank` (run 64, flow of commit a1e3238): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop
-  0.473%, no DRC or LVS fault.
+- `ccc_bank` (run 64): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%.
 - `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps.
-- `ccc_top` (run 67, flow of commit a1e3238, delivered from its ECO stage): **SIGNOFF PASS**, setup +7.6 ps at SS
-  and hold +4.5 ps at FF in both modes, with every check passing, `rtl` and the levels check (which reads the
-  partitions' passing runs) included. Its row is in runs/signoff.csv.
-- **Flat timing misses** on the same layouts (`make flat-timing`, the partitions as their own netlists and
-  parasitics): setup **-10.9 ps** at SS (29 endpoints, the core reset synchroniser into `u_bank1`'s state flops)
-  and hold **-12.4 ps** at FF (10 top registers fed from partition pins, worst `u_mmu_port/spare_data[11]` from the
-  TLB). The partitions' Liberty views carry each partition's clock tree at one delay, while flat timing derates it
-  by 5% each way, so the top reads both checks about 13 to 28 ps too good there (runs/flat_fix.rst). A
-  flat-timing ECO stage (`make eco-flat-ccc_top`, run 71) swapped the reset path's 5 top cells to SLVT and added
-  12 hold buffers, but its router stopped at 447 faults, so it is not delivered. The stage now sets the route
-  stage's layers and keeps the clock nets' wires. Run 73 was killed by the memory limit, and run 75 was stopped
-  after the router's first pass, at 1,398 faults against run 71's 1,463 (runs/flat_fix.rst).
-- **Bank ECO revision (ECO a)**, run 72 on run 64 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells
-  changed (4 moved, 20 resized, 2 with one input moved to another net) against a bound of 496, routed without
-  violations, and **+2.1 ps** at SS on the flow's final report (-62.9 ps in run 68). The write-hit and reserved-op
-  parts of the patch are each one op-code bit on an early input of one base gate, so the stage moves that input
-  instead of adding gates after the base logic; the forward-select and hit registers reach the ECO's gates through
-  one buffer each, placed at the register; and the stage times itself on extracted parasitics and sizes again
-  (runs/bank_eco_stage.rst). Its sign-off run passes slack (36 of 36 items), equivalence with the patched RTL,
-  the frozen items and RTL, but **fails routing and LVS**: the stage's own extraction had dropped the router's
-  patch wires from the database it wrote (about 12,900 minimum-area and corner-spacing faults, 4 wires missing from
-  the GDS). The stage now extracts a copy in a process of its own; it has not been run again.
-- The top's ECO revision (ECO b) has not been run on the routed top.
-- Review weakness W1 is settled in the pipeline model, and W5 lists two parts of the base RTL that no port shows
-  (doc/design_review.rst).
+- `ccc_top` (run 77, its ECO stage with the flat-timing fixes of run 67 in it): **SIGNOFF PASS**, setup +8.1 ps
+  at SS and hold +7.1 ps at FF in both modes, every check passing, the levels check included.
+- **Bank ECO revision (ECO a)**, run 76 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells changed against
+  a bound of 496, **SIGNOFF PASS** at setup +1.3 ps and hold +11.2 ps, with equivalence to the patched RTL and the
+  frozen items (runs/bank_eco_stage.rst).
+- **Top ECO revision (ECO b)**, run 78 (`make eco-rev-ccc_top` on run 77): 6 cells added and 7 removed against a
+  bound of 1,258, **SIGNOFF PASS** at setup +0.0 ps (the ECO's write-back path into the data clock gate) and hold
+  +7.0 ps, its levels check reading the ECO bank's run 76 (runs/top_eco_stage.rst).
+- **Flat timing** (`make flat-timing`, `make flat-timing-rev`): the partitions' Liberty views leave out the 5%
+  derates of each partition's clock tree, so the top read partition-edge paths 13 to 28 ps too good. Run 67 missed
+  setup by 10.9 ps and hold by 12.4 ps. The top's ECO stage now applies fixes from the flat misses and near misses
+  of the run before (flow/ccc_top/flat_fix.tcl), and run 77 meets setup (+0.2 ps inside the banks, +38.2 ps across
+  edges) and every earlier hold miss. One new hold miss of 0.7 ps is left at
+  `g_miss[0].u_miss_address/xlate_rsp_data[21]` (0.8 ps in the ECO revision). The stage that fixes it on the routed
+  database (`make eco-flat-ccc_top`, run 79) stopped at 62 router faults at the TLB's output pins, so it is not
+  delivered (runs/flat_fix.rst).
+- `make signoff` now builds and signs off the ECO revision too. It has not been run whole from an empty folder.
 
 ![The routed top](doc/top_routed.png)
 
@@ -53,9 +43,9 @@ The routed top of run 67, from its ECO stage (340.4 x 259.2 um; `make layout-pic
 (top middle) as blocks, the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's
 logic at the spine and the die's east and west edges.
 
-CI of commit b3fc7fd in a clean clone with an empty HOME passed 25 of 25 steps in 17 minutes; the commits after it
-change run records and this README only. The table below gives the top's routed figures of run 67 where its sign-off measured them,
-and of run 40 (old outline) elsewhere.
+CI of commit 8d1f05d in a clean clone with an empty HOME passed 25 of 25 steps; later commits change records
+and this README only. The picture is of run 67; the table gives the top's routed figures of run 77 where its
+sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -68,8 +58,8 @@ and of run 40 (old outline) elsewhere.
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,550 at synthesis; 17,067 logic cells placed | run 48 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +7.6 ps (sign-off); flat timing **-10.9 ps** (29 endpoints, core reset synchroniser into bank 1's state flops); bank ECO revision +2.1 ps (flow's final report) | runs 64, 65, 67, 72, `make flat-timing` |
-| Hold at every corner | bank +11.4 ps (FF); TLB +8.4 ps (FF); top +4.5 ps (FF, sign-off); flat timing **-12.4 ps** at FF (10 top registers fed from partition pins) | runs 64, 65, 67, `make flat-timing` |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +8.1 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +0.0 ps, flat +0.0 ps | runs 64, 65, 77, 76, 78, `make flat-timing`, `make flat-timing-rev` |
+| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +7.1 ps (FF); flat timing **-0.7 ps** at FF (one endpoint); ECO revision: bank +11.2 ps, top +7.0 ps, flat **-0.8 ps** | runs 64, 65, 77, 76, 78, `make flat-timing`, `make flat-timing-rev` |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.8 ps at SS against 47 ps (969 port registers) | runs 41, 48, 67 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -85,20 +75,15 @@ and of run 40 (old outline) elsewhere.
 
 ## What is open
 
-- **Flat timing** across the hierarchy misses on run 67 with the partitions' runs 64 and 65: setup -10.9 ps at SS
-  (29 endpoints in `u_bank1`, all from `u_core_reset_sync`) and hold -12.4 ps at FF in both modes (10 top
-  registers fed from partition pins). The top alone, on the partitions' views, keeps +7.6 and +4.5 ps. The views
-  leave out the 5% early and late derates of each partition's clock tree (runs/flat_fix.rst). The flat-timing ECO
-  stage (`make eco-flat-ccc_top` from the committed fix list `flow/ccc_top/flat_fixes.tsv`) did not route clean in
-  run 71 (447 faults), and run 75 was stopped after its first pass (1,398 faults); the top therefore stays
-  delivered from its ECO stage, and the base is not closed as a whole.
-- The top's ECO stage still repairs to 15 ps against the views on every path. That cost 2,946 hold buffers, most at
-  scan inputs, and 104 minutes of routing, and it did not reach the flat misses, whose cause is in the views.
-- Bank ECO revision: routed at +2.1 ps on the flow's final report (run 72), with slack passing in sign-off, but its
-  database lost the router's patch wires to the stage's extraction, so sign-off fails routing and LVS; the fixed
-  stage (about 100 minutes) and a sign-off run are next. The top's ECO revision (ECO b) has not been run on the
-  routed top, neither revision's top is signed off, and the hand-off and
-  release 1.0 are not done.
+- **Flat timing hold**: -0.7 ps (base, run 77) and -0.8 ps (ECO revision, run 78) at FF, at
+  `g_miss[0].u_miss_address/xlate_rsp_data[21]` from the TLB. The flat-timing ECO on the routed database (run 79)
+  stopped at 62 router faults at the TLB's output pins. Both revisions are therefore signed off level by level but
+  not closed as a whole.
+- The ECO revision's top keeps +0.0 ps on its own write-back path. The stage's placement estimate read 17 ps better
+  than sign-off there, and its repair aims at zero.
+- The hand-off (`make handoff`) has not been run on these layouts, and release 1.0 is not tagged.
+- The bank's mutant survivors: the bench now kills the divert-class one (`ccc_bank.sv:443`); two are shown to change
+  no output, one changes only timing, and one (`ccc_bank_replay.sv:142`) is undecided (review row W6).
 - The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
   idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
   be seen at a port of the base design (review row W5). The bench catches the second in the ECO revision, where it
