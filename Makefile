@@ -110,12 +110,13 @@ FLAT_FIX_SESSIONS = slow-func slow-shift fast-func fast-shift
 
 # Flat-timing ECO of the top's routed ECO variant, into the flat variant (flow/ccc_top/flat_eco.tcl): the fixes of
 # flat timing on the ECO stage's result, from the committed list that make flat-fixes
-# FLAT_FIXES=flow/ccc_top/flat_fixes_routed.tsv writes
+# FLAT_FIXES=flow/ccc_top/flat_fixes_routed.tsv writes. Its hold entries are fixed by threshold-voltage swaps of
+# the capturing registers, which move no wire.
 FLAT_FIXES_ROUTED ?= flow/ccc_top/flat_fixes_routed.tsv
 eco-flat-ccc_top:
 	@test -f $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/eco/6_final.odb || { echo "no eco/6_final.odb of ccc_top: run make eco-ccc_top first"; exit 1; }
 	$(call orfs,ccc_top) ECO_RESULTS_DIR=$(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/flat ECO_START=../eco/6_final \
-	  FLAT_FIXES=$(abspath $(FLAT_FIXES_ROUTED)) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/flat_eco.tcl
+	  FLAT_FIXES=$(abspath $(FLAT_FIXES_ROUTED)) ECO_FLAT_HOLD_FIX=swap run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/flat_eco.tcl
 	cp $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/flat/6_1_fill.sdc $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/flat/6_final.sdc
 	$(call orfs,ccc_top) FLOW_VARIANT=flat do-6_report do-gds
 .PHONY: flat-fixes
@@ -157,9 +158,9 @@ endif
 
 # Top ECO of the ECO revision: the arbiter's new terms, mapped alone and placed into the routed base top.
 # ECO_START names the base database that the stage starts from, in the base top's delivered variant
-# ECO_START_VARIANT (its ECO stage, make eco-ccc_top).
+# ECO_START_VARIANT (its flat-timing ECO, make eco-flat-ccc_top).
 ECO_START ?= 6_final
-ECO_START_VARIANT ?= eco
+ECO_START_VARIANT ?= flat
 rev_eco_top_results = $(abspath $(BUILD_ROOT))/ccc_top/results/asap7/ccc_top/rev_eco
 rev_eco_top_verilog = $(addprefix $(CURDIR)/$(REV_ECO_DIR)/rtl/,common/ccc_pkg.sv \
                         $(filter-out common/ccc_pkg.sv,$(sort $(patsubst rtl/%,%,$(wildcard rtl/common/*.sv)))) \
@@ -206,11 +207,10 @@ ABSTRACT_STAGE ?= 6_final
 # The TLB is delivered from its ECO stage, which splits clock leaves and
 # repairs slew on the extracted database, so its views come from there.
 DELIVERED_VARIANT_ccc_tlb = eco
-# The top is delivered from its ECO stage (make eco-ccc_top), which applies
-# the flat-timing fixes (flow/ccc_top/flat_fix.tcl). Its flat-timing ECO on
-# the routed database (make eco-flat-ccc_top) did not route clean in run 79
-# (runs/flat_fix.rst), so it is not in the build.
-DELIVERED_VARIANT_ccc_top = eco
+# The top is delivered from its flat-timing ECO on the routed database (make
+# eco-flat-ccc_top, the flat variant), which follows its ECO stage (make
+# eco-ccc_top, with the flat-timing fixes of flow/ccc_top/flat_fix.tcl)
+DELIVERED_VARIANT_ccc_top = flat
 delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
 abstract-%:
 	@test -f $(BUILD_ROOT)/$*/results/asap7/$*/$(call delivered,$*)/$(ABSTRACT_STAGE).odb || { echo "no $(ABSTRACT_STAGE).odb in the $(call delivered,$*) variant of $*"; exit 1; }

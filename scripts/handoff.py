@@ -16,13 +16,14 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast", "typical")
 
 # Flow variant and sign-off name of every level in each revision. The TLB is delivered from its repair stage
-# (the flow's eco variant) in both revisions, and the base top from its ECO stage on the routed database (make
-# eco-ccc_top). The ECO revisions are in the rev_eco variants of make eco-rev-ccc_bank and eco-rev-ccc_top.
+# (the flow's eco variant) in both revisions, and the base top from its flat-timing ECO on the routed database
+# (make eco-flat-ccc_top, the flat variant). The ECO revisions are in the rev_eco variants of make
+# eco-rev-ccc_bank and eco-rev-ccc_top.
 REVISIONS = {
     "base": {
         "ccc_bank": ("base", "ccc_bank"),
         "ccc_tlb": ("eco", "ccc_tlb"),
-        "ccc_top": ("eco", "ccc_top"),
+        "ccc_top": ("flat", "ccc_top"),
     },
     "eco": {
         "ccc_bank": ("rev_eco", "ccc_bank-eco"),

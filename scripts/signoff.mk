@@ -135,7 +135,7 @@ $(STAMPS)/ccc_top.route: $(STAMPS)/ccc_bank.cts $(STAMPS)/ccc_tlb.cts
 	touch $@
 
 $(STAMPS)/ccc_top.final: $(STAMPS)/ccc_top.route $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
-	$(MAKE) -j1 final-ccc_top eco-ccc_top NUM_CORES=$(TOP_CORES)
+	$(MAKE) -j1 final-ccc_top eco-ccc_top eco-flat-ccc_top NUM_CORES=$(TOP_CORES)
 	touch $@
 
 # The ECO revision: the bank's ECO on its routed base, with the patched RTL synthesized whole for the equivalence

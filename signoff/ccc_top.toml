@@ -7,12 +7,13 @@ patience = 4
 # -D bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json (the report of the ECO bank's
 # passing run, which the levels check reads). Each revision's include names its files, under the build folder
 # "root" and from the database of "stage". The ECO's frozen items compare with the base database "eco_start".
-# The base top is delivered from the flow's "variant": "eco" is its ECO stage on the routed database (make
-# eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted, clock leaves split, slew, setup and
-# hold repaired, and the flat-timing fixes of flow/ccc_top/flat_fix.tcl), "base" the routed database before it.
-# "flat" is the flat-timing ECO on "eco" (make eco-flat-ccc_top), which did not route clean and is not delivered.
+# The base top is delivered from the flow's "variant": "flat" is the flat-timing ECO (make eco-flat-ccc_top:
+# threshold-voltage swaps of the registers that flat timing finds short of hold, no wire moved) on "eco", its ECO
+# stage on the routed database (make eco-ccc_top: MMU pins onto their trunks' tracks and those nets rerouted, clock
+# leaves split, slew, setup and hold repaired, and the flat-timing fixes of flow/ccc_top/flat_fix.tcl), and "base"
+# is the routed database before both.
 [vars]
-variant = "eco"
+variant = "flat"
 views = "placed"
 rev = "base"
 bank_variant = "base"

@@ -114,6 +114,9 @@ export ECO_HOLD_MARGIN = 15
 export ECO_FIXES_TCL = $(LEVEL_DIR)/flat_fix.tcl
 export FLAT_FIXES = $(LEVEL_DIR)/flat_fixes.tsv
 export ECO_FLAT_HOLD_MARGIN = 5
+# Hold entries get buffers in the ECO stage, and threshold-voltage swaps of the
+# capturing register on the routed database (make eco-flat-ccc_top)
+export ECO_FLAT_HOLD_FIX = buffer
 export ECO_FLAT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_FLAT_SETUP_FLOOR = 10
 # One BUFx2's delay at the slow corner with its wire (ps), for the near misses' room

@@ -3,7 +3,9 @@
 # The top's ECO stage applies the fixes of flat timing on the layout before it (flow/ccc_top/flat_fix.tcl). Its
 # reroute moves slacks by a few ps, so flat timing on its result can still miss, and this stage applies the fixes
 # of that run (FLAT_FIXES, flow/ccc_top/flat_fixes_routed.tsv) on the routed database and reroutes only the nets
-# that they touch.
+# that they touch. Its hold entries are fixed by threshold-voltage swaps of the capturing registers
+# (ECO_FLAT_HOLD_FIX=swap), which move no wire: run 79's hold buffers made the TLB's output nets reroute, and its
+# router stopped at 62 faults at the TLB's pins. With no net changed, the router does not run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_START is the start database's path from the base variant's results, ../eco/6_final
@@ -17,6 +19,8 @@ set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS_DIR)
 set flat_reports [file join [file dirname $::env(REPORTS_DIR)] flat]
 file mkdir $eco_results $flat_reports
+# An earlier run's router reports would stand for this one's
+file delete -force $flat_reports/flat_route_drc.rpt $flat_reports/flat_antennas.log
 set report [open $flat_reports/flat_eco.rpt w]
 
 proc line { text } {
@@ -47,7 +51,13 @@ remove_fillers
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M2-M7 0.0
-global_route -start_incremental
+# The incremental global route is opened only where buffers may be added. Opened around threshold-voltage swaps,
+# it takes every net of a swapped cell for changed and its end removes their wires (run 80: 25 nets, three clock
+# leaves among them, written unrouted).
+set incremental [expr { $::env(ECO_FLAT_HOLD_FIX) ne "swap" }]
+if { $incremental } {
+  global_route -start_incremental
+}
 
 set eco_reports $flat_reports
 source $::env(LEVEL_DIR)/flat_fix.tcl
@@ -145,68 +155,92 @@ dict for {iname inst} $touched_insts {
   }
 }
 line "[dict size $dirty] nets rerouted, $split of them kept nets cut over a pin"
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+if { [dict size $dirty] == 0 } {
+  # Threshold-voltage swaps alone: every wire stays, and the router does not run
+  if { $incremental } {
+    global_route -end_incremental
+  }
+} else {
+  if { !$incremental } {
+    utl::error FLW 958 "nets changed pins in a run of threshold-voltage swaps alone"
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # Kept nets with a non-default rule are held to the LEF's rules in this route, as sign-off's routing check holds
+  # them, and get their rule back before the database is written. Runs 71 and 75 kept the rules and stopped at 447
+  # faults on untouched clock wires (runs/flat_fix.rst).
+  set kept_rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule ne "NULL" && ![dict exists $dirty [$net getName]] } {
+      dict set kept_rules [$net getName] [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  line "[dict size $kept_rules] kept nets routed under the LEF's rules instead of their non-default rules"
+
+  # A pin that still has no access point loses its net's wire too, and the router starts again, at most three times.
+  # The detailed router keeps to the top's signal layers, M2 to M7, as in the route stage (drt_layers.tcl). Run 71,
+  # without it, ended with 447 faults, 52 of them M1 spacing against the rails; whether it routed on M1 was not read.
+  source $::env(LEVEL_DIR)/drt_layers.tcl
+  set attempts 0
+  while { 1 } {
+    incr attempts
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $flat_reports/flat_route_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+      utl::error FLW 952 "detailed routing failed on attempt $attempts: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+      utl::error FLW 953 "no wire to remove for pin $pin"
+    }
+    utl::warn FLW 954 "rerouting net [[$iterm getNet] getName] for pin $pin"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if { $violations != 0 } {
+    write_db $eco_results/5_flat_route-failed.odb
+    utl::error FLW 955 "detailed routing ended with $violations violations"
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 956 "nets are left unrouted"
+  }
+  set antennas [check_antennas -report_file $flat_reports/flat_antennas.log]
+  if { $antennas != 0 } {
+    utl::error FLW 957 "$antennas nets break the antenna rules"
+  }
+
+  dict for {name entry} $kept_rules {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
   }
 }
-global_route -end_incremental
 
-# Kept nets with a non-default rule are held to the LEF's rules in this route, as sign-off's routing check holds
-# them, and get their rule back before the database is written. Runs 71 and 75 kept the rules and stopped at 447
-# faults on untouched clock wires (runs/flat_fix.rst).
-set kept_rules {}
+# Every net keeps or gets its wires
+set unrouted 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && ![dict exists $dirty [$net getName]] } {
-    dict set kept_rules [$net getName] [list $net $rule]
-    $net setNonDefaultRule NULL
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+    incr unrouted
+    if { $unrouted <= 10 } {
+      line "  unrouted: [$net getName]"
+    }
   }
 }
-line "[dict size $kept_rules] kept nets routed under the LEF's rules instead of their non-default rules"
-
-# A pin that still has no access point loses its net's wire too, and the router starts again, at most three times.
-# The detailed router keeps to the top's signal layers, M2 to M7, as in the route stage (drt_layers.tcl). Run 71,
-# without it, ended with 447 faults, 52 of them M1 spacing against the rails; whether it routed on M1 was not read.
-source $::env(LEVEL_DIR)/drt_layers.tcl
-set attempts 0
-while { 1 } {
-  incr attempts
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $flat_reports/flat_route_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
-    utl::error FLW 952 "detailed routing failed on attempt $attempts: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
-    utl::error FLW 953 "no wire to remove for pin $pin"
-  }
-  utl::warn FLW 954 "rerouting net [[$iterm getNet] getName] for pin $pin"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
-set violations [drt::detailed_route_num_drvs]
-if { $violations != 0 } {
-  write_db $eco_results/5_flat_route-failed.odb
-  utl::error FLW 955 "detailed routing ended with $violations violations"
-}
-if { ![design_is_routed] } {
-  utl::error FLW 956 "nets are left unrouted"
-}
-set antennas [check_antennas -report_file $flat_reports/flat_antennas.log]
-if { $antennas != 0 } {
-  utl::error FLW 957 "$antennas nets break the antenna rules"
-}
-
-dict for {name entry} $kept_rules {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
+if { $unrouted > 0 || ![design_is_routed] } {
+  utl::error FLW 959 "$unrouted nets have no wires"
 }
 
 filler_placement $::env(FILL_CELLS)

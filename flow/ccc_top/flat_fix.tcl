@@ -19,9 +19,20 @@
 # register gets delay buffers ahead of its data pin, counted against the view-based hold change at the fast corner,
 # until that change covers ECO_FLAT_HOLD_MARGIN above the entry's slack. A hold miss inside a partition stops the
 # stage; a near miss there is left to the partition and reported.
+#
+# ECO_FLAT_HOLD_FIX says how a hold entry is fixed: "buffer" in the ECO stage, whose reroute follows, and "swap" on
+# the routed database (make eco-flat-ccc_top, flow/ccc_top/flat_eco.tcl), where a rerouted net from a partition's
+# pin row did not route clean (run 79, runs/flat_fix.rst). A swap takes the register to the threshold-voltage twin
+# of its footprint whose hold time at its pins' slews is shortest, read as the view-based hold slack at the fast
+# corner. The twins share the cell's layout, so no wire moves. Setup at the register's data pin and at its outputs
+# must keep ECO_FLAT_SETUP_FLOOR at the slow corner.
 
 set flat_report [open $eco_reports/flat_fix.rpt w]
 set flat_margin $::env(ECO_FLAT_HOLD_MARGIN)
+set flat_hold_fix $::env(ECO_FLAT_HOLD_FIX)
+if { $flat_hold_fix ni {buffer swap} } {
+  utl::error FLW 936 "ECO_FLAT_HOLD_FIX is $flat_hold_fix, neither buffer nor swap"
+}
 
 proc flat_line { text } {
   global flat_report
@@ -142,6 +153,65 @@ dict for {name slack} $flat_setup_ends {
 # more) whose setup slack is below the floor and ECO_FLAT_BUFFER_PS, one buffer's delay at the slow corner, is left.
 set flat_buffer $::env(ECO_FLAT_HOLD_BUFFER)
 set flat_added 0
+set flat_hold_swapped 0
+
+# The worst setup slack at a register's data pin and outputs
+proc flat_register_setup { inst pin } {
+  set worst [get_property $pin slack_max]
+  foreach out [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "direction == output"] {
+    set slack [get_property $out slack_max]
+    if { $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The register on the twin whose view-based hold slack is best, if it gains and setup keeps the floor
+proc flat_hold_swap { inst pin endpoint slack need } {
+  global flat_hold_swapped
+  set master [$inst getMaster]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem] } {
+    flat_line [format "  hold: %s flat %.1f ps, %s has no threshold-voltage twins, left" $endpoint $slack [$master getName]]
+    return
+  }
+  set start_hold [get_property $pin slack_min]
+  set start_setup [flat_register_setup $inst $pin]
+  set best $master
+  set best_hold $start_hold
+  set tried {}
+  foreach flavour {L R SL} {
+    set twin [[ord::get_db] findMaster $stem$flavour]
+    if { $twin eq "NULL" || [$twin getName] eq [$master getName] } {
+      continue
+    }
+    if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+      utl::error FLW 935 "the twin [$twin getName] of [$master getName] has another footprint"
+    }
+    $inst swapMaster $twin
+    set hold [get_property $pin slack_min]
+    set setup [flat_register_setup $inst $pin]
+    lappend tried [format "%s hold %.1f setup %.1f" [$twin getName] $hold $setup]
+    if { $hold > $best_hold && $setup >= $::env(ECO_FLAT_SETUP_FLOOR) } {
+      set best $twin
+      set best_hold $hold
+    }
+  }
+  $inst swapMaster $best
+  flat_line [format "  hold: %s flat %.1f ps, %s (hold %.1f, setup %.1f); %s" $endpoint $slack [$master getName] \
+    $start_hold $start_setup [join $tried "; "]]
+  if { [$best getName] eq [$master getName] } {
+    flat_line "    no twin gains hold with setup above the floor, left"
+    return
+  }
+  incr flat_hold_swapped
+  set gain [expr { $best_hold - $start_hold }]
+  flat_line [format "    swapped to %s: view-based hold %.1f -> %.1f ps, setup %.1f ps" [$best getName] $start_hold \
+    $best_hold [flat_register_setup $inst $pin]]
+  if { $gain < $need } {
+    utl::warn FLW 937 [format "hold at %s gains %.1f ps of %.1f by the swap; flat timing judges it" $endpoint $gain $need]
+  }
+}
 dict for {endpoint slack} $flat_hold_pins {
   if { ![regexp {^(.*)/([^/]+)$} $endpoint -> cell_name pin_name] } {
     utl::error FLW 948 "unread endpoint $endpoint"
@@ -153,6 +223,10 @@ dict for {endpoint slack} $flat_hold_pins {
   }
   set pin [sta::find_pin "[$inst getName]/$pin_name"]
   set need [expr { $flat_margin - $slack }]
+  if { $flat_hold_fix eq "swap" } {
+    flat_hold_swap $inst $pin $endpoint $slack $need
+    continue
+  }
   # A near miss whose setup could not take a buffer is left as it is
   if { $slack >= 0 && [get_property $pin slack_max] < $::env(ECO_FLAT_SETUP_FLOOR) + $::env(ECO_FLAT_BUFFER_PS) } {
     flat_line [format "  hold: %s flat %.1f ps, setup %.1f ps, no room for a buffer, left" \
@@ -182,5 +256,5 @@ dict for {endpoint slack} $flat_hold_pins {
     utl::error FLW 951 "setup at $endpoint falls to [format %.1f $setup] ps"
   }
 }
-flat_line "$flat_swapped cells moved to SLVT, $flat_added hold buffers added"
+flat_line "$flat_swapped cells moved to SLVT, $flat_added hold buffers added, $flat_hold_swapped registers swapped for hold"
 close $flat_report
