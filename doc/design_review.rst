@@ -248,7 +248,9 @@ failure that fails any run.
        partition pin to its flops. All 11 bench runs, with test=workload measuring 10 cycles and 1.0 lookups per
        bank per cycle. Flat timing of the hierarchy (``make flat-timing``): run on the first routed top, where it
        misses by 154.2 ps of setup and 120.2 ps of hold, from the top's clock tree and its skipped hold repair
-       (runs/top_routed.rst)
+       (runs/top_routed.rst). On the delivered top of run 81 (sign-off run 82) it meets in every session, setup
+       +0.2 ps at SS and hold +2.0 ps at FF, and on the ECO revision's top (run 83, sign-off run 84) setup +0.0 ps
+       and hold +1.9 ps (runs/flat_fix.rst)
    * - W5
      - Two parts of the base RTL cannot be seen at any port, so a mutant in them survives every test. The flush
        controller's drain step waits for every miss address unit to be idle, but it is entered only after every

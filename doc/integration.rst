@@ -96,9 +96,10 @@ must therefore bring ``clk`` to the ROP, MMU and L2 port logic balanced to the b
 The minimum outside is 0 ps on every port, so the block meets hold against a neighbour whose output changes at
 the clock edge itself. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 10 fF load.
 
-The top is not routed at the freeze outline yet, so its insertion delay has no routed figure. After the clock tree
-of run 51 the top's registers see the clock 654.9 to 719.9 ps after the ``clk`` pin at SS (684.2 ps mean), on
-placement parasitics (record "Top clock trunk and partition clock taps").
+On the routed top (sign-off run 82, base revision), the top's registers see ``clk`` 617.9 ps after the pin at SS on
+average, 472.4 ps at TT and 391.0 ps at FF, and ``reg_clk`` 71.1, 54.3 and 44.6 ps after its pin. Sign-off reads
+41.9 ps of clock skew at the ports against 47 ps, and a clock slew of at most 42.5 ps. These are the delays that
+the GPU top balances ``clk`` to at the ROP, MMU and L2 port logic. The ECO revision's top has the same clock tree.
 
 Partition clock advance
 -----------------------
@@ -221,14 +222,16 @@ The pads sit on the nearest strap of their rail, which is why the two rails' col
 The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is measured inside the block from its bumps, and is
 split as 2.5% in ``ccc_top`` and 0.5% in each partition, since the drops of the levels add. The drop in the
 package and the bumps is outside that budget. Signed off, the bank drops 0.473% on VDD and 0.459% on VSS (run 45),
-and the TLB 0.204% and 0.190% (run 48). The top has no signed-off figure. Our grid study on the placed top of run
-49, with an estimate of 23.4 mW for the top's own cells, gives the top 1.574% on VDD and 1.833% on VSS, and 2.048%
-and 2.292% with the partitions (record "Top grid study at the freeze outline").
+and the TLB 0.204% and 0.190% (run 48). Signed off, the top drops 1.858% at worst (sign-off run 82, with the
+partitions drawing only their Liberty power), within its 2.5%. Our grid study on the placed top of run 49, with an
+estimate of 23.4 mW for the top's own cells, gives the top 1.574% on VDD and 1.833% on VSS, and 2.048% and 2.292%
+with the partitions drawing their own power (record "Top grid study at the freeze outline").
 
 For power, the SRAMs draw about 78 mW per instance at the specification's IR estimates. Sign-off gives 134.7 mW for
 a bank (run 41, repeated by run 45) and 20.8 mW for the TLB (run 48) at the workload run's activity. Both figures
-are estimates, because most of them is the internal power of typical-only SRAM views. The top's own power has no
-sign-off figure yet.
+are estimates, because most of them is the internal power of typical-only SRAM views. Sign-off reports 144.3 mW for
+the top (run 82), of which it attributes 125.3 mW to the partitions as their Liberty views and ``power.macro_mw``
+state them, and 19.0 mW to the top's own cells; it notes that this is an estimate.
 
 Hand-off
 ========
@@ -289,20 +292,24 @@ The views come from these variants of each level's build:
    * - ``base``
      - ``base``
      - ``eco``
-     - ``base``
+     - ``flat``
    * - ``eco``
      - ``rev_eco``
      - ``eco``
      - ``rev_eco``
 
 The TLB's ``eco`` variant is its repair stage on the routed database (``make eco-ccc_tlb``), from which it is
-delivered in both revisions. It is not a functional ECO. The base revision needs every level built to GDS
-(``make signoff-build``) and the top's abstract (``make abstract-ccc_top``). The ECO revision's bank is built by
-``make synth-rev-ccc_bank eco-rev-ccc_bank`` and its abstract by ``make abstract-ccc_bank
-DELIVERED_VARIANT_ccc_bank=rev_eco``, and the top's ECO stage by ``make synth-rev-ccc_top eco-rev-ccc_top``.
+delivered in both revisions. It is not a functional ECO. The base top's ``flat`` variant is its flat-timing ECO on
+the routed database (``make eco-flat-ccc_top``), which follows its repair stage (``make eco-ccc_top``); neither is
+a functional ECO. The base revision needs every level built to GDS (``make signoff-build``) and the top's abstract
+(``make abstract-ccc_top``). The ECO revision's bank is built by ``make synth-rev-ccc_bank eco-rev-ccc_bank`` and
+its abstract by ``make abstract-ccc_bank DELIVERED_VARIANT_ccc_bank=rev_eco``, the top's ECO stage by ``make
+synth-rev-ccc_top eco-rev-ccc_top`` and its abstract by ``make abstract-ccc_top DELIVERED_VARIANT_ccc_top=rev_eco``.
 
-The top is not routed at the freeze outline, so neither revision can be handed off whole today, and no manifest
-is committed yet.
+The committed manifests ``handoff/base.manifest.tsv`` and ``handoff/eco.manifest.tsv`` list the hand-off of both
+revisions. ``runs/signoff.csv`` holds no run numbers, so both were written with ``RUN_<level>`` given, one revision
+at a time: bank run 64, TLB run 65 and top run 82 for the base revision, and bank run 76, TLB run 65 and top run
+84 for the ECO revision. The GDS, netlists and SPEF are not committed; the manifests' checksums identify them.
 
 Revisions
 =========
@@ -330,9 +337,11 @@ ECOs, each within 2% of its level's instances (specification, ECO provisions).
 A ROP of the next stepping that sends COND_UPDATE needs a block with ECO a. A base block answers it with the error
 flag and changes nothing.
 
-ECO a has been placed into the routed base bank and routed (run 60, record "Bank ECO stage: conditional update on
-the routed base bank"). ECO b has an ECO stage that was tried on the top's clock-tree database, where it passes
-equivalence with the patched RTL (record "Top ECO stage"), and it has not run on a routed top.
+ECO a is placed into the routed base bank and rerouted (run 76: 373 cells added and 22 changed against a bound of
+496), and its sign-off run ends in SIGNOFF PASS (record "Bank ECO stage: conditional update on the routed base
+bank"). ECO b is placed into the routed base top and rerouted (run 83: 6 cells added and 7 removed against a bound
+of 1,258), and its sign-off run 84, with its levels check reading the ECO bank's run 76 and the TLB's run 65, ends
+in SIGNOFF PASS (record "Top ECO stage").
 
 The top with ECO a alone
 ------------------------
@@ -368,10 +377,11 @@ merged in when the top's GDS is written, so the combination's layout needs that 
 writes that merge.
 
 This combination is not signed off. No sign-off configuration of ours covers it, and no run has been made of it.
-The ECO bank and the base top are each meant to be signed off on a configuration of their own, and today neither
-is, since the ECO bank and the top are not routed. Signing off the combination takes the ECO bank's sign-off,
-timing across the hierarchy with the ECO bank's netlist and parasitics in the base top (``make flat-timing``),
-and DRC and LVS on the merged layout.
+The ECO bank (run 76) and the base top (run 82) are each signed off on a configuration of their own, and the base
+top's levels check reads the base bank's run, not the ECO bank's. Signing off the combination takes a top sign-off
+run whose levels check reads the ECO bank, timing across the hierarchy with the ECO bank's netlist and parasitics
+in the base top (``make flat-timing`` with ``FLAT_SIGNOFF`` pointing at such a set), and DRC and LVS on the merged
+layout.
 
 What the GPU top provides
 =========================

@@ -862,3 +862,91 @@ and fill.
      -
      - 6 added
      - flat_fix.rst
+   * - 80
+     - ``ccc_top`` flat-timing ECO on run 77's routed database by threshold-voltage swaps (``make
+       eco-flat-ccc_top``, 8 threads, 5 minutes)
+     - six registers to RVT; database written with 25 nets unrouted by the incremental global route's end, found
+       when the ECO revision's stage refused it as its start
+     -
+     -
+     -
+     -
+     -
+     - 6 swapped
+     - flat_fix.rst
+   * - 81
+     - ``ccc_top`` flat-timing ECO on run 77, no incremental global route for swaps (``make eco-flat-ccc_top``, 8
+       threads, 5 minutes)
+     - six registers to RVT, every net keeps its wires, router not run; delivered as the ``flat`` variant
+     - +20.1 (flow's final report)
+     - 0
+     -
+     -
+     -
+     - 6 swapped
+     - flat_fix.rst
+   * - 82
+     - ``ccc_top`` sign-off of run 81 (``signoff run signoff/ccc_top.toml --release``, 6 threads, 58 minutes)
+     - SIGNOFF PASS under the release bars, figures within 2% of the record of run 77; flat timing meets every
+       session (setup +0.2 ps at SS, hold +2.0 ps at FF)
+     - +8.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     -
+     -
+     -
+     - flat_fix.rst
+   * - 83
+     - ``ccc_top`` ECO revision (ECO b) on run 81 (``make eco-rev-ccc_top``, 8 threads, 34 minutes)
+     - routed, no violation after 4 router passes (890 to 0), the same six cells and seven removals as run 78
+     - +88.9 (stage's report after routing, placement parasitics)
+     - 0
+     - +44.6 (stage, through the arbiter)
+     -
+     -
+     - 6 added, 7 removed, of 1,258
+     - top_eco_stage.rst
+   * - 84
+     - ``ccc_top`` ECO revision's sign-off of run 83 (``signoff run signoff/ccc_top.toml -D rev=eco ... --release``,
+       6 threads, 52 minutes)
+     - SIGNOFF PASS under the release bars, figures within 2% of the record of run 78, levels check reading the
+       ECO bank's run 76 and the TLB's run 65
+     - +0.0 (sign-off, SS, on the ECO's write-back path)
+     - 0
+     - +9.3 (sign-off, FF)
+     -
+     -
+     - 6 added, 7 removed, of 1,258
+     - top_eco_stage.rst
+   * - 64 (release)
+     - ``ccc_bank`` release run of run 64 (``signoff run signoff/ccc_bank.toml --release``, 4 threads, 16 minutes)
+     - SIGNOFF PASS under the release bars, figures within 2% of the record
+     - +0.2 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     -
+     -
+     -
+     -
+   * - 65 (release)
+     - ``ccc_tlb`` release run of run 65 (``signoff run signoff/ccc_tlb.toml --release``, 4 threads, about 16
+       minutes)
+     - SIGNOFF PASS under the release bars, figures within 2% of the record
+     - +50.6 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     -
+     -
+     -
+     -
+   * - 76 (release)
+     - ``ccc_bank`` ECO revision's release run of run 76 (``signoff run signoff/ccc_bank.toml -D rev=eco
+       --release``, 4 threads, about 17 minutes)
+     - SIGNOFF PASS under the release bars, figures within 2% of the record
+     - +1.3 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, FF)
+     -
+     -
+     - 373 added, 22 changed, of 496
+     -

@@ -176,3 +176,95 @@ attempt stopped at 62 faults (41 shorts, 15 end-of-line keep-outs, 5 spacing), n
 rerouted TLB output nets themselves (``result_ppn[13]``, ``result_ppn[14]``, ``fill_req_data[30]``) at the TLB's
 pins. The stage stopped there, so the top stays delivered from run 77, and flat timing keeps the one hold miss of
 0.7 ps. The next try should place the buffer away from the TLB's pin row, at the register's end of the net.
+
+Runs 80 and 81: threshold-voltage swaps on the routed database
+--------------------------------------------------------------
+
+Run 79's buffers sat at the registers' data pins already, so a buffer placed there still leaves the TLB's output
+net to be rerouted from the TLB's pin row, where its router stopped. The stage now fixes hold without moving a
+wire: each hold entry's capturing register goes to the threshold-voltage twin of its footprint whose hold time at
+its pins' slews is shortest (``ECO_FLAT_HOLD_FIX=swap``, ``flow/ccc_top/flat_fix.tcl``), as long as setup at its
+data pin and outputs keeps the 10 ps floor. The miss at ``xlate_rsp_data[21]`` has a slow data edge (51 ps at the
+pin, from the TLB's BUFx2 into 14.5 fF), where the RVT flop's Liberty hold time is shorter than the LVT one's (0.8
+against 3.5 ps in flat timing), while the SLVT one's is longer (6.8 ps). Before the stage was changed, flat timing
+was run on run 77's sign-off netlist with the two ``xlate_rsp_data`` registers swapped by hand: RVT gave +2.0 ps
+of hold at FF and SLVT -4.0 ps, with setup at SS unchanged at +0.2 ps.
+
+Run 80 (8 threads, 5 minutes) swapped the six registers of the routed fix list to RVT (view-based hold +2.4 to +3.0
+ps each, setup at their pins and outputs 666 ps or more). Its database was written with 25 nets unrouted, three
+clock leaves among them: the stage had opened the incremental global route before the fixes, as buffers need, and
+its end took every net of a swapped cell for changed and removed its wires. The flow's finish report did not
+notice; the ECO revision's stage, started on it, stopped at once, since it checks that its start is routed. The
+stage now opens the incremental global route only where buffers may be added, and fails on any net without wires
+before it writes the database.
+
+Run 81 (8 threads, 5 minutes, the router not run) made the same six swaps, and every net kept its wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (all ``SDFHx1``)
+     - Flat slack of run 77 (ps)
+     - View-based hold, LVT / RVT / SLVT (ps)
+     - Taken
+   * - ``g_miss[0].u_miss_address/xlate_rsp_data[21]``
+     - -0.7
+     - 12.4 / 14.8 / 9.3
+     - RVT
+   * - ``g_miss[0].u_miss_address/xlate_rsp_data[20]``
+     - +1.6
+     - 15.3 / 17.6 / 12.1
+     - RVT
+   * - ``u_mem_engine/u_fill_queue/input_request[141]``
+     - +3.3
+     - 21.2 / 24.2 / 23.7
+     - RVT
+   * - ``u_mem_engine/u_fill_queue/input_request[132]``
+     - +3.6
+     - 21.8 / 24.8 / 24.2
+     - RVT
+   * - ``u_mem_engine/u_fill_queue/input_request[125]``
+     - +4.0
+     - 22.7 / 25.6 / 25.3
+     - RVT
+   * - ``u_mem_engine/u_fill_queue/input_request[124]``
+     - +4.4
+     - 22.8 / 25.6 / 25.3
+     - RVT
+
+The stage warns that the swaps gain less than the 5 ps margin that its buffers aim at (2.4 of 5.7 ps at
+``xlate_rsp_data[21]``); flat timing judges them. The top is now delivered from this ``flat`` variant, and the ECO
+revision's stage starts from it.
+
+``make flat-timing`` on run 81's layout, read from its sign-off run 82 (bank run 64, TLB run 65):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Crossing setup / hold WNS (ps)
+   * - SS, functional
+     - +0.2
+     - +7.3
+     - +38.2 / +7.3
+   * - SS, shift
+     - +752.1
+     - +7.3
+     - +9,097.2 / +7.3
+   * - FF, functional
+     - +211.6
+     - +2.0
+     - +286.5 / +2.0
+   * - FF, shift
+     - +843.3
+     - +2.0
+     - +9,345.5 / +2.0
+
+Every session passes. The worst hold is the swapped register itself (+2.0 ps), and the worst setup the bank's
+``read_set_q[5]`` paths inside the four banks (+0.2 ps), as on run 77.
+
+``make flat-timing-rev`` on the ECO revision (bank run 76, TLB run 65, top run 83 read from its sign-off run 84)
+meets in every session too: setup +0.0 ps at SS (crossing +37.2 ps) and hold +1.9 ps at FF (+8.0 ps at SS), where
+run 78 missed hold by 0.8 ps at the same register.

@@ -294,3 +294,72 @@ Wall times in minutes on this machine, each at its pinned thread count, from the
 A bank ECO stage with its sizing rounds now takes about as long as the bank's whole base flow from synthesis (88
 minutes), most of it in three detailed routes, each of which starts with about 5 minutes of pin access on the whole
 bank.
+
+Runs 76 to 84 (the ECO revisions and the flat-timing ECO)
+----------------------------------------------------------
+
+Wall times in minutes, each at its pinned thread count, from the step logs' elapsed times or the make command's
+start and end. Every stage ran with others beside it on the machine's 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Threads
+     - Minutes
+   * - Bank ECO stage of the ECO revision (placement, route, extraction on a copy, sizing, report, GDS)
+     - 76
+     - 4
+     - 111
+   * - Bank ECO revision sign-off
+     - 76
+     - 4
+     - 17
+   * - Top ECO stage with the flat-timing fixes (10 router passes over the whole top, report, GDS)
+     - 77
+     - 8
+     - 111
+   * - Top sign-off
+     - 77
+     - 4
+     - about 70 (DRC the longest check, 68)
+   * - Top ECO stage of the ECO revision (ECO b: 4 router passes, report, GDS)
+     - 78, 83
+     - 8
+     - 26 and 34
+   * - Top flat-timing ECO (threshold-voltage swaps, no router; report, GDS)
+     - 81
+     - 8
+     - 5
+   * - Top abstract (three corners, one session each)
+     - 81
+     - 2
+     - 5
+   * - ``make flat-timing`` (four sessions)
+     - 82
+     - 2
+     - 14
+   * - ``make handoff REV=base``
+     - 64, 65, 82
+     - 2
+     - 5
+   * - Bank release run (``signoff run --release``)
+     - 64
+     - 4
+     - 16
+   * - Top sign-off with the release bars
+     - 82, 84
+     - 6
+     - 58 and 52
+
+Counted from these and the rebuild of runs 64 to 68, a clean ``make signoff`` of both revisions would take 8 h 50
+min to 9 h 20 min. The build reaches the base top's finish after about 3 h 10 min when nothing is lost
+(runs/clean_rebuild.rst gives 4 h 20 min with an ECO stage of 73 minutes), then its ECO stage (111 minutes), its
+flat-timing ECO (5) and ECO b (26) follow, about 5 h 30 min in all, with the bank's ECO revision beside the top's
+ECO stage. ``make signoff-checks`` then runs one check after another: the bank's, the TLB's and the top's sign-off
+(about 27, 15 and 55 to 70 minutes), flat timing (14), the ECO bank's and the ECO top's sign-off (17, and 55 to 70)
+and flat timing again, 3 h 20 min to 3 h 50 min before our own checks. That is over the seven hours of the release
+plan, and it has not been run whole from an empty build folder. Running the two top sign-offs side by side, as runs
+82 and 84 did, would save about an hour; the top's ECO stage, a second pass of the detailed router over the whole
+top, is the step to cut next.

@@ -202,3 +202,21 @@ gate's clock-gate enable, and hold is +7.0 ps at FF. Equivalence with the patche
 items pass. The stage's own report read +17.3 ps on that path after its repair with placement parasitics, and
 +88.9 ps after routing, so its estimate is about 17 ps too good there. Its repair should aim at that margin, not
 at zero. ``make flat-timing-rev`` reads setup +0.0 ps and hold -0.8 ps at FF, at the same endpoint as the base.
+
+Run 83 on the flat-timing ECO's top
+-----------------------------------
+
+The base top is now delivered from its flat-timing ECO (run 81: six registers swapped to RVT, no wire moved,
+runs/flat_fix.rst), so the stage ran again on that variant (``make eco-rev-ccc_top``, ``ECO_START_VARIANT=flat``,
+8 threads, 34 minutes beside the base top's sign-off). Its report equals run 78's line for line: the same six
+cells added and seven removed (13 changes against a bound of 1,258), the same repair of the write-back path from
+-1.6 to +17.3 ps with placement parasitics, 149 nets rerouted, and the router from 890 faults to none in four
+passes. Its first start, on run 80's database, stopped at once on the check that its start is routed.
+
+Its sign-off run 84 (``signoff run signoff/ccc_top.toml -D rev=eco -D bank_variant=rev_eco -D
+bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json --out
+build/signoff/ccc_top-eco --release``) ends in **SIGNOFF PASS** under the release bars, with frozen, equivalence
+and the levels check passing and its figures within 2% of run 78's record. Setup is again +0.0 ps at SS (+0.007
+ps) on the ECO's own write-back path into the data clock gate's enable, and hold is +9.3 ps at FF. The stage's
+repair still aims at zero on that path, where its estimate reads about 17 ps too good, so the revision keeps no
+margin there; this is open.

@@ -13,39 +13,41 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-Every level of both revisions is **signed off on its own** (SIGNOFF PASS). Flat timing across the hierarchy meets
-setup in both revisions and misses hold by 0.7 ps (base) and 0.8 ps (ECO revision) at one endpoint, so neither
-revision is closed as a whole. Figures come from commit 8d1f05d's flow.
+Every level of both revisions is **signed off** (SIGNOFF PASS), the top's and the partitions' runs **under the
+release bars** (`signoff run --release`), and flat timing across the hierarchy **meets setup and hold in every
+session of both revisions**. Figures come from commit 7686855's flow.
 
-- `ccc_bank` (run 64): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%.
-- `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps.
-- `ccc_top` (run 77, its ECO stage with the flat-timing fixes of run 67 in it): **SIGNOFF PASS**, setup +8.1 ps
-  at SS and hold +7.1 ps at FF in both modes, every check passing, the levels check included.
+- `ccc_bank` (run 64): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%; its release run
+  passes too.
+- `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps; its release run
+  passes too.
+- `ccc_top` (run 81: the ECO stage of run 77 with the flat-timing fixes in it, then six registers swapped to RVT on
+  the routed database): **SIGNOFF PASS** under the release bars (run 82), setup +8.1 ps at SS and hold +9.4 ps at
+  FF in both modes, every check passing, the levels check included.
 - **Bank ECO revision (ECO a)**, run 76 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells changed against
   a bound of 496, **SIGNOFF PASS** at setup +1.3 ps and hold +11.2 ps, with equivalence to the patched RTL and the
-  frozen items (runs/bank_eco_stage.rst).
-- **Top ECO revision (ECO b)**, run 78 (`make eco-rev-ccc_top` on run 77): 6 cells added and 7 removed against a
-  bound of 1,258, **SIGNOFF PASS** at setup +0.0 ps (the ECO's write-back path into the data clock gate) and hold
-  +7.0 ps, its levels check reading the ECO bank's run 76 (runs/top_eco_stage.rst).
-- **Flat timing** (`make flat-timing`, `make flat-timing-rev`): the partitions' Liberty views leave out the 5%
-  derates of each partition's clock tree, so the top read partition-edge paths 13 to 28 ps too good. Run 67 missed
-  setup by 10.9 ps and hold by 12.4 ps. The top's ECO stage now applies fixes from the flat misses and near misses
-  of the run before (flow/ccc_top/flat_fix.tcl), and run 77 meets setup (+0.2 ps inside the banks, +38.2 ps across
-  edges) and every earlier hold miss. One new hold miss of 0.7 ps is left at
-  `g_miss[0].u_miss_address/xlate_rsp_data[21]` (0.8 ps in the ECO revision). The stage that fixes it on the routed
-  database (`make eco-flat-ccc_top`, run 79) stopped at 62 router faults at the TLB's output pins, so it is not
-  delivered (runs/flat_fix.rst).
-- `make signoff` now builds and signs off the ECO revision too. It has not been run whole from an empty folder.
+  frozen items (runs/bank_eco_stage.rst); its release run passes too.
+- **Top ECO revision (ECO b)**, run 83 (`make eco-rev-ccc_top` on run 81): 6 cells added and 7 removed against a
+  bound of 1,258, **SIGNOFF PASS** under the release bars (run 84) at setup +0.0 ps (the ECO's write-back path into
+  the data clock gate) and hold +9.3 ps, its levels check reading the ECO bank's run 76 (runs/top_eco_stage.rst).
+- **Flat timing** (`make flat-timing`, `make flat-timing-rev`), with every partition's own netlist and parasitics:
+  base setup +0.2 ps at SS and hold +2.0 ps at FF; ECO revision setup +0.0 ps and hold +1.9 ps. The last
+  miss of run 77 (-0.7 ps at `g_miss[0].u_miss_address/xlate_rsp_data[21]`, fed by the TLB's output buffer) is
+  fixed by the capturing register's RVT twin, whose hold time at that slow data edge is shorter, on the routed
+  database without moving a wire (`make eco-flat-ccc_top`, runs/flat_fix.rst).
+- **Hand-off**: `make handoff` wrote both revisions; the manifests are `handoff/base.manifest.tsv` and
+  `handoff/eco.manifest.tsv` (doc/integration.rst).
+- `make signoff` builds and signs off both revisions. It has not been run whole from an empty folder, and by the
+  stage times it would take about 9 hours (runs/stage_times.rst).
 
 ![The routed top](doc/top_routed.png)
 
-The routed top of run 67, from its ECO stage (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB
-(top middle) as blocks, the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's
-logic at the spine and the die's east and west edges.
+The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB (top middle) as blocks,
+the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
+die's east and west edges.
 
-CI of commit 8d1f05d in a clean clone with an empty HOME passed 25 of 25 steps; later commits change records
-and this README only. The picture is of run 67; the table gives the top's routed figures of run 77 where its
-sign-off measured them, and of run 40 (old outline) elsewhere.
+CI of this commit's parent flow is recorded below. The table gives the top's routed
+figures of sign-off run 82 where sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -58,39 +60,38 @@ sign-off measured them, and of run 40 (old outline) elsewhere.
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,550 at synthesis; 17,067 logic cells placed | run 48 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +8.1 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +0.0 ps, flat +0.0 ps | runs 64, 65, 77, 76, 78, `make flat-timing`, `make flat-timing-rev` |
-| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +7.1 ps (FF); flat timing **-0.7 ps** at FF (one endpoint); ECO revision: bank +11.2 ps, top +7.0 ps, flat **-0.8 ps** | runs 64, 65, 77, 76, 78, `make flat-timing`, `make flat-timing-rev` |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +8.1 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +0.0 ps, flat +0.0 ps | runs 64, 65, 82, 76, 84, `make flat-timing`, `make flat-timing-rev` |
+| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +9.4 ps (FF); flat timing +2.0 ps at FF; ECO revision: bank +11.2 ps, top +9.3 ps, flat +1.9 ps | runs 64, 65, 82, 76, 84, `make flat-timing`, `make flat-timing-rev` |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
-| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.8 ps at SS against 47 ps (969 port registers) | runs 41, 48, 67 |
+| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.9 ps at SS against 47 ps (ECO revision 40.6 ps) | runs 41, 48, 82, 84 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
 | Uncertainty 28 and 8 ps, port budgets, 5% OCV | in the SDC of every level and mode; sign-off's sdc, clocks and exceptions checks pass in the bank | run 41 |
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
 | SLVT at most 32% of cells | 18.5% over the design (bank 19.9%, TLB 10.5%, top 18.9%) on the routed databases of runs 32, 36, 40; bank 19.8% in run 41 | `make check-targets` |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.56% on VDD and 1.86% on VSS in sign-off (partitions by their Liberty power only) | runs 64, 65, 67 |
-| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) | runs 64, 65, 67 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
+| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
 | Scan shift through every chain | bank's 4 and TLB's 4 in their routed netlists, the top's 24 in its routed netlist | `make scan-shift`, runs 32, 36, 40 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **Flat timing hold**: -0.7 ps (base, run 77) and -0.8 ps (ECO revision, run 78) at FF, at
-  `g_miss[0].u_miss_address/xlate_rsp_data[21]` from the TLB. The flat-timing ECO on the routed database (run 79)
-  stopped at 62 router faults at the TLB's output pins. Both revisions are therefore signed off level by level but
-  not closed as a whole.
-- The ECO revision's top keeps +0.0 ps on its own write-back path. The stage's placement estimate read 17 ps better
-  than sign-off there, and its repair aims at zero.
-- The hand-off (`make handoff`) has not been run on these layouts, and release 1.0 is not tagged.
-- The bank's mutant survivors: the bench now kills the divert-class one (`ccc_bank.sv:443`); two are shown to change
-  no output, one changes only timing, and one (`ccc_bank_replay.sv:142`) is undecided (review row W6).
+- The ECO revision's top keeps +0.0 ps on its own write-back path (runs 78 and 84). The stage's placement estimate
+  reads 17 ps better than sign-off there, and its repair aims at zero.
+- Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
+  partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
+- A clean `make signoff` of both revisions has not been run whole, and by the stage times it would take about 9
+  hours, over the release plan's seven (runs/stage_times.rst). The top's ECO stage, a second detailed route over the
+  whole top, is the longest step to cut.
+- Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
+- The bank's mutant survivors: two are shown to change no output, one changes only timing, and one
+  (`ccc_bank_replay.sv:142`) is undecided (review row W6).
 - The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
   idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
   be seen at a port of the base design (review row W5). The bench catches the second in the ECO revision, where it
   is a real fault.
-- A clean `make signoff` of both revisions has not been shown to fit in six or seven hours. From an empty build
-  folder the partitions were signed off 2 h and 3 h 30 min in, the top's detailed route took 108 minutes and its ECO
-  stage 104 minutes (runs/clean_rebuild.rst, runs/stage_times.rst), and the top's sign-off takes 41 minutes.
+- The block with ECO a alone (the ECO bank in the base top) is not signed off as a combination (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
@@ -137,7 +138,8 @@ steps in 17 minutes, beside the top's router.
 | `make all` | every level to GDS, partitions first |
 | `make signoff` | every level from a clean tree to GDS, `signoff run` at each, and every check below |
 | `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes; each session also lists its violating endpoints in `fixes.tsv` |
-| `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions, and the top's flat-timing ECO from it into the `flat` variant (not yet routed clean, so not delivered) |
+| `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions (for the top's ECO stage), and the top's flat-timing ECO on the routed database from `flow/ccc_top/flat_fixes_routed.tsv` into the `flat` variant, from which the base top is delivered |
+| `make handoff` | each revision's GDS, netlists, SDC, SPEF, LEF and Liberty in `build/handoff/<rev>`, with `handoff/<rev>.manifest.tsv` (`REV`, `RUN_<level>`) |
 | `make check-targets` | SLVT share, starting utilization, channel widths, summed IR drop, latency and throughput |
 | `make scan-shift` | scan shift through every chain of every level, in Verilator |
 | `make xcheck` | four-state (Icarus) reset check of the whole design |
