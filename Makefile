@@ -89,6 +89,17 @@ route-ccc_top:
 	$(call orfs,ccc_top) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/mmu_route.tcl
 	$(call orfs,ccc_top) do-route
 
+# The top's route in two steps, for make signoff: the MMU nets alone and the global route, then the detailed route
+# from the saved global route
+groute-ccc_top:
+	$(call require,ccc_top,4_cts.odb,cts)
+	$(call orfs,ccc_top) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/mmu_route.tcl
+	$(call orfs,ccc_top) do-grt
+
+droute-ccc_top:
+	$(call require,ccc_top,5_1_grt.odb,groute)
+	$(call orfs,ccc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 final-%:
 	$(call require,$*,5_route.odb,route)
 	$(call orfs,$*) do-finish do-gds

@@ -16,7 +16,7 @@ flat_srams = $(foreach macro,fakeregfile_64x64 fakeram7_64x21 fakeram7_128x64,$(
 flat_liberty = $(call flat_cells,$(if $(filter slow,$(1)),WC,BC)) $(flat_srams)
 flat_sta = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-cases check-targets check-targets-cases signoff signoff-build signoff-checks
+.PHONY: flat-timing flat-timing-cases check-targets check-targets-cases signoff signoff-fresh
 
 # One session of sta for a corner and a mode, which writes its line to summary.txt
 define flat_run
@@ -88,89 +88,177 @@ check-targets-cases:
 	done < tests/cases/targets_bad/expected.txt; \
 	echo "the bad case failed as expected"
 
-# Every level from a clean tree to GDS, then every check. It takes hours and runs outside CI.
-signoff:
-	$(MAKE) signoff-build
-	$(MAKE) signoff-checks
-
-# The levels run side by side. The top starts from the partitions' clock-tree views, whose LEFs equal the routed
-# ones by construction, and waits for their final GDS only at its finish stage. Each partition's final views then
-# replace the early ones before the top's own sign-off reads them.
+# make signoff: every level of both revisions from the committed files to GDS, then every check
+#
+# The work is cut into stages, each with a stamp in $(STAMPS) that is written only when the stage succeeds, and
+# a key file (scripts/stage_key.py) that holds a hash of the content of the stage's inputs and its thread count.
+# A stage runs again when its key changes or a stage before it ran again, so a rebuild that was cut short
+# resumes where it stopped, and a fresh checkout with new file dates reruns nothing whose content is the same.
+# Started with an empty build folder, make signoff is the clean rebuild; make signoff-fresh empties the levels'
+# folders first. Each stage's output goes to $(STAMPS)/<stage>.log, and its start and end to
+# $(STAMPS)/times.tsv.
+#
+# Stages run side by side as soon as the stages they wait for are done (make -j), within these bounds:
+# - The top's clock tree and global route read the partitions' clock-tree views, whose LEFs equal the routed
+#   ones by construction, and the partitions' final views are written only once the top's global route is
+#   done, so that the top's repairs always read the same views. The top's finish reads the final ones.
+# - Memory (48 GB): the routers peak at 12.7 GB (bank), 18.1 GB (TLB) and 22.4 GB (top), so the top's
+#   detailed route waits for the bank's, the bank's ECO revision (11.5 GB) waits for the TLB's ECO stage, and
+#   the partitions' sign-off runs follow the TLB's routers.
+# - The levels check of each top reads its partitions' passing runs, and flat timing reads all three.
 STAMPS = $(BUILD_ROOT)/stamps
 BANK_CORES ?= 4
 TLB_CORES ?= 4
 TOP_CORES ?= 8
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 8
 
-signoff-build:
-	$(MAKE) clean-ccc_bank
-	$(MAKE) clean-ccc_tlb
-	$(MAKE) clean-ccc_top
-	rm -rf $(STAMPS)
-	$(MAKE) -j3 $(STAMPS)/ccc_top.final $(STAMPS)/ccc_top.rev_eco
+flow_inputs = Makefile flow/common.mk flow/lib rtl/common
+bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
+tlb_inputs = $(flow_inputs) rtl/tlb constraints/ccc_tlb flow/ccc_tlb
+top_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top
+rev_inputs = eco scripts/rev_eco.mk designs design.json
+signoff_inputs = signoff tb rtl constraints eco designs design.json scripts
 
+.PHONY: FORCE
+FORCE:
+
+# $(call stage,NAME,INPUTS,WORDS,STAGES BEFORE,STAGES TO WAIT FOR): the key file and the prerequisites of one
+# stage. It runs again when a stage before it ran again, and only waits for the others (memory, order).
+define stage
+$(STAMPS)/$(1).key: FORCE
+	@python3 scripts/stage_key.py $$@ --words "$(3)" $(2)
+$(STAMPS)/$(1): $(STAMPS)/$(1).key $(addprefix $(STAMPS)/,$(4)) $(if $(5),| $(addprefix $(STAMPS)/,$(5)))
+endef
+
+# A stage's recipe: its commands, with their output in the stage's log and their times in times.tsv.
+# STAGE_DRY=1 writes the commands to the log instead of running them, to show the order and the resumption
+# (make -n would run them, since they call make).
+stage_log = $(STAMPS)/$(notdir $@).log
+define stage_run
+@echo "$$(date -u +%H:%M:%S) start $(notdir $@)"
+@rm -f $@ && date -u +%s > $@.start && : > $(stage_log)
+@$(if $(STAGE_DRY),echo '$(strip $(1))' >> $(stage_log),{ $(1); } >> $(stage_log) 2>&1 < /dev/null || { tail -15 $(stage_log); echo "$(notdir $@) failed, see $(stage_log)"; exit 1; })
+@printf '%s\t%s\t%s\n' $(notdir $@) $$(cat $@.start) $$(date -u +%s) >> $(STAMPS)/times.tsv
+@touch $@ && echo "$$(date -u +%H:%M:%S) done  $(notdir $@)"
+endef
+signoff_run = signoff run $(1) $(SIGNOFF_FLAGS) && grep -q '"verdict": "PASS"' build/signoff/$(2)/report.json
+
+# Levels to their final views
+tlb_results = $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb
+$(eval $(call stage,ccc_bank.cts,$(bank_inputs),$(BANK_CORES)))
 $(STAMPS)/ccc_bank.cts:
-	$(MAKE) -j1 synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank NUM_CORES=$(BANK_CORES)
-	$(MAKE) -j1 abstract-ccc_bank ABSTRACT_STAGE=4_cts NUM_CORES=$(BANK_CORES)
-	mkdir -p $(STAMPS) && touch $@
-
-$(STAMPS)/ccc_bank.final: $(STAMPS)/ccc_bank.cts
-	$(MAKE) -j1 route-ccc_bank final-ccc_bank abstract-ccc_bank NUM_CORES=$(BANK_CORES)
-	touch $@
+	$(call stage_run,$(MAKE) -j1 synth-ccc_bank floorplan-ccc_bank place-ccc_bank cts-ccc_bank NUM_CORES=$(BANK_CORES) && \
+	  $(MAKE) -j1 abstract-ccc_bank ABSTRACT_STAGE=4_cts NUM_CORES=$(BANK_CORES))
 
 # The TLB's early views come from its base variant, where the top looks for its ECO variant's
-tlb_results = $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb
+$(eval $(call stage,ccc_tlb.cts,$(tlb_inputs),$(TLB_CORES)))
 $(STAMPS)/ccc_tlb.cts:
-	$(MAKE) -j1 synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb NUM_CORES=$(TLB_CORES)
-	$(MAKE) -j1 abstract-ccc_tlb ABSTRACT_STAGE=4_cts DELIVERED_VARIANT_ccc_tlb=base NUM_CORES=$(TLB_CORES)
-	mkdir -p $(tlb_results)/eco
-	cp $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(tlb_results)/base/ccc_tlb$(view)) $(tlb_results)/eco/
-	mkdir -p $(STAMPS) && touch $@
+	$(call stage_run,$(MAKE) -j1 synth-ccc_tlb floorplan-ccc_tlb place-ccc_tlb cts-ccc_tlb NUM_CORES=$(TLB_CORES) && \
+	  $(MAKE) -j1 abstract-ccc_tlb ABSTRACT_STAGE=4_cts DELIVERED_VARIANT_ccc_tlb=base NUM_CORES=$(TLB_CORES) && \
+	  mkdir -p $(tlb_results)/eco && \
+	  cp $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(tlb_results)/base/ccc_tlb$(view)) $(tlb_results)/eco/)
 
-$(STAMPS)/ccc_tlb.final: $(STAMPS)/ccc_tlb.cts
-	$(MAKE) -j1 route-ccc_tlb final-ccc_tlb eco-ccc_tlb abstract-ccc_tlb NUM_CORES=$(TLB_CORES)
-	touch $@
+$(eval $(call stage,ccc_top.groute,$(top_inputs),$(TOP_CORES),ccc_bank.cts ccc_tlb.cts))
+$(STAMPS)/ccc_top.groute:
+	$(call stage_run,$(MAKE) -j1 synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top groute-ccc_top NUM_CORES=$(TOP_CORES))
 
-$(STAMPS)/ccc_top.route: $(STAMPS)/ccc_bank.cts $(STAMPS)/ccc_tlb.cts
-	$(MAKE) -j1 synth-ccc_top floorplan-ccc_top place-ccc_top cts-ccc_top route-ccc_top NUM_CORES=$(TOP_CORES)
-	touch $@
+$(eval $(call stage,ccc_bank.routed,$(bank_inputs),$(BANK_CORES),ccc_bank.cts))
+$(STAMPS)/ccc_bank.routed:
+	$(call stage_run,$(MAKE) -j1 route-ccc_bank final-ccc_bank NUM_CORES=$(BANK_CORES))
 
-$(STAMPS)/ccc_top.final: $(STAMPS)/ccc_top.route $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
-	$(MAKE) -j1 final-ccc_top eco-ccc_top eco-flat-ccc_top NUM_CORES=$(TOP_CORES)
-	touch $@
+$(eval $(call stage,ccc_bank.views,$(bank_inputs),$(BANK_CORES),ccc_bank.routed,ccc_top.groute))
+$(STAMPS)/ccc_bank.views:
+	$(call stage_run,$(MAKE) -j1 abstract-ccc_bank NUM_CORES=$(BANK_CORES))
+
+$(eval $(call stage,ccc_tlb.routed,$(tlb_inputs),$(TLB_CORES),ccc_tlb.cts))
+$(STAMPS)/ccc_tlb.routed:
+	$(call stage_run,$(MAKE) -j1 route-ccc_tlb final-ccc_tlb NUM_CORES=$(TLB_CORES))
+
+$(eval $(call stage,ccc_tlb.eco,$(tlb_inputs),$(TLB_CORES),ccc_tlb.routed))
+$(STAMPS)/ccc_tlb.eco:
+	$(call stage_run,$(MAKE) -j1 eco-ccc_tlb NUM_CORES=$(TLB_CORES))
+
+$(eval $(call stage,ccc_tlb.views,$(tlb_inputs),$(TLB_CORES),ccc_tlb.eco,ccc_top.groute))
+$(STAMPS)/ccc_tlb.views:
+	$(call stage_run,$(MAKE) -j1 abstract-ccc_tlb NUM_CORES=$(TLB_CORES))
+
+$(eval $(call stage,ccc_top.droute,$(top_inputs),$(TOP_CORES),ccc_top.groute,ccc_bank.routed))
+$(STAMPS)/ccc_top.droute:
+	$(call stage_run,$(MAKE) -j1 droute-ccc_top NUM_CORES=$(TOP_CORES))
+
+$(eval $(call stage,ccc_top.finish,$(top_inputs),$(TOP_CORES),ccc_top.droute ccc_bank.views ccc_tlb.views))
+$(STAMPS)/ccc_top.finish:
+	$(call stage_run,$(MAKE) -j1 final-ccc_top NUM_CORES=$(TOP_CORES))
+
+$(eval $(call stage,ccc_top.eco,$(top_inputs),$(TOP_CORES),ccc_top.finish))
+$(STAMPS)/ccc_top.eco:
+	$(call stage_run,$(MAKE) -j1 eco-ccc_top NUM_CORES=$(TOP_CORES))
+
+$(eval $(call stage,ccc_top.flat,$(top_inputs),$(TOP_CORES),ccc_top.eco))
+$(STAMPS)/ccc_top.flat:
+	$(call stage_run,$(MAKE) -j1 eco-flat-ccc_top NUM_CORES=$(TOP_CORES))
 
 # The ECO revision: the bank's ECO on its routed base, with the patched RTL synthesized whole for the equivalence
-# check, then the top's ECO on its delivered base with the ECO bank's views. The bank's stage waits for the TLB,
-# since its router (12 GB) beside the TLB's and the top's would pass the machine's 48 GB.
-$(STAMPS)/ccc_bank.rev_eco: $(STAMPS)/ccc_bank.final $(STAMPS)/ccc_tlb.final
-	$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES)
-	touch $@
+# check, then the top's ECO on its delivered base with the ECO bank's views
+$(eval $(call stage,ccc_bank.rev_eco,$(bank_inputs) $(rev_inputs),$(BANK_CORES),ccc_bank.views,ccc_tlb.views))
+$(STAMPS)/ccc_bank.rev_eco:
+	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES))
 
-$(STAMPS)/ccc_top.rev_eco: $(STAMPS)/ccc_top.final $(STAMPS)/ccc_bank.rev_eco
-	$(MAKE) -j1 synth-rev-ccc_top eco-rev-ccc_top NUM_CORES=$(TOP_CORES)
-	touch $@
+$(eval $(call stage,ccc_top.rev_eco,$(top_inputs) $(rev_inputs),$(TOP_CORES),ccc_top.flat ccc_bank.rev_eco))
+$(STAMPS)/ccc_top.rev_eco:
+	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_top eco-rev-ccc_top NUM_CORES=$(TOP_CORES))
 
-# Each check runs even when one before it failed, and the failures are listed at the end. The top's run follows the
-# partitions' runs, whose verdicts its levels check reads, and flat timing reads the parasitics of all three. signoff
-# exits with 0 on OPEN and PARTIAL too, so only a PASS in its report counts here.
-SIGNOFF_FAILED ?= build/signoff_failed.txt
-signoff_passed = grep -q '"verdict": "PASS"' build/signoff/$(1)/report.json
+# Sign-off runs: only a PASS in the report writes the stamp, since signoff exits with 0 on OPEN and PARTIAL too
+$(eval $(call stage,signoff.ccc_bank,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.views,ccc_tlb.eco))
+$(STAMPS)/signoff.ccc_bank:
+	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml,ccc_bank))
+
+$(eval $(call stage,signoff.ccc_tlb,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_tlb.views,signoff.ccc_bank))
+$(STAMPS)/signoff.ccc_tlb:
+	$(call stage_run,$(call signoff_run,signoff/ccc_tlb.toml,ccc_tlb))
+
+$(eval $(call stage,signoff.ccc_bank-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.rev_eco,signoff.ccc_tlb))
+$(STAMPS)/signoff.ccc_bank-eco:
+	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco,ccc_bank-eco))
+
+$(eval $(call stage,signoff.ccc_top,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.flat signoff.ccc_bank signoff.ccc_tlb))
+$(STAMPS)/signoff.ccc_top:
+	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml,ccc_top))
+
 top_rev_eco = -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/bank \
   -D bank_report=build/signoff/ccc_bank-eco/report.json
+$(eval $(call stage,signoff.ccc_top-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.rev_eco signoff.ccc_bank-eco signoff.ccc_tlb))
+$(STAMPS)/signoff.ccc_top-eco:
+	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco,ccc_top-eco))
 
-signoff-checks:
-	@mkdir -p $(dir $(SIGNOFF_FAILED))
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/ccc_bank.toml && $(call signoff_passed,ccc_bank) || echo "signoff run signoff/ccc_bank.toml" >> $(SIGNOFF_FAILED)
-	signoff run signoff/ccc_tlb.toml && $(call signoff_passed,ccc_tlb) || echo "signoff run signoff/ccc_tlb.toml" >> $(SIGNOFF_FAILED)
-	signoff run signoff/ccc_top.toml && $(call signoff_passed,ccc_top) || echo "signoff run signoff/ccc_top.toml" >> $(SIGNOFF_FAILED)
-	$(MAKE) flat-timing || echo "make flat-timing" >> $(SIGNOFF_FAILED)
-	signoff run signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco && $(call signoff_passed,ccc_bank-eco) \
-	  || echo "signoff run signoff/ccc_bank.toml -D rev=eco" >> $(SIGNOFF_FAILED)
-	signoff run signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco && $(call signoff_passed,ccc_top-eco) \
-	  || echo "signoff run signoff/ccc_top.toml $(top_rev_eco)" >> $(SIGNOFF_FAILED)
-	$(MAKE) flat-timing-rev || echo "make flat-timing-rev" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-targets || echo "make check-targets" >> $(SIGNOFF_FAILED)
-	$(MAKE) scan-shift || echo "make scan-shift" >> $(SIGNOFF_FAILED)
-	$(MAKE) xcheck || echo "make xcheck" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "Failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "SIGNOFF PASS at every level, and every check of our own passed"
+# Flat timing of each revision, and the checks of our own
+$(eval $(call stage,flat,scripts,,signoff.ccc_top))
+$(STAMPS)/flat:
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing)
+
+$(eval $(call stage,flat-rev,scripts,,signoff.ccc_top-eco))
+$(STAMPS)/flat-rev:
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing-rev)
+
+$(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev))
+$(STAMPS)/own-checks:
+	$(call stage_run,$(MAKE) --no-print-directory check-targets && $(MAKE) --no-print-directory scan-shift && \
+	  $(MAKE) --no-print-directory xcheck)
+
+SIGNOFF_STAGES = ccc_bank.cts ccc_tlb.cts ccc_top.groute ccc_bank.routed ccc_bank.views ccc_tlb.routed ccc_tlb.eco \
+  ccc_tlb.views ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_bank.rev_eco ccc_top.rev_eco \
+  signoff.ccc_bank signoff.ccc_tlb signoff.ccc_bank-eco signoff.ccc_top signoff.ccc_top-eco flat flat-rev own-checks
+
+# Every stage runs that can, even when another failed; the stages without a stamp are listed at the end
+signoff:
+	@mkdir -p $(STAMPS)
+	@echo "$$(date -u +%H:%M:%S) make signoff in $(BUILD_ROOT)" | tee -a $(STAMPS)/signoff.log
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix $(STAMPS)/,$(SIGNOFF_STAGES)) 2>&1 | tee -a $(STAMPS)/signoff.log
+	@python3 scripts/stage_times.py $(STAMPS) $(SIGNOFF_STAGES)
+
+# The same from empty level folders
+signoff-fresh:
+	$(MAKE) clean-ccc_bank clean-ccc_tlb clean-ccc_top
+	rm -rf $(STAMPS) build/signoff build/flat build/flat-rev-eco build/signoff-rev-eco $(REV_ECO_DIR)
+	$(MAKE) signoff

@@ -121,3 +121,8 @@ export ECO_FLAT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_FLAT_SETUP_FLOOR = 10
 # One BUFx2's delay at the slow corner with its wire (ps), for the near misses' room
 export ECO_FLAT_BUFFER_PS = 30
+
+# ECO b (make eco-rev-ccc_top) repairs its own paths to this setup margin (ps)
+# with placement parasitics, which read the write-back path 17 ps better than
+# sign-off on the routed top (runs 78 and 84)
+export ECO_ARBITER_SETUP_MARGIN = 25

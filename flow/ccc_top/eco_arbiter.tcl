@@ -342,11 +342,17 @@ legalize
 estimate_parasitics -placement
 report_paths "ECO, placed"
 
-# Setup repair on the arbiter's paths, when they fail
+# Setup repair on the arbiter's paths, to a margin
 #
-# Endpoints of the base that fail are not the ECO's to fix, so every base cell off the worst path to each
-# endpoint through the new cells is dont_touch while the repair runs. Pin swaps disconnect pins of dont_touch
-# gates (ODB-0370), so they are left out.
+# The repair aims at ECO_ARBITER_SETUP_MARGIN (ps) on the paths through the new cells, since these slacks come
+# from placement parasitics: on the routed top of runs 78 and 83 the repair left the write-back path at +17.3 ps
+# here, and sign-off read +0.0 ps there once it was routed and extracted.
+#
+# Endpoints of the base are not the ECO's to fix, so every base cell off the worst path to each endpoint through
+# the new cells is dont_touch while the repair runs, and the base's endpoints below the margin that no such path
+# reaches are taken out of the setup check for it (their exceptions are removed before the SDC is written). Pin
+# swaps disconnect pins of dont_touch gates (ODB-0370), so they are left out.
+set arbiter_margin [expr { [info exists ::env(ECO_ARBITER_SETUP_MARGIN)] ? $::env(ECO_ARBITER_SETUP_MARGIN) : 0 }]
 set eco_outputs {}
 foreach cell $created {
   foreach iterm [$cell getITerms] {
@@ -358,9 +364,11 @@ foreach cell $created {
 set arbiter_paths [find_timing_paths -through $eco_outputs -path_delay max -scenes slow -group_path_count 10000 \
                     -endpoint_path_count 1 -sort_by_slack]
 set arbiter_slack [get_property [lindex $arbiter_paths 0] slack]
-if { $arbiter_slack < 0 } {
+if { $arbiter_slack < $arbiter_margin } {
   set open_cells {}
+  set arbiter_ends {}
   foreach path $arbiter_paths {
+    dict set arbiter_ends [get_full_name [get_property $path endpoint]] 1
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { ![get_property $pin is_port] } {
@@ -375,13 +383,29 @@ if { $arbiter_slack < 0 } {
       lappend fenced $inst
     }
   }
-  line "setup repair may change [dict size $open_cells] cells on [llength $arbiter_paths] paths"
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  set base_ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $arbiter_margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if { ![dict exists $arbiter_ends [get_full_name $end]] } {
+      lappend base_ends $end
+    }
+  }
+  if { [llength $base_ends] > 0 } {
+    set_false_path -setup -to $base_ends
+  }
+  line "setup repair to [format %.1f $arbiter_margin] ps may change [dict size $open_cells] cells on [llength $arbiter_paths] paths,\
+        with [llength $base_ends] endpoints of the base below that margin left out"
+  repair_timing -setup -setup_margin $arbiter_margin -skip_pin_swap
+  if { [llength $base_ends] > 0 } {
+    unset_path_exceptions -setup -to $base_ends
+  }
   foreach inst $fenced {
     $inst setDoNotTouch 0
   }
 } else {
-  line "no setup repair, the arbiter's [llength $arbiter_paths] paths meet with [format %.1f $arbiter_slack] ps"
+  line "no setup repair, the arbiter's [llength $arbiter_paths] paths meet with [format %.1f $arbiter_slack] ps,\
+        at or above the margin of [format %.1f $arbiter_margin] ps"
 }
 legalize
 estimate_parasitics -placement
