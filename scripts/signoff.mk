@@ -56,6 +56,16 @@ flat-timing-rev:
 	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_top-eco $(FLAT_REV_SIGNOFF)/ccc_top
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(FLAT_REV_SIGNOFF) FLAT_DIR=$(FLAT_DIR)-rev-eco
 
+# Flat timing of the block with ECO a alone: the ECO bank's sign-off run (ccc_bank-eco) in the base top
+FLAT_ECO_A_SIGNOFF ?= $(FLAT_SIGNOFF)-eco-a
+.PHONY: flat-timing-eco-a
+flat-timing-eco-a:
+	rm -rf $(FLAT_ECO_A_SIGNOFF) && mkdir -p $(FLAT_ECO_A_SIGNOFF)
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_bank-eco $(FLAT_ECO_A_SIGNOFF)/ccc_bank
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_tlb $(FLAT_ECO_A_SIGNOFF)/ccc_tlb
+	ln -s $(abspath $(FLAT_SIGNOFF))/ccc_top $(FLAT_ECO_A_SIGNOFF)/ccc_top
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(FLAT_ECO_A_SIGNOFF) FLAT_DIR=$(FLAT_DIR)-eco-a
+
 # The core clock at 500 ps must fail on setup
 flat-timing-cases:
 	@$(MAKE) --no-print-directory flat-timing-slow-func FLAT_DIR=$(FLAT_DIR)/cases \
@@ -112,6 +122,8 @@ TLB_CORES ?= 4
 TOP_CORES ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
+PARTITION_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 6
 
 flow_inputs = Makefile flow/common.mk flow/lib rtl/common
 bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
@@ -142,7 +154,7 @@ define stage_run
 @printf '%s\t%s\t%s\n' $(notdir $@) $$(cat $@.start) $$(date -u +%s) >> $(STAMPS)/times.tsv
 @touch $@ && echo "$$(date -u +%H:%M:%S) done  $(notdir $@)"
 endef
-signoff_run = signoff run $(1) $(SIGNOFF_FLAGS) && grep -q '"verdict": "PASS"' build/signoff/$(2)/report.json
+signoff_run = signoff run $(1) -j $(3) $(SIGNOFF_FLAGS) && grep -q '"verdict": "PASS"' build/signoff/$(2)/report.json
 
 # Levels to their final views
 tlb_results = $(BUILD_ROOT)/ccc_tlb/results/asap7/ccc_tlb
@@ -212,25 +224,25 @@ $(STAMPS)/ccc_top.rev_eco:
 # Sign-off runs: only a PASS in the report writes the stamp, since signoff exits with 0 on OPEN and PARTIAL too
 $(eval $(call stage,signoff.ccc_bank,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.views,ccc_tlb.eco))
 $(STAMPS)/signoff.ccc_bank:
-	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml,ccc_bank))
+	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml,ccc_bank,$(PARTITION_SIGNOFF_CORES)))
 
 $(eval $(call stage,signoff.ccc_tlb,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_tlb.views,signoff.ccc_bank))
 $(STAMPS)/signoff.ccc_tlb:
-	$(call stage_run,$(call signoff_run,signoff/ccc_tlb.toml,ccc_tlb))
+	$(call stage_run,$(call signoff_run,signoff/ccc_tlb.toml,ccc_tlb,$(PARTITION_SIGNOFF_CORES)))
 
 $(eval $(call stage,signoff.ccc_bank-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.rev_eco,signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_bank-eco:
-	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco,ccc_bank-eco))
+	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco,ccc_bank-eco,$(PARTITION_SIGNOFF_CORES)))
 
 $(eval $(call stage,signoff.ccc_top,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.flat signoff.ccc_bank signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_top:
-	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml,ccc_top))
+	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml,ccc_top,$(TOP_SIGNOFF_CORES)))
 
 top_rev_eco = -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/bank \
   -D bank_report=build/signoff/ccc_bank-eco/report.json
 $(eval $(call stage,signoff.ccc_top-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.rev_eco signoff.ccc_bank-eco signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_top-eco:
-	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco,ccc_top-eco))
+	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco,ccc_top-eco,$(TOP_SIGNOFF_CORES)))
 
 # Flat timing of each revision, and the checks of our own
 $(eval $(call stage,flat,scripts,,signoff.ccc_top))
@@ -241,6 +253,10 @@ $(eval $(call stage,flat-rev,scripts,,signoff.ccc_top-eco))
 $(STAMPS)/flat-rev:
 	$(call stage_run,$(MAKE) --no-print-directory flat-timing-rev)
 
+$(eval $(call stage,flat-eco-a,scripts,,signoff.ccc_top signoff.ccc_bank-eco))
+$(STAMPS)/flat-eco-a:
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing-eco-a)
+
 $(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev))
 $(STAMPS)/own-checks:
 	$(call stage_run,$(MAKE) --no-print-directory check-targets && $(MAKE) --no-print-directory scan-shift && \
@@ -248,7 +264,8 @@ $(STAMPS)/own-checks:
 
 SIGNOFF_STAGES = ccc_bank.cts ccc_tlb.cts ccc_top.groute ccc_bank.routed ccc_bank.views ccc_tlb.routed ccc_tlb.eco \
   ccc_tlb.views ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_bank.rev_eco ccc_top.rev_eco \
-  signoff.ccc_bank signoff.ccc_tlb signoff.ccc_bank-eco signoff.ccc_top signoff.ccc_top-eco flat flat-rev own-checks
+  signoff.ccc_bank signoff.ccc_tlb signoff.ccc_bank-eco signoff.ccc_top signoff.ccc_top-eco flat flat-rev flat-eco-a \
+  own-checks
 
 # Every stage runs that can, even when another failed; the stages without a stamp are listed at the end
 signoff:
@@ -260,5 +277,37 @@ signoff:
 # The same from empty level folders
 signoff-fresh:
 	$(MAKE) clean-ccc_bank clean-ccc_tlb clean-ccc_top
-	rm -rf $(STAMPS) build/signoff build/flat build/flat-rev-eco build/signoff-rev-eco $(REV_ECO_DIR)
+	rm -rf $(STAMPS) build/signoff build/flat build/flat-rev-eco build/flat-eco-a build/signoff-rev-eco build/signoff-eco-a \
+	  $(REV_ECO_DIR)
 	$(MAKE) signoff
+
+# The stages' order and resumption, with the commands written to the logs instead of run (STAGE_DRY): a first run
+# runs every stage, a second none, new file dates none, and another thread count for the top the top's stages and
+# those after them alone. The time table must then fail on a missing stamp and on a line that it can't read.
+STAGE_CASES ?= build/stage-cases
+dry_signoff = $(MAKE) --no-print-directory signoff BUILD_ROOT=$(STAGE_CASES) STAGE_DRY=1
+.PHONY: signoff-stages-cases
+signoff-stages-cases:
+	@rm -rf $(STAGE_CASES) && mkdir -p $(STAGE_CASES)
+	@$(dry_signoff) > $(STAGE_CASES)/first.txt 2>&1
+	@test $$(grep -cE '^[0-9:]{8} start ' $(STAGE_CASES)/first.txt) -eq $(words $(SIGNOFF_STAGES)) || { echo "the first run did not run every stage"; exit 1; }
+	@grep -q 'every stage has its stamp' $(STAGE_CASES)/first.txt || { echo "the first run left a stage without a stamp"; exit 1; }
+	@$(dry_signoff) > $(STAGE_CASES)/second.txt 2>&1
+	@! grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/second.txt || { echo "a second run ran the stages above"; exit 1; }
+	@touch Makefile flow/common.mk $$(find rtl flow/ccc_top -type f)
+	@$(dry_signoff) > $(STAGE_CASES)/dates.txt 2>&1
+	@! grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/dates.txt || { echo "new file dates ran the stages above"; exit 1; }
+	@$(dry_signoff) TOP_CORES=7 > $(STAGE_CASES)/top.txt 2>&1
+	@grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/top.txt | awk '{print $$3}' | sort > $(STAGE_CASES)/top_stages.txt
+	@printf '%s\n' ccc_top.groute ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_top.rev_eco signoff.ccc_top \
+	  signoff.ccc_top-eco flat flat-rev flat-eco-a own-checks | sort | diff - $(STAGE_CASES)/top_stages.txt \
+	  || { echo "another thread count for the top ran other stages than the top's and those after them"; exit 1; }
+	@rm $(STAGE_CASES)/stamps/ccc_tlb.eco
+	@! python3 scripts/stage_times.py $(STAGE_CASES)/stamps $(SIGNOFF_STAGES) > $(STAGE_CASES)/missing.txt \
+	  || { echo "the time table passed a missing stamp"; exit 1; }
+	@grep -q 'stages without a stamp: ccc_tlb.eco' $(STAGE_CASES)/missing.txt || { echo "the missing stamp is not named"; exit 1; }
+	@touch $(STAGE_CASES)/stamps/ccc_tlb.eco && echo "ccc_tlb.eco 12:00" >> $(STAGE_CASES)/stamps/times.tsv
+	@! python3 scripts/stage_times.py $(STAGE_CASES)/stamps $(SIGNOFF_STAGES) > $(STAGE_CASES)/bad_line.txt \
+	  || { echo "the time table passed a line that it can't read"; exit 1; }
+	@grep -q 'not a stage line' $(STAGE_CASES)/bad_line.txt || { echo "the bad line is not named"; exit 1; }
+	@echo "the stages ran, resumed and failed as expected"
