@@ -254,30 +254,49 @@ failure that fails any run.
    * - W5
      - Two parts of the base RTL cannot be seen at any port, so a mutant in them survives every test. The flush
        controller's drain step waits for every miss address unit to be idle, but it is entered only after every
-       bank reports its flush done, and by then no bank can send a translation request, so that term never
-       decides anything. In the bank's line update, the insert term of the tile select matters only for a line
-       that is later forwarded, and in the base only an insert, a clear or a fill sets the forwarding flag
+       bank reports its flush done. A bank is done only when its MSHRs and write-back buffers are empty, and each
+       of them is freed only after its translation has come back through the unit, so that term never decides
+       anything. In the bank's line update, the insert term of the tile select matters only for a line that is
+       later forwarded, and in the base only an insert, a clear or a fill sets the forwarding flag
      - low
      - None in the RTL (the frozen design keeps both). In the ECO revision the second one is a real fault, since a
        kept conditional update forwards its line without an insert
-     - The bench's conditional-update run sends its back-to-back sequence through the forwarding path in every
-       bank. With the insert term stuck at 1 in ``u_bank3`` of the ECO revision it fails (4 kept where 5 are
-       expected), and on the base RTL the same mutant and the idle mutant in ``g_miss[1]`` pass every run, as the
-       reasoning above predicts. The top's sign-off lists both as survivors
+     - The mutant holds the insert term at 1 for one tile of one bank (tile 63 of ``u_bank3`` in the top's draw),
+       and the back-to-back sequence of test=cond_update uses only tiles 0 to 10. That run now also keeps a
+       COND_UPDATE on every tile of a line in every bank and reads the tile right behind it through the forwarding
+       path. With the mutant in every bank of the ECO revision's RTL it fails in all four banks, and the top's
+       mutant check of the ECO revision (``-D rev=eco --only mutants``) catches it in test=cond_update, where it
+       had survived before. On the base RTL both mutants are equivalent, as the reasoning above shows, and the
+       top's mutant check (``--only mutants``) lists exactly these two as survivors. With the present bench the
+       top's mutant check catches 28 of the 30 drawn mutants on the base RTL and 29 of 30 on the ECO revision,
+       where only the idle term survives, and 20 of 20 control mutants in both
    * - W6
-     - The bank's sign-off leaves five mutant survivors in both revisions. With the lookup term of the divert class
+     - The bank's sign-off left five mutant survivors in both revisions. With the lookup term of the divert class
        stuck at 0 (``ccc_bank.sv:443``), a hit that reaches C while an older request waits for an MSHR is answered
        at once. Bit 2 of the sweep compare stuck at 1 (``ccc_bank.sv:334``) and way 0's tag chip enable held on
-       (``ccc_sram_tag.sv:11``) only add SRAM reads whose data nothing uses. Entry 4 left out of the wake's age mask
-       (``ccc_bank_replay.sv:109``) can ready two entries at once, which changes only timing. Bit 13 of the issued
-       flags stuck at 0 (``ccc_bank_replay.sv:142``) could answer entry 13 twice if its MSHR were freed, taken and
-       installed within its four cycles in flight
+       (``ccc_sram_tag.sv:11``) only add SRAM reads whose data nothing uses. With entry 4 left out of entry 13's
+       age mask for the wake (``ccc_bank_replay.sv:109``), both are woken when one MSHR frees, and entry 13 can be
+       answered while no MSHR is left for it. Bit 13 of the issued flags stuck at 0 (``ccc_bank_replay.sv:142``)
+       could answer entry 13 twice if its MSHR were freed, taken and installed within its four cycles in flight
      - medium
      - None in the RTL
-     - test=misses now holds all four fills and sends a miss with two hits behind it, and fails if a hit is answered
-       before a fill returns; it fails on the first mutant in both revisions. The next three were read from the
-       RTL, and a probe of every output of ``u_bank0`` saw no change for the second and third. The last is not
-       decided: stress runs of about 100,000 cycles never reached its trigger, and no test covers it
+     - test=misses holds all four fills and sends a miss with two hits behind it, and fails if a hit is answered
+       before a fill returns, which catches the first mutant. It then puts two requests in replay entries 4 and 13
+       to wait for an MSHR while all four are held, frees one, and fails if the younger one, a hit, is answered
+       before another fill returns. Eleven waiters of the freed line return with fills of the other three banks
+       for the same port, so the bank's response queue fills and the younger one reaches C after the older one
+       has left M. This catches the age-mask mutant. The sweep-compare and chip-enable mutants make a tag or data
+       read for a faulted replay or in an idle cycle. No op uses a read that it did not make, because its way
+       select is zero and a tag read reaches only the miss flag, which an entry takes at its first lookup, so both
+       are equivalent at every port. The rule that they break (an SRAM is enabled only for an op that uses its
+       data) cannot be checked by the bench, since the bench may not reach inside the design and the mutant check
+       leaves out the RTL's assertions. The issued-flag mutant still survives. Its trigger needs a ready replay
+       older than entry 13 that misses a line with no MSHR between an install and entry 13's issue, so that its
+       allocate op installs the same MSHR again while entry 13 is in flight. The divert rule and oldest-first issue
+       leave only a line evicted while its waiter is held back, and no test arranges that yet. With the present
+       bench the bank's bench and design checks pass in both revisions (15 of 15 and 14 of 14 items), and its
+       mutant check catches the age-mask and divert-class mutants in test=misses and 27 of 30 drawn and 20 of 20
+       control mutants in both revisions, leaving the sweep-compare, chip-enable and issued-flag mutants
 
 Second review
 =============

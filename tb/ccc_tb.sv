@@ -1523,6 +1523,20 @@ module ccc_tb;
     traffic_surfaces = '{0, 1};
     traffic_for(2000);
     flush_and_compare("cond_update");
+
+    // Every tile kept and read right behind its COND_UPDATE, in every bank
+    for (int b = 0; b < 4; b++) begin
+      line = set_line(b, 3, 0);
+      rop_serial(b, OP_CLEAR_LINE, 0, va_of(0, line, 0));
+      first = model.requests.size();
+      sync();
+      for (int t = 0; t < 64; t++) begin
+        rop_push(b, OP_COND_UPDATE, 4'(1 + t % 4), va_of(0, line, t));
+        rop_push(b, OP_READ, 0, va_of(0, line, t));
+      end
+      wait_idle();
+      check_cond_updates(first, 64, 0, 0, $sformatf("every tile in bank %0d", b));
+    end
   endtask
 
   // Errors
@@ -2202,6 +2216,87 @@ module ccc_tb;
     wait_port(port);
   endtask
 
+  // Two requests wait for an MSHR while all four are held, and one MSHR is then freed. Only the older one may be
+  // woken, and it takes that MSHR, so the younger one, a hit, must stay unanswered until the next fill returns.
+  // The older one is put in replay entry 4 and the younger in entry 13, behind eleven waiters of the freed line.
+  // Fills of the other banks for the same port return with it, so the bank's response queue fills and its replays
+  // issue with gaps, and the younger one can reach C after the older one has left M.
+  task automatic wake_one_at_a_time(int bank);
+    bit [34:0] holder [4];
+    bit [34:0] other_bank_line [3];
+    bit [34:0] freed;
+    bit [34:0] waiter;
+    int port;
+    int first;
+    int ids [2];
+    port = (bank + 1) % 4;
+    for (int j = 0; j < 4; j++) begin
+      holder[j] = pa_of(0, set_line(bank, 58 + j, 14));
+      u_l2.held_line[holder[j]] = 1;
+    end
+    freed = pa_of(0, set_line(bank, 57, 14));
+    u_l2.held_line[freed] = 1;
+    for (int b = 1; b < 4; b++) begin
+      other_bank_line[b - 1] = pa_of(0, set_line((bank + b) % 4, 57, 14));
+      u_l2.held_line[other_bank_line[b - 1]] = 1;
+    end
+
+    // Entries 0 to 3 take the four MSHRs, 4 and 13 join the first and the others the last
+    first = model.requests.size();
+    sync();
+    for (int j = 0; j < 3; j++)
+      rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 58 + j, 14), 0));
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 57, 14), 0));
+    for (int k = 0; k < 12; k++)
+      if (k == 0 || k == 9)
+        rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 58, 14), random.range(0, 63)));
+      else
+        rop_push(port, k % 2 == 1 ? OP_WRITE : OP_READ, any_state(), va_of(0, set_line(bank, 57, 14), random.range(0, 63)));
+    for (int b = 1; b < 4; b++)
+      for (int k = 0; k < 12; k++)
+        rop_push(port, OP_READ, 0, va_of(0, set_line((bank + b) % 4, 57, 14), random.range(0, 63)));
+    for (int j = 0; j < 3; j++)
+      wait_fill_sent(holder[j]);
+    wait_fill_sent(freed);
+
+    // Entries 0, 4 and 13 answered, MSHR 0 free
+    u_l2.held_line.delete(holder[0]);
+    for (int i = 0; i < 500 && (model.requests.size() < first + 16 || model.requests[first].responded < 0
+                                || model.requests[first + 4].responded < 0
+                                || model.requests[first + 13].responded < 0); i++)
+      @(negedge clk);
+    wait_cycles(10);
+
+    // MSHR 0 taken again, then entry 4 misses with none free and a hit right behind it waits in entry 13
+    waiter = pa_of(0, set_line(bank, 62, 14));
+    u_l2.held_line[holder[3]] = 1;
+    u_l2.held_line[waiter] = 1;
+    first = model.requests.size();
+    sync();
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 61, 14), 0));
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 62, 14), 0));
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, 58, 14), random.range(0, 63)));
+    wait_fill_sent(holder[3]);
+    wait_cycles(40);
+    if (model.requests.size() != first + 3)
+      model.fail($sformatf("wake one at a time: %0d of 3 requests accepted", model.requests.size() - first));
+    ids = '{first + 1, first + 2};
+
+    // One MSHR frees, and only entry 4 may take it
+    u_l2.held_line.delete(freed);
+    for (int b = 0; b < 3; b++)
+      u_l2.held_line.delete(other_bank_line[b]);
+    wait_cycles(300);
+    foreach (ids[i])
+      if (ids[i] < model.requests.size() && model.requests[ids[i]].responded >= 0)
+        model.fail($sformatf("answered while every MSHR was held: %s", model.describe(ids[i])));
+
+    for (int j = 1; j < 4; j++)
+      u_l2.held_line.delete(holder[j]);
+    u_l2.held_line.delete(waiter);
+    wait_port(port);
+  endtask
+
   // Waiting for an MSHR
   task automatic mshr_wait_cases();
     int waited_before;
@@ -2254,6 +2349,18 @@ module ccc_tb;
              model.waited_two_writebacks - waited_before);
     if (model.waited_two_writebacks == waited_before)
       model.fail("misses: no request waited through two write-backs of its line");
+
+    u_mmu.latency_min = 8;
+    u_mmu.latency_max = 8;
+    u_mmu.ready_percent = 100;
+    u_l2.fill_latency_min = 10;
+    u_l2.fill_latency_max = 10;
+    wake_one_at_a_time(0);
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 85;
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
   endtask
 
   // Random traffic
