@@ -257,15 +257,20 @@ $(eval $(call stage,flat-eco-a,scripts,,signoff.ccc_top signoff.ccc_bank-eco))
 $(STAMPS)/flat-eco-a:
 	$(call stage_run,$(MAKE) --no-print-directory flat-timing-eco-a)
 
-$(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev))
+# Scan shift reads the levels' routed databases and the four-state check the bank's netlist, so they run beside
+# the top's ECO stage. The target check reads the sign-off runs.
+$(eval $(call stage,scan-xcheck,$(signoff_inputs),,ccc_top.finish ccc_bank.routed ccc_tlb.routed))
+$(STAMPS)/scan-xcheck:
+	$(call stage_run,$(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory xcheck)
+
+$(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev flat-eco-a scan-xcheck))
 $(STAMPS)/own-checks:
-	$(call stage_run,$(MAKE) --no-print-directory check-targets && $(MAKE) --no-print-directory scan-shift && \
-	  $(MAKE) --no-print-directory xcheck)
+	$(call stage_run,$(MAKE) --no-print-directory check-targets)
 
 SIGNOFF_STAGES = ccc_bank.cts ccc_tlb.cts ccc_top.groute ccc_bank.routed ccc_bank.views ccc_tlb.routed ccc_tlb.eco \
   ccc_tlb.views ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_bank.rev_eco ccc_top.rev_eco \
   signoff.ccc_bank signoff.ccc_tlb signoff.ccc_bank-eco signoff.ccc_top signoff.ccc_top-eco flat flat-rev flat-eco-a \
-  own-checks
+  scan-xcheck own-checks
 
 # Every stage runs that can, even when another failed; the stages without a stamp are listed at the end
 signoff:
@@ -287,20 +292,21 @@ signoff-fresh:
 STAGE_CASES ?= build/stage-cases
 dry_signoff = $(MAKE) --no-print-directory signoff BUILD_ROOT=$(STAGE_CASES) STAGE_DRY=1
 .PHONY: signoff-stages-cases
+stage_lines = $$(wc -l < $(STAGE_CASES)/stamps/times.tsv)
 signoff-stages-cases:
 	@rm -rf $(STAGE_CASES) && mkdir -p $(STAGE_CASES)
 	@$(dry_signoff) > $(STAGE_CASES)/first.txt 2>&1
-	@test $$(grep -cE '^[0-9:]{8} start ' $(STAGE_CASES)/first.txt) -eq $(words $(SIGNOFF_STAGES)) || { echo "the first run did not run every stage"; exit 1; }
+	@test $(stage_lines) -eq $(words $(SIGNOFF_STAGES)) || { echo "the first run did not run every stage once"; exit 1; }
 	@grep -q 'every stage has its stamp' $(STAGE_CASES)/first.txt || { echo "the first run left a stage without a stamp"; exit 1; }
 	@$(dry_signoff) > $(STAGE_CASES)/second.txt 2>&1
-	@! grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/second.txt || { echo "a second run ran the stages above"; exit 1; }
+	@test $(stage_lines) -eq $(words $(SIGNOFF_STAGES)) || { echo "a second run ran a stage again"; exit 1; }
 	@touch Makefile flow/common.mk $$(find rtl flow/ccc_top -type f)
 	@$(dry_signoff) > $(STAGE_CASES)/dates.txt 2>&1
-	@! grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/dates.txt || { echo "new file dates ran the stages above"; exit 1; }
+	@test $(stage_lines) -eq $(words $(SIGNOFF_STAGES)) || { echo "new file dates ran a stage again"; exit 1; }
 	@$(dry_signoff) TOP_CORES=7 > $(STAGE_CASES)/top.txt 2>&1
-	@grep -E '^[0-9:]{8} start ' $(STAGE_CASES)/top.txt | awk '{print $$3}' | sort > $(STAGE_CASES)/top_stages.txt
+	@tail -n +$$(($(words $(SIGNOFF_STAGES)) + 1)) $(STAGE_CASES)/stamps/times.tsv | cut -f1 | sort > $(STAGE_CASES)/top_stages.txt
 	@printf '%s\n' ccc_top.groute ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_top.rev_eco signoff.ccc_top \
-	  signoff.ccc_top-eco flat flat-rev flat-eco-a own-checks | sort | diff - $(STAGE_CASES)/top_stages.txt \
+	  signoff.ccc_top-eco flat flat-rev flat-eco-a scan-xcheck own-checks | sort | diff - $(STAGE_CASES)/top_stages.txt \
 	  || { echo "another thread count for the top ran other stages than the top's and those after them"; exit 1; }
 	@rm $(STAGE_CASES)/stamps/ccc_tlb.eco
 	@! python3 scripts/stage_times.py $(STAGE_CASES)/stamps $(SIGNOFF_STAGES) > $(STAGE_CASES)/missing.txt \
