@@ -121,3 +121,47 @@ Not run
   into the session, past the time by which it had to land. The top's latest sign-off figures remain those of run
   62, on the RTL before the MMU port change.
 - ECO b on the routed top, and the sign-off of the bank's ECO revision.
+
+Rebuild in stages (run 88)
+==========================
+
+``make signoff`` now runs in stages, each with a stamp and a key file over the content of its inputs and its
+thread count (``scripts/stage_key.py``). A stage runs again only when its key changes or a stage before it ran
+again, so a rebuild that is cut short resumes at the stage that was running, and a fresh checkout, whose files all
+have new dates, reruns nothing. Stages start as soon as the stages they need are done, and ``make
+signoff-stages-cases`` (a CI step) checks the order and the resumption with the commands written to the logs
+instead of run.
+
+Three orderings keep the rebuild equal to the delivered design and inside the machine's memory:
+
+- The partitions' final views are written only after the top's global route, whose repairs read the clock-tree
+  views, as they did when the delivered top was built (run 67's global route started at 20:01, seven minutes
+  before the bank's final views were written).
+- The top's detailed route (22.4 GB) waits for the bank's (12.7 GB) and runs beside the TLB's (18.1 GB).
+- The bank's ECO revision (11.5 GB) waits for the TLB's ECO stage, and the partitions' sign-off runs for the
+  TLB's routers.
+
+Run 88 started from an empty build folder (a second checkout of commit d709515 with its own build folder) at
+18:30, beside run 85, the sign-off runs 86 and a testbench task, so the machine ran 25 to 37 threads on its 15
+cores for most of the first two hours, and the stage times below are longer than on a quiet machine.
+
+The rebuild repeats the delivered databases exactly. The step logs' checksums of the rebuilt databases equal
+those of runs 64, 65 and 67:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Checksum of the database (first 20 digits), rebuilt and delivered
+   * - ``ccc_bank``
+     - floorplan, global placement, clock tree
+     - ``3eff6bbf8dd14fac8341``, ``fe737985a62ff1630c3c``, ``0aa3de97921cc946888f``
+   * - ``ccc_tlb``
+     - floorplan, global placement, clock tree
+     - ``a3c45945057d3aed2129``, ``f823334132407c0e8fe9``, ``ab8779712bbc79e983fe``
+   * - ``ccc_top``
+     - global placement, detailed placement, clock tree
+     - ``cbf5d4d31f3c19b9d252``, ``2b7303f83b708dbbb3ff``, ``579230dadecd00eeadeb``
+
+The top's repair after its global route printed the same table as run 67's, line for line.

@@ -363,3 +363,76 @@ and flat timing again, 3 h 20 min to 3 h 50 min before our own checks. That is o
 plan, and it has not been run whole from an empty build folder. Running the two top sign-offs side by side, as runs
 82 and 84 did, would save about an hour; the top's ECO stage, a second pass of the detailed router over the whole
 top, is the step to cut next.
+
+``make signoff`` in stages
+--------------------------
+
+``make signoff`` now runs in stages that start as soon as the stages they need are done (runs/clean_rebuild.rst,
+run 88). With the stage times of a quiet machine from the tables above, the rebuild of both revisions would run
+as follows, in hours and minutes from its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Start
+     - End
+   * - Bank and TLB to their clock trees, with their early views
+     - 4 and 4
+     - 0:00
+     - 0:10
+   * - Top to its global route, on the early views
+     - 8
+     - 0:10
+     - 0:45
+   * - Bank's route and finish
+     - 4
+     - 0:10
+     - 1:29
+   * - TLB's route and finish, its ECO stage and views
+     - 4
+     - 0:08
+     - 3:06
+   * - Top's detailed route, after the bank's
+     - 8
+     - 1:29
+     - 3:17
+   * - Top's finish, ECO stage and flat-timing ECO
+     - 8
+     - 3:17
+     - 5:18
+   * - Bank's ECO revision, after the TLB's ECO stage
+     - 4
+     - 3:06
+     - 4:59
+   * - Partitions' sign-off runs (bank, TLB, ECO bank)
+     - 4
+     - 3:04
+     - 5:16
+   * - Top's ECO revision (ECO b)
+     - 8
+     - 5:18
+     - 5:53
+   * - Base top's sign-off and flat timing
+     - 6 and 3
+     - 5:18
+     - 6:30
+   * - ECO top's sign-off and flat timing
+     - 6 and 3
+     - 5:53
+     - 6:59
+   * - Target check
+     - 1
+     - 6:59
+     - 7:00
+
+That is about seven hours, the release plan's figure, but over the six hours that a session can give it. The path
+that sets it runs through the bank's route (the top's detailed route waits for it to keep the three routers
+under 48 GB), the top's detailed route, its ECO stage (111 minutes), ECO b and the ECO top's sign-off. The top's
+ECO stage is the step to cut: its 15 ps hold margin, meant for the partition-edge paths that flat timing reads
+worse than the views, applies to every endpoint and inserts 2,946 hold buffers, most of them at scan inputs, so
+that its router starts from 17,101 faults where run 62 at 5 ps started from 3,078. A 15 ps margin on the
+partition-edge endpoints alone, with 5 ps elsewhere, should bring the stage near ECO b's 26 to 34 minutes (four
+router passes over a few hundred changed nets), which would save about an hour. That is an estimate, not a run:
+it changes the delivered top, which then needs its own sign-off and flat timing.

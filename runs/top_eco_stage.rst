@@ -220,3 +220,38 @@ and the levels check passing and its figures within 2% of run 78's record. Setup
 ps) on the ECO's own write-back path into the data clock gate's enable, and hold is +9.3 ps at FF. The stage's
 repair still aims at zero on that path, where its estimate reads about 17 ps too good, so the revision keeps no
 margin there; this is open.
+
+Run 85 with a setup margin on the ECO's paths
+---------------------------------------------
+
+The stage now repairs the paths through the new cells to ``ECO_ARBITER_SETUP_MARGIN`` (25 ps in
+``flow/ccc_top/config.mk``) instead of to zero, since its placement estimate read the write-back path 17 ps better
+than sign-off did in runs 78 and 84. The base's own endpoints below that margin (230 of them, none through the
+new cells) are taken out of the setup check while the repair runs, and their cells stay dont_touch as before, so
+the repair can reach only the 295 cells on the 68 paths through the arbiter. The exceptions are removed again
+before the stage writes its SDC.
+
+Run 85 (``make eco-rev-ccc_top`` on run 81's flat variant, 8 threads, 33 minutes beside the start of a rebuild)
+made the same six cells and seven removals as runs 78 and 83, 13 changes against the bound of 1,258. The repair
+resized two of the ECO's own cells (one up, one to a faster threshold) and moved no base cell.
+
+.. list-table:: Write-back path into ``u_mem_engine/u_data_gate/u_icg/ENA``, setup at SS
+   :header-rows: 1
+
+   * - Step
+     - Runs 78 and 83
+     - Run 85
+   * - Placed, placement parasitics
+     - -1.6 ps
+     - -1.6 ps
+   * - Repaired, placement parasitics
+     - +17.3 ps
+     - +32.8 ps
+   * - Routed, placement parasitics
+     - +88.9 ps
+     - +106.3 ps
+   * - Sign-off
+     - +0.0 ps
+     - see below
+
+The router rerouted the same 149 nets and went from 890 faults to none in four passes.
