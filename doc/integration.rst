@@ -376,12 +376,15 @@ constraints do not depend on the inside of the bank. The base top's layout holds
 merged in when the top's GDS is written, so the combination's layout needs that cell replaced. No make target
 writes that merge.
 
-This combination is not signed off. No sign-off configuration of ours covers it, and no run has been made of it.
-The ECO bank (run 76) and the base top (run 82) are each signed off on a configuration of their own, and the base
-top's levels check reads the base bank's run, not the ECO bank's. Signing off the combination takes a top sign-off
-run whose levels check reads the ECO bank, timing across the hierarchy with the ECO bank's netlist and parasitics
-in the base top (``make flat-timing`` with ``FLAT_SIGNOFF`` pointing at such a set), and DRC and LVS on the merged
-layout.
+Timing across the hierarchy of this combination meets in every session (run 87: ``make flat-timing`` on the ECO
+bank's sign-off run 76, the TLB's run 65 and the base top's run 82 under one timer, which ``make
+flat-timing-eco-a`` now sets up). Setup is +2.1 ps at SS and
+hold +2.0 ps at FF, in both modes, and ``make signoff`` runs it as a stage of its own.
+
+The combination is not signed off as a whole. No sign-off configuration of ours covers it. The ECO bank (run 76)
+and the base top (run 82) are each signed off on a configuration of their own, and the base top's levels check
+reads the base bank's run, not the ECO bank's. Signing it off takes a top sign-off run whose levels check reads
+the ECO bank, a bench in which ECO a is on and ECO b is off, and DRC and LVS on the merged layout.
 
 What the GPU top provides
 =========================

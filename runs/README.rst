@@ -950,3 +950,47 @@ and fill.
      -
      - 373 added, 22 changed, of 496
      -
+   * - 85
+     - ``ccc_top`` ECO revision (ECO b) on run 81, repaired to 25 ps on its own paths (``make eco-rev-ccc_top``, 8
+       threads, 33 minutes)
+     - routed, no violation after 4 router passes (890 to 0), the same six cells and seven removals as run 83, two
+       of the ECO's own cells resized; write-back path +32.8 ps after repair with placement parasitics
+     - +106.3 (stage's report after routing, placement parasitics)
+     - 0
+     - +44.6 (stage, through the arbiter)
+     -
+     -
+     - 6 added, 7 removed, of 1,258
+     - top_eco_stage.rst
+   * - 86
+     - ``ccc_top`` ECO revision's sign-off of run 85, three starts beside the rebuild of run 88
+     - no verdict: the kernel stopped the first two for memory (the first after every check but DRC had passed,
+       the second after four minutes), and the third was stopped by hand as the top's router of run 88 grew
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_eco_stage.rst
+   * - 87
+     - flat timing of the block with ECO a alone (ECO bank run 76, TLB run 65, base top run 82; ``make
+       flat-timing`` with ``FLAT_SIGNOFF`` on those runs, 2 threads)
+     - every session meets
+     - +2.1 (SS)
+     - 0
+     - +2.0 (FF)
+     -
+     -
+     -
+     - ../doc/integration.rst
+   * - 88
+     - every level from an empty build folder (``make signoff`` in stages, second checkout of commit d709515)
+     - stopped by hand before landing; the stages that ended repeat the delivered databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean_rebuild.rst
