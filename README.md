@@ -37,8 +37,13 @@ session of both revisions**. Figures come from commit 7686855's flow.
   database without moving a wire (`make eco-flat-ccc_top`, runs/flat_fix.rst).
 - **Hand-off**: `make handoff` wrote both revisions; the manifests are `handoff/base.manifest.tsv` and
   `handoff/eco.manifest.tsv` (doc/integration.rst).
-- `make signoff` builds and signs off both revisions. It has not been run whole from an empty folder, and by the
-  stage times it would take about 9 hours (runs/stage_times.rst).
+- **Flat timing of the block with ECO a alone** (the ECO bank in the base top, run 87) meets in every session:
+  setup +2.1 ps at SS and hold +2.0 ps at FF. The combination is not signed off as a whole (doc/integration.rst).
+- `make signoff` now runs in stages keyed to the content of their inputs, side by side where memory allows, and
+  resumes a rebuild that was cut short. By the stage times of a quiet machine it takes about 7 hours for both
+  revisions (runs/stage_times.rst). Run 88 started it from an empty build folder. Every database that it finished
+  before it was stopped for landing equals the delivered one (runs/clean_rebuild.rst), and it has not been run
+  whole.
 
 ![The routed top](doc/top_routed.png)
 
@@ -82,17 +87,23 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
   reads 17 ps better than sign-off there, and its repair aims at zero.
 - Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
   partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
-- A clean `make signoff` of both revisions has not been run whole, and by the stage times it would take about 9
-  hours, over the release plan's seven (runs/stage_times.rst). The top's ECO stage, a second detailed route over the
-  whole top, is the longest step to cut.
+- A clean `make signoff` of both revisions has not been run whole. Run 88 rebuilt the partitions and the top up to
+  its detailed route from an empty build folder, repeating the delivered databases, and was stopped for landing.
+  Its stages resume where it stopped. The whole run takes about 7 hours by the stage times, which is the release
+  plan's figure but more than the six hours a session can give it. The top's ECO stage, whose 15 ps hold margin on
+  every endpoint inserts 2,946 buffers and reroutes the whole top (111 minutes), is the step to cut
+  (runs/stage_times.rst).
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
-- The bank's mutant survivors: two are shown to change no output, one changes only timing, and one
-  (`ccc_bank_replay.sv:142`) is undecided (review row W6).
-- The top's mutants pass with two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in the
-  idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`). Neither can
-  be seen at a port of the base design (review row W5). The bench catches the second in the ECO revision, where it
-  is a real fault.
-- The block with ECO a alone (the ECO bank in the base top) is not signed off as a combination (doc/integration.rst).
+- The bank's mutant survivors (review row W6): the sweep compare and the tag chip enable are shown equivalent at
+  every port, and the issued flag (`ccc_bank_replay.sv:142`) is undecided, with no test reaching its trigger. The
+  bench now catches the wake's age-mask mutant (`ccc_bank_replay.sv:109`) in test=misses.
+- The top's base mutants leave two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in
+  the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`), both
+  equivalent at the ports of the base design (review row W5). In the ECO revision test=cond_update now catches the
+  second, and only the first survives.
+- The block with ECO a alone (the ECO bank in the base top) meets flat timing but is not signed off as a
+  combination: that needs a bench with ECO a on and ECO b off, and DRC and LVS on the merged layout
+  (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
@@ -137,7 +148,7 @@ steps in 22 minutes.
 | `make eco-LEVEL` | clock-leaf split and slew, setup and hold repair on the routed database, into the `eco` variant, from which the TLB is delivered (`signoff/ccc_tlb.toml` reads it; `-D variant=base` reads the routed one) |
 | `make abstract-LEVEL` | a partition's LEF and Liberty (slow, fast, typical) for the top, from its final database, one corner a session |
 | `make all` | every level to GDS, partitions first |
-| `make signoff` | every level from a clean tree to GDS, `signoff run` at each, and every check below |
+| `make signoff` | every level of both revisions to GDS in stages keyed to their inputs' content, `signoff run --release` at each, flat timing of each combination and every check below; it resumes where a run stopped, and `make signoff-fresh` empties the levels first (stage logs and times in `build/stamps/`) |
 | `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes; each session also lists its violating endpoints in `fixes.tsv` |
 | `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions (for the top's ECO stage), and the top's flat-timing ECO on the routed database from `flow/ccc_top/flat_fixes_routed.tsv` into the `flat` variant, from which the base top is delivered |
 | `make handoff` | each revision's GDS, netlists, SDC, SPEF, LEF and Liberty in `build/handoff/<rev>`, with `handoff/<rev>.manifest.tsv` (`REV`, `RUN_<level>`) |
