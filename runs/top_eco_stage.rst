@@ -257,7 +257,8 @@ resized two of the ECO's own cells (one up, one to a faster threshold) and moved
 The router rerouted the same 149 nets and went from 890 faults to none in four passes.
 
 Run 85 has no sign-off verdict. Its sign-off (run 86) was started three times beside the rebuild of run 88. The
-kernel stopped the first for memory after every check but DRC had passed, and the second after four minutes, as
+kernel stopped the first for memory after every check but DRC and the closing ones (levels, goals, record) had
+passed, and the second after four minutes, as
 the routers of run 88 and a testbench task's mutant runs grew, and the third was stopped by hand when the top's
 router of run 88 passed 19 GB. The delivered ECO revision is therefore still run 83 with its sign-off run 84, and
 run 85's database is kept outside the build folder. The rebuild makes the same database from the committed

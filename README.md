@@ -51,8 +51,8 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit c36c376 in a clean clone with an empty HOME passed 25 of 25 steps in 22 minutes; later commits
-change this README only. The table gives the top's routed
+CI of commit c9583ec in a clean clone with an empty HOME passed 26 of 26 steps in 23 minutes, beside run 88;
+later commits change documents and the pending list only. The table gives the top's routed
 figures of sign-off run 82 where sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
@@ -137,9 +137,9 @@ on the floorplans of runs 41 and 42.
 The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, coverage and mutants at every level,
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
-floorplan and scan check, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit c36c376 in a clean clone with an empty HOME, passed 25 of 25
-steps in 22 minutes.
+floorplan and scan check, the order and resumption of `make signoff`'s stages, and the bad cases of the project's own checks, and ends with a line
+`N passed, M failed`. Its last run here, on commit c9583ec in a clean clone with an empty HOME, passed 26 of 26
+steps in 23 minutes.
 
 | Command | Does |
 | --- | --- |
