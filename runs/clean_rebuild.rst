@@ -164,4 +164,70 @@ those of runs 64, 65 and 67:
      - global placement, detailed placement, clock tree
      - ``cbf5d4d31f3c19b9d252``, ``2b7303f83b708dbbb3ff``, ``579230dadecd00eeadeb``
 
-The top's repair after its global route printed the same table as run 67's, line for line.
+The top's repair after its global route printed the same table as run 67's, line for line. Its global-route
+database has another checksum, although its log equals run 67's apart from the folder paths, and the detailed
+route that follows from it equals run 67's again: the router's passes end with the same 25,405, 3,573 and 266
+faults and 103 left after the last, and the routed database (``634d0bc5eb6337615470``) and the filled one
+(``7c45d11bbf68704d7264``) have run 67's checksums. The bank's routed database (``999751e9b7b648d8f941``) and the
+TLB's routed and ECO databases equal runs 64 and 65, and the TLB's final LEF and Liberty are byte for byte the
+delivered ones.
+
+The partitions' sign-off runs in the rebuild, each under the release bars, end in **SIGNOFF PASS** with the
+delivered figures: the bank setup +0.2 ps and hold +11.4 ps, the TLB setup +50.6 ps and hold +8.4 ps.
+
+.. list-table:: Stages of run 88 (``build/stamps/times.tsv``), on the loaded machine
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Start
+     - Minutes
+   * - ``ccc_bank.cts``, ``ccc_tlb.cts``
+     - 4 and 4
+     - 18:30
+     - 12.0 and 10.4
+   * - ``ccc_top.groute``
+     - 8
+     - 18:42
+     - 72.5
+   * - ``ccc_bank.routed``
+     - 4
+     - 18:42
+     - 114.4
+   * - ``ccc_tlb.routed``
+     - 4
+     - 18:41
+     - 145.9
+   * - ``ccc_bank.views``
+     - 4
+     - 20:37
+     - 1.1
+   * - ``ccc_top.droute``
+     - 8
+     - 20:37
+     - 133.5
+   * - ``ccc_tlb.eco``, ``ccc_tlb.views``
+     - 4
+     - 21:07
+     - 79.4 and 1.2
+   * - ``signoff.ccc_bank``, ``signoff.ccc_tlb``
+     - 4
+     - 22:26
+     - 7.7 and 7.5
+   * - ``ccc_top.finish``
+     - 8
+     - 22:50
+     - 6.5
+
+The run was stopped at 22:59 to land, 4 h 29 min after it started, once the top's finish was done. The top's ECO
+stage had just started and the bank's ECO revision had run for 32 minutes, so both start again when ``make
+signoff`` resumes. The stages that remain are those two, the top's flat-timing ECO, ECO b, the top's and the ECO
+bank's sign-off runs, flat timing of the three combinations and our own checks, about 3 h 40 min by the stage
+times. The partitions' sign-off runs will run again too, since the bench and the pending list changed after
+commit d709515 and sign-off's stages are keyed to them.
+
+Not run
+-------
+
+- The rest of run 88, as above. A whole ``make signoff`` from an empty build folder in one piece has still not
+  been run.

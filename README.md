@@ -41,9 +41,9 @@ session of both revisions**. Figures come from commit 7686855's flow.
   setup +2.1 ps at SS and hold +2.0 ps at FF. The combination is not signed off as a whole (doc/integration.rst).
 - `make signoff` now runs in stages keyed to the content of their inputs, side by side where memory allows, and
   resumes a rebuild that was cut short. By the stage times of a quiet machine it takes about 7 hours for both
-  revisions (runs/stage_times.rst). Run 88 started it from an empty build folder. Every database that it finished
-  before it was stopped for landing equals the delivered one (runs/clean_rebuild.rst), and it has not been run
-  whole.
+  revisions (runs/stage_times.rst). Run 88 started it from an empty build folder and was stopped for landing after 4 h 29 min, with
+  the partitions routed and signed off again (SIGNOFF PASS under the release bars, the delivered figures) and the
+  top through its finish. Every database that it finished equals the delivered one (runs/clean_rebuild.rst).
 
 ![The routed top](doc/top_routed.png)
 
@@ -88,8 +88,8 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
 - Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
   partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
 - A clean `make signoff` of both revisions has not been run whole. Run 88 rebuilt the partitions and the top up to
-  its detailed route from an empty build folder, repeating the delivered databases, and was stopped for landing.
-  Its stages resume where it stopped. The whole run takes about 7 hours by the stage times, which is the release
+  its finish from an empty build folder, repeating the delivered databases, and was stopped for landing. Its
+  stages resume where it stopped, with about 3 h 40 min left. The whole run takes about 7 hours by the stage times, which is the release
   plan's figure but more than the six hours a session can give it. The top's ECO stage, whose 15 ps hold margin on
   every endpoint inserts 2,946 buffers and reroutes the whole top (111 minutes), is the step to cut
   (runs/stage_times.rst).
