@@ -290,13 +290,31 @@ failure that fails any run.
        select is zero and a tag read reaches only the miss flag, which an entry takes at its first lookup, so both
        are equivalent at every port. The rule that they break (an SRAM is enabled only for an op that uses its
        data) cannot be checked by the bench, since the bench may not reach inside the design and the mutant check
-       leaves out the RTL's assertions. The issued-flag mutant still survives. Its trigger needs a ready replay
-       older than entry 13 that misses a line with no MSHR between an install and entry 13's issue, so that its
-       allocate op installs the same MSHR again while entry 13 is in flight. The divert rule and oldest-first issue
-       leave only a line evicted while its waiter is held back, and no test arranges that yet. With the present
-       bench the bank's bench and design checks pass in both revisions (15 of 15 and 14 of 14 items), and its
-       mutant check catches the age-mask and divert-class mutants in test=misses and 27 of 30 drawn and 20 of 20
-       control mutants in both revisions, leaving the sweep-compare, chip-enable and issued-flag mutants
+       leaves out the RTL's assertions. The issued-flag mutant's trigger needs a ready replay older than entry 13
+       that misses a line with no MSHR between an install and entry 13's issue, so that its allocate op installs
+       the same MSHR again while entry 13 is in flight. The divert rule and oldest-first issue leave only a line
+       evicted while its waiter is held back, and test=misses now ends with nine trials that arrange this in
+       bank 0. Ways 0 and 1 of an empty set are filled, reads of four more lines of the set, V, L (a WRITE), W1 and
+       W2, take MSHRs 0 to 3, and behind them wait more requests for L, W1 and W2, a CLEAR_LINE of L in replay
+       entry 12 and a read of V in entry 13. The other three banks answer twelve held reads each and bank 0 sixteen
+       refused requests, all for the same port, so bank 0's replays issue only as its response queue drains while
+       its fills issue at once, and L2 returns L, W1, W2 and V seven cycles apart. L goes into way 2, W1 into way 3
+       and W2 into way 0 or 1, and V evicts L while the CLEAR_LINE, ready since L's fill, is held back. The
+       CLEAR_LINE then misses, takes MSHR 0, which V's fill has just freed, and its allocate op issues while the
+       read of V is in flight. L's release is swept over nine offsets from the other banks' fills, and the case
+       fails unless some trial both wrote L back, which only its eviction before the CLEAR_LINE looked it up can
+       do, and answered the read of V before the CLEAR_LINE. On the present RTL L is evicted in 8 of 9 trials in
+       the base revision and 9 of 9 in the ECO revision, and the read of V is answered first in 6 trials in each. A
+       monitor in a scratch copy of the bench sees an issued entry woken again in exactly those 6 trials, always
+       entry 13, and in no other run of either revision. In copies of the RTL of both revisions with bit 13 of the
+       issued flags held at 0, test=misses fails in the second trial with a response whose tag no request waits
+       for, entry 13 answered twice, and the other 11 runs pass. These runs were Verilator builds of the bench, as
+       sign-off makes them, since Icarus 13.0 reads neither the bench's unpacked structs nor two constructs of the
+       bank RTL. With this case the bank's bench and design checks pass in both revisions (15 of 15 and 14 of 14
+       items), and its 12 runs take 19 s in the base revision's check, 3.6 s of it in test=misses. The bank's
+       mutant check has not been run again: before this case it caught the age-mask and divert-class mutants in
+       test=misses and 27 of 30 drawn and 20 of 20 control mutants in both revisions, leaving the sweep-compare,
+       chip-enable and issued-flag mutants
 
 Second review
 =============

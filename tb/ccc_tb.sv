@@ -1078,6 +1078,7 @@ module ccc_tb;
 
     mshr_wait_cases();
     arbiter_cases();
+    evicted_waiter_cases();
   endtask
 
   // CLEAR_LINE
@@ -2295,6 +2296,121 @@ module ccc_tb;
       u_l2.held_line.delete(holder[j]);
     u_l2.held_line.delete(waiter);
     wait_port(port);
+  endtask
+
+  // A waiter held back while its line is evicted. In one set of bank 0, ways 0 and 1 hold a line each and ways 2
+  // and 3 are empty. Reads of lines V, L, W1 and W2 of the set take MSHRs 0 to 3 (L's is a WRITE, so its line is
+  // dirty), and two more requests for L, one for W1 and five for W2 join them, then a CLEAR_LINE of L and a read
+  // of V, which wait in replay entries 12 and 13. The other three banks hold twelve reads of one line each for the
+  // same port. Their fills return first, and sixteen refused requests follow for bank 0, so the port's response
+  // path stays busy and bank 0's response queue fills: its replays then issue only as the queue drains, while
+  // fills issue at once. L2 then returns L, W1, W2 and V seven cycles apart. L goes into way 2, W1 into way 3 and
+  // W2 into way 0 or 1, and when the waiters' hits leave the tree pointing at way 2, V evicts L while the
+  // CLEAR_LINE, ready since L's fill, is still held back. Its replay then misses L, finds no MSHR for it and takes
+  // MSHR 0, which V's fill has just freed, and its allocate op installs MSHR 0 again. If the read of V issued
+  // between the two, it is still in flight when that op issues and must not be woken a second time, or it is
+  // answered twice. The release of L is swept over the draining of the other banks' responses. 'evicted' is set
+  // when L's write-back reached L2 during the case, which only a fill that evicted L before the CLEAR_LINE looked
+  // it up can cause, and 'overtaken' when the read of V was answered before the CLEAR_LINE as well.
+  task automatic evicted_waiter(int bank, int set, int delay, output bit evicted, output bit overtaken);
+    int release_order [4] = '{3, 4, 5, 2};
+    bit [34:0] line_pa [6];
+    bit [34:0] other_bank_line [3];
+    int port;
+    int first;
+    int clear_id;
+    int writes_before;
+    port = (bank + 1) % 4;
+    rop_serial(port, OP_READ, 0, va_of(0, set_line(bank, set, 0), 0));
+    rop_serial(port, OP_READ, 0, va_of(0, set_line(bank, set, 1), 0));
+
+    // Lines 2 to 5 are V, L, W1 and W2
+    for (int k = 2; k < 6; k++) begin
+      line_pa[k] = pa_of(0, set_line(bank, set, k));
+      u_l2.held_line[line_pa[k]] = 1;
+    end
+    for (int b = 1; b < 4; b++) begin
+      other_bank_line[b - 1] = pa_of(0, set_line((bank + b) % 4, set, 14));
+      u_l2.held_line[other_bank_line[b - 1]] = 1;
+    end
+    writes_before = line_writes(line_pa[3]);
+
+    first = model.requests.size();
+    sync();
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, set, 2), random.range(0, 63)));
+    rop_push(port, OP_WRITE, any_state(), va_of(0, set_line(bank, set, 3), random.range(0, 63)));
+    for (int k = 0; k < 2; k++)
+      rop_push(port, OP_READ, 0, va_of(0, set_line(bank, set, 3), random.range(0, 63)));
+    for (int k = 0; k < 2; k++)
+      rop_push(port, OP_READ, 0, va_of(0, set_line(bank, set, 4), random.range(0, 63)));
+    for (int k = 0; k < 6; k++)
+      rop_push(port, OP_READ, 0, va_of(0, set_line(bank, set, 5), random.range(0, 63)));
+    rop_push(port, OP_CLEAR_LINE, 0, va_of(0, set_line(bank, set, 3), 0));
+    rop_push(port, OP_READ, 0, va_of(0, set_line(bank, set, 2), random.range(0, 63)));
+    for (int b = 1; b < 4; b++)
+      for (int k = 0; k < 12; k++)
+        rop_push(port, OP_READ, 0, va_of(0, set_line((bank + b) % 4, set, 14), random.range(0, 63)));
+    for (int k = 2; k < 6; k++)
+      wait_fill_sent(line_pa[k]);
+    for (int b = 0; b < 3; b++)
+      wait_fill_sent(other_bank_line[b]);
+    wait_cycles(130);
+    clear_id = first + 12;
+    if (model.requests.size() != first + 14 + 36)
+      model.fail($sformatf("evicted waiter: %0d of 50 requests accepted", model.requests.size() - first));
+
+    // The other banks' fills, the refused requests, then L, W1, W2 and V
+    for (int b = 0; b < 3; b++)
+      u_l2.held_line.delete(other_bank_line[b]);
+    fork
+      begin
+        wait_cycles(5);
+        for (int k = 0; k < 16; k++)
+          rop_push(port, 4'd9, 0, va_of(0, set_line(bank, set + 1, 0), random.range(0, 63)), 0, EXPECT_SET);
+      end
+      begin
+        wait_cycles(delay);
+        foreach (release_order[i]) begin
+          if (i > 0)
+            wait_cycles(7);
+          u_l2.held_line.delete(line_pa[release_order[i]]);
+        end
+      end
+    join
+    wait_port(port);
+    wait_cycles(40);
+    evicted = line_writes(line_pa[3]) != writes_before;
+    overtaken = clear_id + 1 < model.requests.size()
+                && model.requests[clear_id + 1].responded < model.requests[clear_id].responded;
+  endtask
+
+  task automatic evicted_waiter_cases();
+    int evictions;
+    int overtakes;
+    u_mmu.latency_min = 8;
+    u_mmu.latency_max = 8;
+    u_mmu.ready_percent = 100;
+    u_l2.fill_latency_min = 10;
+    u_l2.fill_latency_max = 10;
+    evictions = 0;
+    overtakes = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      bit evicted;
+      bit overtaken;
+      evicted_waiter(0, 1 + 3 * trial, 26 + 2 * trial, evicted, overtaken);
+      evictions += evicted;
+      overtakes += evicted && overtaken;
+    end
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 85;
+    u_l2.fill_latency_min = 6;
+    u_l2.fill_latency_max = 40;
+    flush_and_compare("misses, evicted waiters");
+    $display("evicted waiter: line evicted before its CLEAR_LINE looked it up in %0d of 9 trials, younger read answered first in %0d",
+             evictions, overtakes);
+    if (overtakes == 0)
+      model.fail("misses: no CLEAR_LINE found its line evicted and was answered after a younger request");
   endtask
 
   // Waiting for an MSHR
