@@ -381,10 +381,38 @@ bank's sign-off run 76, the TLB's run 65 and the base top's run 82 under one tim
 flat-timing-eco-a`` now sets up). Setup is +2.1 ps at SS and
 hold +2.0 ps at FF, in both modes, and ``make signoff`` runs it as a stage of its own.
 
-The combination is not signed off as a whole. No sign-off configuration of ours covers it. The ECO bank (run 76)
-and the base top (run 82) are each signed off on a configuration of their own, and the base top's levels check
-reads the base bank's run, not the ECO bank's. Signing it off takes a top sign-off run whose levels check reads
-the ECO bank, a bench in which ECO a is on and ECO b is off, and DRC and LVS on the merged layout.
+The combination is not signed off as a whole. The ECO bank (run 76) and the base top (run 82) are each signed off
+on a configuration of their own, and the base top's levels check reads the base bank's run, not the ECO bank's.
+The combination now has a bench and a sign-off configuration of its own:
+
+* ``make rev-eco-a`` applies the bank's patch alone (``eco/bank_cond_update.patch``) to a copy of the RTL in
+  ``build/rev_eco_a``, beside ``make rev-eco``'s ``build/rev_eco``, and writes its design files with the bench's
+  define ``CCC_ECO_A``. The reference model and the bench switch the two ECOs apart: ``CCC_ECO_A`` serves
+  COND_UPDATE with its kept flag, ``CCC_ECO_B`` expects ECO b's order at the memory port, and ``CCC_REV_ECO``
+  still means both, so the base and ECO revisions are tested as before.
+* ``signoff/ccc_top.rev_eco_a.toml`` judges the base top's files, from the delivered ``flat`` variant as the base
+  revision reads them, with the ECO bank's views, RTL and report, and the design files of ``make rev-eco-a``::
+
+     make rev-eco-a
+     signoff run signoff/ccc_top.toml -D rev=eco_a -D bank_variant=rev_eco -D bank_rtl=build/rev_eco_a/rtl/bank \
+       -D bank_report=build/signoff/ccc_bank-eco/report.json --out build/signoff/ccc_top-eco-a
+
+The bench ran on the RTL in Verilator, built as sign-off's bench check builds it and run one run at a time. Its
+twelve runs pass on the combination (the base top's RTL with the ECO bank's), and on the base and ECO revisions,
+where each run prints the same lines as with the bench before the split. On the combination, COND_UPDATE is
+served (test=cond_update, test=random) and the memory port keeps the base order (test=misses prints what the base
+revision's prints). Each define tests its own ECO: the base bench fails test=cond_update on the combination's
+RTL, and the bench with ``CCC_ECO_A`` fails test=misses in its arbiter cases on the ECO revision's RTL. The
+configuration was read by ``signoff validate`` only, on a copy of ``signoff/ccc_top.toml`` with those variables
+set, since validate takes no ``-D``.
+
+The combination's sign-off run has not been run, and ``make signoff`` has no stage for it. It needs the routed
+databases of a rebuild: the base top's ``flat`` variant, the ECO bank's ``rev_eco`` database and views, and the
+ECO bank's passing report in ``build/signoff/ccc_bank-eco``. As it stands, drc and lvs will find ``ccc_bank`` not
+drawn as in the ECO bank's GDS, because the base top's GDS holds the base bank's layout, until the merged layout
+above is written. The levels check finds the ECO bank's run by its GDS, but compares RTL only under the same
+paths, so it does not compare the bank's RTL in ``build/rev_eco_a`` with the run's in ``build/rev_eco``. The two
+are the same patch on the same frozen RTL, and equal.
 
 What the GPU top provides
 =========================

@@ -12,20 +12,31 @@ package ccc_ref_model;
   localparam int FLAG_MISS  = 1;
   localparam int FLAG_KEPT  = 2;
 
-  // Revision under test. The ECO revision serves COND_UPDATE and changes the memory-port arbiter.
+  // Revision under test. ECO a (CCC_ECO_A) serves COND_UPDATE in the banks, and ECO b (CCC_ECO_B) changes the
+  // top's memory-port arbiter. The ECO revision (CCC_REV_ECO) has both.
 `ifdef CCC_REV_ECO
-  localparam bit ECO_REVISION = 1'b1;
+  localparam bit ECO_A = 1'b1;
+  localparam bit ECO_B = 1'b1;
 `else
-  localparam bit ECO_REVISION = 1'b0;
+`ifdef CCC_ECO_A
+  localparam bit ECO_A = 1'b1;
+`else
+  localparam bit ECO_A = 1'b0;
+`endif
+`ifdef CCC_ECO_B
+  localparam bit ECO_B = 1'b1;
+`else
+  localparam bit ECO_B = 1'b0;
+`endif
 `endif
 
   // Ops that store a new state, and are refused with a reserved one
   function automatic bit stores_state(bit [3:0] op);
-    return op == OP_WRITE || (ECO_REVISION && op == OP_COND_UPDATE);
+    return op == OP_WRITE || (ECO_A && op == OP_COND_UPDATE);
   endfunction
 
   function automatic bit served_op(bit [3:0] op);
-    return op <= OP_CLEAR_LINE || (ECO_REVISION && op == OP_COND_UPDATE);
+    return op <= OP_CLEAR_LINE || (ECO_A && op == OP_COND_UPDATE);
   endfunction
 
   // Register map
@@ -78,9 +89,9 @@ package ccc_ref_model;
   endclass
 
   // Kinds of the requests that the memory-port arbiter sends, W for a write-back and F for a fill, when the given
-  // numbers wait from the start and nothing else arrives. Both revisions send the side that the alternation flop
-  // points at when both wait, and the flop points at the other side after every send. The ECO revision sends fills
-  // first until the write-back queue holds three entries.
+  // numbers wait from the start and nothing else arrives. Both arbiters send the side that the alternation flop
+  // points at when both wait, and the flop points at the other side after every send. With ECO b the arbiter sends
+  // fills first until the write-back queue holds three entries.
   function automatic string arbiter_order(int writes, int fills, bit point_write);
     string text;
     text = "";
@@ -90,7 +101,7 @@ package ccc_ref_model;
         send_write = 0;
       else if (fills == 0)
         send_write = 1;
-      else if (ECO_REVISION && writes < 3)
+      else if (ECO_B && writes < 3)
         send_write = 0;
       else
         send_write = point_write;
@@ -545,7 +556,7 @@ package ccc_ref_model;
 
       if (flags[3])
         fail($sformatf("flags %b with the spare bit set: %s", flags, describe(id)));
-      if (flags[FLAG_KEPT] && (!ECO_REVISION || r.op != OP_COND_UPDATE || error))
+      if (flags[FLAG_KEPT] && (!ECO_A || r.op != OP_COND_UPDATE || error))
         fail($sformatf("flags %b with kept set: %s", flags, describe(id)));
       if (r.expect_error == EXPECT_CLEAR && error)
         fail($sformatf("unexpected error flag (state %0d flags %b): %s", state, flags, describe(id)));

@@ -517,7 +517,7 @@ module ccc_tb;
       op = OP_COND_UPDATE;
       state = any_state();
     end else if (roll < traffic_read + traffic_write + traffic_clear + traffic_cond + traffic_bad_op)
-      op = 4'(random.range(ECO_REVISION ? int'(OP_COND_UPDATE) + 1 : int'(OP_COND_UPDATE), 15));
+      op = 4'(random.range(ECO_A ? int'(OP_COND_UPDATE) + 1 : int'(OP_COND_UPDATE), 15));
     else begin
       op = OP_WRITE;
       state = 4'(random.range(5, 15));
@@ -1340,14 +1340,14 @@ module ccc_tb;
       end
   endfunction
 
-  // In the ECO revision the COND_UPDATEs from 'first' on must be kept, written and refused as given. The base
-  // revision refuses every one.
+  // With ECO a the COND_UPDATEs from 'first' on must be kept, written and refused as given. A bank without it
+  // refuses every one.
   task automatic check_cond_updates(int first, int kept, int written, int refused, string what);
     int seen_kept;
     int seen_written;
     int seen_refused;
     count_cond_updates(first, seen_kept, seen_written, seen_refused);
-    if (!ECO_REVISION) begin
+    if (!ECO_A) begin
       refused += kept + written;
       kept = 0;
       written = 0;
@@ -1500,9 +1500,9 @@ module ccc_tb;
     flush_and_compare("cond_update, dirty check");
     if (line_writes(pa[0]) != writes_before[0])
       model.fail("cond_update: a line whose only update was kept was written back");
-    if (line_writes(pa[1]) != writes_before[1] + (ECO_REVISION ? 1 : 0))
+    if (line_writes(pa[1]) != writes_before[1] + (ECO_A ? 1 : 0))
       model.fail($sformatf("cond_update: a line with %s update was written back %0d times",
-                           ECO_REVISION ? "a written" : "a refused", line_writes(pa[1]) - writes_before[1]));
+                           ECO_A ? "a written" : "a refused", line_writes(pa[1]) - writes_before[1]));
 
     // Warm lines shared by every port
     traffic_read = 30;
@@ -1591,7 +1591,7 @@ module ccc_tb;
     fills_before = u_l2.fill_requests;
     sync();
     for (int op = int'(OP_COND_UPDATE); op < 16; op++) begin
-      // The ECO revision serves COND_UPDATE, so only a reserved state refuses it there
+      // ECO a serves COND_UPDATE, so only a reserved state refuses it there
       bit served;
       served = served_op(4'(op));
       rop_push(op % 4, 4'(op), served ? 4'(5 + op) : 4'(op % 5), va_of(0, set_line(op % 4, 11, 0), 9));
