@@ -311,10 +311,12 @@ failure that fails any run.
        for, entry 13 answered twice, and the other 11 runs pass. These runs were Verilator builds of the bench, as
        sign-off makes them, since Icarus 13.0 reads neither the bench's unpacked structs nor two constructs of the
        bank RTL. With this case the bank's bench and design checks pass in both revisions (15 of 15 and 14 of 14
-       items), and its 12 runs take 19 s in the base revision's check, 3.6 s of it in test=misses. The bank's
-       mutant check has not been run again: before this case it caught the age-mask and divert-class mutants in
-       test=misses and 27 of 30 drawn and 20 of 20 control mutants in both revisions, leaving the sweep-compare,
-       chip-enable and issued-flag mutants
+       items), and its 12 runs take 19 s in the base revision's check, 3.6 s of it in test=misses. Before this case
+       the bank's mutant check caught 27 of 30 drawn and 20 of 20 control mutants in both revisions. With it (run
+       90, ``signoff run signoff/ccc_bank.toml --only mutants``, base and ``-D rev=eco``), sign-off drew the
+       issued-flag mutant again in both revisions and test=misses caught it, so the check now catches 28 of 30
+       drawn and 20 of 20 control mutants in each. The sweep-compare and chip-enable mutants are the only
+       survivors.
 
 Second review
 =============

@@ -994,3 +994,15 @@ and fill.
      -
      -
      - clean_rebuild.rst
+   * - 90
+     - ``ccc_bank`` mutant check with the evicted-waiter case (``signoff run --only mutants``, base and
+       ``-D rev=eco``, 3 jobs)
+     - 28 of 30 drawn and 20 of 20 control mutants caught in each revision; the issued-flag mutant caught in
+       test=misses
+     -
+     -
+     -
+     -
+     -
+     -
+     - ../doc/design_review.rst

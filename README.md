@@ -94,10 +94,10 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
   every endpoint inserts 2,946 buffers and reroutes the whole top (111 minutes), is the step to cut
   (runs/stage_times.rst).
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
-- The bank's mutant survivors (review row W6): the sweep compare and the tag chip enable are shown equivalent at
-  every port. The bench now catches the wake's age-mask mutant (`ccc_bank_replay.sv:109`) in test=misses, and its
-  evicted-waiter trials kill a hand-made copy of the issued-flag mutant (`ccc_bank_replay.sv:142`) in both
-  revisions; the bank's mutant check has not been run since.
+- The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
+  at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
+  (`ccc_bank_replay.sv:142`), and the bank's mutant check catches 28 of 30 drawn and 20 of 20 control mutants in
+  both revisions (run 90).
 - The top's base mutants leave two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in
   the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`), both
   equivalent at the ports of the base design (review row W5). In the ECO revision test=cond_update now catches the
