@@ -409,8 +409,8 @@ set, since validate takes no ``-D``.
 The combination's sign-off run has not been run, and ``make signoff`` has no stage for it. It needs the routed
 databases of a rebuild: the base top's ``flat`` variant, the ECO bank's ``rev_eco`` database and views, and the
 ECO bank's passing report in ``build/signoff/ccc_bank-eco``. As it stands, drc and lvs will find ``ccc_bank`` not
-drawn as in the ECO bank's GDS, because the base top's GDS holds the base bank's layout, until the merged layout
-above is written. The levels check finds the ECO bank's run by its GDS, but compares RTL only under the same
+drawn as in the ECO bank's GDS, because the base top's GDS holds the base bank's layout, until a layout of the
+base top with the ECO bank's cell in place of the base bank's is written. The levels check finds the ECO bank's run by its GDS, but compares RTL only under the same
 paths, so it does not compare the bank's RTL in ``build/rev_eco_a`` with the run's in ``build/rev_eco``. The two
 are the same patch on the same frozen RTL, and equal.
 
