@@ -1006,3 +1006,15 @@ and fill.
      -
      -
      - ../doc/design_review.rst
+   * - 89
+     - every level of both revisions from an empty build folder on a new machine (``make signoff`` in stages,
+       second checkout of commit cd904f6)
+     - the partitions signed off again under the release bars with the delivered figures; every finished
+       database equals the delivered one
+     - +0.2 (bank), +50.6 (TLB)
+     -
+     - +11.4 (bank), +8.4 (TLB)
+     -
+     -
+     -
+     - clean_rebuild.rst

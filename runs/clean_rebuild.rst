@@ -231,3 +231,71 @@ Not run
 
 - The rest of run 88, as above. A whole ``make signoff`` from an empty build folder in one piece has still not
   been run.
+
+Rebuild of run 89
+=================
+
+Run 89 is ``make signoff`` from an empty build folder on a new machine, whose build folder had been lost with the
+old one. It ran in a second checkout of commit cd904f6, started at 23:28 and was the only flow on the machine.
+The bench work of run 90 and CI ran beside it at the lowest priority (``nice``), and CI for 28 minutes from
+02:00. A 16 GB swap file guarded the routers against the kernel's memory limit; the swap stayed empty up to the
+top's ECO stage.
+
+Every database that it finished repeats the delivered one again. The step logs give the same checksums as runs
+64, 65, 67 and 88, among them the bank's routed database (``999751e9b7b648d8f941``), the top's routed and filled
+ones (``634d0bc5eb6337615470`` and ``7c45d11bbf68704d7264``), and the partitions' final LEF and Liberty are byte
+for byte those of the hand-off manifest. Only the GDS files differ, by the date that they carry.
+
+The partitions' sign-off runs under the release bars end in **SIGNOFF PASS** with the delivered figures: the bank
+setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.4 ps. Their lock check reads
+N/A, since the second checkout has no locked copy beside it; ``signoff lock`` in the main checkout passes, and
+the limit files are those of commit cd904f6.
+
+.. list-table:: Stages of run 89 (``build/stamps/times.tsv``)
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Start
+     - Minutes
+     - Run 88
+   * - ``ccc_bank.cts``, ``ccc_tlb.cts``
+     - 4 and 4
+     - 23:28
+     - 10.2 and 8.5
+     - 12.0 and 10.4
+   * - ``ccc_top.groute``
+     - 8
+     - 23:39
+     - 46.8
+     - 72.5
+   * - ``ccc_bank.routed``
+     - 4
+     - 23:39
+     - 84.6
+     - 114.4
+   * - ``ccc_tlb.routed``
+     - 4
+     - 23:37
+     - 111.5
+     - 145.9
+   * - ``ccc_top.droute``
+     - 8
+     - 01:03
+     - 114.4 (21.8 GB)
+     - 133.5
+   * - ``ccc_tlb.eco``
+     - 4
+     - 01:28
+     - 70.6
+     - 79.4
+   * - ``signoff.ccc_bank``
+     - 4
+     - 02:39
+     - 18.0
+     - 7.7
+   * - ``ccc_top.finish``
+     - 8
+     - 02:58
+     - 6.1
+     - 6.5

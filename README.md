@@ -39,11 +39,11 @@ session of both revisions**. Figures come from commit 7686855's flow.
   `handoff/eco.manifest.tsv` (doc/integration.rst).
 - **Flat timing of the block with ECO a alone** (the ECO bank in the base top, run 87) meets in every session:
   setup +2.1 ps at SS and hold +2.0 ps at FF. The combination is not signed off as a whole (doc/integration.rst).
-- `make signoff` now runs in stages keyed to the content of their inputs, side by side where memory allows, and
-  resumes a rebuild that was cut short. By the stage times of a quiet machine it takes about 7 hours for both
-  revisions (runs/stage_times.rst). Run 88 started it from an empty build folder and was stopped for landing after 4 h 29 min, with
-  the partitions routed and signed off again (SIGNOFF PASS under the release bars, the delivered figures) and the
-  top through its finish. Every database that it finished equals the delivered one (runs/clean_rebuild.rst).
+- `make signoff` runs in stages keyed to the content of their inputs, side by side where memory allows, and
+  resumes a rebuild that was cut short (runs/stage_times.rst). Run 89 started it from an empty build folder on a
+  new machine at commit cd904f6. Every database that it has finished equals the delivered one, and the
+  partitions' sign-off runs under the release bars end in SIGNOFF PASS with the delivered figures
+  (runs/clean_rebuild.rst). At the time of this commit it is in the top's ECO stage.
 
 ![The routed top](doc/top_routed.png)
 
@@ -51,8 +51,8 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit c9583ec in a clean clone with an empty HOME passed 26 of 26 steps in 23 minutes, beside run 88;
-later commits change documents and the pending list only. The table gives the top's routed
+CI of commit e808fde in a clean clone with an empty HOME passed 28 of 28 steps in 28 minutes, beside run 89;
+later commits change documents only. The table gives the top's routed
 figures of sign-off run 82 where sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
@@ -87,12 +87,10 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
   reads 17 ps better than sign-off there, and its repair aims at zero.
 - Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
   partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
-- A clean `make signoff` of both revisions has not been run whole. Run 88 rebuilt the partitions and the top up to
-  its finish from an empty build folder, repeating the delivered databases, and was stopped for landing. Its
-  stages resume where it stopped, with about 3 h 40 min left. The whole run takes about 7 hours by the stage times, which is the release
-  plan's figure but more than the six hours a session can give it. The top's ECO stage, whose 15 ps hold margin on
-  every endpoint inserts 2,946 buffers and reroutes the whole top (111 minutes), is the step to cut
-  (runs/stage_times.rst).
+- A clean `make signoff` of both revisions has not been run whole in one piece yet. Run 89 is the third start; by
+  its stage times so far it ends about 7 h 15 min after it started, over the six hours a session can give it. The
+  top's ECO stage, whose 15 ps hold margin on every endpoint inserts 2,946 buffers and reroutes the whole top,
+  is the step to cut (runs/stage_times.rst).
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
 - The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
   at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
