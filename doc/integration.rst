@@ -390,10 +390,15 @@ The combination now has a bench and a sign-off configuration of its own:
   define ``CCC_ECO_A``. The reference model and the bench switch the two ECOs apart: ``CCC_ECO_A`` serves
   COND_UPDATE with its kept flag, ``CCC_ECO_B`` expects ECO b's order at the memory port, and ``CCC_REV_ECO``
   still means both, so the base and ECO revisions are tested as before.
-* ``signoff/ccc_top.rev_eco_a.toml`` judges the base top's files, from the delivered ``flat`` variant as the base
-  revision reads them, with the ECO bank's views, RTL and report, and the design files of ``make rev-eco-a``::
+* ``make gds-eco-a`` writes the combination's layout (``scripts/eco_a_gds.py``): the delivered base top's GDS
+  with the ECO bank's cell in place of the base bank's. The kit's cells that both files hold are shared, the
+  bank's other cells come from the ECO bank's GDS, and the script stops if the new cell's extent differs from the
+  old one's.
+* ``signoff/ccc_top.rev_eco_a.toml`` judges the base top's netlist and database, from the delivered ``flat``
+  variant as the base revision reads them, that layout, the ECO bank's views, RTL and report, and the design
+  files of ``make rev-eco-a``::
 
-     make rev-eco-a
+     make gds-eco-a
      signoff run signoff/ccc_top.toml -D rev=eco_a -D bank_variant=rev_eco -D bank_rtl=build/rev_eco_a/rtl/bank \
        -D bank_report=build/signoff/ccc_bank-eco/report.json --out build/signoff/ccc_top-eco-a
 
@@ -408,11 +413,11 @@ set, since validate takes no ``-D``.
 
 The combination's sign-off run has not been run, and ``make signoff`` has no stage for it. It needs the routed
 databases of a rebuild: the base top's ``flat`` variant, the ECO bank's ``rev_eco`` database and views, and the
-ECO bank's passing report in ``build/signoff/ccc_bank-eco``. As it stands, drc and lvs will find ``ccc_bank`` not
-drawn as in the ECO bank's GDS, because the base top's GDS holds the base bank's layout, until a layout of the
-base top with the ECO bank's cell in place of the base bank's is written. The levels check finds the ECO bank's run by its GDS, but compares RTL only under the same
-paths, so it does not compare the bank's RTL in ``build/rev_eco_a`` with the run's in ``build/rev_eco``. The two
-are the same patch on the same frozen RTL, and equal.
+ECO bank's passing report in ``build/signoff/ccc_bank-eco``. The layout script was run on small layouts made for
+it, where it shared the common cells, replaced the bank's own and stopped on a bank of another extent. The levels
+check finds the ECO bank's run by its GDS, but compares RTL only under the same paths, so it does not compare the
+bank's RTL in ``build/rev_eco_a`` with the run's in ``build/rev_eco``. The two are the same patch on the same
+frozen RTL, and equal.
 
 What the GPU top provides
 =========================

@@ -41,3 +41,11 @@ rev-eco rev-eco-a:
 	echo $$key > $(rev_dir).new/inputs.sha256 && \
 	rm -rf $(rev_dir) && mv $(rev_dir).new $(rev_dir) && \
 	echo "$(rev_dir) rebuilt"
+
+# Layout of the block with ECO a alone: the delivered base top (its flat variant) with the ECO bank's cell in
+# place of the base bank's, for the drc and lvs of signoff/ccc_top.rev_eco_a.toml
+ECO_A_GDS ?= $(REV_ECO_A_DIR)/ccc_top.gds
+.PHONY: gds-eco-a
+gds-eco-a: rev-eco-a
+	python3 scripts/eco_a_gds.py --top $(BUILD_ROOT)/ccc_top/results/asap7/ccc_top/flat/6_final.gds \
+	  --bank $(BUILD_ROOT)/ccc_bank/results/asap7/ccc_bank/rev_eco/6_final.gds --out $(ECO_A_GDS)

@@ -103,7 +103,7 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
 - The block with ECO a alone (the ECO bank in the base top) meets flat timing but is not signed off as a
   combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
   sign-off configuration (`signoff/ccc_top.rev_eco_a.toml`) has only been validated: its run needs the routed
-  databases of a rebuild, and its DRC and LVS a merged layout that no make target writes (doc/integration.rst).
+  databases of a rebuild, and its layout comes from `make gds-eco-a` (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
@@ -161,6 +161,7 @@ steps in 23 minutes.
 | `make abstract-rev-ccc_bank synth-rev-ccc_top eco-rev-ccc_top` | the ECO bank's views, and the top's ECO revision on them (`signoff run signoff/ccc_top.toml -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/bank -D bank_report=build/signoff/ccc_bank-eco/report.json`) |
 | `make rev-eco` | the ECO revision's RTL: the patches of `eco/` applied to a copy in `build/rev_eco`; `signoff run ... -D rev=eco` then judges it |
 | `make rev-eco-a` | the RTL of the block with ECO a alone: the bank's patch alone applied to a copy in `build/rev_eco_a`, whose bench has ECO a on and ECO b off (`CCC_ECO_A`); `signoff run ... -D rev=eco_a` with the ECO bank's views, RTL and report then judges it (doc/integration.rst) |
+| `make gds-eco-a` | the layout of the block with ECO a alone: the delivered base top's GDS with the ECO bank's cell in place of the base bank's (`scripts/eco_a_gds.py`) |
 | `make grid-study` | static drop of the top's grid with the partitions drawing their own power (`GRID_STAGE`, `GRID_PDN`, `GRID_TOP_MW`) |
 | `make layout-picture` | the pictures of the routed bank, TLB and top in `doc/` |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level; with `--record` it writes the level's figures to `runs/signoff.csv`, which is generated and committed |
