@@ -247,7 +247,8 @@ ones (``634d0bc5eb6337615470`` and ``7c45d11bbf68704d7264``), and the partitions
 for byte those of the hand-off manifest. Only the GDS files differ, by the date that they carry.
 
 The partitions' sign-off runs under the release bars end in **SIGNOFF PASS** with the delivered figures: the bank
-setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.4 ps. Their lock check reads
+setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.4 ps, and the bank's ECO
+revision setup +1.3 ps and hold +11.2 ps. Their lock check reads
 N/A, since the second checkout has no locked copy beside it; ``signoff lock`` in the main checkout passes, and
 the limit files are those of commit cd904f6.
 
@@ -299,3 +300,13 @@ the limit files are those of commit cd904f6.
      - 02:58
      - 6.1
      - 6.5
+   * - ``ccc_bank.rev_eco``
+     - 4
+     - 02:40
+     - 107.8
+     -
+   * - ``signoff.ccc_tlb``, ``signoff.ccc_bank-eco``
+     - 4
+     - 02:57, 04:28
+     - 19.3 and 21.1
+     - 7.5

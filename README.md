@@ -42,8 +42,9 @@ session of both revisions**. Figures come from commit 7686855's flow.
 - `make signoff` runs in stages keyed to the content of their inputs, side by side where memory allows, and
   resumes a rebuild that was cut short (runs/stage_times.rst). Run 89 started it from an empty build folder on a
   new machine at commit cd904f6. Every database that it has finished equals the delivered one, and the
-  partitions' sign-off runs under the release bars end in SIGNOFF PASS with the delivered figures
-  (runs/clean_rebuild.rst). At the time of this commit it is in the top's ECO stage.
+  partitions' sign-off runs under the release bars, the ECO bank's too, end in SIGNOFF PASS with the delivered
+  figures (runs/clean_rebuild.rst). At the time of this commit it is in the top's ECO stage, five and a half hours
+  in.
 
 ![The routed top](doc/top_routed.png)
 
