@@ -244,7 +244,10 @@ top's ECO stage.
 Every database that it finished repeats the delivered one again. The step logs give the same checksums as runs
 64, 65, 67 and 88, among them the bank's routed database (``999751e9b7b648d8f941``), the top's routed and filled
 ones (``634d0bc5eb6337615470`` and ``7c45d11bbf68704d7264``), and the partitions' final LEF and Liberty are byte
-for byte those of the hand-off manifest. Only the GDS files differ, by the date that they carry.
+for byte those of the hand-off manifest. Only the GDS files differ, by the date that they carry. The top's ECO stage
+inserted the same 2,946 hold buffers as run 77, and its router passes ended 17,364, 1,956, 1,611, 70, 26, 25, 25,
+2, 2 and 0. The top's netlist after its flat-timing ECO, the delivered base top, is byte for byte the hand-off's
+(``ccc_top.v``, ``ce54276e94d1bf756050``).
 
 The partitions' sign-off runs under the release bars end in **SIGNOFF PASS** with the delivered figures: the bank
 setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.4 ps, and the bank's ECO
@@ -310,3 +313,8 @@ the limit files are those of commit cd904f6.
      - 02:57, 04:28
      - 19.3 and 21.1
      - 7.5
+   * - ``ccc_top.eco``
+     - 8
+     - 03:04
+     - 130.2
+     -

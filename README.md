@@ -43,8 +43,8 @@ session of both revisions**. Figures come from commit 7686855's flow.
   resumes a rebuild that was cut short (runs/stage_times.rst). Run 89 started it from an empty build folder on a
   new machine at commit cd904f6. Every database that it has finished equals the delivered one, and the
   partitions' sign-off runs under the release bars, the ECO bank's too, end in SIGNOFF PASS with the delivered
-  figures (runs/clean_rebuild.rst). At the time of this commit it is in the top's ECO stage, five and a half hours
-  in.
+  figures (runs/clean_rebuild.rst). The rebuilt base top's netlist is byte for byte the
+  delivered one. At the time of this commit, 5 h 55 min in, the top's sign-off runs and ECO b are still to come.
 
 ![The routed top](doc/top_routed.png)
 
