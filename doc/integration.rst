@@ -411,7 +411,10 @@ RTL, and the bench with ``CCC_ECO_A`` fails test=misses in its arbiter cases on 
 configuration was read by ``signoff validate`` only, on a copy of ``signoff/ccc_top.toml`` with those variables
 set, since validate takes no ``-D``.
 
-The combination's sign-off run has not been run, and ``make signoff`` has no stage for it. It needs the routed
+The combination's sign-off run has not been run whole, and ``make signoff`` has no stage for it. Run 91 started
+it on run 89's base top, ECO bank and the layout of ``make gds-eco-a``, and was stopped after 26 minutes, when
+the machine ran short of memory beside run 89's last stages. By then lock, design, size, placement, grid,
+structure, equiv and crossings had passed, and no check had failed. It needs the routed
 databases of a rebuild: the base top's ``flat`` variant, the ECO bank's ``rev_eco`` database and views, and the
 ECO bank's passing report in ``build/signoff/ccc_bank-eco``. The layout script was run on small layouts made for
 it, where it shared the common cells, replaced the bank's own and stopped on a bank of another extent. The levels

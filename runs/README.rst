@@ -1018,3 +1018,15 @@ and fill.
      -
      -
      - clean_rebuild.rst
+   * - 91
+     - block with ECO a alone (``signoff run signoff/ccc_top.toml -D rev=eco_a`` on run 89's base top, ECO bank
+       and ``make gds-eco-a``, 4 jobs)
+     - stopped by hand after 26 minutes to keep run 89 on time, with swap in use; lock, design, size, placement,
+       grid, structure, equiv and crossings had passed, the rest had not ended
+     -
+     -
+     -
+     -
+     -
+     -
+     - ../doc/integration.rst

@@ -251,7 +251,9 @@ inserted the same 2,946 hold buffers as run 77, and its router passes ended 17,3
 
 The partitions' sign-off runs under the release bars end in **SIGNOFF PASS** with the delivered figures: the bank
 setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.4 ps, and the bank's ECO
-revision setup +1.3 ps and hold +11.2 ps. Their lock check reads
+revision setup +1.3 ps and hold +11.2 ps. The base top's sign-off run, with its levels check reading these
+partition runs, ends in **SIGNOFF PASS** under the release bars with run 82's figures: setup +8.1 ps at SS, hold
++9.4 ps at FF, static drop 1.86% and port skew 41.9 ps. Their lock check reads
 N/A, since the second checkout has no locked copy beside it; ``signoff lock`` in the main checkout passes, and
 the limit files are those of commit cd904f6.
 
@@ -317,4 +319,14 @@ the limit files are those of commit cd904f6.
      - 8
      - 03:04
      - 130.2
+     -
+   * - ``ccc_top.rev_eco`` (ECO b)
+     - 8
+     - 05:21
+     - 44.1
+     -
+   * - ``signoff.ccc_top``
+     - 6
+     - 05:21
+     - 65.4
      -

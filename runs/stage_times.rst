@@ -436,3 +436,71 @@ that its router starts from 17,101 faults where run 62 at 5 ps started from 3,07
 partition-edge endpoints alone, with 5 ps elsewhere, should bring the stage near ECO b's 26 to 34 minutes (four
 router passes over a few hundred changed nets), which would save about an hour. That is an estimate, not a run:
 it changes the delivered top, which then needs its own sign-off and flat timing.
+
+Run 89 (a quiet machine)
+------------------------
+
+Run 89 is the staged ``make signoff`` from an empty build folder with nothing else of weight on the machine (CI
+and two short bench tasks ran beside it at the lowest priority). Its stages, in minutes, against run 88's on the
+loaded machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Run 89
+     - Run 88
+   * - ``ccc_bank.cts``, ``ccc_tlb.cts``
+     - 4 and 4
+     - 10.2 and 8.5
+     - 12.0 and 10.4
+   * - ``ccc_top.groute``
+     - 8
+     - 46.8
+     - 72.5
+   * - ``ccc_bank.routed``
+     - 4
+     - 84.6
+     - 114.4
+   * - ``ccc_tlb.routed``, ``ccc_tlb.eco``
+     - 4
+     - 111.5 and 70.6
+     - 145.9 and 79.4
+   * - ``ccc_top.droute``
+     - 8
+     - 114.4
+     - 133.5
+   * - ``ccc_top.finish``
+     - 8
+     - 6.1
+     - 6.5
+   * - ``ccc_top.eco``
+     - 8
+     - 130.2
+     - not reached
+   * - ``ccc_top.flat``
+     - 8
+     - 7.4
+     - not reached
+   * - ``ccc_bank.rev_eco``
+     - 4
+     - 107.8
+     - not reached
+   * - ``signoff.ccc_bank``, ``signoff.ccc_tlb``, ``signoff.ccc_bank-eco``
+     - 4
+     - 18.0, 19.3 and 21.1
+     - 7.7, 7.5 and not reached
+
+The base top was ready for its sign-off 5 h 53 min after the start. The path that set it ran through the bank's
+clock tree (10 minutes), the bank's route (85), the top's detailed route (114), its finish (6), its ECO stage (130)
+and its flat-timing ECO (7). The top's global route ended 38 minutes before the bank's route, and its detailed
+route waited for the bank's only for memory: the step logs give peaks of 13.0 GB (bank), 17.7 GB (TLB) and 21.8
+GB (top), 52.5 GB together against the machine's 48. The TLB's chain (its route, ECO stage and views, 3 h 12 min)
+ended 18 minutes before the top's detailed route and did not hold the top back.
+
+The top's ECO stage is the longest stage of the rebuild. Its 15 ps hold margin on every endpoint again inserted
+2,946 buffers, and its router took ten passes from 17,364 faults. A 15 ps margin on the partition-edge endpoints
+alone, where flat timing reads hold worse than the views, and 5 ps elsewhere is the cut that the record of run 62
+supports. It changes the delivered top, so it needs the top's sign-off and flat timing again before it can
+replace the current stage.

@@ -44,7 +44,9 @@ session of both revisions**. Figures come from commit 7686855's flow.
   new machine at commit cd904f6. Every database that it has finished equals the delivered one, and the
   partitions' sign-off runs under the release bars, the ECO bank's too, end in SIGNOFF PASS with the delivered
   figures (runs/clean_rebuild.rst). The rebuilt base top's netlist is byte for byte the
-  delivered one. At the time of this commit, 5 h 55 min in, the top's sign-off runs and ECO b are still to come.
+  delivered one. The base top's sign-off run in the rebuild ends in SIGNOFF PASS
+  under the release bars with the delivered figures. At the time of this commit, 7 h in, the ECO top's sign-off
+  run and flat timing are still running.
 
 ![The routed top](doc/top_routed.png)
 
