@@ -45,8 +45,9 @@ session of both revisions**. Figures come from commit 7686855's flow.
   partitions' sign-off runs under the release bars, the ECO bank's too, end in SIGNOFF PASS with the delivered
   figures (runs/clean_rebuild.rst). The rebuilt base top's netlist is byte for byte the
   delivered one. The base top's sign-off run in the rebuild ends in SIGNOFF PASS
-  under the release bars with the delivered figures. At the time of this commit, 7 h in, the ECO top's sign-off
-  run and flat timing are still running.
+  under the release bars with the delivered figures, and flat timing of the base meets with them (+0.2 ps, +2.0
+  ps). The rebuilt ECO top (ECO b repaired to 25 ps) reads setup +7.4 ps in its sign-off's slack check, but that
+  run, flat timing of the ECO revision and the target check had not ended when the session did.
 
 ![The routed top](doc/top_routed.png)
 
@@ -86,14 +87,15 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
 
 ## What is open
 
-- The ECO revision's top keeps +0.0 ps on its own write-back path (runs 78 and 84). The stage's placement estimate
-  reads 17 ps better than sign-off there, and its repair aims at zero.
+- The signed-off ECO top (run 84) keeps +0.0 ps on its own write-back path. The flow now repairs that path to
+  25 ps, and run 89's rebuilt ECO top reads +7.4 ps in its sign-off's slack check, but that run has no verdict.
 - Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
   partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
-- A clean `make signoff` of both revisions has not been run whole in one piece yet. Run 89 is the third start; by
-  its stage times so far it ends about 7 h 15 min after it started, over the six hours a session can give it. The
-  top's ECO stage, whose 15 ps hold margin on every endpoint inserts 2,946 buffers and reroutes the whole top,
-  is the step to cut (runs/stage_times.rst).
+- A clean `make signoff` of both revisions has not ended in one piece. Run 89 rebuilt and signed off every level
+  of the base and the ECO bank, but its last stages (the ECO top's sign-off, flat timing of the ECO revision,
+  the target check) were cut off with the session, about 7 h 50 min of work in all against the release plan's
+  seven hours. The top's ECO stage (130 minutes, 2,946 hold buffers from a 15 ps margin on every endpoint) is
+  the step to cut (runs/stage_times.rst).
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
 - The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
   at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
