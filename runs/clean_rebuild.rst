@@ -254,14 +254,16 @@ setup +0.2 ps at SS and hold +11.4 ps at FF, the TLB setup +50.6 ps and hold +8.
 revision setup +1.3 ps and hold +11.2 ps. The base top's sign-off run, with its levels check reading these
 partition runs, ends in **SIGNOFF PASS** under the release bars with run 82's figures: setup +8.1 ps at SS, hold
 +9.4 ps at FF, static drop 1.86% and port skew 41.9 ps. Flat timing of the base revision (``make flat-timing``, a stage of its own)
-meets in every session with the delivered figures, setup +0.2 ps at SS and hold +2.0 ps at FF.
+meets in every session with the delivered figures, setup +0.2 ps at SS and hold +2.0 ps at FF. Flat timing of the
+block with ECO a alone (``make flat-timing-eco-a``) meets in every session too, setup +2.1 ps and hold +2.0 ps,
+as in run 87.
 
 ECO b now repairs its own paths to 25 ps (run 85's stage), so the rebuilt ECO top is new. Its stage took 44
 minutes and ended with no router fault. Its sign-off run started at 06:06; at 06:43 its slack check had passed
 with setup +7.4 ps at SS (run 84, without the margin: +0.0 ps) and hold +9.3 ps at FF.
 
 The session that ran it ends at 07:27, so run 89 cannot finish: the ECO top's sign-off run, flat timing of the
-ECO revision and of the block with ECO a alone, and our own target check were still running or waiting
+ECO revision and our own target check were still running or waiting
 about 7 h 15 min after the start. They would have ended about 7 h 50 min after it, over the release plan's
 seven hours. Their lock check reads
 N/A, since the second checkout has no locked copy beside it; ``signoff lock`` in the main checkout passes, and
@@ -344,4 +346,9 @@ the limit files are those of commit cd904f6.
      - 3
      - 06:27
      - 13.4
+     -
+   * - ``flat-eco-a``
+     - 3
+     - 06:27
+     - 16.7
      -

@@ -46,7 +46,7 @@ session of both revisions**. Figures come from commit 7686855's flow.
   figures (runs/clean_rebuild.rst). The rebuilt base top's netlist is byte for byte the
   delivered one. The base top's sign-off run in the rebuild ends in SIGNOFF PASS
   under the release bars with the delivered figures, and flat timing of the base meets with them (+0.2 ps, +2.0
-  ps). The rebuilt ECO top (ECO b repaired to 25 ps) reads setup +7.4 ps in its sign-off's slack check, but that
+  ps), as does that of the block with ECO a alone (+2.1 ps, +2.0 ps). The rebuilt ECO top (ECO b repaired to 25 ps) reads setup +7.4 ps in its sign-off's slack check, but that
   run, flat timing of the ECO revision and the target check had not ended when the session did.
 
 ![The routed top](doc/top_routed.png)
