@@ -1010,9 +1010,9 @@ and fill.
      - every level of both revisions from an empty build folder on a new machine (``make signoff`` in stages,
        second checkout of commit cd904f6)
      - bank, TLB, ECO bank and base top signed off again under the release bars with the delivered figures;
-       every base database equals the delivered one; flat timing of the base meets; cut off by the session's end
-       during the ECO top's sign-off
-     - +0.2 (bank), +50.6 (TLB), +1.3 (ECO bank), +8.1 (top), +0.2 (flat), +7.4 (ECO top, slack check)
+       every base database equals the delivered one; flat timing of the base meets; ECO top signed off (SIGNOFF PASS);
+       cut off by the session's end during flat timing of the ECO revision
+     - +0.2 (bank), +50.6 (TLB), +1.3 (ECO bank), +8.1 (top), +0.2 (flat), +7.4 (ECO top)
      -
      - +11.4 (bank), +8.4 (TLB), +11.2 (ECO bank), +9.4 (top), +2.0 (flat), +9.3 (ECO top)
      -

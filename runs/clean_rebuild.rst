@@ -259,11 +259,12 @@ block with ECO a alone (``make flat-timing-eco-a``) meets in every session too, 
 as in run 87.
 
 ECO b now repairs its own paths to 25 ps (run 85's stage), so the rebuilt ECO top is new. Its stage took 44
-minutes and ended with no router fault. Its sign-off run started at 06:06; at 06:43 its slack check had passed
-with setup +7.4 ps at SS (run 84, without the margin: +0.0 ps) and hold +9.3 ps at FF.
+minutes and ended with no router fault. Its sign-off run (06:06 to 07:01), with its levels check reading the
+ECO bank's run, ends in **SIGNOFF PASS** under the release bars: setup +7.4 ps at SS (run 84, without the margin:
++0.0 ps), hold +9.3 ps at FF, drop 1.86% and port skew 40.6 ps.
 
-The session that ran it ends at 07:27, so run 89 cannot finish: the ECO top's sign-off run, flat timing of the
-ECO revision and our own target check were still running or waiting
+The session that ran it ends at 07:27, so run 89 cannot finish: flat timing of the ECO revision and our own
+target check were still running or waiting
 about 7 h 15 min after the start. They would have ended about 7 h 50 min after it, over the release plan's
 seven hours. Their lock check reads
 N/A, since the second checkout has no locked copy beside it; ``signoff lock`` in the main checkout passes, and
