@@ -56,9 +56,8 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit e808fde in a clean clone with an empty HOME passed 28 of 28 steps in 28 minutes, beside run 89.
-Later commits add `make gds-eco-a`, whose configuration's front checks (lock, design, bench) were run again
-and pass, and change documents and the pending list. The table gives the top's routed
+CI of commit 0240c8c in a clean clone with an empty HOME passed 28 of 28 steps in 21 minutes, beside run 89;
+later commits change documents and the pending list only. The table gives the top's routed
 figures of sign-off run 82 where sign-off measured them, and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
