@@ -94,6 +94,8 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
   of both revisions, but its last stages (flat timing of the ECO revision, the target check) were cut off with the session, about 7 h 50 min of work in all against the release plan's
   seven hours. The top's ECO stage (130 minutes, 2,946 hold buffers from a 15 ps margin on every endpoint) is
   the step to cut (runs/stage_times.rst).
+- `handoff/eco.manifest.tsv` still lists run 83's ECO top. The flow now builds the ECO top of runs 85 and 89 (ECO b
+  repaired to 25 ps), whose hand-off has not been written again.
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
 - The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
   at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
