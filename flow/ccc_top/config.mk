@@ -103,9 +103,14 @@ export MMU_EDGE_CLEARANCE = 0.2
 # setup 12 ps worse than the top's views on the core reset into u_bank1 (-5.1
 # ps against +6.7 ps) and hold about 8 ps worse on the TLB's results into the
 # miss address units (-6.5 ps against +1.8 ps), so the top's ECO stage repairs
-# against the partitions' final views to 15 ps on both
+# against the partitions' final views to 15 ps of setup, and to 15 ps of hold
+# on the partition-edge endpoints, where flat timing reads hold worse. Hold
+# inside the top is read the same by both, and 5 ps there keeps the stage's
+# buffers and reroute small: 15 ps on every endpoint inserted 2,946 buffers,
+# most at scan inputs, and took 130 minutes (run 89)
 export ECO_SETUP_MARGIN = 15
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 5
+export ECO_EDGE_HOLD_MARGIN = 15
 
 # Flat-timing fixes in the ECO stage (flow/ccc_top/flat_fix.tcl) from the
 # committed fix list of make flat-fixes: hold entries get BUFx2 delay buffers

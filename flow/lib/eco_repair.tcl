@@ -112,7 +112,82 @@ set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Partition-edge hold margin
+#
+# Flat timing reads hold worse than the partitions' views on the paths that cross a partition's edge (the views
+# carry each partition's clock tree at one delay, without the derates), so a level with partitions may repair those
+# endpoints to a larger margin, ECO_EDGE_HOLD_MARGIN, than the rest. The edge endpoints are every data pin of a
+# partition (through its clock pin) and every register that captures a path from a partition with hold slack below
+# that margin. Their capture clock pins get a hold uncertainty larger by the difference for the repair alone, and
+# the uncertainty is taken off again before anything is written, so the written constraints do not change. A pin's
+# uncertainty replaces its clock's, so the clock's own is found from the slack that a trial value moves, and the
+# stage stops unless the final value moves the sample's slack by exactly the difference.
+set edge_pins {}
+if { [info exists ::env(ECO_EDGE_HOLD_MARGIN)] && $::env(ECO_EDGE_HOLD_MARGIN) > $eco_hold_margin } {
+  set edge_extra [expr { $::env(ECO_EDGE_HOLD_MARGIN) - $eco_hold_margin }]
+  set partition_clocks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $::env(MACRO_CLOCK_MASTERS) } {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+        lappend partition_clocks $pin
+      }
+    }
+  }
+  if { [llength $partition_clocks] == 0 } {
+    utl::error FLW 930 "ECO_EDGE_HOLD_MARGIN is set, but no partition of $::env(MACRO_CLOCK_MASTERS) has a clock pin"
+  }
+  set edge_paths [find_timing_paths -path_delay min -from $partition_clocks -slack_max $::env(ECO_EDGE_HOLD_MARGIN) \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  set edge_names {}
+  foreach pin $partition_clocks {
+    dict set edge_names [get_full_name $pin] $pin
+  }
+  foreach path $edge_paths {
+    set pin [get_property $path endpoint_clock_pin]
+    if { $pin ne "" && $pin ne "NULL" } {
+      dict set edge_names [get_full_name $pin] $pin
+    }
+  }
+  set edge_pins [dict values $edge_names]
+
+  # The sample: the worst path from a partition below the margin, or failing that the worst path into one
+  if { [llength $edge_paths] > 0 } {
+    set sample_path [lindex $edge_paths 0]
+  } else {
+    set sample_path [lindex [find_timing_paths -path_delay min -to $partition_clocks] 0]
+  }
+  set sample_end [get_property $sample_path endpoint]
+  set sample_clock [get_property $sample_path endpoint_clock_pin]
+  proc edge_sample_slack { end } {
+    return [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+  }
+  set sample_before [edge_sample_slack $sample_end]
+  set_clock_uncertainty -hold $edge_extra $sample_clock
+  set clock_own [expr { $edge_extra - ($sample_before - [edge_sample_slack $sample_end]) }]
+  unset_clock_uncertainty -hold $sample_clock
+  set edge_uncertainty [expr { $clock_own + $edge_extra }]
+  set_clock_uncertainty -hold $edge_uncertainty $edge_pins
+  set moved [expr { $sample_before - [edge_sample_slack $sample_end] }]
+  if { abs($moved - $edge_extra) > 0.01 } {
+    utl::error FLW 931 "the edge hold uncertainty moved the sample's slack by $moved ps, not $edge_extra"
+  }
+  set edge_report [open $eco_reports/edge_hold.rpt w]
+  puts $edge_report "# Partition-edge endpoints repaired to $::env(ECO_EDGE_HOLD_MARGIN) ps of hold, the rest to $eco_hold_margin ps"
+  puts $edge_report "# capture clock pins: [llength $edge_pins] ([llength $partition_clocks] partition clock pins,\
+    [llength $edge_paths] endpoints from a partition below $::env(ECO_EDGE_HOLD_MARGIN) ps)"
+  puts $edge_report "# hold uncertainty: $edge_uncertainty ps (the clock's own $clock_own ps), sample [get_full_name $sample_end]"
+  foreach pin $edge_pins {
+    puts $edge_report [get_full_name $pin]
+  }
+  close $edge_report
+  utl::info FLW 932 "[llength $edge_pins] partition-edge capture clock pins repaired to $::env(ECO_EDGE_HOLD_MARGIN) ps of hold\
+    (uncertainty $edge_uncertainty ps against the clock's $clock_own ps)"
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+if { [llength $edge_pins] > 0 } {
+  unset_clock_uncertainty -hold $edge_pins
+}
 
 # Fixes that a level adds after the repairs, such as the top's flat-timing fixes (flow/ccc_top/flat_fix.tcl)
 if { [info exists ::env(ECO_FIXES_TCL)] && $::env(ECO_FIXES_TCL) ne "" } {
