@@ -31,12 +31,10 @@ endef
 flat-timing-%:
 	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
-# Every session runs, and the summary holds one line for each
+# Every session runs, FLAT_JOBS at a time, and the summary holds one line for each
+FLAT_JOBS ?= 1
 flat-timing:
-	@-$(call flat_run,slow,func)
-	@-$(call flat_run,slow,shift)
-	@-$(call flat_run,fast,func)
-	@-$(call flat_run,fast,shift)
+	@-$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-timing-,$(FLAT_SESSIONS))
 	@for session in $(FLAT_SESSIONS); do \
 	  test -s $(FLAT_DIR)/$$session/summary.txt \
 	    || echo "$$session  FAIL: no result, see $(FLAT_DIR)/$$session/sta.log" > $(FLAT_DIR)/$$session/summary.txt; \
@@ -124,6 +122,16 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 PARTITION_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 6
+# The ECO top's sign-off runs last with little beside it, and its longest check (DRC, in windows) takes as many
+# jobs as it is given
+TOP_ECO_SIGNOFF_CORES ?= 10
+
+# The top's detailed route peaks at 22.3 GB, the bank's at 13.4 and the TLB's at 18.2 (run 89's step logs), 53.9 GB
+# together. Where memory and swap hold 60 GB, the top's detailed route starts on its global route; elsewhere it
+# waits for the bank's route to end.
+TOP_DROUTE_MEMORY_GB ?= 60
+memory_gb := $(shell awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { printf "%d", kb / 1048576 }' /proc/meminfo)
+TOP_DROUTE_WAIT ?= $(if $(shell test $(memory_gb) -ge $(TOP_DROUTE_MEMORY_GB) && echo yes),,ccc_bank.routed)
 
 flow_inputs = Makefile flow/common.mk flow/lib rtl/common
 bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
@@ -195,7 +203,7 @@ $(eval $(call stage,ccc_tlb.views,$(tlb_inputs),$(TLB_CORES),ccc_tlb.eco,ccc_top
 $(STAMPS)/ccc_tlb.views:
 	$(call stage_run,$(MAKE) -j1 abstract-ccc_tlb NUM_CORES=$(TLB_CORES))
 
-$(eval $(call stage,ccc_top.droute,$(top_inputs),$(TOP_CORES),ccc_top.groute,ccc_bank.routed))
+$(eval $(call stage,ccc_top.droute,$(top_inputs),$(TOP_CORES),ccc_top.groute,$(TOP_DROUTE_WAIT)))
 $(STAMPS)/ccc_top.droute:
 	$(call stage_run,$(MAKE) -j1 droute-ccc_top NUM_CORES=$(TOP_CORES))
 
@@ -212,8 +220,10 @@ $(STAMPS)/ccc_top.flat:
 	$(call stage_run,$(MAKE) -j1 eco-flat-ccc_top NUM_CORES=$(TOP_CORES))
 
 # The ECO revision: the bank's ECO on its routed base, with the patched RTL synthesized whole for the equivalence
-# check, then the top's ECO on its delivered base with the ECO bank's views
-$(eval $(call stage,ccc_bank.rev_eco,$(bank_inputs) $(rev_inputs),$(BANK_CORES),ccc_bank.views,ccc_tlb.views))
+# check, then the top's ECO on its delivered base with the ECO bank's views. The bank's ECO waits for the TLB's
+# route (not its ECO stage) to keep three detailed routes at most on the machine, and ends before the top's ECO
+# stage does.
+$(eval $(call stage,ccc_bank.rev_eco,$(bank_inputs) $(rev_inputs),$(BANK_CORES),ccc_bank.views,ccc_tlb.routed))
 $(STAMPS)/ccc_bank.rev_eco:
 	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES))
 
@@ -242,20 +252,20 @@ top_rev_eco = -D rev=eco -D bank_variant=rev_eco -D bank_rtl=build/rev_eco/rtl/b
   -D bank_report=build/signoff/ccc_bank-eco/report.json
 $(eval $(call stage,signoff.ccc_top-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.rev_eco signoff.ccc_bank-eco signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_top-eco:
-	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco,ccc_top-eco,$(TOP_SIGNOFF_CORES)))
+	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml $(top_rev_eco) --out build/signoff/ccc_top-eco,ccc_top-eco,$(TOP_ECO_SIGNOFF_CORES)))
 
 # Flat timing of each revision, and the checks of our own
 $(eval $(call stage,flat,scripts,,signoff.ccc_top))
 $(STAMPS)/flat:
-	$(call stage_run,$(MAKE) --no-print-directory flat-timing)
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing FLAT_JOBS=$(FLAT_STAGE_JOBS))
 
 $(eval $(call stage,flat-rev,scripts,,signoff.ccc_top-eco))
 $(STAMPS)/flat-rev:
-	$(call stage_run,$(MAKE) --no-print-directory flat-timing-rev)
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing-rev FLAT_JOBS=$(FLAT_STAGE_JOBS))
 
 $(eval $(call stage,flat-eco-a,scripts,,signoff.ccc_top signoff.ccc_bank-eco))
 $(STAMPS)/flat-eco-a:
-	$(call stage_run,$(MAKE) --no-print-directory flat-timing-eco-a)
+	$(call stage_run,$(MAKE) --no-print-directory flat-timing-eco-a FLAT_JOBS=$(FLAT_STAGE_JOBS))
 
 # Scan shift reads the levels' routed databases and the four-state check the bank's netlist, so they run beside
 # the top's ECO stage. The target check reads the sign-off runs.
@@ -266,6 +276,9 @@ $(STAMPS)/scan-xcheck:
 $(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev flat-eco-a scan-xcheck))
 $(STAMPS)/own-checks:
 	$(call stage_run,$(MAKE) --no-print-directory check-targets)
+
+# The four flat-timing sessions of a revision run side by side in the stages (3 threads each)
+FLAT_STAGE_JOBS ?= 4
 
 SIGNOFF_STAGES = ccc_bank.cts ccc_tlb.cts ccc_top.groute ccc_bank.routed ccc_bank.views ccc_tlb.routed ccc_tlb.eco \
   ccc_tlb.views ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_bank.rev_eco ccc_top.rev_eco \
