@@ -47,32 +47,32 @@ ccc_tlb,wire_length_um,179540
 ccc_top,bench_cycles,11625
 ccc_top,bench_hit_latency_cycles,10
 ccc_top,bench_lookups_per_bank_cycle,1
-ccc_top,cell_area_um2,8951.2
+ccc_top,cell_area_um2,8750.9
 ccc_top,core_area_um2,87500.5
 ccc_top,die_area_um2,88235.8
 ccc_top,excepted_endpoints,340
 ccc_top,exceptions,14
-ccc_top,hold_slack_ns,0.007058
+ccc_top,hold_slack_ns,0.004835
 ccc_top,max_delays_ns,0.941
 ccc_top,period_ns,0.941
-ccc_top,power_mw,144.275
-ccc_top,setup_slack_ns,0.008106
+ccc_top,power_mw,144.17
+ccc_top,setup_slack_ns,0.018657
 ccc_top,synth_cells,51558
 ccc_top,timed_endpoints,46630
-ccc_top,wire_length_um,574010
+ccc_top,wire_length_um,572600
 ccc_top-eco,bench_cycles,11625
 ccc_top-eco,bench_hit_latency_cycles,10
 ccc_top-eco,bench_lookups_per_bank_cycle,1
-ccc_top-eco,cell_area_um2,8951.19
+ccc_top-eco,cell_area_um2,8750.9
 ccc_top-eco,core_area_um2,87500.5
 ccc_top-eco,die_area_um2,88235.8
 ccc_top-eco,excepted_endpoints,340
 ccc_top-eco,exceptions,14
-ccc_top-eco,hold_slack_ns,0.006965
+ccc_top-eco,hold_slack_ns,0.004849
 ccc_top-eco,max_delays_ns,0.941
 ccc_top-eco,period_ns,0.941
-ccc_top-eco,power_mw,144.276
-ccc_top-eco,setup_slack_ns,7e-06
+ccc_top-eco,power_mw,144.16
+ccc_top-eco,setup_slack_ns,0.016396
 ccc_top-eco,synth_cells,51560
 ccc_top-eco,timed_endpoints,46630
-ccc_top-eco,wire_length_um,574029
+ccc_top-eco,wire_length_um,572620

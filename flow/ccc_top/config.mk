@@ -126,6 +126,11 @@ export ECO_FLAT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_FLAT_SETUP_FLOOR = 10
 # One BUFx2's delay at the slow corner with its wire (ps), for the near misses' room
 export ECO_FLAT_BUFFER_PS = 30
+# The flat-timing ECO takes a net over this slew at the slow corner (ps, against
+# sign-off's 320) to a faster twin of its driver, keeping this hold (ps) at the
+# twin's outputs
+export ECO_FLAT_SLEW_PS = 310
+export ECO_FLAT_SLEW_HOLD_FLOOR = 5
 
 # ECO b (make eco-rev-ccc_top) repairs its own paths to this setup margin (ps)
 # with placement parasitics, which read the write-back path 17 ps better than

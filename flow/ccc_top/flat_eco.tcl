@@ -62,6 +62,82 @@ if { $incremental } {
 set eco_reports $flat_reports
 source $::env(LEVEL_DIR)/flat_fix.tcl
 
+# Slew at the slow corner on the extracted parasitics
+#
+# The top's ECO stage repairs slew before its reroute, and a net that the reroute lengthens can end over the limit
+# (run 92: one INVx2 of the return buffer at 323 ps against 320). Such a net's driver is swapped to the
+# threshold-voltage twin of its footprint with the lowest slew at or under ECO_FLAT_SLEW_PS, which moves no wire.
+# Hold at the twin's outputs must keep ECO_FLAT_SLEW_HOLD_FLOOR (ps) at the fast corner and setup
+# ECO_FLAT_SETUP_FLOOR; with no such twin the stage stops. Clock nets are left to the clock checks and reported.
+set slew_target $::env(ECO_FLAT_SLEW_PS)
+# The limit stands on the cells' output pins, as in the Liberty views and sign-off's check
+set slew_drivers {}
+foreach cell [get_cells *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "INF" || $slew <= $slew_target } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      line [format "slew: %s at %.1f ps on clock net %s, left to the clock checks" [get_full_name $pin] $slew [$net getName]]
+      continue
+    }
+    dict set slew_drivers [get_full_name $cell] [list $cell $slew]
+  }
+}
+proc output_property { cell property } {
+  set worst INF
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    set value [get_property $out $property]
+    if { $value ne "INF" && ($worst eq "INF" || ($property eq "slew_max" ? $value > $worst : $value < $worst)) } {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set slew_swapped 0
+dict for {name entry} $slew_drivers {
+  lassign $entry cell slew
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem] } {
+    utl::error FLW 926 [format "slew %.1f ps at %s, whose cell %s has no threshold-voltage twins" $slew $name [$master getName]]
+  }
+  set best NULL
+  set best_slew $slew
+  set tried {}
+  foreach flavour {L R SL} {
+    set twin [[ord::get_db] findMaster $stem$flavour]
+    if { $twin eq "NULL" || [$twin getName] eq [$master getName] } {
+      continue
+    }
+    if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+      utl::error FLW 927 "the twin [$twin getName] of [$master getName] has another footprint"
+    }
+    $inst swapMaster $twin
+    set twin_slew [output_property $cell slew_max]
+    set hold [output_property $cell slack_min]
+    set setup [output_property $cell slack_max]
+    lappend tried [format "%s slew %.1f hold %s setup %s" [$twin getName] $twin_slew $hold $setup]
+    if { $twin_slew <= $slew_target && $twin_slew < $best_slew && ($hold eq "INF" || $hold >= $::env(ECO_FLAT_SLEW_HOLD_FLOOR))
+         && ($setup eq "INF" || $setup >= $::env(ECO_FLAT_SETUP_FLOOR)) } {
+      set best $twin
+      set best_slew $twin_slew
+    }
+  }
+  line [format "slew: %s (%s) %.1f ps; %s" $name [$master getName] $slew [join $tried "; "]]
+  if { $best eq "NULL" } {
+    $inst swapMaster $master
+    utl::error FLW 928 [format "no twin of %s brings %s to %.1f ps with hold and setup above their floors" \
+      [$master getName] $name $slew_target]
+  }
+  $inst swapMaster $best
+  incr slew_swapped
+  line [format "  swapped to %s: slew %.1f -> %.1f ps" [$best getName] $slew $best_slew]
+}
+line "$slew_swapped drivers swapped for slew over $slew_target ps"
+
 # Only new cells move
 set locked {}
 foreach inst [$block getInsts] {
