@@ -1031,3 +1031,16 @@ and fill.
      -
      -
      - ../doc/integration.rst
+   * - 92
+     - top ECO stage with 15 ps of hold on the partition-edge endpoints and 5 ps elsewhere, on run 89's routed top
+       (commit 5dcc786), then the flat-timing ECO with a slew swap (commit e546d10); every level signed off again
+     - ECO stage 78.7 minutes, 199 hold buffers (run 89: 130.2, 2,946); first top sign-off failed slew at one pin
+       (323.1 ps) and the record; after the swap base and ECO top SIGNOFF PASS under the release bars; partitions
+       again SIGNOFF PASS with the lock compared; ECO a alone failed the record only; hand-off of both revisions
+     - +18.7 (top), +16.4 (ECO top), +0.2 (flat), +2.1 (flat ECO)
+     -
+     - +4.8 (top), +4.8 (ECO top), +2.9 (flat), +2.7 (flat ECO)
+     -
+     -
+     -
+     - top_edge_hold.rst

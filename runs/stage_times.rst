@@ -504,3 +504,75 @@ The top's ECO stage is the longest stage of the rebuild. Its 15 ps hold margin o
 alone, where flat timing reads hold worse than the views, and 5 ps elsewhere is the cut that the record of run 62
 supports. It changes the delivered top, so it needs the top's sign-off and flat timing again before it can
 replace the current stage.
+
+Run 92 and the plan after it
+----------------------------
+
+Run 92 ran the top's ECO stage with 15 ps of hold on the partition-edge endpoints and 5 ps elsewhere
+(runs/top_edge_hold.rst): 78.7 minutes against run 89's 130.2, with 199 hold buffers instead of 2,946. Its first
+two router passes still take 22 and 24 minutes each, since the router walks the whole top on every pass. ECO b's
+stage on the new top took 32 minutes (run 89: 44).
+
+``make signoff`` (scripts/signoff.mk) changed with it:
+
+- the top's detailed route starts on its global route when the machine's memory and swap hold 60 GB (this
+  machine: 47 GB and a 16 GB swap file), and otherwise waits for the bank's route as before;
+- the bank's ECO revision waits for the TLB's route instead of the TLB's ECO stage;
+- the ECO top's sign-off, which ends the run with little beside it, takes 10 jobs (its DRC runs in 182 windows,
+  as many at once as it has jobs);
+- flat timing runs its four sessions side by side.
+
+With run 89's stage times, run 92's ECO stages and an ECO top's sign-off of about 38 minutes at 10 jobs (an
+estimate from its DRC windows, not a run), the rebuild would run as follows, in hours and minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - End
+   * - Bank and TLB to their clock trees
+     - 0:00
+     - 0:10
+   * - Top's global route
+     - 0:10
+     - 0:57
+   * - Bank's route, finish and views
+     - 0:10
+     - 1:36
+   * - TLB's route
+     - 0:08
+     - 2:00
+   * - Top's detailed route, on its global route
+     - 0:57
+     - 2:51
+   * - TLB's ECO stage and views
+     - 2:00
+     - 3:12
+   * - Bank's ECO revision, after the TLB's route
+     - 2:00
+     - 3:48
+   * - Top's finish, after the TLB's views
+     - 3:12
+     - 3:18
+   * - Top's ECO stage and flat-timing ECO
+     - 3:18
+     - 4:43
+   * - Top's ECO revision (ECO b)
+     - 4:43
+     - 5:15
+   * - Base top's sign-off and flat timing
+     - 4:43
+     - 5:53
+   * - ECO top's sign-off and flat timing
+     - 5:15
+     - 5:58
+   * - Target check
+     - 5:58
+     - 6:00
+
+That is about six hours, within the release plan's seven, but the path now runs through the TLB's route (112
+minutes) and ECO stage (71), the top's ECO stage (79) and ECO b (32), so it leaves no room in a session that must
+end its work within six hours. Where the top's detailed route must wait for the bank's route, the top's finish
+moves from 3:18 to 3:35 and the end to about 6:17. None of this is measured yet: it is the plan for the next
+``make signoff`` from an empty build folder.

@@ -15,40 +15,37 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 Every level of both revisions is **signed off** (SIGNOFF PASS), the top's and the partitions' runs **under the
 release bars** (`signoff run --release`), and flat timing across the hierarchy **meets setup and hold in every
-session of both revisions**. Figures come from commit 7686855's flow.
+session of both revisions**. The top's figures come from run 92 at commit e546d10 (its ECO stage with 15 ps of
+hold on the partition-edge endpoints only, runs/top_edge_hold.rst); the partitions' from runs 64, 65 and 76,
+signed off again in run 92 with the lock compared.
 
 - `ccc_bank` (run 64): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%; its release run
   passes too.
 - `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps; its release run
   passes too.
-- `ccc_top` (run 81: the ECO stage of run 77 with the flat-timing fixes in it, then six registers swapped to RVT on
-  the routed database): **SIGNOFF PASS** under the release bars (run 82), setup +8.1 ps at SS and hold +9.4 ps at
-  FF in both modes, every check passing, the levels check included.
+- `ccc_top` (run 92: the ECO stage with 199 hold buffers instead of 2,946, then the flat-timing ECO with six
+  registers swapped for hold and one inverter swapped to SLVT for slew): **SIGNOFF PASS** under the release bars,
+  setup +18.7 ps at SS and hold +4.8 ps at FF, drop 1.86%, port skew 41.5 ps, the levels check included. The
+  views-based hold margin inside the top is now 5 ps by design; partition-edge endpoints keep 15 ps.
 - **Bank ECO revision (ECO a)**, run 76 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells changed against
   a bound of 496, **SIGNOFF PASS** at setup +1.3 ps and hold +11.2 ps, with equivalence to the patched RTL and the
   frozen items (runs/bank_eco_stage.rst); its release run passes too.
-- **Top ECO revision (ECO b)**, run 83 (`make eco-rev-ccc_top` on run 81): 6 cells added and 7 removed against a
-  bound of 1,258, **SIGNOFF PASS** under the release bars (run 84) at setup +0.0 ps (the ECO's write-back path into
-  the data clock gate) and hold +9.3 ps, its levels check reading the ECO bank's run 76 (runs/top_eco_stage.rst).
-- **Flat timing** (`make flat-timing`, `make flat-timing-rev`), with every partition's own netlist and parasitics:
-  base setup +0.2 ps at SS and hold +2.0 ps at FF; ECO revision setup +0.0 ps and hold +1.9 ps. The last
-  miss of run 77 (-0.7 ps at `g_miss[0].u_miss_address/xlate_rsp_data[21]`, fed by the TLB's output buffer) is
-  fixed by the capturing register's RVT twin, whose hold time at that slow data edge is shorter, on the routed
-  database without moving a wire (`make eco-flat-ccc_top`, runs/flat_fix.rst).
-- **Hand-off**: `make handoff` wrote both revisions; the manifests are `handoff/base.manifest.tsv` and
+- **Top ECO revision (ECO b)**, run 92 (`make eco-rev-ccc_top` on run 92's base top): 6 cells added and 7
+  removed against a bound of 1,203, **SIGNOFF PASS** under the release bars at setup +16.4 ps and hold +4.8 ps,
+  its levels check reading the ECO bank's run (runs/top_eco_stage.rst, runs/top_edge_hold.rst).
+- **Flat timing** (`make flat-timing`, `make flat-timing-rev`), with every partition's own netlist and parasitics,
+  on run 92: base setup +0.2 ps at SS and hold +2.9 ps at FF; ECO revision setup +2.1 ps and hold +2.7 ps
+  (runs/flat_fix.rst for the fixes that flat timing asks of the top).
+- **Hand-off**: `make handoff` wrote both revisions from run 92; the manifests are `handoff/base.manifest.tsv` and
   `handoff/eco.manifest.tsv` (doc/integration.rst).
-- **Flat timing of the block with ECO a alone** (the ECO bank in the base top, run 87) meets in every session:
-  setup +2.1 ps at SS and hold +2.0 ps at FF. The combination is not signed off as a whole (doc/integration.rst).
-- `make signoff` runs in stages keyed to the content of their inputs, side by side where memory allows, and
-  resumes a rebuild that was cut short (runs/stage_times.rst). Run 89 started it from an empty build folder on a
-  new machine at commit cd904f6. Every database that it has finished equals the delivered one, and the
-  partitions' sign-off runs under the release bars, the ECO bank's too, end in SIGNOFF PASS with the delivered
-  figures (runs/clean_rebuild.rst). The rebuilt base top's netlist is byte for byte the
-  delivered one. The base top's sign-off run in the rebuild ends in SIGNOFF PASS
-  under the release bars with the delivered figures, and flat timing of the base meets with them (+0.2 ps, +2.0
-  ps), as does that of the block with ECO a alone (+2.1 ps, +2.0 ps). The rebuilt ECO top (ECO b repaired to 25 ps) signs off under the release bars
-  too, at setup +7.4 ps (run 84: +0.0 ps) and hold +9.3 ps. Flat timing of the ECO revision and the target check
-  had not ended when the session did.
+- **Flat timing of the block with ECO a alone** (the ECO bank in the base top, run 92) meets in every session:
+  setup +2.1 ps at SS and hold +2.9 ps at FF. Its sign-off run passed 29 checks and failed the record, which has
+  no figures of the combination yet; it is not signed off (doc/integration.rst).
+- `make signoff` runs in stages keyed to the content of their inputs. Run 89, from an empty build folder, repeated
+  every delivered database of its time and signed off every level of both revisions, but was cut off by the
+  session before flat timing of the ECO revision (about 7 h 50 min of work). Run 92's changes (the top's ECO
+  stage in 79 minutes instead of 130, the stages reordered) plan the rebuild at about six hours; that is an
+  estimate, not yet a run (runs/stage_times.rst).
 
 ![The routed top](doc/top_routed.png)
 
@@ -56,9 +53,10 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit 0240c8c in a clean clone with an empty HOME passed 28 of 28 steps in 21 minutes, beside run 89;
-later commits change documents and the pending list only. The table gives the top's routed
-figures of sign-off run 82 where sign-off measured them, and of run 40 (old outline) elsewhere.
+CI of commit e546d10 in a clean clone with an empty HOME passed 28 of 28 steps, beside run 92; later commits
+change documents, the record and the hand-off manifests only. The table gives the top's routed figures of
+sign-off run 92 where sign-off measured them, and of run 40 (old outline) elsewhere. The routed top's picture is of
+run 81 and was not drawn again.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -71,10 +69,10 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,550 at synthesis; 17,067 logic cells placed | run 48 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +8.1 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +0.0 ps, flat +0.0 ps | runs 64, 65, 82, 76, 84, `make flat-timing`, `make flat-timing-rev` |
-| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +9.4 ps (FF); flat timing +2.0 ps at FF; ECO revision: bank +11.2 ps, top +9.3 ps, flat +1.9 ps | runs 64, 65, 82, 76, 84, `make flat-timing`, `make flat-timing-rev` |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +18.7 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +16.4 ps, flat +2.1 ps | runs 64, 65, 76, 92, `make flat-timing`, `make flat-timing-rev` |
+| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO revision: bank +11.2 ps, top +4.8 ps, flat +2.7 ps | runs 64, 65, 76, 92, `make flat-timing`, `make flat-timing-rev` |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
-| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.9 ps at SS against 47 ps (ECO revision 40.6 ps) | runs 41, 48, 82, 84 |
+| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
 | Uncertainty 28 and 8 ps, port budgets, 5% OCV | in the SDC of every level and mode; sign-off's sdc, clocks and exceptions checks pass in the bank | run 41 |
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
@@ -88,14 +86,11 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
 
 ## What is open
 
-- Flat hold keeps small margins: +2.0 ps at the swapped register in the base. The partitions' views read
-  partition-edge hold 8 to 13 ps too good, so the top's views-based figure (+9.4 ps) overstates the margin there.
-- A clean `make signoff` of both revisions has not ended in one piece. Run 89 rebuilt and signed off every level
-  of both revisions, but its last stages (flat timing of the ECO revision, the target check) were cut off with the session, about 7 h 50 min of work in all against the release plan's
-  seven hours. The top's ECO stage (130 minutes, 2,946 hold buffers from a 15 ps margin on every endpoint) is
-  the step to cut (runs/stage_times.rst).
-- `handoff/eco.manifest.tsv` still lists run 83's ECO top. The flow now builds the ECO top of runs 85 and 89 (ECO b
-  repaired to 25 ps), whose hand-off has not been written again.
+- Flat hold keeps small margins: +2.9 ps in the base and +2.7 ps in the ECO revision at FF. The top's own
+  views-based hold is +4.8 ps, by the 5 ps repair margin inside the top.
+- A clean `make signoff` of both revisions has not ended in one piece. Run 89 was cut off by the session after
+  about 7 h 15 min; run 92's ECO stage and the reordered stages plan it at about six hours, which is within the
+  release plan's seven but leaves no room in one session, and is not measured (runs/stage_times.rst).
 - Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
 - The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
   at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
@@ -105,8 +100,8 @@ figures of sign-off run 82 where sign-off measured them, and of run 40 (old outl
   the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`), both
   equivalent at the ports of the base design (review row W5). In the ECO revision test=cond_update now catches the
   second, and only the first survives.
-- The block with ECO a alone (the ECO bank in the base top) meets flat timing but is not signed off as a
-  combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
+- The block with ECO a alone (the ECO bank in the base top) meets flat timing, and its sign-off run (run 92)
+  failed only the record, which has no figures of the combination; it is not signed off as a combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
   sign-off configuration (`signoff/ccc_top.rev_eco_a.toml`) has only been validated: its run needs the routed
   databases of a rebuild, and its layout comes from `make gds-eco-a` (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
