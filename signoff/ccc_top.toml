@@ -76,6 +76,11 @@ from = ["u_reg_block/ack_level*"]
 reason = "the core's acknowledge level, held until the request level falls"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block/ready_level*"]
+reason = "the core's ready level, low from its reset until it has seen the request level low, and high otherwise"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port/held_write*", "u_reg_port/held_addr*", "u_reg_port/held_wdata*"]
 reason = "held in the reg_clk pin registers while the request is up, and loaded by the core only once the synchronised request is seen"
@@ -83,7 +88,7 @@ reason = "held in the reg_clk pin registers while the request is up, and loaded 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block/ack_rdata*"]
-reason = "held in the core while the acknowledge is up, and loaded on reg_clk only once the synchronised acknowledge is seen"
+reason = "written only ahead of the acknowledge and never reset, so held in the core while the acknowledge is up and across a core reset, and loaded on reg_clk only once the synchronised acknowledge is seen"
 
 # Raw resets
 [[crossing]]

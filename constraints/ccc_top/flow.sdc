@@ -83,12 +83,15 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cel
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells u_reg_reset_sync/meta*]
 
 # Register port crossings between reg_clk and clk
-# The request and acknowledge levels enter two-flop synchronisers. We bound each to one core period, so that the
-# synchroniser keeps nearly its whole cycle to resolve, and drop hold, which has no meaning between the two clocks.
+# The request, acknowledge and ready levels enter two-flop synchronisers. We bound each to one core period, so that
+# the synchroniser keeps nearly its whole cycle to resolve, and drop hold, which has no meaning between the two
+# clocks.
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_port/request_level*] -to [get_cells u_reg_block/u_request_sync/meta*]
 set_false_path -hold -from [get_cells u_reg_port/request_level*] -to [get_cells u_reg_block/u_request_sync/meta*]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ack_level*] -to [get_cells u_reg_port/u_ack_sync/meta*]
 set_false_path -hold -from [get_cells u_reg_block/ack_level*] -to [get_cells u_reg_port/u_ack_sync/meta*]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ready_level*] -to [get_cells u_reg_port/u_ready_sync/meta*]
+set_false_path -hold -from [get_cells u_reg_block/ready_level*] -to [get_cells u_reg_port/u_ready_sync/meta*]
 
 # The write flag, address and write data stay in the reg_clk pin registers while the request level is high, and the
 # core samples them two clk cycles after its synchroniser has seen the level. One core period bounds their skew
@@ -99,7 +102,8 @@ set_max_delay 941 -ignore_clock_latency -from $held_registers -to $access_regist
 set_false_path -hold -from $held_registers -to $access_registers
 
 # The read data stays in the core's register while the acknowledge level is high, and the port loads it only after
-# its synchroniser has seen the level, so the same bound applies.
+# its synchroniser has seen the level, so the same bound applies. The register has no reset and changes only
+# ahead of an acknowledge, so this holds across a core reset too.
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ack_rdata*] -to [get_cells u_reg_port/csr_rdata*]
 set_false_path -hold -from [get_cells u_reg_block/ack_rdata*] -to [get_cells u_reg_port/csr_rdata*]
 

@@ -164,10 +164,11 @@ module ccc_tlb_first_level
 
   assign busy = |{compare_valid, select_valid};
 
-  // A page is never installed while it is present, so the encoded index stands for a single match.
+  // A page is never installed while it is present, so the encoded index stands for a single match. Scan shift
+  // opens every clock gate, so that every entry loads the install bus, and the check is off while scan_en is high.
   always_ff @(posedge clk) begin
     for (int p = 0; p < BANKS; p++) begin
-      if (rst_n && compare_valid[p]) begin
+      if (rst_n && !scan_en && compare_valid[p]) begin
         assert ((hit_vector[p] & (hit_vector[p] - 1'b1)) == '0)
           else $error("ccc_tlb_first_level: page present twice");
       end

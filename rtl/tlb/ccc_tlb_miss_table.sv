@@ -243,10 +243,11 @@ module ccc_tlb_miss_table
     end
   end
 
-  // Ready drops one cycle after a miss, so a port never has more than two lookups waiting.
+  // Ready drops one cycle after a miss, so a port never has more than two lookups waiting. Scan shift opens every
+  // clock gate, so the check is off while scan_en is high.
   always_ff @(posedge clk) begin
     for (int p = 0; p < BANKS; p++) begin
-      if (rst_n && push[p]) begin
+      if (rst_n && !scan_en && push[p]) begin
         assert (state[2*p] == FREE || state[2*p+1] == FREE)
           else $error("ccc_tlb_miss_table: port %0d has no free entry", p);
       end

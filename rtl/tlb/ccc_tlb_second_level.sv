@@ -218,11 +218,24 @@ module ccc_tlb_second_level (
     );
   end
 
-  // Tag compare at the SRAM outputs
+  // Tag compare at the SRAM outputs. A way that an outstanding walk on the searched set will fill counts as
+  // taken, so that two walks on one set fill two ways. Walk slots are allocated and retired only in a commit,
+  // so the set of outstanding walks taken here still holds at the decision.
   logic             way_clk;
   logic [WAYS-1:0]  way_hit;
   logic [WAYS-1:0]  way_valid;
   logic [27:0]      way_ppn [WAYS];
+  logic [WAYS-1:0]  way_reserved;
+  logic [WAYS-1:0]  walk_reserves;
+
+  always_comb begin
+    walk_reserves = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (walk_state[i] != WALK_FREE && walk_vpn[i][6:0] == search_vpn[6:0]) begin
+        walk_reserves[walk_way[i]] = 1'b1;
+      end
+    end
+  end
 
   ccc_clock_gate u_way_gate (
     .clk         (clk),
@@ -237,6 +250,7 @@ module ccc_tlb_second_level (
       way_valid[w] <= read_data[w][WORD_VALID];
       way_ppn[w]   <= read_data[w][27:0];
     end
+    way_reserved <= walk_reserves;
   end
 
   // Decide
@@ -260,13 +274,13 @@ module ccc_tlb_second_level (
       end
     end
     walk_free = (walk_state[allocate_pointer] == WALK_FREE);
-    if (!way_valid[0]) begin
+    if (!way_valid[0] && !way_reserved[0]) begin
       victim = 2'd0;
-    end else if (!way_valid[1]) begin
+    end else if (!way_valid[1] && !way_reserved[1]) begin
       victim = 2'd1;
-    end else if (!way_valid[2]) begin
+    end else if (!way_valid[2] && !way_reserved[2]) begin
       victim = 2'd2;
-    end else if (!way_valid[3]) begin
+    end else if (!way_valid[3] && !way_reserved[3]) begin
       victim = 2'd3;
     end else begin
       victim = victim_counter;
@@ -439,8 +453,9 @@ module ccc_tlb_second_level (
   end
 
   // The MMU answers in request order and drops its walks during reset, so a PTE always finds its slot waiting.
+  // Scan shift opens every clock gate, so the check is off while scan_en is high.
   always_ff @(posedge clk) begin
-    if (rst_n && mmu_rsp_valid) begin
+    if (rst_n && !scan_en && mmu_rsp_valid) begin
       assert (walk_state[return_pointer] == WALK_SENT)
         else $error("ccc_tlb_second_level: PTE with no walk outstanding");
     end

@@ -2,6 +2,10 @@
 // the write bus to the two surface-table copies. An access is taken when the synchronised request level is
 // seen, then decoded, issued on the bus, collected from the copies' read registers and
 // acknowledged with a level that stays up until the request falls.
+// After a core reset the block takes no access until it has seen the request level low, and the
+// ready level stays low until then. A request level still high from before the reset belongs to an
+// access that was acknowledged, or that the port asks for again once it sees the ready level fall,
+// so no access is performed twice or with lines that the requester changed after its acknowledge.
 module ccc_reg_block
   import ccc_pkg::*;
 (
@@ -15,6 +19,7 @@ module ccc_reg_block
   input  logic [31:0]         held_wdata,
   output logic                ack_level,
   output logic [31:0]         ack_rdata,
+  output logic                ready_level,
 
   // Surface-table write bus and read data
   output logic                table_write,
@@ -36,6 +41,7 @@ module ccc_reg_block
   localparam logic [2:0] FIELD_LAST   = 3'd5;
 
   typedef enum logic [2:0] {
+    WAIT_LOW,
     IDLE,
     DECODE,
     ISSUE,
@@ -58,10 +64,17 @@ module ccc_reg_block
   // Sequence of one access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      ack_level <= 1'b0;
+      state       <= WAIT_LOW;
+      ack_level   <= 1'b0;
+      ready_level <= 1'b0;
     end else begin
       case (state)
+        WAIT_LOW: begin
+          if (!request_sync) begin
+            state       <= IDLE;
+            ready_level <= 1'b1;
+          end
+        end
         IDLE: begin
           if (request_sync) begin
             state <= DECODE;
@@ -184,10 +197,10 @@ module ccc_reg_block
     end
   end
 
+  // The read data has no reset: it changes only in COLLECT, ahead of the acknowledge that the port
+  // loads it on, so it stays stable while the port may load it across a core reset as well.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-    end else if (state == COLLECT) begin
+    if (state == COLLECT) begin
       ack_rdata <= read_value;
     end
   end

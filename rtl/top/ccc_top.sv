@@ -115,6 +115,7 @@ module ccc_top
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
   logic        ack_level;
+  logic        ready_level;
   logic [31:0] ack_rdata;
 
   logic                      table_write;
@@ -146,7 +147,8 @@ module ccc_top
     .held_addr     (held_addr),
     .held_wdata    (held_wdata),
     .ack_level     (ack_level),
-    .ack_rdata     (ack_rdata)
+    .ack_rdata     (ack_rdata),
+    .ready_level   (ready_level)
   );
 
   ccc_reg_block u_reg_block (
@@ -158,6 +160,7 @@ module ccc_top
     .held_wdata        (held_wdata),
     .ack_level         (ack_level),
     .ack_rdata         (ack_rdata),
+    .ready_level       (ready_level),
     .table_write       (table_write),
     .table_entry       (table_entry),
     .table_field       (table_field),
