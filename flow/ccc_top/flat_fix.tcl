@@ -49,6 +49,54 @@ proc flat_inst { name } {
   return $inst
 }
 
+proc flat_present { names } {
+  global block
+  foreach name $names {
+    if { [$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A setup entry written on an earlier netlist, whose top cells are not all in this one, is mapped again: its cells
+# become the top cells of the worst setup path at the slow corner from its first cell, the launching register, into
+# the entry's partition (or to its endpoint at the top). Registers keep their RTL names, gates and buffers don't.
+set flat_remapped {}
+proc flat_path_cells { start endpoint } {
+  global flat_remapped
+  flat_inst $start
+  if { [regexp {^(u_bank[0-3]|u_tlb)/} $endpoint -> partition] } {
+    set ends [get_pins $partition/* -filter "direction == input"]
+    set key "$start $partition"
+  } else {
+    set ends [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+    set key "$start $endpoint"
+  }
+  if { [dict exists $flat_remapped $key] } {
+    return [dict get $flat_remapped $key]
+  }
+  set paths [find_timing_paths -from [get_cells [string map {[ \\[ ] \\]} $start]] -to $ends -path_delay max \
+               -scenes slow -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 934 "no setup path from $start to $endpoint for a fix entry of an earlier netlist"
+  }
+  set cells {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if { ![regexp {^(u_bank[0-3]|u_tlb)/} $name] && [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+  }
+  dict set flat_remapped $key $cells
+  flat_line "  setup: entries from $key mapped to this netlist: [join $cells { }]"
+  return $cells
+}
+
 # The fix list
 set flat_setup_cells {}
 set flat_setup_ends {}
@@ -70,12 +118,16 @@ foreach text [split [read $stream] "\n"] {
     utl::error FLW 943 "unread slack in $::env(FLAT_FIXES): $text"
   }
   if { $check eq "setup" } {
-    foreach cell [lrange $fields 3 end] {
+    set cells [lrange $fields 3 end]
+    if { [llength $cells] > 0 && ![flat_present $cells] } {
+      set cells [flat_path_cells [lindex $cells 0] $endpoint]
+    }
+    foreach cell $cells {
       dict set flat_setup_cells $cell 1
     }
     # the path's last top cell, where the gain of the swaps is read
-    if { $slack < 0 && [llength $fields] > 3 } {
-      set last [lindex $fields end]
+    if { $slack < 0 && [llength $cells] > 0 } {
+      set last [lindex $cells end]
       if { ![dict exists $flat_setup_ends $last] || $slack < [dict get $flat_setup_ends $last] } {
         dict set flat_setup_ends $last $slack
       }
@@ -97,7 +149,7 @@ foreach text [split [read $stream] "\n"] {
   }
 }
 close $stream
-flat_line "fix list read: [dict size $flat_setup_cells] top cells on setup paths, [dict size $flat_hold_pins] hold endpoints"
+flat_line "fix list read: [dict size $flat_setup_cells] top cells on setup paths, [dict size $flat_hold_pins] hold endpoints, [dict size $flat_remapped] setup paths mapped to this netlist"
 
 proc flat_output_slack { name } {
   foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == output"] {
