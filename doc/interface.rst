@@ -416,9 +416,10 @@ The miss flag
 -------------
 
 A line is absent when it is not installed in its bank, including while its fill or allocation is still pending.
-A testbench can predict the flag in two cases. A READ, WRITE or CLEAR_LINE that is the first request to its
-line since the last flush or core reset, with no other request to that line in flight, misses. A request to a
-line that an earlier READ, WRITE or CLEAR_LINE has touched without error since then, after that request's
+A testbench can predict the flag in two cases. A READ, WRITE, CLEAR_LINE or (ECO revision) COND_UPDATE that is the
+first request to its line since the last flush or core reset, with no other request to that line accepted before
+its response, misses. A line is touched by such a request when it is answered without the error flag. A request to
+a line that an earlier READ, WRITE, CLEAR_LINE or (ECO revision) COND_UPDATE has touched since then, after that request's
 response, hits as long as at most four distinct lines of its set (lines with equal ``line[7:0]``) have been
 touched since the last flush or core reset, because a bank evicts a line only from a full set. In every other
 case either value is correct.
@@ -513,7 +514,9 @@ The requester drives ``csr_write``, ``csr_addr`` and ``csr_wdata`` at the same `
 block lowers ``csr_ack``. The requester raises ``csr_req`` again only after ``csr_ack`` is low.
 
 With both domains out of reset, ``csr_ack`` rises within 8 ``reg_clk`` cycles of ``csr_req`` being sampled high,
-and falls within 8 cycles of ``csr_req`` being sampled low. ``csr_ack`` stays low while either domain is in reset.
+and falls within 8 cycles of ``csr_req`` being sampled low. ``csr_ack`` is low during a reset of either domain from
+the fourth ``reg_clk`` edge after ``reg_rst_n`` falls, or the fifth after ``rst_n`` falls. Before then, at a core reset,
+it can still rise for an access that the core performed before its reset took effect.
 
 Register map
 ------------
@@ -627,13 +630,13 @@ with the error flag. Every other order of responses is free, and the ROP matches
        its mapping. A write therefore affects every request accepted after its ``csr_ack`` rose and none
        accepted before its ``csr_req`` rose, and a request in between sees either the old or the new table.
        Requests already accepted to an entry that is then disabled complete with the old mapping
-   * - A surface entry rewritten without a flush after it was disabled
+   * - A surface entry rewritten before a flush that started after it was disabled has ended (FLUSH_BUSY reads 0)
      - Not supported. Lines, write-backs and translations of the old mapping may then be used for the new one.
        The driver's sequence is disable, flush, rewrite, enable
    * - Two enabled surfaces whose control ranges overlap, or two control pages on one physical page
      - Not supported. The results for the shared lines are not defined
    * - Register access during a flush
-     - Served normally. A surface entry can be changed during the flush under the rule above
+     - Served normally. Only entries to which that rule allows a rewrite can be rewritten during a flush
 
 Resets
 ======
@@ -656,8 +659,9 @@ after ``rst_n`` falls, and a request accepted before then is dropped like every 
        credit count restarts at 16. L2 and the MMU must drop this block's outstanding requests while ``rst_n``
        is low and return no credit, fill or PTE for them (integration notes)
    * - Register access in flight at a core reset
-     - If ``csr_ack`` had risen, the access is complete. Otherwise it is performed once after the core leaves
-       reset, on the reset values, and then acknowledged
+     - If ``csr_ack`` has risen by the fourth ``reg_clk`` edge after ``rst_n`` falls, the access is complete, and a
+       read returns the value that it read. Otherwise it is performed once after the core leaves reset, on the
+       reset values, and then acknowledged
    * - Register-port reset (``reg_rst_n``) alone
      - ``csr_ack`` falls. The core, its registers and its traffic go on unchanged. An access in flight is either
        performed whole or not at all

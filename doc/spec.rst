@@ -35,7 +35,7 @@ override, and the four banks are identical, so a bank does not know its own inde
        a 16-entry replay queue, 2 write-back buffers, an 8-entry response queue and one fill staging line
    * - ``ccc_tlb``
      - ``u_tlb``
-     - A first level of 32 entries in flops, a second level of 512 entries in 4 SRAMs, and the walk port to
+     - A first level of 24 entries in flops, a second level of 512 entries in 4 SRAMs, and the walk port to
        the GPU MMU
 
 Every functional top port is registered at its pin, with the flop placed beside the pin. The one exception is
@@ -287,10 +287,10 @@ one bank to one port leave in the order in which the bank formed them.
 TLB
 ===
 
-The TLB partition has one lookup port per bank. Its first level is a fully associative table of 32 entries in
+The TLB partition has one lookup port per bank. Its first level is a fully associative table of 24 entries in
 flops, compared on all four ports at once and replaced first in, first out. In trial synthesis the partition
-mapped to 20,393 ASAP7 cells with 32 entries, 16,751 with 24 and 27,648 with 48, so we keep 32, the count
-nearest the plan's 19,000. The vpn is registered before the compare and the hit vector after it, and a hit
+mapped to 20,393 ASAP7 cells with 32 entries, 16,751 with 24 and 27,648 with 48. With 32 entries it needed an
+88 um tile, so we keep 24, which synthesizes to 18,550 cells and fits the planned 76.032 um tile at 48%. The vpn is registered before the compare and the hit vector after it, and a hit
 returns its result 3 cycles after the lookup handshake.
 
 First-level misses go one at a time to the second level, 128 sets of 4 ways in four 128x64 SRAMs indexed by
