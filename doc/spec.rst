@@ -325,7 +325,9 @@ in order.
 
 The register block runs the four-phase handshake on ``reg_clk`` and holds every register in the ``clk`` domain.
 Each access crosses by a synchronised request level with address and data held by the requester. The ``clk``
-side performs the access in one cycle and raises an acknowledge level, which crosses back the same way. The
+side performs the access in one cycle and raises an acknowledge level, which crosses back the same way. A ready
+level from the ``clk`` side also crosses back. It is low from a core reset until the block has seen the request level
+low, and the block takes no access while it is low. The
 surface table is kept in two copies written by one write bus, the match fields beside the front ends and the
 control bases beside the miss-address units, so no 344-bit static bus crosses the die.
 
@@ -411,8 +413,11 @@ everything else in flight at a core reset.
 
 A core reset alone clears every ``clk`` flop, including the register values, the surface table, tag valid bits,
 MSHRs, queues and the credit counter, which restarts at 16. The register side keeps running, but the
-acknowledge level is held low. An access acknowledged before the reset is not repeated, and one still waiting is
-performed once the core leaves reset. Dirty lines and
+acknowledge and ready levels are held low. An access acknowledged before the reset is not repeated, because the
+block takes no access until the request level has been low. When the ready level falls, the port withdraws an
+access still waiting by lowering its request level, and raises it again once the ready level is back, so that
+access is performed once after the core leaves reset. The read data register has no reset, so a read
+acknowledged across the reset returns the value that it read. Dirty lines and
 requests in flight are lost. A core reset is also a reset of both links, so L2 and the MMU drop this block's
 outstanding requests while ``rst_n`` is low, as the integration notes require.
 
@@ -464,8 +469,8 @@ Clocks and timing budgets
 ``clk`` runs at 941 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps, which leaves 913 ps for
 clock-to-output, logic, wire and setup at the slow corner, with 5% OCV on cells and nets on top. An ASAP7 gate at
 SS costs about 30 ps with its wire, so a stage holds about 25 to 30 gate levels, fewer where wires are long.
-``reg_clk`` runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request and
-acknowledge levels, through two-flop synchronisers, with address, write data and read data held stable while they
+``reg_clk`` runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request,
+acknowledge and ready levels, through two-flop synchronisers, with address, write data and read data held stable while they
 are sampled, and the two reset synchronisers. Each crossing, the held address, write data and read data included,
 is bounded to one core period (941 ps) without clock latency, so the synchroniser keeps nearly a whole cycle to
 resolve, and its hold check is dropped.
