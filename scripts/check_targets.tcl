@@ -18,8 +18,26 @@ proc line { target ok text } {
   puts [format "%-6s %-22s %s" [expr { $ok ? "PASS" : "FAIL" }] $target $text]
 }
 
-proc database { level name } {
-  set path $::build/$level/results/asap7/$level/base/$name.odb
+# Databases: the base variant's, or the variant that a revision hands off (TARGETS_VARIANTS, written by make as
+# "REV {LEVEL VARIANT ...} ...")
+if { [info exists ::env(TARGETS_VARIANTS)] } {
+  set variants $::env(TARGETS_VARIANTS)
+} else {
+  set variants {}
+}
+
+proc database_path { level variant name } {
+  return $::build/$level/results/asap7/$level/$variant/$name.odb
+}
+
+proc handoff_path { revision level name } {
+  if { ![dict exists $::variants $revision $level] } {
+    error "TARGETS_VARIANTS gives no variant of $level in the $revision revision"
+  }
+  return [database_path $level [dict get $::variants $revision $level] $name]
+}
+
+proc database { path } {
   if { ![file readable $path] } {
     error "missing file $path"
   }
@@ -42,47 +60,53 @@ proc is_standard_cell { master } {
   return [expr { [string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP} }]
 }
 
-# SLVT share
+# SLVT share of each revision, on the databases that it hands off
 # ASAP7 marks the flavour at the end of the master's name, so SLVT cells end in _SL.
 set slvt_limit 32.0
 set copies {ccc_bank 4 ccc_tlb 1 ccc_top 1}
-set all_cells 0
-set all_slvt 0
-set complete 1
-foreach level {ccc_bank ccc_tlb ccc_top} {
-  if { [catch {
-    set db [database $level $stage]
-    set cells 0
-    set slvt 0
-    foreach inst [[[$db getChip] getBlock] getInsts] {
-      set master [$inst getMaster]
-      if { [is_standard_cell $master] } {
-        incr cells
-        if { [string match *_ASAP7_75t_SL [$master getName]] } {
-          incr slvt
+if { [llength $variants] == 0 } {
+  line slvt 0 "TARGETS_VARIANTS names no revision"
+}
+foreach revision [dict keys $variants] {
+  set all_cells 0
+  set all_slvt 0
+  set complete 1
+  foreach level {ccc_bank ccc_tlb ccc_top} {
+    if { [catch {
+      set path [handoff_path $revision $level $stage]
+      set db [database $path]
+      set cells 0
+      set slvt 0
+      foreach inst [[[$db getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        if { [is_standard_cell $master] } {
+          incr cells
+          if { [string match *_ASAP7_75t_SL [$master getName]] } {
+            incr slvt
+          }
         }
       }
+      odb::dbDatabase_destroy $db
+      if { $cells == 0 } {
+        error "no standard cells in $path"
+      }
+      set count [dict get $copies $level]
+      incr all_cells [expr { $count * $cells }]
+      incr all_slvt [expr { $count * $slvt }]
+      line slvt/$revision/$level info [format "%.1f%% (%d of %d cells), counted %d times in the design, in %s" \
+        [expr { 100.0 * $slvt / $cells }] $slvt $cells $count $path]
+    } message] } {
+      line slvt/$revision/$level 0 $message
+      set complete 0
     }
-    odb::dbDatabase_destroy $db
-    if { $cells == 0 } {
-      error "no standard cells in $level $stage.odb"
-    }
-    set count [dict get $copies $level]
-    incr all_cells [expr { $count * $cells }]
-    incr all_slvt [expr { $count * $slvt }]
-    line slvt/$level info [format "%.1f%% (%d of %d cells), counted %d times in the design" \
-      [expr { 100.0 * $slvt / $cells }] $slvt $cells $count]
-  } message] } {
-    line slvt/$level 0 $message
-    set complete 0
   }
-}
-if { $complete } {
-  set share [expr { 100.0 * $all_slvt / $all_cells }]
-  line slvt [expr { $share <= $slvt_limit }] \
-    [format "%.1f%% of %d cells in the design, at most %.0f%%" $share $all_cells $slvt_limit]
-} else {
-  line slvt 0 "not every level could be counted"
+  if { $complete } {
+    set share [expr { 100.0 * $all_slvt / $all_cells }]
+    line slvt/$revision [expr { $share <= $slvt_limit }] \
+      [format "%.1f%% of %d cells in the %s revision, at most %.0f%%" $share $all_cells $revision $slvt_limit]
+  } else {
+    line slvt/$revision 0 "not every level of the $revision revision could be counted"
+  }
 }
 
 # Starting utilization of the partitions
@@ -115,7 +139,8 @@ proc union_area { boxes } {
 
 foreach level {ccc_bank ccc_tlb} {
   if { [catch {
-    set db [database $level 2_floorplan]
+    set path [database_path $level base 2_floorplan]
+    set db [database $path]
     set block [[$db getChip] getBlock]
     lassign [box_um $block [$block getCoreArea]] cx0 cy0 cx1 cy1
     set cell_area 0.0
@@ -134,8 +159,8 @@ foreach level {ccc_bank ccc_tlb} {
     set free [expr { ($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $blocked] }]
     set utilization [expr { 100.0 * $cell_area / $free }]
     line utilization/$level [expr { abs($utilization - $start_utilization) <= 1.0 }] \
-      [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free core), %.0f%% +-1 point" \
-        $utilization $cell_area $free $start_utilization]
+      [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free core), %.0f%% +-1 point, in %s" \
+        $utilization $cell_area $free $start_utilization $path]
   } message] } {
     line utilization/$level 0 $message
   }
@@ -147,7 +172,8 @@ foreach level {ccc_bank ccc_tlb} {
 # register and memory tiles at the ends of the south row.
 set channel_limit 8.0
 if { [catch {
-  set db [database ccc_top $stage]
+  set path [handoff_path base ccc_top $stage]
+  set db [database $path]
   set block [[$db getChip] getBlock]
   lassign [box_um $block [$block getDieArea]] dx0 dy0 dx1 dy1
   set partitions {}
@@ -209,8 +235,8 @@ if { [catch {
     error "partitions overlap: [join $overlaps {, }]"
   }
   line channels [expr { [lindex $widest 0] <= $channel_limit + 0.001 }] \
-    [format "widest plain channel %.2f um (%s), at most %.0f um; tiles (um): %s" \
-      {*}$widest $channel_limit [join $tiles {, }]]
+    [format "widest plain channel %.2f um (%s), at most %.0f um; tiles (um): %s; in %s" \
+      {*}$widest $channel_limit [join $tiles {, }] $path]
 } message] } {
   line channels 0 $message
 }

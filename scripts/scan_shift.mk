@@ -1,5 +1,8 @@
-# Scan shift through every chain: make scan-shift [SCAN_LEVELS=ccc_bank] [SCAN_STAGE=4_cts], make scan-shift-cases
+# Scan shift through every chain of the databases that each revision hands off: make scan-shift [SCAN_REVS=eco]
+# [SCAN_LEVELS=ccc_bank] [SCAN_STAGE=4_cts], make scan-shift-LEVEL [SCAN_REV=eco], make scan-shift-cases
 
+SCAN_REVS ?= base eco
+SCAN_REV ?= base
 SCAN_LEVELS ?= ccc_bank ccc_tlb ccc_top
 SCAN_STAGE ?= 6_final
 SCAN_TREE ?= $(BUILD_ROOT)
@@ -9,9 +12,17 @@ SCAN_THREADS ?= 4
 scan_dir := build/scan
 scan_partitions_ccc_top := ccc_bank ccc_tlb
 
-# Database of a level, at SCAN_STAGE unless SCAN_STAGE_<level> names another stage
-scan_odb = $(SCAN_TREE)/$(1)/results/asap7/$(1)/base/$(or $(SCAN_STAGE_$(1)),$(SCAN_STAGE)).odb
-scan_pairs = $(foreach module,$(1) $(scan_partitions_$(1)),$(module)=$(call scan_odb,$(module)))
+# Database of a level in a revision, $(call scan_odb,LEVEL,REV), at SCAN_STAGE unless SCAN_STAGE_<level> names
+# another stage. The final database comes from the variant that the revision hands off (the Makefile's
+# handoff_variant), and an earlier one from the base variant, since the later variants hold final databases only;
+# SCAN_VARIANT_<level> overrides both. The chains are stitched in the base variant and no later stage stitches them
+# again, so the stitch record is always the base variant's.
+scan_results = $(SCAN_TREE)/$(1)/results/asap7/$(1)
+scan_stage = $(or $(SCAN_STAGE_$(1)),$(SCAN_STAGE))
+scan_variant = $(or $(SCAN_VARIANT_$(1)),$(if $(filter 6_final,$(call scan_stage,$(1))),$(call handoff_variant,$(2),$(1)),base))
+scan_odb = $(call scan_results,$(1))/$(call scan_variant,$(1),$(2))/$(call scan_stage,$(1)).odb
+scan_record = $(call scan_results,$(1))/base/scan_chains.txt
+scan_inputs = $(foreach module,$(1) $(scan_partitions_$(1)),$(module)=$(call scan_odb,$(module),$(2))=$(call scan_record,$(module)))
 
 # Functional cell models from the Liberty of every flavour. The clock gate has no function there, so its
 # model is our own.
@@ -28,7 +39,7 @@ scan_openroad = openroad -exit -no_init -no_splash -threads 1 scripts/scan_netli
 # The scan-flop D pins and clock-gate enables, which scan_en masks, are cut from the netlists by default.
 # SCAN_CONE=0 simulates the whole netlists, which takes about five minutes at the top.
 scan_module = $(firstword $(subst =, ,$(1)))
-scan_netlists = $(foreach pair,$(2),$(if $(filter 1,$(SCAN_CONE)),$(1)/$(call scan_module,$(pair)).shift.v,$(1)/$(call scan_module,$(pair))/$(call scan_module,$(pair)).v))
+scan_netlists = $(foreach input,$(2),$(if $(filter 1,$(SCAN_CONE)),$(1)/$(call scan_module,$(input)).shift.v,$(1)/$(call scan_module,$(input))/$(call scan_module,$(input)).v))
 
 # DFG optimisation took 200 s of the top's 270 s in Verilator, so it is off. The model runs for seconds, so its
 # C++ is compiled without optimisation. The clock tree's dummy loads leave their outputs open (PINMISSING).
@@ -45,41 +56,48 @@ $(scan_cells):
 
 scan-shift-cells: $(scan_cells)
 
-# One level: $(1) level, $(2) folder, $(3) module=database pairs, the level first
+# One level: $(1) level, $(2) folder, $(3) module=database=record triples, the level first, $(4) revision. Every
+# line of the result names the revision, and the last one each database that was read.
 define scan_run
 @rm -rf $(2) && mkdir -p $(2) && date +%s > $(2)/start
-@for pair in $(3); do \
-  module=$${pair%%=*}; database=$${pair#*=}; \
+@case "$(4)" in base|eco) ;; *) echo "SCAN FAIL: $(1) of revision '$(4)', where base or eco was expected"; exit 1 ;; esac
+@for input in $(3); do \
+  module=$${input%%=*}; paths=$${input#*=}; database=$${paths%%=*}; record=$${paths#*=}; \
   mkdir -p $(2)/$$module; \
-  test -f $$database || { echo "SCAN FAIL: $$database is missing"; exit 1; }; \
-  cp $$(dirname $$database)/scan_chains.txt $(2)/$$module/ || { echo "SCAN FAIL: no stitch record beside $$database"; exit 1; }; \
+  echo "$$module: $$database" | tee -a $(2)/databases.txt; \
+  test -f $$database || { echo "SCAN FAIL: $(1) of the $(4) revision, $$database is missing"; exit 1; }; \
+  cp $$record $(2)/$$module/scan_chains.txt || { echo "SCAN FAIL: $(1) of the $(4) revision, no stitch record $$record"; exit 1; }; \
   SCAN_ODB=$$database SCAN_PINS=$(2)/$$module/pins.txt SCAN_NETLIST=$(2)/$$module/$$module.v \
     $(scan_openroad) > $(2)/$$module/netlist.log 2>&1 \
-    || { tail -5 $(2)/$$module/netlist.log; echo "SCAN FAIL: no netlist from $$database"; exit 1; }; \
+    || { tail -5 $(2)/$$module/netlist.log; echo "SCAN FAIL: $(1) of the $(4) revision, no netlist from $$database"; exit 1; }; \
 done
-@tclsh scripts/scan_trace.tcl $(2) $(foreach pair,$(3),$(call scan_module,$(pair))=$(2)/$(call scan_module,$(pair))) \
+@tclsh scripts/scan_trace.tcl $(2) $(foreach input,$(3),$(call scan_module,$(input))=$(2)/$(call scan_module,$(input))) \
   > $(2)/trace.log 2>&1; echo $$? > $(2)/trace.status; cat $(2)/trace.log
-@test -s $(2)/expect.txt -a -f $(2)/scan_harness.sv || { echo "SCAN FAIL: $(1) has no chain to simulate"; exit 1; }
+@test -s $(2)/expect.txt -a -f $(2)/scan_harness.sv || { echo "SCAN FAIL: $(1) of the $(4) revision has no chain to simulate"; exit 1; }
 @chains=$$(wc -l < $(2)/expect.txt); longest=$$(sort -n -k 2 $(2)/expect.txt | tail -1 | cut -d ' ' -f 2); \
 $(scan_verilator) -GCHAINS=$$chains -GLONGEST=$$longest --Mdir $(2)/obj -o sim $(scan_models) \
   $(call scan_netlists,$(2),$(3)) $(2)/scan_harness.sv scripts/scan_shift_tb.sv > $(2)/verilator.log 2>&1 \
-  || { grep -m 20 '%Error\|%Warning' $(2)/verilator.log || tail -20 $(2)/verilator.log; echo "SCAN FAIL: Verilator stopped on $(1)"; exit 1; }
+  || { grep -m 20 '%Error\|%Warning' $(2)/verilator.log || tail -20 $(2)/verilator.log; echo "SCAN FAIL: Verilator stopped on $(1) of the $(4) revision"; exit 1; }
 @$(2)/obj/sim +expect=$(2)/expect.txt > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status; cat $(2)/sim.log
 @trace=$$(cat $(2)/trace.status); simulation=$$(cat $(2)/sim.status); \
 grep -q '^scan shift passed' $(2)/sim.log || simulation=1; \
 seconds=$$(( $$(date +%s) - $$(cat $(2)/start) )); \
-if [ $$trace -eq 0 -a $$simulation -eq 0 ]; then echo "SCAN PASS: $(1) in $$seconds s"; \
-else echo "SCAN FAIL: $(1) (trace $$trace, simulation $$simulation) in $$seconds s"; exit 1; fi
+databases=$$(awk '{ printf "%s%s", (NR > 1 ? ", " : ""), $$0 }' $(2)/databases.txt); \
+if [ $$trace -eq 0 -a $$simulation -eq 0 ]; then echo "SCAN PASS: $(1) of the $(4) revision in $$seconds s ($$databases)"; \
+else echo "SCAN FAIL: $(1) of the $(4) revision (trace $$trace, simulation $$simulation) in $$seconds s ($$databases)"; exit 1; fi
 endef
 
+# One level of SCAN_REV
 scan-shift-%: $(scan_cells)
-	$(call scan_run,$*,$(scan_dir)/$*,$(call scan_pairs,$*))
+	$(call scan_run,$*,$(scan_dir)/$(SCAN_REV)/$*,$(call scan_inputs,$*,$(SCAN_REV)),$(SCAN_REV))
 
-# Every level runs, and any failure fails the target
+# Every level of every revision runs, and any failure fails the target
 scan-shift: $(scan_cells)
 	@status=0; \
-	for level in $(SCAN_LEVELS); do \
-	  $(MAKE) --no-print-directory scan-shift-$$level || status=1; \
+	for revision in $(SCAN_REVS); do \
+	  for level in $(SCAN_LEVELS); do \
+	    $(MAKE) --no-print-directory scan-shift-$$level SCAN_REV=$$revision || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -88,11 +106,11 @@ scan_bad_dir := $(scan_dir)/cases/scan_bad
 
 scan-shift-case-bad: $(scan_cells)
 	@mkdir -p $(scan_bad_dir)/input
-	@cp $(dir $(call scan_odb,ccc_bank))scan_chains.txt $(scan_bad_dir)/input/
-	@SCAN_ODB=$(call scan_odb,ccc_bank) SCAN_BAD_ODB=$(scan_bad_dir)/input/ccc_bank.odb \
+	@cp $(call scan_record,ccc_bank) $(scan_bad_dir)/input/
+	@SCAN_ODB=$(call scan_odb,ccc_bank,base) SCAN_BAD_ODB=$(scan_bad_dir)/input/ccc_bank.odb \
 	  openroad -exit -no_init -no_splash -threads 1 tests/cases/scan_bad/swap_scan_inputs.tcl \
 	  > $(scan_bad_dir)/input/swap.log 2>&1 || { cat $(scan_bad_dir)/input/swap.log; exit 1; }
-	$(call scan_run,ccc_bank,$(scan_bad_dir)/run,ccc_bank=$(scan_bad_dir)/input/ccc_bank.odb)
+	$(call scan_run,ccc_bank,$(scan_bad_dir)/run,ccc_bank=$(scan_bad_dir)/input/ccc_bank.odb=$(scan_bad_dir)/input/scan_chains.txt,base)
 
 scan-shift-cases: $(scan_cells)
 	@rm -rf $(scan_bad_dir) && mkdir -p $(scan_bad_dir)

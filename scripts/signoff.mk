@@ -78,7 +78,9 @@ flat-timing-cases:
 	done < tests/cases/flat_timing_bad/expected.txt; \
 	echo "the bad case failed as expected"
 
-check_targets = openroad -exit -no_init -no_splash -threads 1 scripts/check_targets.tcl
+# The SLVT share is counted on the databases that each revision hands off, as the Makefile's handoff_variant names them
+targets_variants = $(foreach revision,base eco,$(revision) {$(foreach level,ccc_bank ccc_tlb ccc_top,$(level) $(call handoff_variant,$(revision),$(level)))})
+check_targets = TARGETS_VARIANTS="$(targets_variants)" openroad -exit -no_init -no_splash -threads 1 scripts/check_targets.tcl
 
 check-targets:
 	@$(check_targets)
@@ -114,6 +116,8 @@ check-targets-cases:
 #   detailed route waits for the bank's, the bank's ECO revision (11.5 GB) waits for the TLB's ECO stage, and
 #   the partitions' sign-off runs follow the TLB's routers.
 # - The levels check of each top reads its partitions' passing runs, and flat timing reads all three.
+# - Scan shift of a revision follows the last stage that writes any database that the revision hands off, and runs
+#   beside the sign-off runs (the bank's took 0.4 GB on its placed database).
 STAMPS = $(BUILD_ROOT)/stamps
 BANK_CORES ?= 4
 TLB_CORES ?= 4
@@ -267,13 +271,19 @@ $(eval $(call stage,flat-eco-a,scripts,,signoff.ccc_top signoff.ccc_bank-eco))
 $(STAMPS)/flat-eco-a:
 	$(call stage_run,$(MAKE) --no-print-directory flat-timing-eco-a FLAT_JOBS=$(FLAT_STAGE_JOBS))
 
-# Scan shift reads the levels' routed databases and the four-state check the bank's netlist, so they run beside
-# the top's ECO stage. The target check reads the sign-off runs.
-$(eval $(call stage,scan-xcheck,$(signoff_inputs),,ccc_top.finish ccc_bank.routed ccc_tlb.routed))
+# Scan shift reads the databases that each revision hands off, so each revision's run waits for the last stage
+# that changes any of them: the base bank's route, the TLB's ECO stage and the base top's flat-timing ECO, or the
+# ECO stages of the bank and the top. The four-state check reads the bank's synthesized netlist and goes with the
+# base revision. The target check reads the sign-off runs and both revisions' databases.
+$(eval $(call stage,scan-xcheck,$(signoff_inputs),,ccc_bank.routed ccc_tlb.eco ccc_top.flat))
 $(STAMPS)/scan-xcheck:
-	$(call stage_run,$(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory xcheck)
+	$(call stage_run,$(MAKE) --no-print-directory scan-shift SCAN_REVS=base && $(MAKE) --no-print-directory xcheck)
 
-$(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev flat-eco-a scan-xcheck))
+$(eval $(call stage,scan-rev,$(signoff_inputs),,ccc_bank.rev_eco ccc_tlb.eco ccc_top.rev_eco))
+$(STAMPS)/scan-rev:
+	$(call stage_run,$(MAKE) --no-print-directory scan-shift SCAN_REVS=eco)
+
+$(eval $(call stage,own-checks,$(signoff_inputs),,flat flat-rev flat-eco-a scan-xcheck scan-rev))
 $(STAMPS)/own-checks:
 	$(call stage_run,$(MAKE) --no-print-directory check-targets)
 
@@ -283,7 +293,7 @@ FLAT_STAGE_JOBS ?= 4
 SIGNOFF_STAGES = ccc_bank.cts ccc_tlb.cts ccc_top.groute ccc_bank.routed ccc_bank.views ccc_tlb.routed ccc_tlb.eco \
   ccc_tlb.views ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_bank.rev_eco ccc_top.rev_eco \
   signoff.ccc_bank signoff.ccc_tlb signoff.ccc_bank-eco signoff.ccc_top signoff.ccc_top-eco flat flat-rev flat-eco-a \
-  scan-xcheck own-checks
+  scan-xcheck scan-rev own-checks
 
 # Every stage runs that can, even when another failed; the stages without a stamp are listed at the end
 signoff:
@@ -319,7 +329,7 @@ signoff-stages-cases:
 	@$(dry_signoff) TOP_CORES=7 > $(STAGE_CASES)/top.txt 2>&1
 	@tail -n +$$(($(words $(SIGNOFF_STAGES)) + 1)) $(STAGE_CASES)/stamps/times.tsv | cut -f1 | sort > $(STAGE_CASES)/top_stages.txt
 	@printf '%s\n' ccc_top.groute ccc_top.droute ccc_top.finish ccc_top.eco ccc_top.flat ccc_top.rev_eco signoff.ccc_top \
-	  signoff.ccc_top-eco flat flat-rev flat-eco-a scan-xcheck own-checks | sort | diff - $(STAGE_CASES)/top_stages.txt \
+	  signoff.ccc_top-eco flat flat-rev flat-eco-a scan-xcheck scan-rev own-checks | sort | diff - $(STAGE_CASES)/top_stages.txt \
 	  || { echo "another thread count for the top ran other stages than the top's and those after them"; exit 1; }
 	@rm $(STAGE_CASES)/stamps/ccc_tlb.eco
 	@! python3 scripts/stage_times.py $(STAGE_CASES)/stamps $(SIGNOFF_STAGES) > $(STAGE_CASES)/missing.txt \

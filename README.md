@@ -78,10 +78,10 @@ run 81 and was not drawn again.
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | 18.5% over the design (bank 19.9%, TLB 10.5%, top 18.9%) on the routed databases of runs 32, 36, 40; bank 19.8% in run 41 | `make check-targets` |
+| SLVT at most 32% of cells | 18.5% over the design (bank 19.9%, TLB 10.5%, top 18.9%) on the routed `base` databases of runs 32, 36, 40, and bank 19.8% in run 41. Not yet counted on the hand-off databases of either revision | `make check-targets` |
 | Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | bank's 4 and TLB's 4 in their routed netlists, the top's 24 in its routed netlist | `make scan-shift`, runs 32, 36, 40 |
+| Scan shift through every chain | bank's 4 and TLB's 4 in their routed netlists, the top's 24 in its routed netlist, all from the routed `base` databases. Not yet run on the hand-off databases of either revision | `make scan-shift`, runs 32, 36, 40 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
@@ -152,8 +152,8 @@ steps in 23 minutes.
 | `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes; each session also lists its violating endpoints in `fixes.tsv` |
 | `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions (for the top's ECO stage), and the top's flat-timing ECO on the routed database from `flow/ccc_top/flat_fixes_routed.tsv` into the `flat` variant, from which the base top is delivered |
 | `make handoff` | each revision's GDS, netlists, SDC, SPEF, LEF and Liberty in `build/handoff/<rev>`, with `handoff/<rev>.manifest.tsv` (`REV`, `RUN_<level>`) |
-| `make check-targets` | SLVT share, starting utilization, channel widths, summed IR drop, latency and throughput |
-| `make scan-shift` | scan shift through every chain of every level, in Verilator |
+| `make check-targets` | SLVT share of each revision on the databases that it hands off, starting utilization, channel widths, summed IR drop, latency and throughput. The SLVT, utilization and channel lines name the database that they read |
+| `make scan-shift` | scan shift through every chain of every level in Verilator, on the databases that each revision hands off (bank `base`, TLB `eco` and top `flat` in the base revision, bank and top `rev_eco` with the same TLB in the ECO revision). `SCAN_REVS=base` or `eco` runs one revision, and each result names the databases that it read |
 | `make xcheck` | four-state (Icarus) reset check of the whole design |
 | `make model` | both Murphi models (about 5 minutes) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
