@@ -29,7 +29,7 @@ signed off again in run 92 with the lock compared.
   views-based hold margin inside the top is now 5 ps by design; partition-edge endpoints keep 15 ps.
 - **Bank ECO revision (ECO a)**, run 76 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells changed against
   a bound of 496, **SIGNOFF PASS** at setup +1.3 ps and hold +11.2 ps, with equivalence to the patched RTL and the
-  frozen items (runs/bank_eco_stage.rst); its release run passes too.
+  frozen outline, pins and clock tree (runs/bank_eco_stage.rst); its release run passes too.
 - **Top ECO revision (ECO b)**, run 92 (`make eco-rev-ccc_top` on run 92's base top): 6 cells added and 7
   removed against a bound of 1,203, **SIGNOFF PASS** under the release bars at setup +16.4 ps and hold +4.8 ps,
   its levels check reading the ECO bank's run (runs/top_eco_stage.rst, runs/top_edge_hold.rst).
@@ -104,6 +104,10 @@ run 81 and was not drawn again.
   failed only the record, which has no figures of the combination; it is not signed off as a combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
   sign-off configuration (`signoff/ccc_top.rev_eco_a.toml`) has only been validated: its run needs the routed
   databases of a rebuild, and its layout comes from `make gds-eco-a` (doc/integration.rst).
+- Both ECO configurations hold all five frozen items: the macros by placement, with the logic cells that the
+  ECOs resize, move or remove and the fill left out, and the grid by the layers that carry only supply wiring (M1
+  in the bank, M1, V7, M8, V8 and M9 at the top). No run has checked the macros or the grid yet. The bank's straps
+  on M5 and M6 share their layers with signal wires, so no frozen item holds them.
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
