@@ -104,8 +104,8 @@ run 81 and was not drawn again.
   failed only the record, which has no figures of the combination; it is not signed off as a combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
   sign-off configuration (`signoff/ccc_top.rev_eco_a.toml`) has only been validated: its run needs the routed
   databases of a rebuild, and its layout comes from `make gds-eco-a` (doc/integration.rst).
-- Both ECO configurations hold all five frozen items: the macros by placement, with the logic cells that the
-  ECOs resize, move or remove and the fill left out, and the grid by the layers that carry only supply wiring (M1
+- Both ECO configurations hold all five frozen items: the macros by placement, with the logic and buffer cells that the
+  ECOs may resize, move or remove and the fill left out, and the grid by the layers that carry only supply wiring (M1
   in the bank, M1, V7, M8, V8 and M9 at the top). No run has checked the macros or the grid yet. The bank's straps
   on M5 and M6 share their layers with signal wires, so no frozen item holds them.
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
