@@ -223,13 +223,6 @@ DELIVERED_VARIANT_ccc_tlb = eco
 # eco-ccc_top, with the flat-timing fixes of flow/ccc_top/flat_fix.tcl)
 DELIVERED_VARIANT_ccc_top = flat
 delivered = $(or $(DELIVERED_VARIANT_$(1)),base)
-
-# Variant of a level that a revision hands off, as scripts/handoff.py takes it: $(call handoff_variant,REV,LEVEL).
-# The ECO revision takes the bank and the top from their ECO stages (make eco-rev-ccc_bank, make eco-rev-ccc_top)
-# and the TLB as delivered.
-ECO_VARIANT_ccc_bank = rev_eco
-ECO_VARIANT_ccc_top = rev_eco
-handoff_variant = $(if $(filter eco,$(1)),$(or $(ECO_VARIANT_$(2)),$(call delivered,$(2))),$(call delivered,$(2)))
 abstract-%:
 	@test -f $(BUILD_ROOT)/$*/results/asap7/$*/$(call delivered,$*)/$(ABSTRACT_STAGE).odb || { echo "no $(ABSTRACT_STAGE).odb in the $(call delivered,$*) variant of $*"; exit 1; }
 	$(call orfs,$*) FLOW_VARIANT=$(call delivered,$*) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl

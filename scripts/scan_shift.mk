@@ -1,6 +1,13 @@
 # Scan shift through every chain of the databases that each revision hands off: make scan-shift [SCAN_REVS=eco]
 # [SCAN_LEVELS=ccc_bank] [SCAN_STAGE=4_cts], make scan-shift-LEVEL [SCAN_REV=eco], make scan-shift-cases
 
+# Variant of a level that a revision hands off, as scripts/handoff.py takes it: $(call handoff_variant,REV,LEVEL).
+# The ECO revision takes the bank and the top from their ECO stages (make eco-rev-ccc_bank, make eco-rev-ccc_top)
+# and the TLB as delivered.
+ECO_VARIANT_ccc_bank = rev_eco
+ECO_VARIANT_ccc_top = rev_eco
+handoff_variant = $(if $(filter eco,$(1)),$(or $(ECO_VARIANT_$(2)),$(call delivered,$(2))),$(call delivered,$(2)))
+
 SCAN_REVS ?= base eco
 SCAN_REV ?= base
 SCAN_LEVELS ?= ccc_bank ccc_tlb ccc_top
