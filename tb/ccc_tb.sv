@@ -179,7 +179,6 @@ module ccc_tb;
   // Checks while in reset
 
   int core_reset_cycles = 0;
-  int register_reset_cycles = 0;
 
   // Ports closed during reset
   always @(posedge clk) begin
@@ -193,10 +192,36 @@ module ccc_tb;
       end
   end
 
+  // csr_ack at reg_clk edges, counted from the fall of each reset pin (edge 1 is the first after it). At a core
+  // reset the acknowledge of an access that the core performed just before its reset took effect can still be seen
+  // up to edge 4. csr_ack must be low at edge 4 of a register-port reset and edge 5 of a core reset, and at every
+  // later edge while the pin is low. A minimum core reset has ended by edge 5, and is checked at that edge alone.
+  localparam int REG_RESET_ACK_EDGE = 4;
+  localparam int CORE_RESET_ACK_EDGE = 5;
+
+  int   core_fall_edges = 0;
+  int   register_fall_edges = 0;
+  logic core_low_before = 0;
+  logic register_low_before = 0;
+
   always @(posedge reg_clk) begin
-    register_reset_cycles <= (rst_n && reg_rst_n) ? 0 : register_reset_cycles + 1;
-    if (judge && register_reset_cycles > 4 && csr_ack)
-      model.fail("register port acknowledges during a reset");
+    if (!rst_n && !core_low_before)
+      core_fall_edges = 1;
+    else if (core_fall_edges != 0)
+      core_fall_edges++;
+    if (!reg_rst_n && !register_low_before)
+      register_fall_edges = 1;
+    else if (register_fall_edges != 0)
+      register_fall_edges++;
+    core_low_before = !rst_n;
+    register_low_before = !reg_rst_n;
+
+    if (judge && csr_ack) begin
+      if (core_fall_edges == CORE_RESET_ACK_EDGE || (core_fall_edges > CORE_RESET_ACK_EDGE && !rst_n))
+        model.fail($sformatf("register port: csr_ack high at edge %0d after rst_n fell", core_fall_edges));
+      if (register_fall_edges == REG_RESET_ACK_EDGE || (register_fall_edges > REG_RESET_ACK_EDGE && !reg_rst_n))
+        model.fail($sformatf("register port: csr_ack high at edge %0d after reg_rst_n fell", register_fall_edges));
+    end
   end
 
   // Port helpers
