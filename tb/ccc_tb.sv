@@ -2575,6 +2575,23 @@ module ccc_tb;
     flush_expect_clean("random");
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":          test_workload();
+      "hits":              test_hits();
+      "misses":            test_misses();
+      "clear_line":        test_clear_line();
+      "errors":            test_errors();
+      "flush":             test_flush();
+      "registers":         test_registers();
+      "core_reset":        test_core_reset();
+      "reg_reset":         test_reg_reset();
+      "random":            test_random();
+      "cond_update":       test_cond_update();
+      default:             model.fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin
     model = new();
     model.trace = $test$plusargs("trace");
@@ -2583,20 +2600,19 @@ module ccc_tb;
     random = new(seed);
     start_up();
     $display("test %s, seed %0d, clock %.3f ns", test, seed, period_ns);
-    case (test)
-      "workload":   test_workload();
-      "hits":       test_hits();
-      "misses":     test_misses();
-      "clear_line": test_clear_line();
-      "errors":     test_errors();
-      "flush":      test_flush();
-      "registers":  test_registers();
-      "core_reset": test_core_reset();
-      "reg_reset":  test_reg_reset();
-      "random":     test_random();
-      "cond_update": test_cond_update();
-      default:      model.fail($sformatf("unknown test '%s'", test));
-    endcase
+
+    // Several tests, separated by commas, run one after another from one start-up
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          run_test(name);
+          name = "";
+        end else begin
+          name = {name, string'(test[i])};
+        end
+    end
     wait_idle();
     if (model.unresolved() != 0)
       model.fail($sformatf("%0d tile events never resolved", model.unresolved()));
