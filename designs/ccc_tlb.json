@@ -37,7 +37,7 @@
       "+test=errors",
       "+test=flush",
       "+test=registers",
-      "+test=core_reset",
+      "+test=core_reset,csr_at_core_reset",
       "+test=reg_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

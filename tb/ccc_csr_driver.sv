@@ -4,6 +4,7 @@ module ccc_csr_driver (
   input  logic        reg_rst_n,
   input  logic        rst_n,
   input  logic        judge,
+  input  longint      reg_cycle,
   output logic        csr_req,
   output logic        csr_write,
   output logic [15:0] csr_addr,
@@ -97,6 +98,63 @@ module ccc_csr_driver (
     end
     if (!reset_seen && count > ACK_BOUND)
       model.fail($sformatf("register port: acknowledge of %h fell after %0d cycles", addr, count));
+    accesses++;
+    done = 1;
+  endtask
+
+  // An access whose requester keeps csr_req high for 'hold' cycles after it sees the acknowledge. With 'change' it
+  // drives a write of 1 to SURF_EN(7) from the first falling edge after that, which the block must never perform.
+  // acked is the number of the reg_clk edge at which the acknowledge was first seen, counted as reg_cycle counts,
+  // or -1.
+  task automatic access_held(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int hold,
+                             input bit change, output bit [31:0] rdata, output longint acked, output bit done);
+    int count;
+    done = 0;
+    rdata = 0;
+    acked = -1;
+    @(negedge reg_clk);
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (!csr_ack && count < TIMEOUT);
+    if (!csr_ack) begin
+      model.fail($sformatf("register port: no acknowledge for the %s of %h in %0d cycles", write ? "write" : "read",
+                           addr, TIMEOUT));
+      @(negedge reg_clk);
+      csr_req = 0;
+      return;
+    end
+    acked = reg_cycle + 1;
+    rdata = csr_rdata;
+
+    for (int i = 0; i <= hold; i++) begin
+      @(negedge reg_clk);
+      if (change) begin
+        csr_write = 1;
+        csr_addr = REG_SURFACE + 16'(7 * 32) + SURF_EN;
+        csr_wdata = 1;
+      end
+      if (i < hold)
+        @(posedge reg_clk);
+    end
+    csr_req = 0;
+
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (csr_ack && count < TIMEOUT);
+    if (csr_ack) begin
+      model.fail($sformatf("register port: acknowledge of %h still high %0d cycles after the request fell", addr,
+                           TIMEOUT));
+      return;
+    end
     accesses++;
     done = 1;
   endtask

@@ -21,6 +21,9 @@ module ccc_tb;
 
   // Clocks and resets
 
+  localparam real REG_START_NS = 3.7;
+  localparam real REG_PERIOD_NS = 10.0;
+
   real    period_ns;
   logic   clk = 0;
   logic   reg_clk = 0;
@@ -28,6 +31,7 @@ module ccc_tb;
   logic   reg_rst_n = 0;
   logic   judge = 0;
   longint cycle = 0;
+  longint reg_cycle = 0;
   string  test = "";
   longint seed = 1;
   rng     random;
@@ -45,12 +49,25 @@ module ccc_tb;
 
   // Register clock, own phase
   initial begin
-    #3.7;
-    forever #5 reg_clk = ~reg_clk;
+    #(REG_START_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (model != null)
+      model.now = cycle;
+  end
+
+  // Every process at a reg_clk edge reads the number of edges before it
+  always @(posedge reg_clk)
+    reg_cycle <= reg_cycle + 1;
+
+  function automatic bit on_reg_edge();
+    longint phase;
+    phase = longint'(($realtime - REG_START_NS - REG_PERIOD_NS / 2.0) * 1000.0);
+    return phase % longint'(REG_PERIOD_NS * 1000.0) == 0;
+  endfunction
 
   // DUT
 
@@ -171,7 +188,7 @@ module ccc_tb;
   );
 
   ccc_csr_driver u_csr (
-    .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .judge(judge),
+    .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .rst_n(rst_n), .judge(judge), .reg_cycle(reg_cycle),
     .csr_req(csr_req), .csr_write(csr_write), .csr_addr(csr_addr), .csr_wdata(csr_wdata),
     .csr_ack(csr_ack), .csr_rdata(csr_rdata)
   );
@@ -2070,6 +2087,136 @@ module ccc_tb;
     flush_and_compare("reg_reset");
   endtask
 
+  // Register access around a minimum core reset. The reset falls at every clk cycle offset from the request to some
+  // cycles after the acknowledge, under a write of SURF_SIZE(0), a write of CTRL.FLUSH or a read of SURF_SIZE(0)
+  // with a known value in turn. The requester holds csr_req for 0 to 8 cycles after it sees the acknowledge, and
+  // in every other trial drives a write of SURF_EN(7) from then on. An access whose acknowledge was seen by edge 4
+  // after the fall is complete: a write is not repeated, so the reset leaves its register cleared, and a read
+  // returns what it read. Any other access is performed once after the reset, on the reset values.
+  localparam int MIN_CORE_RESET = 16;
+
+  // Closings of port 0 while rst_n is high. With no traffic offered only a flush closes it.
+  int   port_closings = 0;
+  logic port_ready_before = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && port_ready_before && !rop_req_ready[0])
+      port_closings++;
+    port_ready_before <= rop_req_ready[0];
+  end
+
+  task automatic csr_reset_trial(int kind, int offset, int hold, bit change);
+    bit        write;
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    bit [31:0] known;
+    bit [31:0] rdata;
+    bit [31:0] status;
+    longint    acked;
+    longint    fall;
+    bit        complete;
+    bit        done;
+    int        closings;
+    int        polls;
+    string     what;
+    known = 32'h0000_0100 + 32'(offset);
+    write = kind != 2;
+    addr = kind == 1 ? REG_CTRL : surface_reg(0, SURF_SIZE);
+    wdata = kind == 1 ? 32'h1 : known;
+    if (kind == 2)
+      reg_write(addr, known);
+
+    fork
+      u_csr.access_held(write, addr, wdata, hold, change, rdata, acked, done);
+      begin
+        wait (csr_req === 1'b1);
+        repeat (offset + 1) @(negedge clk);
+        // A fall on a reg_clk edge would leave that edge on neither side
+        if (on_reg_edge())
+          @(negedge clk);
+        rst_n = 0;
+        fall = reg_cycle;
+        repeat (MIN_CORE_RESET) @(negedge clk);
+        rst_n = 1;
+        closings = port_closings;
+      end
+    join
+    model.core_reset();
+
+    complete = acked >= 0 && acked <= fall + 4;
+    case (kind)
+      0: what = "SURF_SIZE(0) write";
+      1: what = "CTRL.FLUSH write";
+      default: what = "SURF_SIZE(0) read";
+    endcase
+    what = $sformatf("(%s, core reset %0d cycles after the request", what, offset);
+    if (acked < 0)
+      what = {what, ", no acknowledge"};
+    else if (acked <= fall)
+      what = {what, ", acknowledged before it"};
+    else
+      what = $sformatf("%s, acknowledge seen at edge %0d", what, acked - fall);
+    what = $sformatf("%s, held %0d cycles", what, hold);
+    if (change)
+      what = {what, ", lines changed"};
+    what = {what, ")"};
+    if (!done)
+      model.fail($sformatf("register access not completed %s", what));
+    case (kind)
+      0: begin
+        if (!complete)
+          void'(model.register_write(addr, wdata));
+        reg_check(addr, complete ? 0 : wdata, what);
+      end
+      1: begin
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status);
+          polls++;
+        end while (status[0] && polls < 40);
+        if (status[0])
+          model.fail($sformatf("FLUSH_BUSY never cleared %s", what));
+      end
+      default: begin
+        if (rdata != (complete ? known : 0))
+          model.fail($sformatf("read returned %h, expected %h %s", rdata, complete ? known : 0, what));
+        reg_check(addr, 0, what);
+      end
+    endcase
+    if (change)
+      reg_check(surface_reg(7, SURF_EN), 0, what);
+    reg_check(REG_STATUS, 0, what);
+    if (port_closings - closings != int'(kind == 1 && !complete))
+      model.fail($sformatf("%0d flushes after the reset %s", port_closings - closings, what));
+  endtask
+
+  task automatic test_csr_at_core_reset();
+    bit [31:0] unused;
+    longint acked;
+    longint requested;
+    int latency;
+    int last;
+    bit done;
+
+    // Acknowledge latency in clk cycles, without a reset
+    fork
+      u_csr.access_held(1, surface_reg(0, SURF_SIZE), 32'h0000_0001, 0, 0, unused, acked, done);
+      begin
+        wait (csr_req === 1'b1);
+        requested = cycle;
+        wait (csr_ack === 1'b1);
+        latency = int'(cycle - requested);
+      end
+    join
+    void'(model.register_write(surface_reg(0, SURF_SIZE), 32'h0000_0001));
+
+    last = latency + 50;
+    for (int offset = 0; offset <= last; offset++)
+      csr_reset_trial(offset % 3, offset, random.range(0, 8), (offset / 3) % 2 == 1);
+    $display("register access at a core reset: %0d offsets, acknowledge after %0d cycles", last + 1, latency);
+    wait_ready();
+  endtask
+
   // Memory-port arbitration with a known number of write-backs and fills waiting. L2 first takes every credit
   // with fills to empty sets, so the last request sent is a fill and nothing is queued. CLEAR_LINE misses then
   // evict one dirty line in each of 'writes' banks, and four READ misses queue a fill in every bank. Credits then
@@ -2588,6 +2735,7 @@ module ccc_tb;
       "reg_reset":         test_reg_reset();
       "random":            test_random();
       "cond_update":       test_cond_update();
+      "csr_at_core_reset": test_csr_at_core_reset();
       default:             model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
