@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hits",
+      "+test=hits,tlb_set_walks",
       "+test=misses",
       "+test=clear_line",
       "+test=errors",

@@ -31,7 +31,7 @@
     "instance": "dut.u_tlb",
     "plusargs": [
       "+test=workload",
-      "+test=hits",
+      "+test=hits,tlb_set_walks",
       "+test=misses",
       "+test=clear_line",
       "+test=errors",

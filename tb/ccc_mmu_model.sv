@@ -38,6 +38,8 @@ module ccc_mmu_model (
   int     walk_count;
   int     fault_count;
   int     most_outstanding;
+  int     page_walks [bit [35:0]];
+  longint page_answered [bit [35:0]];
 
   initial begin
     longint seed;
@@ -62,6 +64,17 @@ module ccc_mmu_model (
     return walks.size();
   endfunction
 
+  function automatic bit walk_outstanding(bit [35:0] vpn);
+    foreach (walks[i])
+      if (walks[i].vpn == vpn)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int walks_of(bit [35:0] vpn);
+    return page_walks.exists(vpn) ? page_walks[vpn] : 0;
+  endfunction
+
   function automatic void take_walk();
     walk_t walk;
     walk.slot = mmu_req_data[39:36];
@@ -80,14 +93,15 @@ module ccc_mmu_model (
     if (slow_page.exists(walk.vpn))
       walk.due = cycle + longint'(slow_latency);
 
-    // Due a set number of cycles after the walk before it, however long that one takes
-    if (gap_page.exists(walk.vpn))
+    // Due a set number of cycles after the outstanding walk before it, however long that one takes
+    if (gap_page.exists(walk.vpn) && walks.size() != 0)
       walk.due = last_due + longint'(gap_page[walk.vpn]);
     if (walk.due <= last_due)
       walk.due = last_due + 1;
     last_due = walk.due;
     walks.push_back(walk);
     walk_count++;
+    page_walks[walk.vpn] = walks_of(walk.vpn) + 1;
     if (walks.size() > most_outstanding)
       most_outstanding = walks.size();
   endfunction
@@ -121,6 +135,7 @@ module ccc_mmu_model (
           $display("%0d MMU pte vpn %h ppn %h valid %0d", cycle, walks[0].vpn, pte[39:12], pte[0]);
         mmu_rsp_valid <= 1;
         mmu_rsp_data <= pte;
+        page_answered[walks[0].vpn] = cycle;
         void'(walks.pop_front());
       end else begin
         mmu_rsp_valid <= 0;

@@ -2217,6 +2217,79 @@ module ccc_tb;
     wait_ready();
   endtask
 
+  // Two second-level TLB misses to one set. Pages A and B of surface 3 have equal vpn[6:0], and READs of a line in
+  // each, from ports 0 and 1 to banks 0 and 1, miss both levels, so that both walks are outstanding together. The
+  // MMU answers each 30 cycles after it takes it, or the second in the cycle after the first. Forty pages, each in a
+  // set of its own, then push A and B out of the first level, and new lines of A and B must be translated without
+  // a walk.
+  task automatic test_tlb_set_walks();
+    program_surface(3, 3);
+    u_mmu.latency_min = 30;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 100;
+    for (int variant = 0; variant < 2; variant++) begin
+      int page;
+      int line_a;
+      int line_b;
+      int walks_before;
+      int walks_a;
+      int walks_b;
+      bit both;
+      bit [35:0] vpn_a;
+      bit [35:0] vpn_b;
+      flush_and_compare($sformatf("TLB set walks, case %0d", variant));
+      page = variant == 0 ? 16 : 300;
+      line_a = page * 128 + 4;
+      line_b = (page + 128) * 128 + 9;
+      vpn_a = vpn_of(3, line_a);
+      vpn_b = vpn_of(3, line_b);
+      if (vpn_b != vpn_a + 128)
+        model.fail($sformatf("bench: pages %h and %h are not 128 apart", vpn_a, vpn_b));
+      if (variant == 1) begin
+        u_mmu.gap_page[vpn_a] = 1;
+        u_mmu.gap_page[vpn_b] = 1;
+      end
+
+      sync();
+      rop_push(0, OP_READ, 0, va_of(3, line_a, random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      rop_push(1, OP_READ, 0, va_of(3, line_b, random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      both = 0;
+      for (int i = 0; i < 300 && !both; i++) begin
+        @(negedge clk);
+        both = u_mmu.walk_outstanding(vpn_a) && u_mmu.walk_outstanding(vpn_b);
+      end
+      if (!both)
+        model.fail($sformatf("TLB set walks, case %0d: the walks of A and B were never outstanding together", variant));
+      wait_idle();
+      u_mmu.gap_page.delete();
+      if (variant == 1 && u_mmu.page_answered[vpn_a] - u_mmu.page_answered[vpn_b] != 1
+          && u_mmu.page_answered[vpn_b] - u_mmu.page_answered[vpn_a] != 1)
+        model.fail($sformatf("TLB set walks: the MMU answered A at cycle %0d and B at %0d, not in consecutive cycles",
+                             u_mmu.page_answered[vpn_a], u_mmu.page_answered[vpn_b]));
+
+      walks_before = u_mmu.walk_count;
+      for (int k = 1; k <= 40; k++)
+        rop_serial(k % 4, OP_READ, 0, va_of(3, (page + k) * 128 + k % 4, random.range(0, 63)));
+      if (u_mmu.walk_count - walks_before != 40)
+        model.fail($sformatf("TLB set walks, case %0d: %0d walks for 40 new pages", variant,
+                             u_mmu.walk_count - walks_before));
+
+      walks_a = u_mmu.walks_of(vpn_a);
+      walks_b = u_mmu.walks_of(vpn_b);
+      sync();
+      rop_push(2, OP_READ, 0, va_of(3, line_a + 16, random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      rop_push(3, OP_READ, 0, va_of(3, line_b + 16, random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      wait_idle();
+      if (u_mmu.walks_of(vpn_a) != walks_a || u_mmu.walks_of(vpn_b) != walks_b)
+        model.fail($sformatf("TLB set walks, case %0d: page A walked %0d times and page B %0d times again", variant,
+                             u_mmu.walks_of(vpn_a) - walks_a, u_mmu.walks_of(vpn_b) - walks_b));
+    end
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 85;
+    flush_and_compare("TLB set walks");
+  endtask
+
   // Memory-port arbitration with a known number of write-backs and fills waiting. L2 first takes every credit
   // with fills to empty sets, so the last request sent is a fill and nothing is queued. CLEAR_LINE misses then
   // evict one dirty line in each of 'writes' banks, and four READ misses queue a fill in every bank. Credits then
@@ -2736,6 +2809,7 @@ module ccc_tb;
       "random":            test_random();
       "cond_update":       test_cond_update();
       "csr_at_core_reset": test_csr_at_core_reset();
+      "tlb_set_walks":     test_tlb_set_walks();
       default:             model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
