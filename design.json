@@ -41,10 +41,10 @@
       "+test=flush",
       "+test=registers",
       "+test=core_reset,csr_at_core_reset",
-      "+test=reg_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=cond_update"
+      "+test=reg_reset,scan_shift +seed=3",
+      "+test=random,scan_shift +seed=1",
+      "+test=random,scan_shift +seed=2",
+      "+test=cond_update,scan_shift +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,10 +25,12 @@ module ccc_tb;
   localparam real REG_PERIOD_NS = 10.0;
 
   real    period_ns;
+  real    clk_period_ns;
   logic   clk = 0;
   logic   reg_clk = 0;
   logic   rst_n = 0;
   logic   reg_rst_n = 0;
+  logic   scan_en = 0;
   logic   judge = 0;
   longint cycle = 0;
   longint reg_cycle = 0;
@@ -36,13 +38,15 @@ module ccc_tb;
   longint seed = 1;
   rng     random;
 
+  // Core clock, at the functional period except while a test shifts
   initial begin
     real high;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
-    high = $floor(period_ns * 500.0) / 1000.0;
+    clk_period_ns = period_ns;
     forever begin
-      #(period_ns - high) clk = 1;
+      high = $floor(clk_period_ns * 500.0) / 1000.0;
+      #(clk_period_ns - high) clk = 1;
       #(high) clk = 0;
     end
   end
@@ -103,7 +107,7 @@ module ccc_tb;
     .rst_n          (rst_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (24'h0),
     .scan_out       (scan_out),
     .rop0_req_valid (rop_req_valid[0]),
@@ -2290,6 +2294,80 @@ module ccc_tb;
     flush_and_compare("TLB set walks");
   endtask
 
+  // Scan shift. After traffic the links go quiet, scan_en is raised with both clocks at 10 ns, and both resets are
+  // then applied as at power-up. Outputs are not judged during the shift, so only the RTL's assertions check it,
+  // and the traffic after the resets must be served as usual.
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int  SHIFT_CYCLES = 30;
+
+  task automatic use_surface(int entry, int sid);
+    if (!model.surface_enable[entry] || model.surface_base[entry] != SURFACE_BASE[sid]
+        || model.surface_size[entry] != SURFACE_SIZE[sid] || model.surface_cbase[entry] != SURFACE_CBASE[sid])
+      program_surface(entry, sid);
+  endtask
+
+  task automatic test_scan_shift();
+    int quiet;
+    use_surface(0, 0);
+    use_surface(1, 1);
+    traffic_read = 45;
+    traffic_write = 40;
+    traffic_clear = 5;
+    traffic_cond = 0;
+    traffic_bad_op = 3;
+    traffic_bad_state = 2;
+    traffic_unmapped = 5;
+    traffic_gap_percent = 30;
+    traffic_gap_max = 8;
+    traffic_hot_percent = 50;
+    traffic_line_span = 1024;
+    traffic_max_outstanding = 24;
+    traffic_own_bank = 0;
+    traffic_surfaces = '{0, 1};
+    traffic_for(random.range(100, 400));
+    wait_idle();
+
+    // Quiet links
+    quiet = 0;
+    for (int i = 0; i < 5000 && quiet < 50; i++) begin
+      @(negedge clk);
+      if (mem_req_valid || mmu_req_valid || u_l2.outstanding_fills() != 0 || u_mmu.outstanding_walks() != 0
+          || u_l2.withheld_credits() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (quiet < 50)
+      model.fail("scan shift: the links did not go quiet");
+
+    judge = 0;
+    scan_en = 1;
+    clk_period_ns = SHIFT_PERIOD_NS;
+    repeat (SHIFT_CYCLES) @(negedge clk);
+
+    // Both resets as at power-up
+    scan_en = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    clk_period_ns = period_ns;
+    model.core_reset();
+    repeat (5) @(posedge reg_clk);
+    @(negedge clk);
+    judge = 1;
+    repeat (2) @(posedge reg_clk);
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    wait_ready();
+
+    check_all_registers("after the scan shift");
+    program_surface(0, 0);
+    program_surface(1, 1);
+    traffic_for(1500);
+    flush_and_compare("scan shift");
+  endtask
+
   // Memory-port arbitration with a known number of write-backs and fills waiting. L2 first takes every credit
   // with fills to empty sets, so the last request sent is a fill and nothing is queued. CLEAR_LINE misses then
   // evict one dirty line in each of 'writes' banks, and four READ misses queue a fill in every bank. Credits then
@@ -2810,6 +2888,7 @@ module ccc_tb;
       "cond_update":       test_cond_update();
       "csr_at_core_reset": test_csr_at_core_reset();
       "tlb_set_walks":     test_tlb_set_walks();
+      "scan_shift":        test_scan_shift();
       default:             model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
