@@ -8,14 +8,12 @@ synth = "$root/ccc_bank/results/asap7/ccc_bank/rev_eco/1_2_yosys.v"
 odb = "$root/ccc_bank/results/asap7/ccc_bank/rev_eco/$stage.odb"
 gds = "$root/ccc_bank/results/asap7/ccc_bank/rev_eco/6_final.gds"
 
-# Frozen for the ECO: the outline, pins, macros, power grid and clock tree. The macros are held by placement, with the
-# cells that the ECO may resize and legalize (the synthesized gates and registers, whose names end in _, the buffers
-# of placement, hold and routed repair, and the port buffers) and the fill that it places again left out. Signals
-# route on M2 to M6, so M1 carries only the grid's rails and holds the grid. Its straps on M5 and M6 share their
-# layers with signal wires.
+# Frozen for the ECO: outline, pins, clock tree and the SRAMs' places. Placement holds every base cell but the gates,
+# registers and placement buffers that the ECO's legalization moves. No layer carries the grid alone: the rails on M1
+# take the signal vias of every cell pin, and the straps on M5 and M6 share their layers with signal wires, so the
+# grid is not held here.
 [frozen]
 start = "$root/ccc_bank/results/asap7/ccc_bank/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M1"]
-except = ["*_", "*place*", "*hold*", "*rebuffer*", "*wire*", "*load_slew*", "*clone*", "input*", "output*", "FILLER*"]
-reason = "the base bank's outline, pins, clock tree, macro places and M1 supply rails are frozen for its ECO, which may resize and legalize the logic's gates and registers, the repair and port buffers, and places the fill again"
+except = ["*_", "*place*"]
+reason = "the base bank's outline, pins, clock tree and cell places, the SRAMs among them, are frozen for its ECO, whose legalization may move the logic's gates, registers and placement buffers"
