@@ -32,18 +32,18 @@ ccc_bank-eco,wire_length_um,217004
 ccc_tlb,bench_cycles,11625
 ccc_tlb,bench_hit_latency_cycles,10
 ccc_tlb,bench_lookups_per_bank_cycle,1
-ccc_tlb,cell_area_um2,3385.11
+ccc_tlb,cell_area_um2,3363.21
 ccc_tlb,core_area_um2,7940.38
 ccc_tlb,die_area_um2,8420.47
 ccc_tlb,excepted_endpoints,0
 ccc_tlb,exceptions,2
-ccc_tlb,hold_slack_ns,0.008364
+ccc_tlb,hold_slack_ns,0.009067
 ccc_tlb,period_ns,0.941
-ccc_tlb,power_mw,20.7713
-ccc_tlb,setup_slack_ns,0.05056
-ccc_tlb,synth_cells,18550
-ccc_tlb,timed_endpoints,15440
-ccc_tlb,wire_length_um,179540
+ccc_tlb,power_mw,20.8484
+ccc_tlb,setup_slack_ns,0.047949
+ccc_tlb,synth_cells,18690
+ccc_tlb,timed_endpoints,15456
+ccc_tlb,wire_length_um,180142
 ccc_top,bench_cycles,11625
 ccc_top,bench_hit_latency_cycles,10
 ccc_top,bench_lookups_per_bank_cycle,1
