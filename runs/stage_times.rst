@@ -576,3 +576,41 @@ minutes) and ECO stage (71), the top's ECO stage (79) and ECO b (32), so it leav
 end its work within six hours. Where the top's detailed route must wait for the bank's route, the top's finish
 moves from 3:18 to 3:35 and the end to about 6:17. None of this is measured yet: it is the plan for the next
 ``make signoff`` from an empty build folder.
+
+Run 93
+------
+
+Run 93 ran the physical stages of ``make signoff`` from an empty build folder on the repaired RTL, with three
+detailed routes side by side (15 cores, 47 GB and a 16 GB swap file that was never used) and the bench's mutant
+runs beside them. Against the plan above, measured from its start at 23:03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Planned end
+     - Run 93 end
+   * - Partitions' trees and early views
+     - 0:10
+     - 0:11
+   * - Top's global route
+     - 0:57
+     - 0:57
+   * - Bank's route and views
+     - 1:36
+     - 1:51
+   * - TLB's route
+     - 2:00
+     - 2:31
+   * - TLB's ECO stage and views
+     - 3:12
+     - 3:59
+   * - Bank's ECO revision
+     - 3:48
+     - 4:22
+   * - Top's detailed route
+     - 2:51
+     - stopped at 4:05, not converged
+
+The partitions' routes and ECO stages took 2 to 27% longer than planned beside the top's router. The top's detailed route did not
+converge (runs/rtl_repair_relayout.rst), so the rest of the plan is not measured.

@@ -13,39 +13,23 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-Every level of both revisions is **signed off** (SIGNOFF PASS), the top's and the partitions' runs **under the
-release bars** (`signoff run --release`), and flat timing across the hierarchy **meets setup and hold in every
-session of both revisions**. The top's figures come from run 92 at commit e546d10 (its ECO stage with 15 ps of
-hold on the partition-edge endpoints only, runs/top_edge_hold.rst); the partitions' from runs 64, 65 and 76,
-signed off again in run 92 with the lock compared.
+The RTL of main carries three repairs that change the netlists of `ccc_top` and `ccc_tlb` (commit e830d35): the
+register port no longer repeats an acknowledged access after a core reset and keeps a read's data across it, two
+concurrent second-level TLB misses to one set fill two ways, and the TLB's assertions are off in scan shift. The
+bench has new tests for each (`csr_at_core_reset`, `tlb_set_walks`, `scan_shift`) and checks `csr_ack` against its
+bound at a reset. Both revisions are being laid out again for these repairs (run 93, runs/rtl_repair_relayout.rst):
 
-- `ccc_bank` (run 64): **SIGNOFF PASS**, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%; its release run
-  passes too.
-- `ccc_tlb` (run 65, base and ECO stage): **SIGNOFF PASS**, setup +50.6 ps, hold +8.4 ps; its release run
-  passes too.
-- `ccc_top` (run 92: the ECO stage with 199 hold buffers instead of 2,946, then the flat-timing ECO with six
-  registers swapped for hold and one inverter swapped to SLVT for slew): **SIGNOFF PASS** under the release bars,
-  setup +18.7 ps at SS and hold +4.8 ps at FF, drop 1.86%, port skew 41.5 ps, the levels check included. The
-  views-based hold margin inside the top is now 5 ps by design; partition-edge endpoints keep 15 ps.
-- **Bank ECO revision (ECO a)**, run 76 (`make eco-rev-ccc_bank`): 373 cells added and 22 base cells changed against
-  a bound of 496, **SIGNOFF PASS** at setup +1.3 ps and hold +11.2 ps, with equivalence to the patched RTL and the
-  frozen outline, pins and clock tree (runs/bank_eco_stage.rst); its release run passes too.
-- **Top ECO revision (ECO b)**, run 92 (`make eco-rev-ccc_top` on run 92's base top): 6 cells added and 7
-  removed against a bound of 1,203, **SIGNOFF PASS** under the release bars at setup +16.4 ps and hold +4.8 ps,
-  its levels check reading the ECO bank's run (runs/top_eco_stage.rst, runs/top_edge_hold.rst).
-- **Flat timing** (`make flat-timing`, `make flat-timing-rev`), with every partition's own netlist and parasitics,
-  on run 92: base setup +0.2 ps at SS and hold +2.9 ps at FF; ECO revision setup +2.1 ps and hold +2.7 ps
-  (runs/flat_fix.rst for the fixes that flat timing asks of the top).
-- **Hand-off**: `make handoff` wrote both revisions from run 92; the manifests are `handoff/base.manifest.tsv` and
-  `handoff/eco.manifest.tsv` (doc/integration.rst).
-- **Flat timing of the block with ECO a alone** (the ECO bank in the base top, run 92) meets in every session:
-  setup +2.1 ps at SS and hold +2.9 ps at FF. Its sign-off run passed 29 checks and failed the record, which has
-  no figures of the combination yet; it is not signed off (doc/integration.rst).
-- `make signoff` runs in stages keyed to the content of their inputs. Run 89, from an empty build folder, repeated
-  every delivered database of its time and signed off every level of both revisions, but was cut off by the
-  session before flat timing of the ECO revision (about 7 h 50 min of work). Run 92's changes (the top's ECO
-  stage in 79 minutes instead of 130, the stages reordered) plan the rebuild at about six hours; that is an
-  estimate, not yet a run (runs/stage_times.rst).
+- `ccc_bank` (RTL unchanged, rebuilt in run 93 from an empty build folder): **SIGNOFF PASS** under the release
+  bars with the new bench, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
+- `ccc_tlb` (repaired, run 93, base and ECO stage): **SIGNOFF PASS**, setup +47.9 ps, hold +9.1 ps, 18,690 cells
+  at synthesis, with its figures recorded (`--record`). Its run under the release bars is listed below.
+- **Bank ECO revision (ECO a)** on run 93's bank: listed below, with the frozen check now holding the SRAMs' places.
+- `ccc_top`, both revisions: **open**. Run 93's detailed route of the repaired top stalled at 159 violations,
+  mostly shorts on M6, and was stopped; the top, its ECO b, flat timing and the hand-off have not been redone.
+  The top's figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944),
+  and so are the hand-off manifests in `handoff/`.
+- `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
+  build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
 
 ![The routed top](doc/top_routed.png)
 
@@ -53,10 +37,9 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit e546d10 in a clean clone with an empty HOME passed 28 of 28 steps, beside run 92; later commits
-change documents, the record and the hand-off manifests only. The table gives the top's routed figures of
-sign-off run 92 where sign-off measured them, and of run 40 (old outline) elsewhere. The routed top's picture is of
-run 81 and was not drawn again.
+CI_LINE The table gives the partitions' figures of run 93 where it measured them. The top's
+routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
+(old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -67,10 +50,10 @@ run 81 and was not drawn again.
 | Mutants, 85% of 30 and 70% of 20 | bank 86.7% and 95%, TLB 96.7% and 75%; pass at every level | runs 40, 45, 48 |
 | Protocol models | both pass, 3.1 and 2.3 million states | `make model` |
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
-| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,550 at synthesis; 17,067 logic cells placed | run 48 |
+| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,690 at synthesis | run 93 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +50.6 ps; top +18.7 ps; flat timing +0.2 ps; ECO revision: bank +1.3 ps, top +16.4 ps, flat +2.1 ps | runs 64, 65, 76, 92, `make flat-timing`, `make flat-timing-rev` |
-| Hold at every corner | bank +11.4 ps; TLB +8.4 ps; top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO revision: bank +11.2 ps, top +4.8 ps, flat +2.7 ps | runs 64, 65, 76, 92, `make flat-timing`, `make flat-timing-rev` |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +47.9 ps; ECO bank ECOBANKSETUP. Before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +9.1 ps; ECO bank ECOBANKHOLD. Before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -78,36 +61,33 @@ run 81 and was not drawn again.
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | 18.5% over the design (bank 19.9%, TLB 10.5%, top 18.9%) on the routed `base` databases of runs 32, 36, 40, and bank 19.8% in run 41. Not yet counted on the hand-off databases of either revision | `make check-targets` |
+| SLVT at most 32% of cells | on the hand-off databases of run 93: bank 19.8% (`base`), TLB 11.8% (`eco`), ECO bank ECOBANKSLVT; the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, run 93 |
 | Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | bank's 4 and TLB's 4 in their routed netlists, the top's 24 in its routed netlist, all from the routed `base` databases. Not yet run on the hand-off databases of either revision | `make scan-shift`, runs 32, 36, 40 |
+| Scan shift through every chain | on the hand-off databases of run 93: bank's 4 chains (`base`), TLB's 4 (`eco`), ECO bank's 4 ECOBANKSCAN; the top's 24 not yet run on a hand-off database | `make scan-shift`, run 93 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- Flat hold keeps small margins: +2.9 ps in the base and +2.7 ps in the ECO revision at FF. The top's own
-  views-based hold is +4.8 ps, by the 5 ps repair margin inside the top.
-- A clean `make signoff` of both revisions has not ended in one piece. Run 89 was cut off by the session after
-  about 7 h 15 min; run 92's ECO stage and the reordered stages plan it at about six hours, which is within the
-  release plan's seven but leaves no room in one session, and is not measured (runs/stage_times.rst).
-- Release 1.0 is not tagged: the release plan asks for the release runs after a clean rebuild of both revisions.
-- The bank's two mutant survivors (review row W6), the sweep compare and the tag chip enable, are shown equivalent
-  at every port. The bench's evicted-waiter trials in test=misses now catch the issued-flag mutant
-  (`ccc_bank_replay.sv:142`), and the bank's mutant check catches 28 of 30 drawn and 20 of 20 control mutants in
-  both revisions (run 90).
-- The top's base mutants leave two survivors, `rtl/top/ccc_miss_address.sv:125` (`!request_valid` stuck at 1 in
-  the idle logic of `g_miss[1]`) and `rtl/bank/ccc_bank_update.sv:53` (`insert` stuck at 1 in `u_bank3`), both
-  equivalent at the ports of the base design (review row W5). In the ECO revision test=cond_update now catches the
-  second, and only the first survives.
-- The block with ECO a alone (the ECO bank in the base top) meets flat timing, and its sign-off run (run 92)
-  failed only the record, which has no figures of the combination; it is not signed off as a combination. Its bench (`make rev-eco-a`, ECO a on and ECO b off) passes its twelve runs on the RTL, and its
-  sign-off configuration (`signoff/ccc_top.rev_eco_a.toml`) has only been validated: its run needs the routed
-  databases of a rebuild, and its layout comes from `make gds-eco-a` (doc/integration.rst).
-- Both ECO configurations hold all five frozen items: the macros by placement, with the logic and buffer cells that the
-  ECOs may resize, move or remove and the fill left out, and the grid by the layers that carry only supply wiring (M1
-  in the bank, M1, V7, M8, V8 and M9 at the top). No run has checked the macros or the grid yet. The bank's straps
-  on M5 and M6 share their layers with signal wires, so no frozen item holds them.
+- **The repaired top, both revisions.** Run 93's detailed route of the top stalled at 148 to 197 violations for
+  fourteen passes, mostly shorts on M6, and was stopped after 3 h 7 min. The shorts are not located yet. The top's
+  finish, ECO stage, flat-timing ECO and ECO b, both top sign-offs, flat timing of every combination and the
+  hand-off wait for it. Until then the top's figures in this README are of the RTL before the repairs.
+- **The bench's fill-run check in the ECO revision.** test=random allows 16 fills in a row in its contended
+  phases, counted whether or not a write-back is queued. Since the TLB repair moved the traffic, seed 2 of the ECO
+  revision sees 22 (at most 7 with a write-back queued, as fill priority allows) and seed 1 with ECO a alone 18.
+  Both runs are listed in `signoff/pending`, so those two levels can end OPEN, not PASS, until the check measures
+  fills while a write-back waits.
+- **Frozen grid.** The ECO configurations hold the outline, pins, clock tree and cell places (the SRAMs and the
+  partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
+  vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
+  signals, so no check holds the bank's grid or the top's rails and straps below M8.
+- **Scan shift and SLVT** are not yet run on the top's hand-off databases of either revision.
+- Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
+- A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
+  not tagged: the release plan asks for the release runs after such a rebuild.
+- Mutant survivors: MUTANTS_LINE
+- The block with ECO a alone has no sign-off of its own yet (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
 
