@@ -1047,11 +1047,12 @@ and fill.
    * - 93
      - every level on the repaired RTL (commit e830d35), ``make signoff``'s physical stages from an empty build
        folder at commit 63b1c2a on a new machine
-     - bank, TLB (with its ECO stage) and ECO bank routed and signed off; top global route without overflow, detailed
+     - bank and TLB (with its ECO stage) routed and signed off; ECO bank routed, its sign-off stopped at coverage
+       (test=random seed 2 of the ECO revision); top global route without overflow, detailed
        route stopped at 159 violations after 17 passes (3 h 7 min), mostly M6 shorts
-     - +0.2 (bank), +47.9 (TLB), ECOBANKSETUP (ECO bank); top +1.5 at global route
+     - +0.2 (bank), +47.9 (TLB); top +1.5 at global route
      -
-     - +11.4 (bank), +9.1 (TLB), ECOBANKHOLD (ECO bank); top +14.5 at global route
+     - +11.4 (bank), +9.1 (TLB); top +14.5 at global route
      - 0 (top global route)
      - 3,363 (TLB)
      - 18,690 (TLB at synthesis)

@@ -79,8 +79,8 @@ again.
 Sign-off
 --------
 
-Bank, TLB and ECO bank were signed off on run 93's databases with the new bench of commit abbaff7. The TLB's
-first run wrote its new figures to ``runs/signoff.csv`` (``--record``, which the release bars do not allow in the
+The bank and the TLB were signed off on run 93's databases with the new bench of commit abbaff7, the bank under
+the release bars. The TLB's first run wrote its new figures to ``runs/signoff.csv`` (``--record``, which the release bars do not allow in the
 same run). The TLB, a new layout, against the delivered one of run 65:
 
 .. list-table::
@@ -107,8 +107,23 @@ same run). The TLB, a new layout, against the delivered one of run 65:
 
 The bank is the delivered bank again, with the same sign-off figures (setup +0.2 ps, hold +11.4 ps, drop 0.473%).
 
-Scan shift through every chain passed on the TLB's ``eco`` database (four chains of 899 and 900 flops) and the
-bank's ``base`` database (four chains of 1,219 and 1,220 flops).
+The ECO bank's sign-off run passed lock, placement, grid, size, structure, design, routing, LVS, equivalence,
+crossings, parasitics, electrical, slack, corners, macros and the frozen check, whose new configuration holds
+every base cell's place but those that the ECO moves (four: two placement buffers and two gates of ``u_state``),
+the SRAMs among them. Its first try of that configuration had failed, because layer M1 changed in 713 places,
+each a new VIA12 of a rerouted net, and eight except patterns matched no change::
+
+    fail layer/M1: 713 changes: c_op[33] (VIA12 new at 66.339 83.043), ... and 708 more
+    fail listed: 8 frozen.except names that match no change: *hold*, *rebuffer*, *wire*, *load_slew*, *clone* and 3 more
+
+Coverage then failed on test=random seed 2 of the ECO revision, whose fill-run check counts 22 fills in a row
+against 16 (``signoff/pending``), and the run was stopped, so the ECO bank is not signed off. That run read the
+ECO revision's sources as ``make rev-eco`` had copied them at commit 63b1c2a, before the new tests.
+
+Scan shift through every chain passed on the TLB's ``eco`` database (four chains of 899 and 900 flops), the
+bank's ``base`` database (four chains of 1,219 and 1,220 flops) and the ECO bank's ``rev_eco`` database. The SLVT
+share is 19.8% in the bank, 11.8% in the TLB and 20.0% in the ECO bank (``make check-targets``, which fails
+overall while the top's databases are missing).
 
 Not run
 -------

@@ -23,7 +23,11 @@ bound at a reset. Both revisions are being laid out again for these repairs (run
   bars with the new bench, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
 - `ccc_tlb` (repaired, run 93, base and ECO stage): **SIGNOFF PASS**, setup +47.9 ps, hold +9.1 ps, 18,690 cells
   at synthesis, with its figures recorded (`--record`). Its run under the release bars is listed below.
-- **Bank ECO revision (ECO a)** on run 93's bank: listed below, with the frozen check now holding the SRAMs' places.
+- **Bank ECO revision (ECO a)** on run 93's bank: **not signed off**. Its sign-off run passed every check it
+  reached, the frozen check included (outline, pins, clock tree and every cell's place but the four gates and
+  placement buffers that the ECO moved, the SRAMs among them), and slack. Its coverage failed on test=random
+  seed 2 of the ECO revision, the fill-run check listed below, and the run was stopped there. It read the ECO
+  revision's sources as `make rev-eco` had copied them at commit 63b1c2a, before the bench's new tests.
 - `ccc_top`, both revisions: **open**. Run 93's detailed route of the repaired top stalled at 159 violations,
   mostly shorts on M6, and was stopped; the top, its ECO b, flat timing and the hand-off have not been redone.
   The top's figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944),
@@ -52,8 +56,8 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,690 at synthesis | run 93 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +47.9 ps; ECO bank ECOBANKSETUP. Before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +9.1 ps; ECO bank ECOBANKHOLD. Before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +47.9 ps; Before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +9.1 ps; Before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -61,10 +65,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases of run 93: bank 19.8% (`base`), TLB 11.8% (`eco`), ECO bank ECOBANKSLVT; the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, run 93 |
+| SLVT at most 32% of cells | on the hand-off databases of run 93: bank 19.8% (`base`), TLB 11.8% (`eco`), ECO bank 20.0% (`rev_eco`); the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, run 93 |
 | Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases of run 93: bank's 4 chains (`base`), TLB's 4 (`eco`), ECO bank's 4 ECOBANKSCAN; the top's 24 not yet run on a hand-off database | `make scan-shift`, run 93 |
+| Scan shift through every chain | on the hand-off databases of run 93: bank's 4 chains (`base`), TLB's 4 (`eco`), ECO bank's 4 (`rev_eco`); the top's 24 not yet run on a hand-off database | `make scan-shift`, run 93 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
