@@ -2241,7 +2241,7 @@ module ccc_tb;
       bit both;
       bit [35:0] vpn_a;
       bit [35:0] vpn_b;
-      int latency [41];
+      int newest;
       int id;
       flush_and_compare($sformatf("TLB set walks, case %0d", variant));
       page = variant == 0 ? 16 : 300;
@@ -2280,26 +2280,32 @@ module ccc_tb;
         model.fail($sformatf("TLB set walks, case %0d: %0d walks for 40 new pages", variant,
                              u_mmu.walk_count - walks_before));
 
-      // The last 24 pages fill the smallest first level that the plan accepts, so a new line of each is translated
-      // there. With fills returned at a fixed delay each is answered as fast as the newest page, read first, and
-      // one translated by the second level, 6 cycles a lookup, would be later. Since a first-level miss installs
-      // its page, the newest page must go first, or one lost entry could slow every read after it alike.
+      // The last 24 pages fill the smallest first level that the plan accepts, so each is translated there until
+      // 24 newer ones have been. With fills returned at a fixed delay, a new line of the newest page is read first,
+      // and a new line of the oldest page must then be answered as fast, at each of the 24 fill positions in turn,
+      // one new page translated after each read. A second-level lookup alone takes 6 cycles.
       u_l2.fill_latency_min = 10;
       u_l2.fill_latency_max = 10;
-      for (int j = 16; j <= 39; j++) begin
-        int k;
-        k = j == 16 ? 40 : j;
-        rop_serial(k % 4, OP_READ, 0, va_of(3, (page + k) * 128 + 64 + k % 4, random.range(0, 63)));
-        id = rop_last_id(k % 4);
-        latency[k] = int'(model.requests[id].responded - model.requests[id].accepted);
-        if (k != 40 && latency[k] > latency[40] + 3)
-          model.fail($sformatf("TLB set walks, case %0d: a new line of page %0d took %0d cycles, of page 40 %0d",
-                               variant, k, latency[k], latency[40]));
+      rop_serial(0, OP_READ, 0, va_of(3, (page + 40) * 128 + 64, random.range(0, 63)));
+      id = rop_last_id(0);
+      newest = int'(model.requests[id].responded - model.requests[id].accepted);
+      for (int r = 0; r < 24; r++) begin
+        int oldest;
+        int latency;
+        oldest = 17 + r;
+        rop_serial(r % 4, OP_READ, 0, va_of(3, (page + oldest) * 128 + 64 + r % 4, random.range(0, 63)));
+        id = rop_last_id(r % 4);
+        latency = int'(model.requests[id].responded - model.requests[id].accepted);
+        if (latency > newest + 3)
+          model.fail($sformatf("TLB set walks, case %0d: page %0d, the oldest of 24, took %0d cycles, the newest %0d",
+                               variant, oldest, latency, newest));
+        rop_serial(r % 4, OP_READ, 0, va_of(3, (page + 41 + r) * 128 + r % 4, random.range(0, 63)));
       end
-      if (u_mmu.walk_count - walks_before != 40)
-        model.fail($sformatf("TLB set walks, case %0d: pages still in the TLB walked again", variant));
       u_l2.fill_latency_min = 6;
       u_l2.fill_latency_max = 40;
+      if (u_mmu.walk_count - walks_before != 64)
+        model.fail($sformatf("TLB set walks, case %0d: %0d walks for 64 new pages", variant,
+                             u_mmu.walk_count - walks_before));
 
       walks_a = u_mmu.walks_of(vpn_a);
       walks_b = u_mmu.walks_of(vpn_b);
