@@ -31,17 +31,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=hits",
+      "+test=hits,tlb_set_walks",
       "+test=misses",
       "+test=clear_line",
       "+test=errors",
       "+test=flush",
       "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=cond_update"
+      "+test=core_reset,csr_at_core_reset",
+      "+test=reg_reset,scan_shift +seed=3",
+      "+test=random,scan_shift +seed=1",
+      "+test=random,scan_shift +seed=2",
+      "+test=cond_update,scan_shift +seed=4"
     ]
   },
   "spec": "doc/spec.rst",
