@@ -90,7 +90,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 - Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
 - A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
   not tagged: the release plan asks for the release runs after such a rebuild.
-- Mutant survivors: MUTANTS_LINE
+- Mutant survivors: on the repaired RTL the top's mutant check catches 28 of 30 drawn and 20 of 20 control mutants.
+  Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
+  equivalent at the ports of the base design. The bank's two are those of row W6, the sweep compare and the tag chip
+  enable, equivalent at every port.
 - The block with ECO a alone has no sign-off of its own yet (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
