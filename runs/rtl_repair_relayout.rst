@@ -81,7 +81,9 @@ Sign-off
 
 The bank and the TLB were signed off on run 93's databases with the new bench of commit abbaff7, the bank under
 the release bars. The TLB's first run wrote its new figures to ``runs/signoff.csv`` (``--record``, which the release bars do not allow in the
-same run). The TLB, a new layout, against the delivered one of run 65:
+same run), and a second run, started on the same bench, passed under the release bars with the same figures. While
+it ran, the bench took two more cases in tlb_set_walks, which its later checks may have read. The TLB, a new layout, against
+the delivered one of run 65:
 
 .. list-table::
    :header-rows: 1

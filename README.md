@@ -22,7 +22,8 @@ bound at a reset. Both revisions are being laid out again for these repairs (run
 - `ccc_bank` (RTL unchanged, rebuilt in run 93 from an empty build folder): **SIGNOFF PASS** under the release
   bars with the new bench, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
 - `ccc_tlb` (repaired, run 93, base and ECO stage): **SIGNOFF PASS**, setup +47.9 ps, hold +9.1 ps, 18,690 cells
-  at synthesis, with its figures recorded (`--record`). Its run under the release bars is listed below.
+  at synthesis, with its figures recorded (`--record`), and **SIGNOFF PASS** again under the release bars in a
+  second run, since `--record` is refused with them.
 - **Bank ECO revision (ECO a)** on run 93's bank: **not signed off**. Its sign-off run passed every check it
   reached, the frozen check included (outline, pins, clock tree and every cell's place but the four gates and
   placement buffers that the ECO moved, the SRAMs among them), and slack. Its coverage failed on test=random
@@ -41,7 +42,8 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI_LINE The table gives the partitions' figures of run 93 where it measured them. The top's
+CI of commit eee521a in a clean clone with an empty HOME passed 28 of 28 steps in 20 minutes; later commits
+change documents and records only. The table gives the partitions' figures of run 93 where it measured them. The top's
 routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
 (old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
 
@@ -93,7 +95,13 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 - Mutant survivors: on the repaired RTL the top's mutant check catches 28 of 30 drawn and 20 of 20 control mutants.
   Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
   equivalent at the ports of the base design. The bank's two are those of row W6, the sweep compare and the tag chip
-  enable, equivalent at every port.
+  enable, equivalent at every port. The TLB's check catches 29 of 30 drawn and 19 of 20 control mutants. Its two
+  survivors are `ccc_tlb.sv:134` (`first_level_busy` stuck at 0), which the invalidation's order makes unreachable,
+  and `ccc_tlb_second_level.sv:344` (`!mmu_req_valid` stuck at 0), which only delays a walk by a cycle when the MMU
+  buffer was full, and the specification sets no walk latency.
+- The bench's scan_shift test passes on the RTL before the repairs too. With quiet links no lookup, miss or PTE
+  reaches the TLB during the shift, and only those arm its assertions, so the test does not yet show the reported
+  fault. It has not been run on a netlist, where the chains really shift.
 - The block with ECO a alone has no sign-off of its own yet (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
@@ -129,8 +137,8 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, the order and resumption of `make signoff`'s stages, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit c9583ec in a clean clone with an empty HOME, passed 26 of 26
-steps in 23 minutes.
+`N passed, M failed`. Its last run here, on commit eee521a in a clean clone with an empty HOME, passed 28 of 28
+steps in 20 minutes.
 
 | Command | Does |
 | --- | --- |
