@@ -79,8 +79,10 @@ again.
 Sign-off
 --------
 
-The bank and the TLB were signed off on run 93's databases with the new bench of commit abbaff7, the bank under
-the release bars. The TLB's first run wrote its new figures to ``runs/signoff.csv`` (``--record``, which the release bars do not allow in the
+The bank and the TLB were signed off on run 93's databases with the new bench. The bank's first run still took
+its old list of bench runs (``designs/ccc_bank.json``), without the new tests; its second, at commit 4596a6b with
+the new list, ended in SIGNOFF PASS under the release bars with the delivered figures. The TLB's first run, on the
+bench of commit abbaff7, wrote its new figures to ``runs/signoff.csv`` (``--record``, which the release bars do not allow in the
 same run), and a second run, started on the same bench, passed under the release bars with the same figures. While
 it ran, the bench took two more cases in tlb_set_walks, which its later checks may have read. The TLB, a new layout, against
 the delivered one of run 65:

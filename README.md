@@ -20,7 +20,7 @@ bench has new tests for each (`csr_at_core_reset`, `tlb_set_walks`, `scan_shift`
 bound at a reset. Both revisions are being laid out again for these repairs (run 93, runs/rtl_repair_relayout.rst):
 
 - `ccc_bank` (RTL unchanged, rebuilt in run 93 from an empty build folder): **SIGNOFF PASS** under the release
-  bars with the new bench, setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
+  bars with the new bench (commit 4596a6b), setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
 - `ccc_tlb` (repaired, run 93, base and ECO stage): **SIGNOFF PASS**, setup +47.9 ps, hold +9.1 ps, 18,690 cells
   at synthesis, with its figures recorded (`--record`), and **SIGNOFF PASS** again under the release bars in a
   second run, since `--record` is refused with them.
