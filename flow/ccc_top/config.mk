@@ -38,6 +38,11 @@ endif
 export DIE_AREA  = 0 0 340.416 259.2
 export CORE_AREA = 0 1.08 340.416 258.12
 
+# Placement blockages at the lower banks' north corners (floorplan.tcl), um
+export CORNER_KEEPOUT_ALONG = 6.0
+export CORNER_KEEPOUT_OUT = 4.0
+export CORNER_KEEPOUT_UP = 3.24
+
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 

@@ -56,6 +56,36 @@ foreach inst $banks {
 }
 place_partition $tlb $tlb_x $upper_y MX
 
+# Placement blockages at the lower banks' north corners. There the bank's last
+# pins (M5, 0.19 um apart) meet the top's M5 supply straps along the bank's
+# edge and the rows on two sides. With the memory queues' logic and two BUFx24
+# clock buffers placed into bank 3's north-east corner, the detailed router
+# stalled there on about 100 shorts and spacing faults for 15 passes (run 93).
+# Each blockage runs CORNER_KEEPOUT_ALONG um along the pin edge from the corner
+# and CORNER_KEEPOUT_OUT um past the bank's side, and CORNER_KEEPOUT_UP um
+# above and below the pin edge.
+set along $::env(CORNER_KEEPOUT_ALONG)
+set out $::env(CORNER_KEEPOUT_OUT)
+set up $::env(CORNER_KEEPOUT_UP)
+set corners 0
+foreach inst $banks {
+  set box [$inst getBBox]
+  if { [$box yMin] != [$die yMin] } {
+    continue
+  }
+  set edge [ord::dbu_to_microns [$box yMax]]
+  set west [ord::dbu_to_microns [$box xMin]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  foreach {x0 x1} [list [expr { $west - $out }] [expr { $west + $along }] [expr { $east - $along }] [expr { $east + $out }]] {
+    set x0 [expr { max($x0, 0.0) }]
+    set x1 [expr { min($x1, $die_width) }]
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr { $edge - $up }]] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr { $edge + $up }]]
+    incr corners
+  }
+}
+utl::info FLW 918 "$corners placement blockages at the lower banks' north corners"
+
 # Pins
 # ROP ports on the west edge beside the register tile and the spine, port 0
 # uppermost. The memory port on the east edge beside the memory tile and the
