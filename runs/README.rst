@@ -1049,7 +1049,8 @@ and fill.
        folder at commit 63b1c2a on a new machine
      - bank and TLB (with its ECO stage) routed and signed off; ECO bank routed, its sign-off stopped at coverage
        (test=random seed 2 of the ECO revision); top global route without overflow, detailed
-       route stopped at 159 violations after 17 passes (3 h 7 min), mostly M6 shorts
+       route stopped at 115 violations after 19 passes (3 h 7 min), on the MMU nets over the TLB and at
+       bank 3's north-east corner
      - +0.2 (bank), +47.9 (TLB); top +1.5 at global route
      -
      - +11.4 (bank), +9.1 (TLB); top +14.5 at global route

@@ -55,7 +55,7 @@ placed database before the run. The top's stages did not get that far.
      -
    * - ``ccc_top.droute``
      - stopped after 187
-     - 159 violations after 17 passes, see below
+     - 115 violations after 19 passes, see below
 
 The times are longer than run 89's (TLB route 112, TLB ECO stage 71, bank ECO 108 minutes) because three
 detailed routes ran side by side with the bench's mutant runs beside them.
@@ -71,10 +71,38 @@ what was left were shorts on M6, present from the second pass on::
     CutSpcTbl            0      0      0      2      0      0     13      0
     Short               14     10      6      0      0     77      0      1
 
-The stage was stopped at 3 h 7 min, so that the partitions' sign-off runs had the cores. Run 89 routed the same
-flow with no violation left in 114 minutes, so the stall belongs to this placement. The router writes no marker
-file until it ends, and the shorts have not been located yet. That is the next step, before the top is routed
-again.
+The stage was stopped at 3 h 7 min, in the 20th pass at 115 violations, so that the partitions' sign-off runs
+had the cores.
+
+The router's marker file of the 15th pass (``5_route_drc.rpt-15.rpt``, written every five passes) places its 178
+violations in two spots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Violations
+     - What
+   * - Over the TLB, y from 250 to 257 um
+     - 78
+     - M6 shorts and V6 spacing on 60 MMU nets, against the TLB's M6 supply pins and obstruction
+   * - Bank 3's north-east corner, x from 296 to 297.5 um, y from 103.7 to 105.4 um
+     - 100
+     - M2, M3 and M4 shorts and end-of-line faults between memory-engine nets and the bank's last pins
+       (``wb_valid``, ``wb_ready``, ``wb_data``)
+
+The first is the class that runs 61 and 88 also left (about 100 violations), which the top's ECO stage clears by
+moving the MMU pins onto their trunks' tracks (``flow/ccc_top/mmu_realign.tcl``). The second is new. There the
+top's M5 VDD and VSS straps run 0.02 to 0.34 um beside the bank's east edge, with via stacks down to every row,
+the bank's last M5 pins stand 1.1 um from its corner, and the placement had put the fill and write-back queues'
+logic and two BUFx24 clock buffers of their trees into the rows on both sides of the corner::
+
+    clkbuf_2_2__f_u_mem_engine/u_fill_queue/g_entry[3].entry_clk   BUFx24  (298.350, 103.950)
+    clkbuf_4_9__f_u_mem_engine/u_write_back_queue/g_pin[0].pin_clk BUFx24  (299.430, 103.410)
+
+The router's workers at that corner took most of each later pass. The top's floorplan now has placement
+blockages at the lower banks' four north corners (6 um along the pin edge, 4 um past the side, 3.24 um above
+and below the edge), and run 94 lays the top out again from synthesis with them.
 
 Sign-off
 --------
