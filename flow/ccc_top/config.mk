@@ -38,7 +38,7 @@ endif
 export DIE_AREA  = 0 0 340.416 259.2
 export CORE_AREA = 0 1.08 340.416 258.12
 
-# Placement blockages at the lower banks' north corners (floorplan.tcl), um
+# Rows cut at the lower banks' north corners (floorplan.tcl), um
 export CORNER_KEEPOUT_ALONG = 6.0
 export CORNER_KEEPOUT_OUT = 4.0
 export CORNER_KEEPOUT_UP = 3.24

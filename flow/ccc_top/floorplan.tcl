@@ -56,18 +56,19 @@ foreach inst $banks {
 }
 place_partition $tlb $tlb_x $upper_y MX
 
-# Placement blockages at the lower banks' north corners. There the bank's last
-# pins (M5, 0.19 um apart) meet the top's M5 supply straps along the bank's
-# edge and the rows on two sides. With the memory queues' logic and two BUFx24
-# clock buffers placed into bank 3's north-east corner, the detailed router
-# stalled there on about 100 shorts and spacing faults for 15 passes (run 93).
-# Each blockage runs CORNER_KEEPOUT_ALONG um along the pin edge from the corner
-# and CORNER_KEEPOUT_OUT um past the bank's side, and CORNER_KEEPOUT_UP um
-# above and below the pin edge.
+# No rows at the lower banks' north corners. There the bank's last pins (M5,
+# 0.19 um apart) meet the top's M5 supply straps along the bank's edge and the
+# rows on two sides. With the memory queues' logic and two BUFx24 clock buffers
+# placed into bank 3's north-east corner, the detailed router stalled there on
+# about 100 shorts and spacing faults for 15 passes (run 93). The rows are cut
+# here, ahead of the tap cells, so that each cut row ends in an end cap. Each
+# cut runs CORNER_KEEPOUT_ALONG um along the pin edge from the corner and
+# CORNER_KEEPOUT_OUT um past the bank's side, over the rows within
+# CORNER_KEEPOUT_UP um above and below the pin edge.
 set along $::env(CORNER_KEEPOUT_ALONG)
 set out $::env(CORNER_KEEPOUT_OUT)
 set up $::env(CORNER_KEEPOUT_UP)
-set corners 0
+set cuts {}
 foreach inst $banks {
   set box [$inst getBBox]
   if { [$box yMin] != [$die yMin] } {
@@ -76,15 +77,41 @@ foreach inst $banks {
   set edge [ord::dbu_to_microns [$box yMax]]
   set west [ord::dbu_to_microns [$box xMin]]
   set east [ord::dbu_to_microns [$box xMax]]
-  foreach {x0 x1} [list [expr { $west - $out }] [expr { $west + $along }] [expr { $east - $along }] [expr { $east + $out }]] {
-    set x0 [expr { max($x0, 0.0) }]
-    set x1 [expr { min($x1, $die_width) }]
-    odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr { $edge - $up }]] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr { $edge + $up }]]
-    incr corners
+  set y0 [ord::microns_to_dbu [expr { $edge - $up }]]
+  set y1 [ord::microns_to_dbu [expr { $edge + $up }]]
+  lappend cuts [list [ord::microns_to_dbu [expr { $west - $out }]] $y0 [ord::microns_to_dbu [expr { $west + $along }]] $y1]
+  lappend cuts [list [ord::microns_to_dbu [expr { $east - $along }]] $y0 [ord::microns_to_dbu [expr { $east + $out }]] $y1]
+}
+
+set cut_rows 0
+foreach cut $cuts {
+  lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMax] <= $cut_y0 || [$row_box yMin] >= $cut_y1
+         || [$row_box xMax] <= $cut_x0 || [$row_box xMin] >= $cut_x1 } {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr { max(0, ($cut_x0 - $origin_x) / $site_width) }]
+    set right_first [expr { min($sites, ($cut_x1 - $origin_x + $site_width - 1) / $site_width) }]
+    odb::dbRow_destroy $row
+    if { $left_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    if { $right_first < $sites } {
+      odb::dbRow_create $block ${name}_east $site [expr { $origin_x + $right_first * $site_width }] $origin_y \
+        $orient HORIZONTAL [expr { $sites - $right_first }] $site_width
+    }
+    incr cut_rows
   }
 }
-utl::info FLW 918 "$corners placement blockages at the lower banks' north corners"
+utl::info FLW 918 "$cut_rows rows cut at the lower banks' north corners"
 
 # Pins
 # ROP ports on the west edge beside the register tile and the spine, port 0
