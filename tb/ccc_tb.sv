@@ -2323,9 +2323,11 @@ module ccc_tb;
     flush_and_compare("TLB set walks");
   endtask
 
-  // Scan shift. After traffic the links go quiet, scan_en is raised with both clocks at 10 ns, and both resets are
-  // then applied as at power-up. Outputs are not judged during the shift, so only the RTL's assertions check it,
-  // and the traffic after the resets must be served as usual.
+  // Scan shift. After traffic the links go quiet, and scan_en rises with both clocks at 10 ns while reads of new
+  // lines of the page translated last are on their way to the TLB from every bank. In shift every clock gate is
+  // open and every first-level entry loads the install bus, and their lookups then meet the table. Both resets are
+  // applied as at power-up after 30 cycles. Outputs are not judged during the shift, so only the RTL's assertions
+  // check it, and the traffic after the resets must be served as usual.
   localparam real SHIFT_PERIOD_NS = 10.0;
   localparam int  SHIFT_CYCLES = 30;
 
@@ -2337,6 +2339,7 @@ module ccc_tb;
 
   task automatic test_scan_shift();
     int quiet;
+    int page;
     use_surface(0, 0);
     use_surface(1, 1);
     traffic_read = 45;
@@ -2354,6 +2357,14 @@ module ccc_tb;
     traffic_own_bank = 0;
     traffic_surfaces = '{0, 1};
     traffic_for(random.range(100, 400));
+
+    // Four pages that the traffic does not use, one line of each read into an empty way of bank 0 after a flush.
+    // The last page is then the one that bank 0 sent for translation last and the TLB installed last.
+    flush_and_compare("before the scan shift");
+    page = random.range(24, 28);
+    for (int j = 0; j < 4; j++)
+      rop_serial(0, OP_READ, 0, va_of(0, (page + j) * 128, random.range(0, 63)));
+    page += 3;
     wait_idle();
 
     // Quiet links
@@ -2368,6 +2379,16 @@ module ccc_tb;
     end
     if (quiet < 50)
       model.fail("scan shift: the links did not go quiet");
+
+    // Two new lines of the page in each bank, accepted just before the shift
+    sync();
+    for (int k = 1; k <= 2; k++)
+      for (int b = 0; b < 4; b++)
+        rop_push(b, OP_READ, 0, va_of(0, page * 128 + 4 * k + b, random.range(0, 63)));
+    for (int i = 0; i < 100 && !ports_idle(); i++)
+      @(negedge clk);
+    if (!ports_idle())
+      model.fail("scan shift: the reads before the shift were not accepted");
 
     judge = 0;
     scan_en = 1;
