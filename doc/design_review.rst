@@ -96,8 +96,11 @@ failure that fails any run.
      - high (both revisions)
      - The fill head asks only when it is eligible, a held fill never counts as waiting, and the alternation
        flop points at the other side after every send, in both revisions. The base provides these signals
-     - test=misses, the re-miss behind its own write-back, in the base revision. make model, message model, both
-       revisions (fails when a held fill counts as waiting). The ECO revision's bench run is planned
+     - test=misses, the re-miss behind its own write-back, and the order sent with 0 to 4 write-backs and four
+       fills queued. test=random, a backlog of at least three of each kind at the end of each contended phase,
+       sent one credit at a time and held to the arbiter's order, fills held behind their lines' write-backs
+       among them. Both tests in both revisions. make model, message model, both revisions (fails when a held
+       fill counts as waiting)
    * - 10
      - The C, M and W line registers, pin registers and muxes needed about 217 um2 per column, about 97% of the
        band beside the data SRAMs with the stock 2 um halo

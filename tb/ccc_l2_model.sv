@@ -37,9 +37,11 @@ module ccc_l2_model (
   int burst_size;
   int burst_timeout;
 
-  // Credits let through one at a time while hold_credits is set, and lines whose fills are kept back
+  // Credits let through one at a time while hold_credits is set, lines whose fills are kept back, and fills let
+  // through while hold_fills is set
   int credit_allowance;
   bit held_line [bit [34:0]];
+  bit released_fill [bit [5:0]];
 
   fill_t  fills [$];
   longint credit_due [$];
@@ -57,9 +59,12 @@ module ccc_l2_model (
   int     min_credits;
   bit     returned_last_cycle;
 
-  // Requests in arrival order, and the longest runs of one kind while count_runs is set
+  // Requests in arrival order, the first since the last core reset, and the longest runs of one kind while
+  // count_runs is set
   bit     count_runs;
   bit     sent_write [$];
+  bit [34:0] sent_addr [$];
+  int     first_since_reset;
   int     fill_run;
   int     write_run;
   int     longest_fill_run;
@@ -90,6 +95,7 @@ module ccc_l2_model (
     returned_last_cycle = 0;
     credit_allowance = 0;
     count_runs = 0;
+    first_since_reset = 0;
     fill_run = 0;
     write_run = 0;
     longest_fill_run = 0;
@@ -134,6 +140,36 @@ module ccc_l2_model (
       model.fail($sformatf("L2: %s, the port sent %s, expected %s", what, seen, expected));
   endfunction
 
+  // Whether the arbiter's alternation flop points at write-backs when request 'first' is chosen. It points at the
+  // side not sent last, and at fills after a core reset.
+  function automatic bit points_at_write(int first);
+    return first > first_since_reset && !sent_write[first - 1];
+  endfunction
+
+  // A backlog sent from index 'first' on, one credit at a time, against the arbiter's rules
+  function automatic void expect_backlog(int first, string what);
+    bit [34:0] fill_lines [$];
+    bit [34:0] write_lines [$];
+    for (int i = first; i < sent_write.size(); i++)
+      if (sent_write[i])
+        write_lines.push_back(sent_addr[i]);
+      else
+        fill_lines.push_back(sent_addr[i]);
+    expect_kinds(first, backlog_order(fill_lines, write_lines, points_at_write(first)), what);
+  endfunction
+
+  // Up to 'count' of the fills of one bank kept back let through while hold_fills is set
+  function automatic int release_fills(int bank, int count);
+    int released;
+    released = 0;
+    foreach (fills[i])
+      if (released < count && fills[i].id[5:4] == 2'(bank) && !released_fill.exists(fills[i].id)) begin
+        released_fill[fills[i].id] = 1;
+        released++;
+      end
+    return released;
+  endfunction
+
   function automatic bit outstanding_fill(bit [34:0] addr);
     foreach (fills[i])
       if (fills[i].addr == addr)
@@ -154,6 +190,7 @@ module ccc_l2_model (
       $display("%0d L2 %s %h id %h data %h", cycle, mem_req_write ? "write" : "fill ", mem_req_addr, mem_req_id,
                mem_req_write ? mem_req_data : model.image_line(mem_req_addr));
     sent_write.push_back(mem_req_write);
+    sent_addr.push_back(mem_req_addr);
     if (!count_runs) begin
       fill_run = 0;
       write_run = 0;
@@ -201,7 +238,7 @@ module ccc_l2_model (
   // Fills wait until a burst has gathered when bursts are on, then leave back to back in random order
   function automatic int pick_fill();
     int ready [$];
-    if (hold_fills)
+    if (hold_fills && released_fill.size() == 0)
       return -1;
     if (burst_size > 0 && !burst_open) begin
       if (fills.size() >= burst_size || (fills.size() != 0 && cycle - fills[0].arrived > longint'(burst_timeout)))
@@ -210,7 +247,8 @@ module ccc_l2_model (
         return -1;
     end
     foreach (fills[i])
-      if ((burst_open || fills[i].due <= cycle) && !held_line.exists(fills[i].addr))
+      if ((burst_open || fills[i].due <= cycle) && !held_line.exists(fills[i].addr)
+          && (!hold_fills || released_fill.exists(fills[i].id)))
         ready.push_back(i);
     if (ready.size() == 0)
       return -1;
@@ -223,6 +261,8 @@ module ccc_l2_model (
       fills.delete();
       credit_due.delete();
       held_line.delete();
+      released_fill.delete();
+      first_since_reset = sent_write.size();
       credit_allowance = 0;
       credits = CREDITS;
       burst_open = 0;
@@ -262,6 +302,8 @@ module ccc_l2_model (
         mem_rsp_valid <= 1;
         mem_rsp_id <= fills[pick].id;
         mem_rsp_data <= fills[pick].data;
+        if (released_fill.exists(fills[pick].id))
+          released_fill.delete(fills[pick].id);
         fills.delete(pick);
         returned_last_cycle = 1;
         if (fills.size() == 0)

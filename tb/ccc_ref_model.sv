@@ -88,31 +88,56 @@ package ccc_ref_model;
     endfunction
   endclass
 
-  // Kinds of the requests that the memory-port arbiter sends, W for a write-back and F for a fill, when the given
-  // numbers wait from the start and nothing else arrives. Both arbiters send the side that the alternation flop
-  // points at when both wait, and the flop points at the other side after every send. With ECO b the arbiter sends
-  // fills first until the write-back queue holds three entries.
-  function automatic string arbiter_order(int writes, int fills, bit point_write);
+  // Kinds of the requests that the memory-port arbiter sends, W for a write-back and F for a fill, for a backlog of
+  // fills and write-backs given by line in their queues' order. Every request of the backlog is formed before the
+  // first decision and nothing else arrives, and each decision is made with every write-back that the queue can
+  // take in it, so the queue holds the first four left. A fill waits while a write-back of its line is still to be
+  // sent, in the queue or in its bank. Both arbiters send the side that the alternation flop points at when both
+  // wait, and the flop points at the other side after every send. With ECO b the arbiter sends fills first until
+  // the write-back queue holds three entries.
+  function automatic string backlog_order(bit [34:0] fills [$], bit [34:0] writes [$], bit point_write);
     string text;
+    int fill;
+    int write;
     text = "";
-    while (writes > 0 || fills > 0) begin
+    fill = 0;
+    write = 0;
+    while (fill < fills.size() || write < writes.size()) begin
+      int queued;
+      bit fill_wait;
       bit send_write;
-      if (writes == 0)
-        send_write = 0;
-      else if (fills == 0)
+      queued = writes.size() - write < 4 ? writes.size() - write : 4;
+      fill_wait = fill < fills.size();
+      for (int i = write; i < writes.size() && fill_wait; i++)
+        if (writes[i] == fills[fill])
+          fill_wait = 0;
+      if (!fill_wait)
         send_write = 1;
-      else if (ECO_B && writes < 3)
+      else if (queued == 0)
+        send_write = 0;
+      else if (ECO_B && queued < 3)
         send_write = 0;
       else
         send_write = point_write;
       text = {text, send_write ? "W" : "F"};
       if (send_write)
-        writes--;
+        write++;
       else
-        fills--;
+        fill++;
       point_write = !send_write;
     end
     return text;
+  endfunction
+
+  // The same for 'writes' write-backs queued and 'fills' fills of other lines
+  function automatic string arbiter_order(int writes, int fills, bit point_write);
+    bit [34:0] fill_lines [$];
+    bit [34:0] write_lines [$];
+    for (int i = 0; i < fills; i++)
+      fill_lines.push_back(35'(i));
+    for (int i = 0; i < writes; i++)
+      write_lines.push_back(35'(fills + i));
+    return backlog_order(fill_lines, write_lines, point_write);
   endfunction
 
   // MMU page mapping
@@ -395,6 +420,16 @@ package ccc_ref_model;
 
     function int port_outstanding(int port);
       return outstanding[port].num();
+    endfunction
+
+    function int outstanding_ops(bit [3:0] op);
+      int count;
+      count = 0;
+      for (int p = 0; p < 4; p++)
+        foreach (outstanding[p][tag])
+          if (requests[outstanding[p][tag]].op == op)
+            count++;
+      return count;
     endfunction
 
     function int earliest_outstanding();

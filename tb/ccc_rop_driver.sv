@@ -59,6 +59,16 @@ module ccc_rop_driver #(
     queue.delete();
   endfunction
 
+  // Requests of an op still to be accepted
+  function automatic int holds_op(bit [3:0] op);
+    int count;
+    count = req_valid && current.op == op;
+    foreach (queue[i])
+      if (queue[i].op == op)
+        count++;
+    return count;
+  endfunction
+
   function automatic bit [7:0] free_tag();
     for (int i = 0; i < 256; i++) begin
       next_tag = next_tag + 1;

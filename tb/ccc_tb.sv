@@ -13,12 +13,6 @@ module ccc_tb;
 
   localparam int WATCHDOG_CYCLES = 100000;
 
-  // Longest runs of one kind at the memory port while fills and write-backs both wait. Either revision's arbiter
-  // stays within 12 fills and 4 write-backs in the contended phases of test=random, and one that always prefers
-  // fills exceeds both limits.
-  localparam int FILL_RUN_LIMIT = 16;
-  localparam int WRITE_RUN_LIMIT = 6;
-
   // Clocks and resets
 
   localparam real REG_START_NS = 3.7;
@@ -289,6 +283,10 @@ module ccc_tb;
     u_rop1.drop();
     u_rop2.drop();
     u_rop3.drop();
+  endfunction
+
+  function automatic int rop_holds_op(bit [3:0] op);
+    return u_rop0.holds_op(op) + u_rop1.holds_op(op) + u_rop2.holds_op(op) + u_rop3.holds_op(op);
   endfunction
 
   function automatic bit ports_idle();
@@ -2471,7 +2469,7 @@ module ccc_tb;
   endtask
 
   task automatic arbiter_cases();
-    for (int writes = 2; writes <= 4; writes++)
+    for (int writes = 0; writes <= 4; writes++)
       arbiter_case(writes);
     flush_and_compare("misses, arbiter");
   endtask
@@ -2852,6 +2850,111 @@ module ccc_tb;
     u_l2.fill_latency_max = 40;
   endtask
 
+  // Memory-port arbitration on a backlog built from random traffic. Each decision must see every request of the
+  // backlog that can wait in it, and only fills that L2 returns form new ones, so the traffic stops with no
+  // CLEAR_LINE left to allocate and L2 keeps every fill back until no request has been sent for 100 cycles and
+  // every credit is back. Nothing then waits to be sent and no returned fill waits for a write-back buffer. With
+  // credits held, L2 then lets fills back in rounds, never so many that a bank could hold more than its two
+  // write-back buffers of unsent write-backs, so that each returned fill is installed. Credits are then returned
+  // one at a time, 60 cycles apart, and the order of the backlog must follow the arbiter's rules.
+  task automatic backlog_case(string what, output int writes, output int fills);
+    int first;
+    int quiet;
+    int unsent [4];
+
+    // No CLEAR_LINE left, every MSHR waiting for L2
+    for (int i = 0; i < 5000 && model.outstanding_ops(OP_CLEAR_LINE) + rop_holds_op(OP_CLEAR_LINE) != 0; i++)
+      @(negedge clk);
+    if (model.outstanding_ops(OP_CLEAR_LINE) + rop_holds_op(OP_CLEAR_LINE) != 0)
+      model.fail($sformatf("%s: a CLEAR_LINE still unanswered after 5000 cycles", what));
+    u_l2.hold_fills = 1;
+    for (int i = 0; i < 2000 && u_l2.outstanding_fills() < 16; i++)
+      @(negedge clk);
+    traffic_stop();
+    rop_drop_all();
+    quiet = 0;
+    for (int i = 0; i < 5000 && quiet < 100; i++) begin
+      @(negedge clk);
+      quiet = mem_req_valid || u_l2.withheld_credits() != 0 ? 0 : quiet + 1;
+    end
+    if (quiet < 100)
+      model.fail($sformatf("%s: the memory port did not go quiet with the fills held", what));
+
+    // Backlog. 'unsent' bounds each bank's write-backs not yet sent, one for each fill let back, and is cleared
+    // while a credit is left, since the port then sends whatever waits. The test surfaces' control bases are
+    // aligned, so the low bits of a line address are its bank.
+    u_l2.hold_credits = 1;
+    u_l2.credit_allowance = 0;
+    unsent = '{0, 0, 0, 0};
+    for (int round = 0; round < 16; round++) begin
+      int released;
+      int sent;
+      if (u_l2.credits_in_hand() != 0)
+        unsent = '{0, 0, 0, 0};
+      released = 0;
+      for (int b = 0; b < 4; b++) begin
+        int count;
+        count = u_l2.release_fills(b, 2 - unsent[b]);
+        unsent[b] += count;
+        released += count;
+      end
+      if (released == 0)
+        break;
+      sent = u_l2.sent_total();
+      for (int i = 0; i < 500 && u_l2.released_fill.size() != 0; i++)
+        @(negedge clk);
+      wait_cycles(200);
+      for (int i = sent; i < u_l2.sent_total(); i++)
+        if (u_l2.sent_write[i] && unsent[u_l2.sent_addr[i][1:0]] > 0)
+          unsent[u_l2.sent_addr[i][1:0]]--;
+    end
+
+    // One credit at a time
+    first = u_l2.sent_total();
+    for (int i = 0; i < 64; i++) begin
+      int sent;
+      sent = u_l2.sent_total();
+      u_l2.credit_allowance = 1;
+      for (int j = 0; j < 200 && u_l2.sent_total() == sent; j++)
+        @(negedge clk);
+      if (u_l2.sent_total() == sent)
+        break;
+      wait_cycles(60);
+    end
+    writes = 0;
+    for (int i = first; i < u_l2.sent_total(); i++)
+      writes += u_l2.sent_write[i];
+    fills = u_l2.sent_total() - first - writes;
+    u_l2.expect_backlog(first, $sformatf("%s, backlog of %0d write-backs and %0d fills", what, writes, fills));
+    u_l2.hold_credits = 0;
+    u_l2.hold_fills = 0;
+  endtask
+
+  // A backlog of at least three of each kind, in up to three tries with 500 cycles of traffic between them
+  task automatic backlog_drain(string what);
+    int clear_before;
+    int burst_before;
+    int writes;
+    int fills;
+    clear_before = traffic_clear;
+    burst_before = u_l2.burst_size;
+    traffic_clear = 0;
+    u_l2.burst_size = 0;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      if (attempt > 0) begin
+        traffic_start();
+        wait_cycles(500);
+      end
+      backlog_case(what, writes, fills);
+      if (writes >= 3 && fills >= 3)
+        break;
+    end
+    if (writes < 3 || fills < 3)
+      model.fail($sformatf("%s: no backlog of at least 3 write-backs and 3 fills in three tries", what));
+    u_l2.burst_size = burst_before;
+    traffic_clear = clear_before;
+  endtask
+
   // Random traffic
   task automatic test_random();
     bit [31:0] status;
@@ -2875,8 +2978,8 @@ module ccc_tb;
     traffic_cond = 5;
 
     // Phases 5 and 6 write to full sets, so nearly every fill evicts a dirty line, translate quickly and return
-    // credits slowly, so that fills and write-backs wait together. There the memory port must serve both sides in
-    // turn, and runs of one kind are counted from 300 cycles into the phase.
+    // credits slowly, so that fills and write-backs wait together. Runs of one kind are counted from 300 cycles
+    // into the phase and printed, and each of the two phases ends in a backlog whose order is checked.
     model.longest_wait = 0;
     fills_before = u_l2.fill_requests;
     writes_before = u_l2.write_requests;
@@ -2898,6 +3001,11 @@ module ccc_tb;
       wait_cycles(300);
       u_l2.count_runs = contended;
       wait_cycles(1200);
+      if (contended) begin
+        u_l2.count_runs = 0;
+        backlog_drain($sformatf("random, phase %0d", phase));
+        traffic_start();
+      end
       reg_read(REG_STATUS, status);
       if (status[1] || status[2])
         model.fail($sformatf("random: STATUS reads %h", status));
@@ -2913,9 +3021,6 @@ module ccc_tb;
              u_l2.fill_requests - fills_before, u_l2.write_requests - writes_before, u_l2.longest_fill_run,
              u_l2.longest_write_run);
     $display("longest wait for a response: %0d cycles", model.longest_wait);
-    if (u_l2.longest_fill_run > FILL_RUN_LIMIT || u_l2.longest_write_run > WRITE_RUN_LIMIT)
-      model.fail($sformatf("random: %0d fills or %0d write-backs in a row at the memory port in the contended phases, at most %0d and %0d allowed",
-                           u_l2.longest_fill_run, u_l2.longest_write_run, FILL_RUN_LIMIT, WRITE_RUN_LIMIT));
     u_l2.burst_size = 0;
     u_l2.credit_latency_min = 1;
     u_l2.credit_latency_max = 40;
