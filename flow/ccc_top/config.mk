@@ -42,6 +42,11 @@ export CORE_AREA = 0 1.08 340.416 258.12
 export CORNER_KEEPOUT_ALONG = 6.0
 export CORNER_KEEPOUT_OUT = 4.0
 export CORNER_KEEPOUT_UP = 3.24
+# and their share of routing capacity kept back at global route (pre_global_route.tcl)
+export CORNER_GRT_ALONG = 8.0
+export CORNER_GRT_OUT = 6.0
+export CORNER_GRT_UP = 4.0
+export CORNER_GRT_ADJUSTMENT = 0.6
 
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
