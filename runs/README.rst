@@ -1058,3 +1058,26 @@ and fill.
      - 3,363 (TLB)
      - 18,690 (TLB at synthesis)
      - rtl_repair_relayout.rst
+   * - 94
+     - the top again from synthesis with the rows cut at the lower banks' north corners (commit 2109f85), the ECO
+       bank's stage, and the sign-off of bank, TLB and ECO bank with the new bench (commit 2fd2353)
+     - bank, TLB and ECO bank SIGNOFF PASS under the release bars; top global route without overflow, detailed
+       route stopped at 190 violations in its tenth pass (bank 3's north-east corner and the MMU nets)
+     - +0.2 (bank), +47.9 (TLB), +1.3 (ECO bank); top +1.6 at global route
+     -
+     - +11.4 (bank), +9.1 (TLB), +11.2 (ECO bank)
+     - 0 (top global route)
+     -
+     -
+     - rtl_repair_relayout.rst
+   * - 95
+     - the top's global route from run 94's clock-tree database with capacity kept back at the lower banks' north
+       corners (commit 53cc76d), then its detailed route and later stages
+     - global route without overflow, 87 nets past bank 3's north-east corner (166 in run 94); routing
+     - top +0.4 at global route
+     -
+     -
+     - 0 (top global route)
+     -
+     -
+     - rtl_repair_relayout.rst

@@ -148,14 +148,100 @@ each a new VIA12 of a rerouted net, and eight except patterns matched no change:
     fail layer/M1: 713 changes: c_op[33] (VIA12 new at 66.339 83.043), ... and 708 more
     fail listed: 8 frozen.except names that match no change: *hold*, *rebuffer*, *wire*, *load_slew*, *clone* and 3 more
 
-Coverage then failed on test=random seed 2 of the ECO revision, whose fill-run check counts 22 fills in a row
-against 16 (``signoff/pending``), and the run was stopped, so the ECO bank is not signed off. That run read the
-ECO revision's sources as ``make rev-eco`` had copied them at commit 63b1c2a, before the new tests.
+Coverage then failed on test=random seed 2 of the ECO revision, whose fill-run check counted 22 fills in a row
+against 16, and the run was stopped. That check counted fills whether or not a write-back waited, which the
+specification does not bound. The bench now judges the order in which a backlog of known content is sent
+(commit fcb4f3c). It was seen to fail on scratch arbiters that always prefer one side.
+
+Run 94's ``ccc_bank.rev_eco`` stage (the bench list in ``designs/`` had changed) and the sign-off runs of commit
+2fd2353, under the release bars, with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Drop
+   * - ``ccc_bank``
+     - SIGNOFF PASS
+     - +0.2 ps
+     - +11.4 ps
+     - 0.473%
+   * - ``ccc_tlb``
+     - SIGNOFF PASS
+     - +47.9 ps
+     - +9.1 ps
+     - 0.231%
+   * - ``ccc_bank-eco``
+     - SIGNOFF PASS
+     - +1.3 ps
+     - +11.2 ps
+     - 0.475%
+
+The bank's ECO, from its stage log (setup at SS by the flow's own timer) and sign-off's frozen figures::
+
+    Base, setup at SS with placement parasitics     bank WNS: 13.3 ps
+    ECO, placed, setup at SS                        bank WNS: -127.4 ps, TNS -18833.2 ps
+    ECO, routed round 2, setup at SS (extracted)    bank WNS: 2.1 ps, TNS 0.0 ps
+    cells_added=373 cells_removed=0 cells_resized=20 cells_moved=4 nets_rerouted=3228
+
+The ECO bank's mutant check caught 93.3% of the drawn and 100% of the control mutants. Scan shift through its
+four chains passed on the new ``rev_eco`` database (``make scan-shift-ccc_bank SCAN_REV=eco``), and its SLVT share
+is 20.0% (5,034 of 25,159 cells).
 
 Scan shift through every chain passed on the TLB's ``eco`` database (four chains of 899 and 900 flops), the
 bank's ``base`` database (four chains of 1,219 and 1,220 flops) and the ECO bank's ``rev_eco`` database. The SLVT
 share is 19.8% in the bank, 11.8% in the TLB and 20.0% in the ECO bank (``make check-targets``, which fails
 overall while the top's databases are missing).
+
+Runs 94 and 95: the top's corner
+--------------------------------
+
+Run 94 laid the top out again from synthesis with the rows cut at the lower banks' north corners (commit
+2109f85; a first try with placement blockages over the rows had failed the detailed placer's row check on 73 tap
+and end cells inside them). Placement left the cut areas empty and global routing had no overflow (setup +1.6 ps
+at SS, 59,928 cells). The detailed route came down faster than run 93's, on a machine with one other route
+beside it, and then stalled again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 to 9
+   * - Violations
+     - 27,106
+     - 4,220
+     - 2,996
+     - 306
+     - 196
+     - 195, 190, 190, 190, 190
+   * - Minutes
+     - 22.8
+     - 28.6
+     - 18.9
+     - 10.0
+     - 2.8
+     - 1.3 to 1.5 each
+
+The marker file of the fifth pass still had 75 violations at bank 3's north-east corner, now between wires only
+(``wb_addr``, ``wb_data`` and ``wb_valid`` of bank 3 and the memory engine's queue nets), and 120 on the MMU nets
+over the TLB. The cells had gone from the corner, but the wires had not: the global route of run 94 gave 166 nets
+guides in a 2.3 by 2.1 um box at the corner, of which only 16 have a bank 3 pin near it. The others pass the
+corner between the spine and the memory tile. The top's global route takes no capacity off M2 to M7
+(``flow/ccc_top/grt_layers.tcl``), so nothing kept them from crowding it.
+
+Run 94's route was stopped in its tenth pass. Run 95 keeps 60% of M2 to M5 back at the global route in a 14 by 8
+um box at each of the lower banks' north corners (commit 53cc76d, ``flow/ccc_top/pre_global_route.tcl``). That
+file is read first by the global route, so run 95 started at the global route from run 94's clock-tree database
+(``make groute-ccc_top``), and its stage key was written by hand for the new inputs. With it, 87 nets have guides
+in the corner box (13 with a pin there), global routing has no overflow, and setup reads +0.4 ps at SS (TNS 0).
 
 Not run
 -------
