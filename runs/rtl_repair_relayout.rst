@@ -243,6 +243,14 @@ file is read first by the global route, so run 95 started at the global route fr
 (``make groute-ccc_top``), and its stage key was written by hand for the new inputs. With it, 87 nets have guides
 in the corner box (13 with a pin there), global routing has no overflow, and setup reads +0.4 ps at SS (TNS 0).
 
+Run 95's detailed route ran its 64 passes in 93.8 minutes at 8 threads (peak 21.9 GB) and left 118 violations,
+every one on the MMU nets over the TLB (51 nets, 94 M6 shorts and 24 V6 spacing faults), the class that the top's
+ECO stage clears. Nothing was left at the banks' corners; the fifth pass's marker file had 12 faults elsewhere, in
+the spine, and the later passes cleared them::
+
+    Pass         0       1      2      3    4    5    6 to 64
+    Violations   25,876  4,268  2,990  260  145  133  121 to 118
+
 Not run
 -------
 
