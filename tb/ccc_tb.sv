@@ -2240,6 +2240,7 @@ module ccc_tb;
       bit [35:0] vpn_a;
       bit [35:0] vpn_b;
       int newest;
+      int again;
       int id;
       flush_and_compare($sformatf("TLB set walks, case %0d", variant));
       page = variant == 0 ? 16 : 300;
@@ -2287,6 +2288,15 @@ module ccc_tb;
       rop_serial(0, OP_READ, 0, va_of(3, (page + 40) * 128 + 64, random.range(0, 63)));
       id = rop_last_id(0);
       newest = int'(model.requests[id].responded - model.requests[id].accepted);
+
+      // The walk installed the newest page in both levels, so its first read after the walk is already a
+      // first-level hit and takes no longer than a second read of the page.
+      rop_serial(0, OP_READ, 0, va_of(3, (page + 40) * 128 + 68, random.range(0, 63)));
+      id = rop_last_id(0);
+      again = int'(model.requests[id].responded - model.requests[id].accepted);
+      if (newest > again + 3)
+        model.fail($sformatf("TLB set walks, case %0d: page %0d took %0d cycles after its walk and %0d next",
+                             variant, page + 40, newest, again));
       for (int r = 0; r < 24; r++) begin
         int oldest;
         int latency;
