@@ -55,7 +55,7 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Hit latency at most 10 cycles | 10 cycles | bench test=workload |
 | Bench on the RTL and on the synthesized and final netlists | every run passes at every level; both revisions pass on the RTL | runs 40, 45, 48; CI |
 | Coverage 90% of lines and branches | bank 100% and 100%, TLB 99.0% and 96.9%; passes at every level | runs 40, 45, 48 |
-| Mutants, 85% of 30 and 70% of 20 | bank 86.7% and 95%, TLB 96.7% and 75%; pass at every level | runs 40, 45, 48 |
+| Mutants, 85% of 30 and 70% of 20 | bank 93.3% and 100%, top 93.3% and 100% (CI of 5037aa7), TLB 96.7% and 95% (bench of 7c41df0); pass at every level | CI, sign-off's mutant check |
 | Protocol models | both pass, 3.1 and 2.3 million states | `make model` |
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,690 at synthesis | run 93 |
@@ -92,10 +92,13 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 - Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
 - A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
   not tagged: the release plan asks for the release runs after such a rebuild.
-- Mutant survivors: on the repaired RTL the top's mutant check catches 28 of 30 drawn and 20 of 20 control mutants.
+- Mutant survivors: with the present bench (CI of 5037aa7) the top's mutant check catches 28 of 30 drawn and 20 of
+  20 control mutants, and the bank's 28 of 30 and 20 of 20.
   Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
   equivalent at the ports of the base design. The bank's two are those of row W6, the sweep compare and the tag chip
-  enable, equivalent at every port. The TLB's check catches 29 of 30 drawn and 19 of 20 control mutants. Its two
+  enable, equivalent at every port. The TLB's check catches 29 of 30 drawn and 19 of 20 control mutants (a run on
+  the bench of commit 7c41df0, whose tlb_set_walks also times a walked page's first read, which catches the
+  control mutant that left a walked page out of the first level and that CI of 5037aa7 had let through). Its two
   survivors are `ccc_tlb.sv:134` (`first_level_busy` stuck at 0), which the invalidation's order makes unreachable,
   and `ccc_tlb_second_level.sv:344` (`!mmu_req_valid` stuck at 0), which only delays a walk by a cycle when the MMU
   buffer was full, and the specification sets no walk latency.
@@ -105,7 +108,7 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 - Test=random's arbitration check judges a settled backlog sent one credit at a time, not the order under free
   credits or with half-entered write-backs. It needs a backlog of at least three of each kind within three tries
   a phase. The longest runs of one kind (22 fills in the ECO revision's seed 2) are printed and not bounded,
-  since the specification bounds none. The new bench's mutant scores have not been measured yet.
+  since the specification bounds none.
 - The block with ECO a alone has no sign-off of its own yet (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
