@@ -1074,8 +1074,9 @@ and fill.
      - the top's global route from run 94's clock-tree database with capacity kept back at the lower banks' north
        corners (commit 53cc76d), then its detailed route and later stages
      - global route without overflow, 87 nets past bank 3's north-east corner (166 in run 94); detailed route
-       in 94 minutes, 118 violations left, all on 51 MMU nets (the ECO stage's class), none at the corners
-     - top +0.4 at global route
+       in 94 minutes, 118 violations left, all on 51 MMU nets (the ECO stage's class), none at the corners;
+       finish -22.1 ps setup on the final views; ECO stage stopped at its incremental global route (GRT-0232)
+     - top +0.4 at global route, -22.1 at finish
      -
      -
      - 0 (top global route)

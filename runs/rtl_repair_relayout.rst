@@ -251,9 +251,26 @@ the spine, and the later passes cleared them::
     Pass         0       1      2      3    4    5    6 to 64
     Violations   25,876  4,268  2,990  260  145  133  121 to 118
 
+The finish took 5.9 minutes. Its report reads setup -22.1 ps at SS (TNS -92.6 ps), on the partitions' final views,
+from ``g_front_end[0].u_front_end/matched[27]`` to ``queue[2][48]``, which the ECO stage's setup repair is meant to
+take. Run 92's finish had read +1.7 ps.
+
+The top's ECO stage then stopped seven minutes in, at the incremental global route that follows the repairs
+(11 slew buffers, 6 hold buffers at partition-edge clock pins, 5 threshold swaps from the flat-timing fix list,
+66 hold entries, and 54 MMU pins moved onto their trunks' tracks with 60 nets to reroute)::
+
+    [INFO FLW-0995] 54 MMU pins moved onto their trunks' tracks, 60 MMU nets rerouted
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: eco_repair.tcl, 323 GRT-0232
+
+A second try of the stage with the MMU realignment left out (``make eco-ccc_top ECO_NETS_TCL=``) stopped at the
+same point with the same error, so the MMU nets are not the cause. ``flow/lib/eco_repair.tcl`` has not changed
+since run 92, whose ECO stage routed. The cause is not found yet. The next step is to read where the incremental
+route overflows (a congestion report of the same session) against run 94's and run 92's layouts.
+
 Not run
 -------
 
-The top of either revision, flat timing, the hand-off and the ECO top's frozen check need the top's route and
-were not run. The top's delivered figures in the README are those of run 92, at RTL commit d8dd944, before the
+The top's ECO stage did not end (above), so its flat-timing ECO, ECO b, both top sign-offs, flat timing, the
+top's scan shift and SLVT count, the hand-off and the ECO top's frozen check were not run. The top's delivered figures in the README are those of run 92, at RTL commit d8dd944, before the
 repair.

@@ -614,3 +614,30 @@ runs beside them. Against the plan above, measured from its start at 23:03:
 
 The partitions' routes and ECO stages took 2 to 27% longer than planned beside the top's router. The top's detailed route did not
 converge (runs/rtl_repair_relayout.rst), so the rest of the plan is not measured.
+
+Runs 94 and 95
+--------------
+
+The top's stages of runs 94 and 95, and the stages beside them, in minutes (8 threads for the top, 4 for the bank's
+ECO revision, 3 or 4 for the sign-off runs, with bench work beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - ``ccc_top.groute`` (run 94, from synthesis)
+     - 33.9
+   * - ``ccc_bank.rev_eco`` (run 94, beside the top's detailed route)
+     - 92.6
+   * - Top's global route alone from the clock-tree database (run 95, ``make groute-ccc_top``)
+     - about 8
+   * - ``ccc_top.droute`` (run 95, 64 passes)
+     - 94.1
+   * - ``ccc_top.finish`` (run 95)
+     - 5.9
+   * - ``signoff.ccc_bank``, ``signoff.ccc_tlb``, ``signoff.ccc_bank-eco`` (3, 3 and 4 threads)
+     - 28.8, 26.6 and 25.5
+
+The top's ECO stage stopped after 7 minutes (runs/rtl_repair_relayout.rst), so no figure for the later stages was
+measured.
