@@ -32,7 +32,9 @@ below ran at commit 2fd2353, with the present bench, under the release bars:
   SRAMs among them.
 - `ccc_top`, both revisions: **open**. Runs 93 and 94 stalled in detailed routing at bank 3's north-east corner
   and on the MMU nets. Run 95, with less routing capacity at the lower banks' corners, routed in 94 minutes with
-  118 violations left, all on MMU nets, which the top's ECO stage clears; that stage was running at this commit. The top's
+  118 violations left, all on MMU nets, which the top's ECO stage clears. That stage then stopped at its
+  incremental global route (GRT-0232, congestion too high), with and without the MMU realignment, and its
+  cause is not found yet. The top's
   figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the
   hand-off manifests in `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
@@ -82,8 +84,11 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
   3's north-east corner, where 166 nets crowded past the top's M5 straps beside the bank's edge, and about 120 on
   the MMU nets over the TLB, which the top's ECO stage moves onto their trunks' tracks. Run 95 keeps routing
   capacity back at those corners in the global route (87 nets pass the corner box), and its detailed route left
-  only the 118 MMU violations. The top's ECO stage, flat-timing ECO and ECO b, both top sign-offs, flat timing of every combination and the
-  hand-off wait for it. Until then the top's figures in this README are of the RTL before the repairs.
+  only the 118 MMU violations. The top's ECO stage, which moves those pins and repairs timing against the final
+  views (the finish reads setup -22.1 ps), stopped at its incremental global route with GRT-0232, also with the
+  MMU realignment left out; `flow/lib/eco_repair.tcl` is the same as in run 92, whose ECO stage routed. Its
+  flat-timing ECO and ECO b, both top sign-offs, flat timing of every combination and the hand-off follow it.
+  Until then the top's figures in this README are of the RTL before the repairs.
 - **Frozen grid.** The ECO configurations hold the outline, pins, clock tree and cell places (the SRAMs and the
   partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
