@@ -264,7 +264,9 @@ The top's ECO stage then stopped seven minutes in, at the incremental global rou
     Error: eco_repair.tcl, 323 GRT-0232
 
 A second try of the stage with the MMU realignment left out (``make eco-ccc_top ECO_NETS_TCL=``) stopped at the
-same point with the same error, so the MMU nets are not the cause. ``flow/lib/eco_repair.tcl`` has not changed
+same point with the same error, so the MMU nets are not the cause. On the finished database, an incremental
+global route with no net changed passes, with the session's default layers and with the top's range of M2 to M8
+(``grt_layers.tcl``), so the overflow comes from the nets that the repairs leave to reroute (955 in the second try). ``flow/lib/eco_repair.tcl`` has not changed
 since run 92, whose ECO stage routed. The cause is not found yet. The next step is to read where the incremental
 route overflows (a congestion report of the same session) against run 94's and run 92's layouts.
 
