@@ -294,10 +294,14 @@ mapped to 20,393 ASAP7 cells with 32 entries, 16,751 with 24 and 27,648 with 48.
 returns its result 3 cycles after the lookup handshake.
 
 First-level misses go one at a time to the second level, 128 sets of 4 ways in four 128x64 SRAMs indexed by
-``vpn[6:0]``, and a second-level lookup takes 6 cycles. It fills the first invalid way, else the way of a
-rotating counter. Second-level misses go to the MMU, with at most four walks outstanding, and concurrent misses
-to one page share one walk. A valid PTE is installed in both levels. A faulting PTE answers every lookup waiting
-on that page with a fault and is not cached.
+``vpn[6:0]``, and a second-level lookup takes 6 cycles. Second-level misses go to the MMU, with at most four walks
+outstanding, and concurrent misses to one page share one walk. Returned PTEs are taken one at a time in the order
+of their walks, ahead of waiting lookups, each by a fill that reads its set as a lookup does and also takes 6
+cycles. A valid PTE is installed in both levels. In the second level it takes the first invalid way of the set as its own fill
+read it, else the way of a rotating 2-bit counter, which all sets share and which advances at every such install.
+A faulting PTE answers every lookup waiting on that page with a fault and is not cached, so its set is left as it
+was. For example, if a set holds three valid pages and walks for a faulting page and for a fourth valid page are
+outstanding together, the fourth page takes the free way in either order of the two PTEs.
 
 Each lookup port has two miss entries. Its ready falls in the cycle after a miss and rises again when both
 entries are answered. A hit can pass an earlier miss, so results on one port are not in lookup order, and each

@@ -1,8 +1,9 @@
 // Second-level TLB (128 sets of 4 ways, one 128x64 SRAM per way), the MMU walk slots and the invalidation sweep.
 // One operation runs at a time: a search reads the set of a waiting miss and either answers it, attaches it to the
-// walk of its page or starts a walk, and a fill takes the oldest returned PTE, installs a valid one in both levels
-// and answers its page. Every operation ends in a one-cycle commit that the miss table and the first level see.
-// After reset and on an invalidation request the sweep writes zeros to all 128 sets before lookups resume.
+// walk of its page or starts a walk, and a fill takes the oldest returned PTE, reads its set in the same way,
+// installs a valid PTE in both levels in a way chosen from that read and answers its page. Every operation ends in
+// a one-cycle commit that the miss table and the first level see. After reset and on an invalidation request the
+// sweep writes zeros to all 128 sets before lookups resume.
 module ccc_tlb_second_level (
   input  logic        clk,
   input  logic        rst_n,
@@ -62,7 +63,6 @@ module ccc_tlb_second_level (
   // Walk slots
   logic [1:0]  walk_state     [WALKS];
   logic [35:0] walk_vpn       [WALKS];
-  logic [1:0]  walk_way       [WALKS];
   logic [27:0] walk_ppn       [WALKS];
   logic        walk_pte_valid [WALKS];
   logic [1:0]  allocate_pointer;
@@ -108,9 +108,7 @@ module ccc_tlb_second_level (
         STEP_IDLE: begin
           if (sweep_start) begin
             step <= STEP_SWEEP;
-          end else if (fill_start) begin
-            step <= STEP_COMMIT;
-          end else if (search_start) begin
+          end else if (fill_start || search_start) begin
             step <= STEP_ADDRESS;
           end
         end
@@ -153,16 +151,18 @@ module ccc_tlb_second_level (
   // Search key
   logic        search_clk;
   logic [35:0] search_vpn;
+  logic        filling;
 
   ccc_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_start),
+    .enable      (fill_start || search_start),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
   always_ff @(posedge search_clk) begin
-    search_vpn <= request_vpn;
+    search_vpn <= fill_start ? walk_vpn[retire_pointer] : request_vpn;
+    filling    <= fill_start;
   end
 
   // SRAM pin registers, one set beside each macro and clocked only when that macro is accessed. The read
@@ -218,24 +218,11 @@ module ccc_tlb_second_level (
     );
   end
 
-  // Tag compare at the SRAM outputs. A way that an outstanding walk on the searched set will fill counts as
-  // taken, so that two walks on one set fill two ways. Walk slots are allocated and retired only in a commit,
-  // so the set of outstanding walks taken here still holds at the decision.
+  // Tag compare at the SRAM outputs
   logic             way_clk;
   logic [WAYS-1:0]  way_hit;
   logic [WAYS-1:0]  way_valid;
   logic [27:0]      way_ppn [WAYS];
-  logic [WAYS-1:0]  way_reserved;
-  logic [WAYS-1:0]  walk_reserves;
-
-  always_comb begin
-    walk_reserves = '0;
-    for (int i = 0; i < WALKS; i++) begin
-      if (walk_state[i] != WALK_FREE && walk_vpn[i][6:0] == search_vpn[6:0]) begin
-        walk_reserves[walk_way[i]] = 1'b1;
-      end
-    end
-  end
 
   ccc_clock_gate u_way_gate (
     .clk         (clk),
@@ -250,10 +237,10 @@ module ccc_tlb_second_level (
       way_valid[w] <= read_data[w][WORD_VALID];
       way_ppn[w]   <= read_data[w][27:0];
     end
-    way_reserved <= walk_reserves;
   end
 
-  // Decide
+  // Decide. A fill takes its way from the set as read in this operation. Operations run one at a time and a
+  // fill's write reaches the SRAM before the next read, so the set cannot change in between.
   logic        search_hit;
   logic [27:0] search_ppn;
   logic        walk_match;
@@ -274,13 +261,13 @@ module ccc_tlb_second_level (
       end
     end
     walk_free = (walk_state[allocate_pointer] == WALK_FREE);
-    if (!way_valid[0] && !way_reserved[0]) begin
+    if (!way_valid[0]) begin
       victim = 2'd0;
-    end else if (!way_valid[1] && !way_reserved[1]) begin
+    end else if (!way_valid[1]) begin
       victim = 2'd1;
-    end else if (!way_valid[2] && !way_reserved[2]) begin
+    end else if (!way_valid[2]) begin
       victim = 2'd2;
-    end else if (!way_valid[3] && !way_reserved[3]) begin
+    end else if (!way_valid[3]) begin
       victim = 2'd3;
     end else begin
       victim = victim_counter;
@@ -295,32 +282,30 @@ module ccc_tlb_second_level (
 
   ccc_clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (fill_start || step == STEP_DECIDE),
+    .enable      (step == STEP_DECIDE),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
 
   always_ff @(posedge commit_clk) begin
-    if (fill_start) begin
-      commit_vpn      <= walk_vpn[retire_pointer];
+    commit_vpn <= search_vpn;
+    commit_way <= victim;
+    if (filling) begin
       commit_ppn      <= walk_ppn[retire_pointer];
       commit_fault    <= !walk_pte_valid[retire_pointer];
       commit_answer   <= 1'b1;
       commit_walk     <= 1'b0;
       commit_install  <= walk_pte_valid[retire_pointer];
       commit_write    <= walk_pte_valid[retire_pointer];
-      commit_way      <= walk_way[retire_pointer];
       commit_allocate <= 1'b0;
       commit_retire   <= 1'b1;
     end else begin
-      commit_vpn      <= search_vpn;
       commit_ppn      <= search_ppn;
       commit_fault    <= 1'b0;
       commit_answer   <= search_hit;
       commit_walk     <= !search_hit && (walk_match || walk_free);
       commit_install  <= search_hit;
       commit_write    <= 1'b0;
-      commit_way      <= victim;
       commit_allocate <= !search_hit && !walk_match && walk_free;
       commit_retire   <= 1'b0;
     end
@@ -331,7 +316,7 @@ module ccc_tlb_second_level (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_counter <= '0;
-    end else if (commit_valid && commit_allocate) begin
+    end else if (commit_valid && commit_write) begin
       victim_counter <= victim_counter + 1'b1;
     end
   end
@@ -418,7 +403,6 @@ module ccc_tlb_second_level (
     logic        key_clk;
     logic        pte_clk;
     logic [35:0] vpn;
-    logic [1:0]  way;
     logic [27:0] ppn;
     logic        valid;
 
@@ -438,7 +422,6 @@ module ccc_tlb_second_level (
 
     always_ff @(posedge key_clk) begin
       vpn <= commit_vpn;
-      way <= commit_way;
     end
 
     always_ff @(posedge pte_clk) begin
@@ -447,17 +430,21 @@ module ccc_tlb_second_level (
     end
 
     assign walk_vpn[i]       = vpn;
-    assign walk_way[i]       = way;
     assign walk_ppn[i]       = ppn;
     assign walk_pte_valid[i] = valid;
   end
 
   // The MMU answers in request order and drops its walks during reset, so a PTE always finds its slot waiting.
-  // Scan shift opens every clock gate, so the check is off while scan_en is high.
+  // A page is walked only after a search misses it and every later miss joins that walk, so a fill never finds
+  // its page in the set. Scan shift opens every clock gate, so the checks are off while scan_en is high.
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && mmu_rsp_valid) begin
       assert (walk_state[return_pointer] == WALK_SENT)
         else $error("ccc_tlb_second_level: PTE with no walk outstanding");
+    end
+    if (rst_n && !scan_en && step == STEP_DECIDE && filling) begin
+      assert (!search_hit)
+        else $error("ccc_tlb_second_level: fill of a page already in the set");
     end
   end
 
