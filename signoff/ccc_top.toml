@@ -78,7 +78,17 @@ reason = "the core's acknowledge level, held until the request level falls"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_block/ready_level*"]
-reason = "the core's ready level, low from its reset until it has seen the request level low, and high otherwise"
+reason = "the core's ready level, low from its reset until the port has returned its restart level and the request level is low, and high otherwise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block/restart_level*"]
+reason = "the core's restart level, raised after a reset while the ready level is low and held until the port's copy of it is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port/u_restart_sync/sync_out*"]
+reason = "the port's synchronised copy of the restart level, returned to the core and held until the restart level falls"
 
 [[crossing]]
 scheme = "qualified"

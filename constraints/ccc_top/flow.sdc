@@ -83,15 +83,21 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cel
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells u_reg_reset_sync/meta*]
 
 # Register port crossings between reg_clk and clk
-# The request, acknowledge and ready levels enter two-flop synchronisers. We bound each to one core period, so that
-# the synchroniser keeps nearly its whole cycle to resolve, and drop hold, which has no meaning between the two
-# clocks.
+# The request, acknowledge, ready and restart levels and the port's copy of the restart level enter two-flop
+# synchronisers. We bound each to one core period, so that the synchroniser keeps nearly its whole cycle to resolve,
+# and drop hold, which has no meaning between the two clocks. The copy of the restart level leaves the port at the
+# same edge as the request level, and the core checks the request one cycle after it sees the copy, so the bound on
+# both also keeps that check in order.
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_port/request_level*] -to [get_cells u_reg_block/u_request_sync/meta*]
 set_false_path -hold -from [get_cells u_reg_port/request_level*] -to [get_cells u_reg_block/u_request_sync/meta*]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ack_level*] -to [get_cells u_reg_port/u_ack_sync/meta*]
 set_false_path -hold -from [get_cells u_reg_block/ack_level*] -to [get_cells u_reg_port/u_ack_sync/meta*]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/ready_level*] -to [get_cells u_reg_port/u_ready_sync/meta*]
 set_false_path -hold -from [get_cells u_reg_block/ready_level*] -to [get_cells u_reg_port/u_ready_sync/meta*]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_block/restart_level*] -to [get_cells u_reg_port/u_restart_sync/meta*]
+set_false_path -hold -from [get_cells u_reg_block/restart_level*] -to [get_cells u_reg_port/u_restart_sync/meta*]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_reg_port/u_restart_sync/sync_out*] -to [get_cells u_reg_block/u_restart_ack_sync/meta*]
+set_false_path -hold -from [get_cells u_reg_port/u_restart_sync/sync_out*] -to [get_cells u_reg_block/u_restart_ack_sync/meta*]
 
 # The write flag, address and write data stay in the reg_clk pin registers while the request level is high, and the
 # core samples them two clk cycles after its synchroniser has seen the level. One core period bounds their skew

@@ -2,10 +2,10 @@
 // the write bus to the two surface-table copies. An access is taken when the synchronised request level is
 // seen, then decoded, issued on the bus, collected from the copies' read registers and
 // acknowledged with a level that stays up until the request falls.
-// After a core reset the block takes no access until it has seen the request level low, and the
-// ready level stays low until then. A request level still high from before the reset belongs to an
-// access that was acknowledged, or that the port asks for again once it sees the ready level fall,
-// so no access is performed twice or with lines that the requester changed after its acknowledge.
+// A reset lowers the ready level and starts a restart handshake with the port that goes on through
+// the reset, and ready rises again only once the port has returned the restart level and the request
+// level is low. The returned level shows that the port has seen ready low, so no access is performed
+// twice or with lines that the requester changed after its acknowledge.
 module ccc_reg_block
   import ccc_pkg::*;
 (
@@ -20,6 +20,8 @@ module ccc_reg_block
   output logic                ack_level,
   output logic [31:0]         ack_rdata,
   output logic                ready_level,
+  output logic                restart_level,
+  input  logic                restart_ack_level,
 
   // Surface-table write bus and read data
   output logic                table_write,
@@ -49,8 +51,18 @@ module ccc_reg_block
     ACK
   } state_t;
 
+  typedef enum logic [1:0] {
+    RESTART_CLEAR,
+    RESTART_RAISED,
+    RESTART_DONE,
+    RESTART_OPEN
+  } restart_t;
+
   state_t      state;
+  restart_t    restart_state;
+  restart_t    restart_next;
   logic        request_sync;
+  logic        restart_ack_sync;
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
@@ -61,6 +73,48 @@ module ccc_reg_block
     .sync_out (request_sync)
   );
 
+  ccc_sync u_restart_ack_sync (
+    .clk      (clk),
+    .async_in (restart_ack_level),
+    .sync_out (restart_ack_sync)
+  );
+
+  // Restart handshake
+  // A reset that finds the block open starts the handshake again, and one that finds it under way or
+  // done lets it go on, because ready has stayed low since it started. It starts by waiting for the
+  // returned level to fall, since a reset during an earlier restart can leave that level high.
+  always_comb begin
+    restart_next = restart_state;
+    case (restart_state)
+      RESTART_CLEAR: begin
+        if (!restart_ack_sync) begin
+          restart_next = RESTART_RAISED;
+        end
+      end
+      RESTART_RAISED: begin
+        if (restart_ack_sync) begin
+          restart_next = RESTART_DONE;
+        end
+      end
+      RESTART_DONE: begin
+        if (ready_level) begin
+          restart_next = RESTART_OPEN;
+        end
+      end
+      // RESTART_OPEN, and the unknown state of a simulation before its first reset
+      default: begin
+        if (!rst_n) begin
+          restart_next = RESTART_CLEAR;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    restart_state <= restart_next;
+    restart_level <= (restart_next == RESTART_RAISED);
+  end
+
   // Sequence of one access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,8 +123,11 @@ module ccc_reg_block
       ready_level <= 1'b0;
     end else begin
       case (state)
+        // The request level is checked at least one cycle after the returned restart level. Both
+        // leave the port at one reg_clk edge and their skew is bounded to one core period, so a
+        // request that the port raised before it saw ready low is still seen high here.
         WAIT_LOW: begin
-          if (!request_sync) begin
+          if (restart_state == RESTART_DONE && !request_sync) begin
             state       <= IDLE;
             ready_level <= 1'b1;
           end

@@ -1,6 +1,8 @@
 // Register port on reg_clk, with the pin registers and the four-phase handshake.
 // The request level crosses to clk through a synchroniser while the address and data stay
 // held in the pin registers, and the core's acknowledge and ready levels come back the same way.
+// After a core reset the core raises a restart level, and we send our synchronised copy of it
+// straight back, which tells the core that we see its ready level low.
 // The port waits for the acknowledge to fall before it forwards a new request, so a stale
 // acknowledge left over from a reset of either side is never taken for a new one. A core
 // reset shows here as the ready level falling, and as the acknowledge falling early. An access
@@ -27,7 +29,9 @@ module ccc_reg_port (
   output logic [31:0] held_wdata,
   input  logic        ack_level,
   input  logic [31:0] ack_rdata,
-  input  logic        ready_level
+  input  logic        ready_level,
+  input  logic        restart_level,
+  output logic        restart_ack_level
 );
 
   typedef enum logic [2:0] {
@@ -71,6 +75,13 @@ module ccc_reg_port (
     .clk      (reg_clk),
     .async_in (ready_level),
     .sync_out (ready_sync)
+  );
+
+  // Restart level, returned to the core
+  ccc_sync u_restart_sync (
+    .clk      (reg_clk),
+    .async_in (restart_level),
+    .sync_out (restart_ack_level)
   );
 
   // Handshake

@@ -116,6 +116,8 @@ module ccc_top
   logic [31:0] held_wdata;
   logic        ack_level;
   logic        ready_level;
+  logic        restart_level;
+  logic        restart_ack_level;
   logic [31:0] ack_rdata;
 
   logic                      table_write;
@@ -134,21 +136,23 @@ module ccc_top
   logic [BANKS-1:0] wb_fault;
 
   ccc_reg_port u_reg_port (
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_side_rst_n),
-    .csr_req       (csr_req),
-    .csr_write     (csr_write),
-    .csr_addr      (csr_addr),
-    .csr_wdata     (csr_wdata),
-    .csr_ack       (csr_ack),
-    .csr_rdata     (csr_rdata),
-    .request_level (request_level),
-    .held_write    (held_write),
-    .held_addr     (held_addr),
-    .held_wdata    (held_wdata),
-    .ack_level     (ack_level),
-    .ack_rdata     (ack_rdata),
-    .ready_level   (ready_level)
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_side_rst_n),
+    .csr_req           (csr_req),
+    .csr_write         (csr_write),
+    .csr_addr          (csr_addr),
+    .csr_wdata         (csr_wdata),
+    .csr_ack           (csr_ack),
+    .csr_rdata         (csr_rdata),
+    .request_level     (request_level),
+    .held_write        (held_write),
+    .held_addr         (held_addr),
+    .held_wdata        (held_wdata),
+    .ack_level         (ack_level),
+    .ack_rdata         (ack_rdata),
+    .ready_level       (ready_level),
+    .restart_level     (restart_level),
+    .restart_ack_level (restart_ack_level)
   );
 
   ccc_reg_block u_reg_block (
@@ -161,6 +165,8 @@ module ccc_top
     .ack_level         (ack_level),
     .ack_rdata         (ack_rdata),
     .ready_level       (ready_level),
+    .restart_level     (restart_level),
+    .restart_ack_level (restart_ack_level),
     .table_write       (table_write),
     .table_entry       (table_entry),
     .table_field       (table_field),
