@@ -514,9 +514,11 @@ The requester drives ``csr_write``, ``csr_addr`` and ``csr_wdata`` at the same `
 block lowers ``csr_ack``. The requester raises ``csr_req`` again only after ``csr_ack`` is low.
 
 With both domains out of reset, ``csr_ack`` rises within 8 ``reg_clk`` cycles of ``csr_req`` being sampled high,
-and falls within 8 cycles of ``csr_req`` being sampled low. ``csr_ack`` is low during a reset of either domain from
-the fourth ``reg_clk`` edge after ``reg_rst_n`` falls, or the fifth after ``rst_n`` falls. Before then, at a core reset,
-it can still rise for an access that the core performed before its reset took effect.
+and falls within 8 cycles of ``csr_req`` being sampled low. For a request that is still high when a core reset
+ends, the count starts at the first edge at which ``rst_n`` is sampled high. ``csr_ack`` is low during a reset of
+either domain from the fourth ``reg_clk`` edge after ``reg_rst_n`` falls, or the fifth after ``rst_n`` falls. Before
+then, at a core reset, it can still rise for an access that the core performed before its reset took effect. Apart
+from those first edges of a reset, ``csr_ack`` falls only after ``csr_req`` has been sampled low.
 
 Register map
 ------------

@@ -326,10 +326,11 @@ in order.
 The register block runs the four-phase handshake on ``reg_clk`` and holds every register in the ``clk`` domain.
 Each access crosses by a synchronised request level with address and data held by the requester. The ``clk``
 side performs the access in one cycle and raises an acknowledge level, which crosses back the same way. A ready
-level from the ``clk`` side also crosses back. It is low from a core reset until the block has seen the request level
-low, and the block takes no access while it is low. The
-surface table is kept in two copies written by one write bus, the match fields beside the front ends and the
-control bases beside the miss-address units, so no 344-bit static bus crosses the die.
+level and a restart level from the ``clk`` side also cross to the port, and the port returns its synchronised copy
+of the restart level. The block takes no access while the ready level is low, and the Resets section gives how the
+two are used at a core reset. The surface table is kept in two copies written by one write bus, the match fields
+beside the front ends and the control bases beside the miss-address units, so no 344-bit static bus crosses the
+die.
 
 The memory-port engine at the east end holds a FIFO fill queue fed by the four banks, a 4-entry write-back queue,
 the arbiter, the credit counter and a return buffer. The write-back lanes end in two pin registers, one in the spine
@@ -413,13 +414,25 @@ everything else in flight at a core reset.
 
 A core reset alone clears every ``clk`` flop, including the register values, the surface table, tag valid bits,
 MSHRs, queues and the credit counter, which restarts at 16. The register side keeps running, but the
-acknowledge and ready levels are held low. An access acknowledged before the reset is not repeated, because the
-block takes no access until the request level has been low. When the ready level falls, the port withdraws an
-access still waiting by lowering its request level, and raises it again once the ready level is back, so that
-access is performed once after the core leaves reset. The read data register has no reset, so a read
-acknowledged across the reset returns the value that it read. Dirty lines and
-requests in flight are lost. A core reset is also a reset of both links, so L2 and the MMU drop this block's
-outstanding requests while ``rst_n`` is low, as the integration notes require.
+acknowledge and ready levels are held low. When the port sees the ready level low, it withdraws an access still
+waiting by lowering its request level, and raises it again once the ready level is back. An access whose
+acknowledge the port has already seen is complete and is not repeated. The read data register has no reset, so a
+read acknowledged across the reset returns the value that it read. Dirty lines and requests in flight are lost.
+
+The block raises the ready level again only once the port has seen it low and the request level is low. By then
+any request that the port raised on its view of the ready level from before the reset has been withdrawn, so the
+block never performs a request that the port later withdraws and raises again, and a withdrawn access is performed
+exactly once after the core leaves reset. A short core reset can end before the port has seen the ready level
+fall, and the block learns that the port has seen it from a four-phase restart handshake. The block waits for the
+port's copy of the restart level to be low, raises the restart level, and lowers it once the copy is high. The
+ready level stays low from the start of the handshake to its end, so a high copy shows that the port has sampled
+the ready level low. A reset that finds the ready level high starts the handshake, which goes on while the reset
+is held, and a reset that comes while the ready level is still low leaves a handshake under way or finished as it
+is. Because the handshake overlaps the reset, an access pending at the reset is still acknowledged within the
+bound of the interface specification.
+
+A core reset is also a reset of both links, so L2 and the MMU drop this block's outstanding requests while
+``rst_n`` is low, as the integration notes require.
 
 A register reset alone clears only the handshake side on ``reg_clk``. The core, its registers and its traffic go
 on untouched. The request level that the core sees falls, so the core completes the handshake of an access in
@@ -470,10 +483,12 @@ Clocks and timing budgets
 clock-to-output, logic, wire and setup at the slow corner, with 5% OCV on cells and nets on top. An ASAP7 gate at
 SS costs about 30 ps with its wire, so a stage holds about 25 to 30 gate levels, fewer where wires are long.
 ``reg_clk`` runs at 10 ns, asynchronous to ``clk``. The only crossings are the register block's request,
-acknowledge and ready levels, through two-flop synchronisers, with address, write data and read data held stable while they
-are sampled, and the two reset synchronisers. Each crossing, the held address, write data and read data included,
-is bounded to one core period (941 ps) without clock latency, so the synchroniser keeps nearly a whole cycle to
-resolve, and its hold check is dropped.
+acknowledge, ready and restart levels and the port's copy of the restart level, through two-flop synchronisers,
+with address, write data and read data held stable while they are sampled, and the two reset synchronisers. Each
+crossing, the held address, write data and read data included, is bounded to one core period (941 ps) without
+clock latency, so the synchroniser keeps nearly a whole cycle to resolve, and its hold check is dropped. The same
+bound keeps the request level within one core cycle of the port's copy of the restart level, which leaves the
+port at the same ``reg_clk`` edge, so the block checks the request level one cycle after it sees that copy high.
 
 Port budgets
 ------------
