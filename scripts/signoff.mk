@@ -120,7 +120,9 @@ check-targets-cases:
 #   beside the sign-off runs (the bank's took 0.4 GB on its placed database).
 STAMPS = $(BUILD_ROOT)/stamps
 BANK_CORES ?= 4
-TLB_CORES ?= 4
+# The TLB's route and ECO stage take about as long as the top's global and detailed route together, so the TLB
+# gets 6 threads beside the top's 8
+TLB_CORES ?= 6
 TOP_CORES ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8

@@ -320,7 +320,11 @@ dict for {name net} $dirty {
   }
 }
 
-global_route -end_incremental
+# The repaired nets are routed over a finished route whose wires fill some gcells completely, so a net with a pin
+# in such a gcell can overflow an edge there by a track (82 tracks in all on the top of run 95, mostly on M2,
+# GRT-0232). We let the global route end with that overflow and leave it to the detailed router, since the stage
+# still stops on any violation that the router leaves.
+global_route -end_incremental -allow_congestion -verbose
 
 # Detailed routing
 #
