@@ -30,6 +30,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Port nets that a level routes by a script of its own (ECO_KEEP_PORTS) keep their cells and wires, since the
+# incremental route below cannot follow that script. The repairs neither buffer those nets nor resize the cells on
+# them.
+set kept {}
+if { [info exists ::env(ECO_KEEP_PORTS)] && $::env(ECO_KEEP_PORTS) ne "" } {
+  set kept_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [string match $::env(ECO_KEEP_PORTS) [$bterm getName]] && $net ne "NULL" } {
+      lappend kept $net
+      incr kept_nets
+      foreach iterm [$net getITerms] {
+        lappend kept [$iterm getInst]
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  utl::info FLW 961 "$kept_nets port nets of $::env(ECO_KEEP_PORTS) and [expr { [llength $kept] - $kept_nets }] cells\
+    on them kept out of the repairs"
+}
+
 # Clock leaves over the clock-pin slew limit
 #
 # Sign-off holds register clock pins to 60 ps at the typical corner, about 62
@@ -193,6 +217,9 @@ if { [llength $edge_pins] > 0 } {
 if { [info exists ::env(ECO_FIXES_TCL)] && $::env(ECO_FIXES_TCL) ne "" } {
   source $::env(ECO_FIXES_TCL)
 }
+foreach object $kept {
+  $object setDoNotTouch 0
+}
 
 # Only new and resized cells move, a site clear of their neighbours
 set locked {}
@@ -320,11 +347,7 @@ dict for {name net} $dirty {
   }
 }
 
-# The repaired nets are routed over a finished route whose wires fill some gcells completely, so a net with a pin
-# in such a gcell can overflow an edge there by a track (82 tracks in all on the top of run 95, mostly on M2,
-# GRT-0232). We let the global route end with that overflow and leave it to the detailed router, since the stage
-# still stops on any violation that the router leaves.
-global_route -end_incremental -allow_congestion -verbose
+global_route -end_incremental
 
 # Detailed routing
 #
