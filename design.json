@@ -41,7 +41,7 @@
       "+test=flush",
       "+test=registers",
       "+test=core_reset,csr_at_core_reset",
-      "+test=reg_reset,scan_shift +seed=3",
+      "+test=reg_reset,csr_min_core_reset,scan_shift +seed=3",
       "+test=random,scan_shift +seed=1",
       "+test=random,scan_shift +seed=2",
       "+test=cond_update,scan_shift +seed=4"

@@ -105,23 +105,30 @@ module ccc_csr_driver (
   // An access whose requester keeps csr_req high for 'hold' cycles after it sees the acknowledge. With 'change' it
   // drives a write of 1 to SURF_EN(7) from the first falling edge after that, which the block must never perform.
   // acked is the number of the reg_clk edge at which the acknowledge was first seen, counted as reg_cycle counts,
-  // or -1.
+  // or -1. With 'raise_now' the request rises at once instead of at the next falling edge.
+  // The acknowledge bound also holds for an access pending at a core reset, counted from the first edge at which
+  // rst_n is high again.
   task automatic access_held(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int hold,
-                             input bit change, output bit [31:0] rdata, output longint acked, output bit done);
+                             input bit change, output bit [31:0] rdata, output longint acked, output bit done,
+                             input bit raise_now = 0);
     int count;
+    int waited;
     done = 0;
     rdata = 0;
     acked = -1;
-    @(negedge reg_clk);
+    if (!raise_now)
+      @(negedge reg_clk);
     csr_write = write;
     csr_addr = addr;
     csr_wdata = wdata;
     csr_req = 1;
 
     count = 0;
+    waited = 0;
     do begin
       @(posedge reg_clk);
       count++;
+      waited = rst_n ? waited + 1 : 0;
     end while (!csr_ack && count < TIMEOUT);
     if (!csr_ack) begin
       model.fail($sformatf("register port: no acknowledge for the %s of %h in %0d cycles", write ? "write" : "read",
@@ -131,6 +138,9 @@ module ccc_csr_driver (
       return;
     end
     acked = reg_cycle + 1;
+    if (waited > ACK_BOUND)
+      model.fail($sformatf("register port: acknowledge of %h after %0d cycles with the core out of reset", addr,
+                           waited));
     rdata = csr_rdata;
 
     for (int i = 0; i <= hold; i++) begin

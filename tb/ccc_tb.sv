@@ -218,6 +218,8 @@ module ccc_tb;
   int   register_fall_edges = 0;
   logic core_low_before = 0;
   logic register_low_before = 0;
+  logic ack_high_before = 0;
+  logic request_low_seen = 0;
 
   always @(posedge reg_clk) begin
     if (!rst_n && !core_low_before)
@@ -237,6 +239,16 @@ module ccc_tb;
       if (register_fall_edges == REG_RESET_ACK_EDGE || (register_fall_edges > REG_RESET_ACK_EDGE && !reg_rst_n))
         model.fail($sformatf("register port: csr_ack high at edge %0d after reg_rst_n fell", register_fall_edges));
     end
+
+    // Order of the handshake. Once csr_ack is seen high it stays high until csr_req has been sampled low at an
+    // earlier edge, except where a reset may take it down.
+    if (judge && ack_high_before && !csr_ack && !request_low_seen && reg_rst_n
+        && !(core_fall_edges >= 1 && core_fall_edges <= CORE_RESET_ACK_EDGE)
+        && !(register_fall_edges >= 1 && register_fall_edges <= REG_RESET_ACK_EDGE))
+      model.fail($sformatf("register port: csr_ack fell with csr_req never sampled low, edge %0d after rst_n fell",
+                           core_fall_edges));
+    request_low_seen = csr_ack && (request_low_seen || !csr_req);
+    ack_high_before = csr_ack;
   end
 
   // Port helpers
@@ -2219,6 +2231,136 @@ module ccc_tb;
     wait_ready();
   endtask
 
+  // Register access raised around a minimum core reset. csr_req rises at every clk offset from 10 cycles before
+  // the fall of rst_n to its release, and the fall steps through ten phases of reg_clk, so that each offset meets
+  // several of them. Both land at random points of the clk cycle, clear of the rising edges of both clocks. The
+  // access is a write of SURF_SIZE(0) in two trials of three and a read of a known value in the third. The
+  // requester holds csr_req for 0 to 4 cycles after it sees the acknowledge, and in every other trial drives a
+  // write of SURF_EN(7) meanwhile. A second performance of the same write leaves nothing to see at the ports, so
+  // each trial checks the result of the access, and the handshake check above holds its order.
+  localparam int CSR_RESET_OFFSETS = 27;
+  localparam int CSR_RESET_PHASES = 10;
+  localparam int CSR_RESET_PASSES = 4;
+  localparam real EDGE_CLEARANCE_NS = 0.03;
+
+  realtime clk_rise_time = 0;
+  realtime reg_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_rise_time = $realtime;
+
+  function automatic real edge_distance(real t, real rise, real period);
+    real phase;
+    phase = t - rise;
+    phase = phase - period * $floor(phase / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  function automatic bit clear_of_edges(real t);
+    return edge_distance(t, clk_rise_time, clk_period_ns) >= EDGE_CLEARANCE_NS
+           && edge_distance(t, reg_rise_time, REG_PERIOD_NS) >= EDGE_CLEARANCE_NS;
+  endfunction
+
+  function automatic real unit_fraction();
+    return real'(random.range(1, 999)) / 1000.0;
+  endfunction
+
+  task automatic csr_short_reset_trial(int offset, int phase, int hold, bit read, bit change);
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    bit [31:0] known;
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    real       start;
+    real       first_reg_edge;
+    real       fall;
+    real       raise;
+    real       release_time;
+    longint    fall_edge;
+    longint    acked;
+    bit        complete;
+    bit        done;
+    string     what;
+    int        errors_before;
+    errors_before = model.errors;
+    addr = surface_reg(0, SURF_SIZE);
+    known = 32'h0000_0200 + 32'(offset + 10);
+    wdata = 32'h0000_0300 + 32'(offset + 10);
+    if (read)
+      reg_write(addr, known);
+
+    // Fall in its reg_clk phase, after enough clk cycles for the earliest request
+    @(negedge clk);
+    start = $realtime + 12.0 * clk_period_ns;
+    first_reg_edge = reg_rise_time + REG_PERIOD_NS * $ceil((start - reg_rise_time) / REG_PERIOD_NS);
+    do
+      fall = first_reg_edge + REG_PERIOD_NS * (real'(phase) + unit_fraction()) / real'(CSR_RESET_PHASES);
+    while (!clear_of_edges(fall) || !clear_of_edges(fall + MIN_CORE_RESET * clk_period_ns));
+    do
+      raise = fall + (real'(offset) + unit_fraction() - 0.5) * clk_period_ns;
+    while (!clear_of_edges(raise));
+    release_time = fall + MIN_CORE_RESET * clk_period_ns;
+
+    fork
+      begin
+        #(fall - $realtime);
+        rst_n = 0;
+        fall_edge = reg_cycle;
+        #(release_time - $realtime);
+        rst_n = 1;
+      end
+      begin
+        #(raise - $realtime);
+        u_csr.access_held(!read, addr, wdata, hold, change, rdata, acked, done, 1);
+      end
+    join
+    model.core_reset();
+
+    complete = acked >= 0 && acked <= fall_edge + 4;
+    what = read ? "(read" : "(write";
+    what = $sformatf("%s of SURF_SIZE(0) raised %.2f clk cycles from the fall of rst_n, %.2f ns after a reg_clk edge",
+                     what, (raise - fall) / clk_period_ns,
+                     fall - first_reg_edge - REG_PERIOD_NS * $floor((fall - first_reg_edge) / REG_PERIOD_NS));
+    if (acked >= 0)
+      what = $sformatf("%s, acknowledge seen at edge %0d", what, acked - fall_edge);
+    what = $sformatf("%s, held %0d cycles", what, hold);
+    if (change)
+      what = {what, ", lines changed"};
+    what = {what, ")"};
+    if (!done)
+      model.fail($sformatf("register access not completed %s", what));
+
+    // A complete write was undone by the reset, any other took effect after it
+    if (read) begin
+      if (rdata != (complete ? known : 0))
+        model.fail($sformatf("read returned %h, expected %h %s", rdata, complete ? known : 0, what));
+      expected = 0;
+    end else begin
+      expected = complete ? 0 : wdata;
+    end
+    reg_check(addr, expected, what);
+    if (change)
+      reg_check(surface_reg(7, SURF_EN), 0, what);
+    void'(model.register_write(addr, expected));
+    if (model.errors != errors_before)
+      $display("  in the trial %s", what);
+  endtask
+
+  task automatic test_csr_min_core_reset();
+    int trial;
+    trial = 0;
+    for (int pass = 0; pass < CSR_RESET_PASSES; pass++)
+      for (int i = 0; i < CSR_RESET_OFFSETS; i++) begin
+        csr_short_reset_trial(i - 10, trial % CSR_RESET_PHASES, random.range(0, 4), trial % 3 == 2, trial % 2 == 1);
+        trial++;
+      end
+    $display("register access at a minimum core reset: %0d trials", trial);
+    wait_ready();
+  endtask
+
   // Two second-level TLB misses to one set. Pages A and B of surface 3 have equal vpn[6:0], and READs of a line in
   // each, from ports 0 and 1 to banks 0 and 1, miss both levels, so that both walks are outstanding together. The
   // MMU answers each 30 cycles after it takes it, or the second in the cycle after the first. Forty pages, each in a
@@ -3040,21 +3182,22 @@ module ccc_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":          test_workload();
-      "hits":              test_hits();
-      "misses":            test_misses();
-      "clear_line":        test_clear_line();
-      "errors":            test_errors();
-      "flush":             test_flush();
-      "registers":         test_registers();
-      "core_reset":        test_core_reset();
-      "reg_reset":         test_reg_reset();
-      "random":            test_random();
-      "cond_update":       test_cond_update();
-      "csr_at_core_reset": test_csr_at_core_reset();
-      "tlb_set_walks":     test_tlb_set_walks();
-      "scan_shift":        test_scan_shift();
-      default:             model.fail($sformatf("unknown test '%s'", name));
+      "workload":           test_workload();
+      "hits":               test_hits();
+      "misses":             test_misses();
+      "clear_line":         test_clear_line();
+      "errors":             test_errors();
+      "flush":              test_flush();
+      "registers":          test_registers();
+      "core_reset":         test_core_reset();
+      "reg_reset":          test_reg_reset();
+      "random":             test_random();
+      "cond_update":        test_cond_update();
+      "csr_at_core_reset":  test_csr_at_core_reset();
+      "csr_min_core_reset": test_csr_min_core_reset();
+      "tlb_set_walks":      test_tlb_set_walks();
+      "scan_shift":         test_scan_shift();
+      default:              model.fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
 
