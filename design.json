@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hits,tlb_set_walks",
+      "+test=hits,tlb_set_walks,tlb_fault_way",
       "+test=misses",
       "+test=clear_line",
       "+test=errors",

@@ -31,7 +31,7 @@
     "instance": "dut.u_tlb",
     "plusargs": [
       "+test=workload",
-      "+test=hits,tlb_set_walks",
+      "+test=hits,tlb_set_walks,tlb_fault_way",
       "+test=misses",
       "+test=clear_line",
       "+test=errors",

@@ -2473,6 +2473,94 @@ module ccc_tb;
     flush_and_compare("TLB set walks");
   endtask
 
+  // Second-level fill way after a faulting walk. Pages A, B, C, X and D of surface 3 share a second-level set, and
+  // only X's PTE is invalid. After a flush A, B and C are translated one at a time, and a READ of X misses and
+  // walks, with the MMU answering every walk 60 cycles after it takes it. A READ of D misses while X's walk is
+  // outstanding in the first case, and after X's PTE has returned in the second. X is not cached, so the set ends
+  // with A, B, C and D, and after forty pages in sets of their own have pushed them out of the first level, new
+  // lines of all four must be translated without a walk.
+  task automatic test_tlb_fault_way();
+    string names [5] = '{"A", "B", "C", "X", "D"};
+    use_surface(3, 3);
+    u_mmu.latency_min = 60;
+    u_mmu.latency_max = 60;
+    u_mmu.ready_percent = 100;
+    for (int variant = 0; variant < 2; variant++) begin
+      int        page;
+      int        line [5];
+      bit [35:0] vpn [5];
+      int        walks [5];
+      int        walks_before;
+      bit        together;
+      string     what;
+      what = variant == 0 ? "D during the walk of X" : "D after the PTE of X";
+      flush_and_compare($sformatf("TLB fault way, %s", what));
+      page = variant == 0 ? 1000 : 2000;
+      for (int k = 0; k < 5; k++) begin
+        line[k] = (page + 128 * k) * 128 + 8 + k;
+        vpn[k] = vpn_of(3, line[k]);
+        if (vpn[k][6:0] != vpn[0][6:0])
+          model.fail($sformatf("bench: page %s is not in the second-level set of page A", names[k]));
+      end
+
+      // A, B and C
+      for (int k = 0; k < 3; k++)
+        rop_serial(k, OP_READ, 0, va_of(3, line[k], random.range(0, 63)));
+
+      // X faults, and D misses during its walk or after it
+      model.fault_page[vpn[3]] = 1;
+      sync();
+      rop_push(3, OP_READ, 0, va_of(3, line[3], random.range(0, 63)), 0, EXPECT_SET, EXPECT_SET);
+      for (int i = 0; i < 300 && !u_mmu.walk_outstanding(vpn[3]); i++)
+        @(negedge clk);
+      if (variant == 0)
+        wait_cycles(4);
+      else
+        wait_idle();
+      sync();
+      rop_push(0, OP_READ, 0, va_of(3, line[4], random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      for (int i = 0; i < 300 && !u_mmu.walk_outstanding(vpn[4]); i++)
+        @(negedge clk);
+      together = u_mmu.walk_outstanding(vpn[3]) && u_mmu.walk_outstanding(vpn[4]);
+      if (together != (variant == 0))
+        model.fail($sformatf("TLB fault way, %s: the walks of X and D were%s outstanding together", what,
+                             together ? "" : " not"));
+      wait_idle();
+      model.fault_page[vpn[3]] = 0;
+      for (int k = 0; k < 5; k++)
+        if (u_mmu.walks_of(vpn[k]) != 1)
+          model.fail($sformatf("TLB fault way, %s: page %s walked %0d times, once expected", what, names[k],
+                               u_mmu.walks_of(vpn[k])));
+
+      // Forty pages, each in a set of its own
+      walks_before = u_mmu.walk_count;
+      for (int k = 1; k <= 40; k++)
+        rop_serial(k % 4, OP_READ, 0, va_of(3, (page + k) * 128 + k % 4, random.range(0, 63)));
+      if (u_mmu.walk_count - walks_before != 40)
+        model.fail($sformatf("TLB fault way, %s: %0d walks for 40 new pages", what, u_mmu.walk_count - walks_before));
+
+      // New lines of A, B, C and D
+      for (int k = 0; k < 5; k++)
+        walks[k] = u_mmu.walks_of(vpn[k]);
+      walks_before = u_mmu.walk_count;
+      sync();
+      for (int k = 0; k < 5; k++)
+        if (k != 3)
+          rop_push(k % 4, OP_READ, 0, va_of(3, line[k] + 16, random.range(0, 63)), 0, EXPECT_CLEAR, EXPECT_SET);
+      wait_idle();
+      if (u_mmu.walk_count != walks_before)
+        model.fail($sformatf("TLB fault way, %s: %0d walks for new lines of A, B, C and D, none expected %s",
+                             what, u_mmu.walk_count - walks_before,
+                             $sformatf("(A %0d, B %0d, C %0d, D %0d)", u_mmu.walks_of(vpn[0]) - walks[0],
+                                       u_mmu.walks_of(vpn[1]) - walks[1], u_mmu.walks_of(vpn[2]) - walks[2],
+                                       u_mmu.walks_of(vpn[4]) - walks[4])));
+    end
+    u_mmu.latency_min = 4;
+    u_mmu.latency_max = 30;
+    u_mmu.ready_percent = 85;
+    flush_and_compare("TLB fault way");
+  endtask
+
   // Scan shift. After traffic the links go quiet, and scan_en rises with both clocks at 10 ns while reads of new
   // lines of the page translated last are on their way to the TLB from every bank. In shift every clock gate is
   // open and every first-level entry loads the install bus, and their lookups then meet the table. Both resets are
@@ -3196,6 +3284,7 @@ module ccc_tb;
       "csr_at_core_reset":  test_csr_at_core_reset();
       "csr_min_core_reset": test_csr_min_core_reset();
       "tlb_set_walks":      test_tlb_set_walks();
+      "tlb_fault_way":      test_tlb_fault_way();
       "scan_shift":         test_scan_shift();
       default:              model.fail($sformatf("unknown test '%s'", name));
     endcase
