@@ -1083,3 +1083,26 @@ and fill.
      -
      -
      - rtl_repair_relayout.rst
+   * - 96
+     - the top's ECO stage on run 95's database with the incremental route's overflow allowed (commit e581de1)
+     - incremental global route 82 tracks over (GRT-0232 without the option); detailed route 85 minutes, 10
+       violations left, all on ``mmu_req_ready``, whose resized port buffer took it across the TLB below M7;
+       stopped (FLW-0974)
+     -
+     -
+     -
+     - 82 (incremental route)
+     -
+     -
+     - rtl_repair_relayout.rst
+   * - 97
+     - TLB and top laid out again on the second repairs of the register port and the TLB (commits 8e9fca9 and
+       4942bcd), the top's ECO stage with the MMU port nets kept out of its repairs (commit 84729bd)
+     - in progress: the top's global route without overflow
+     - top +1.55 at global route
+     -
+     -
+     - 0 (top global route)
+     -
+     -
+     - rtl_repair_relayout.rst

@@ -266,9 +266,84 @@ The top's ECO stage then stopped seven minutes in, at the incremental global rou
 A second try of the stage with the MMU realignment left out (``make eco-ccc_top ECO_NETS_TCL=``) stopped at the
 same point with the same error, so the MMU nets are not the cause. On the finished database, an incremental
 global route with no net changed passes, with the session's default layers and with the top's range of M2 to M8
-(``grt_layers.tcl``), so the overflow comes from the nets that the repairs leave to reroute (955 in the second try). ``flow/lib/eco_repair.tcl`` has not changed
-since run 92, whose ECO stage routed. The cause is not found yet. The next step is to read where the incremental
-route overflows (a congestion report of the same session) against run 94's and run 92's layouts.
+(``grt_layers.tcl``), so the overflow comes from the nets that the repairs leave to reroute (955 in the second try).
+``flow/lib/eco_repair.tcl`` had not changed since run 92, whose ECO stage routed. The next section gives the cause.
+
+The ECO stage's overflow (run 96)
+---------------------------------
+
+A copy of the ECO stage that stops after the incremental global route, with ``-allow_congestion -verbose``, read
+the same overflow on every try: 82 tracks in all, at most one at any gcell edge, 54 of them on M2, for 170
+rerouted nets whose demand was 0.1% of the capacity::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      600138     738      0.12%       1 / 0 / 54
+    M6      587024     1145     0.20%       1 / 0 / 2
+    Total   4178761    4197     0.10%       3 / 3 / 82
+
+Run 96 is the whole ECO stage on run 95's database with the overflow allowed (commit e581de1, 8 threads). Its
+detailed route took 85 minutes (peak 24.0 GB) and ended with 10 violations::
+
+    Pass         0      1      2      3    4    5 to 35    36 to 44   45 to 50
+    Violations   5,054  1,268  1,127  31   18   18 to 12   8          13 to 10
+
+    [ERROR FLW-0974] Detailed routing ended with 10 violations
+
+Every one of them is on ``mmu_req_ready``: shorts against the TLB on M2 to M6 at its west edge
+(x 129.6 to 130.8 um, y 245.3 um) and against the M6 straps on the way there. That net runs from its pin on the
+north edge 105 um down across the TLB on M7 to its port buffer below the TLB. The slew repair had resized that
+buffer from BUFx2 to BUFx12f, and legalisation moved it 2.9 um, so its net was rerouted with the rest. The MMU nets
+are routed alone in the main flow (``mmu_route.tcl``), because routed with the others they turn onto M6 over the
+TLB, where it has no capacity. The incremental route did the same with this one.
+
+The ECO's repairs now leave the MMU port nets and their port buffers alone (``ECO_KEEP_PORTS = mmu_*`` in
+``flow/ccc_top/config.mk``, read by ``flow/lib/eco_repair.tcl``; commit 84729bd): 107 nets and 107 buffers are
+dont-touch during the repairs. The same copy of the stage then ended its incremental route with no overflow (169
+nets rerouted), so ``-allow_congestion`` was taken out again. The whole stage with this fix has not run on run 95's
+database; run 97's top ECO stage is its first.
+
+Second repair of the register port and the TLB (run 97)
+-------------------------------------------------------
+
+Two more faults of the repaired RTL showed at the ports, and both change the netlists of ``ccc_top`` and
+``ccc_tlb`` again (commits 8e9fca9 and 4942bcd):
+
+* A core reset of the minimum length can end before the register port has seen the ready level fall. The port
+  then raised the request on its old view of ready, the core performed the access, and the port withdrew it and
+  asked again, so the access was performed twice and ``csr_ack`` fell before ``csr_req``. The core now raises
+  ready only after a four-phase restart handshake with the port, whose returned level shows that the port has
+  seen ready low. Two new synchroniser crossings carry it (``flow.sdc`` and ``[[crossing]]``). The new test
+  ``csr_min_core_reset`` failed on the old RTL in 22 of its 108 trials::
+
+    BENCH FAIL cycle 17713: register port: csr_ack fell with csr_req never sampled low, edge 7 after rst_n fell
+
+* A walk whose PTE faults kept the only free way of its set reserved, so a concurrent walk on the set evicted a
+  valid page. A fill now reads its set itself (6 cycles, was 2) and takes the first invalid way that it reads,
+  else the counter's way. The new test ``tlb_fault_way`` failed on the old RTL::
+
+    BENCH FAIL cycle 34886: TLB fault way, D during the walk of X: 1 walks for new lines of A, B, C and D, none expected
+
+Run 97 is ``make signoff``'s physical stages at commit e581de1 in a second checkout of its own, with the TLB
+at 6 threads and the top at 8. The bank's RTL and flow did not change, so its stage keys were written again by
+hand for ``eco_repair.tcl``, which only the ECO stages of the TLB and the top read. The files of commit 84729bd
+(``eco_repair.tcl`` and the top's ``config.mk``) were copied into that checkout 56 minutes in, before any stage
+that reads them had started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+     - Result
+   * - TLB synthesis to clock tree, early views
+     - 6
+     - 8.2
+     -
+   * - Top synthesis to global route
+     - 8
+     - 38.1
+     - no overflow, worst setup +1.55 ps at global route
 
 Not run
 -------

@@ -13,29 +13,31 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-The RTL of main carries three repairs that change the netlists of `ccc_top` and `ccc_tlb` (commit e830d35): the
-register port no longer repeats an acknowledged access after a core reset and keeps a read's data across it, two
-concurrent second-level TLB misses to one set fill two ways, and the TLB's assertions are off in scan shift. The
-bench has new tests for each (`csr_at_core_reset`, `tlb_set_walks`, `scan_shift`) and checks `csr_ack` against its
-bound at a reset. Test=random judges the memory port's order on a backlog of known content, and scan_shift raises
-`scan_en` with lookups on their way into the TLB, so that it fails on the RTL before the repairs. Both revisions
-are being laid out again for these repairs (runs 93 to 95, runs/rtl_repair_relayout.rst). The sign-off runs
-below ran at commit 2fd2353, with the present bench, under the release bars:
+The RTL of main carries two rounds of repairs that change the netlists of `ccc_top` and `ccc_tlb` (commits e830d35,
+8e9fca9 and 4942bcd). After a core reset the register block raises its ready level only once a restart handshake
+shows that the port has seen it low, so no access is performed twice, an acknowledged access is not repeated and a
+read keeps its data. A second-level TLB fill reads its set and takes the first invalid way that it finds then, so
+concurrent and faulting walks on one set never evict a valid page. The TLB's assertions are off in scan shift.
+The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`, `tlb_set_walks`, `tlb_fault_way`,
+`scan_shift`), checks `csr_ack` against its bound at a reset and its order against `csr_req`, and passes on main
+at every level (RTL only). Both revisions are being laid out again for these repairs (run 97,
+runs/rtl_repair_relayout.rst).
 
-- `ccc_bank` (RTL unchanged, rebuilt in run 93 from an empty build folder): **SIGNOFF PASS**, setup +0.2 ps at
-  SS, hold +11.4 ps at FF, drop 0.473%, the delivered figures.
-- `ccc_tlb` (repaired, run 93, base and ECO stage): **SIGNOFF PASS**, setup +47.9 ps, hold +9.1 ps, drop
-  0.231%, 18,690 cells at synthesis (figures recorded by an earlier `--record` run on the same database).
-- **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS**, setup
-  +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373 cells, resized 20 and moved 4 of 24,806, and rerouted
-  3,228 nets. The frozen check holds outline, pins, pin order, clock tree and every other cell's place, the
-  SRAMs among them.
-- `ccc_top`, both revisions: **open**. Runs 93 and 94 stalled in detailed routing at bank 3's north-east corner
-  and on the MMU nets. Run 95, with less routing capacity at the lower banks' corners, routed in 94 minutes with
-  118 violations left, all on MMU nets, which the top's ECO stage clears. That stage then stopped at its
-  incremental global route (GRT-0232, congestion too high), with and without the MMU realignment, and its
-  cause is not found yet. The top's
-  figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the
+- `ccc_bank`: the RTL is unchanged since run 93 rebuilt it from an empty build folder. Its last sign-off,
+  **SIGNOFF PASS** under the release bars at commit 2fd2353 (setup +0.2 ps at SS, hold +11.4 ps at FF, drop
+  0.473%), ran on the bench before the two new tests.
+- **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** at commit
+  2fd2353, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373 cells, resized 20 and moved 4 of 24,806,
+  and rerouted 3,228 nets. The frozen check holds outline, pins, pin order, clock tree and every other cell's
+  place, the SRAMs among them.
+- `ccc_tlb`: **open**. Run 93's TLB, signed off at commit 2fd2353 (setup +47.9 ps, hold +9.1 ps, drop 0.231%),
+  predates the fill-way repair. Run 97 lays it out again.
+- `ccc_top`, both revisions: **open**. Run 95 routed the top of commit e830d35 with only MMU violations left, and
+  its ECO stage stopped at the incremental global route (GRT-0232). The cause was a port buffer on an MMU net that
+  the slew repair had resized, whose net the incremental route then took across the TLB below M7. The ECO's
+  repairs now leave the MMU port nets alone, and the incremental route then has no overflow (run 96 and a
+  trial, runs/rtl_repair_relayout.rst). Run 97 lays the top out again on the present RTL. The top's figures
+  below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the
   hand-off manifests in `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
   build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
@@ -62,8 +64,8 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,690 at synthesis | run 93 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +47.9 ps; Before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +9.1 ps; Before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB before the fill-way repair +47.9 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB before the fill-way repair +9.1 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -79,16 +81,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 
 ## What is open
 
-- **The repaired top, both revisions.** Run 93's detailed route stalled at about 115 to 190 violations and was
-  stopped, and so was run 94's, with the rows cut at the lower banks' north corners: about 75 violations at bank
-  3's north-east corner, where 166 nets crowded past the top's M5 straps beside the bank's edge, and about 120 on
-  the MMU nets over the TLB, which the top's ECO stage moves onto their trunks' tracks. Run 95 keeps routing
-  capacity back at those corners in the global route (87 nets pass the corner box), and its detailed route left
-  only the 118 MMU violations. The top's ECO stage, which moves those pins and repairs timing against the final
-  views (the finish reads setup -22.1 ps), stopped at its incremental global route with GRT-0232, also with the
-  MMU realignment left out; `flow/lib/eco_repair.tcl` is the same as in run 92, whose ECO stage routed. Its
-  flat-timing ECO and ECO b, both top sign-offs, flat timing of every combination and the hand-off follow it.
-  Until then the top's figures in this README are of the RTL before the repairs.
+- **The repaired TLB and top, both revisions.** Run 97 lays out the TLB and the top of the present RTL. The top's
+  ECO stage, flat-timing ECO and ECO b, the sign-off of every level of both revisions with the present bench,
+  flat timing of every combination, the top's scan shift and SLVT count and the hand-off follow it. Until then
+  the top's figures in this README are of the RTL before the repairs.
 - **Frozen grid.** The ECO configurations hold the outline, pins, clock tree and cell places (the SRAMs and the
   partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
