@@ -97,12 +97,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
   20 control mutants, and the bank's 28 of 30 and 20 of 20.
   Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
   equivalent at the ports of the base design. The bank's two are those of row W6, the sweep compare and the tag chip
-  enable, equivalent at every port. The TLB's check catches 29 of 30 drawn and 19 of 20 control mutants (a run on
-  the bench of commit 7c41df0, whose tlb_set_walks also times a walked page's first read, which catches the
-  control mutant that left a walked page out of the first level and that CI of 5037aa7 had let through). Its two
-  survivors are `ccc_tlb.sv:134` (`first_level_busy` stuck at 0), which the invalidation's order makes unreachable,
-  and `ccc_tlb_second_level.sv:344` (`!mmu_req_valid` stuck at 0), which only delays a walk by a cycle when the MMU
-  buffer was full, and the specification sets no walk latency.
+  enable, equivalent at every port. The TLB's check catches 29 of 30 drawn and 19 of 20 control mutants on the present RTL and bench (a run at
+  commit 1304487). Its two survivors are `ccc_tlb.sv:134` (`first_level_busy` stuck at 0), which the
+  invalidation's order makes unreachable, and `ccc_tlb_second_level.sv:329` (`!mmu_req_valid` stuck at 0), which
+  only delays a walk by a cycle when the MMU buffer was full, and the specification sets no walk latency.
 - The bench's scan_shift test now fails on the RTL before the repairs in all four of its runs, in both revisions,
   and passes on main. It has not been run on a netlist, where the chains really shift. Its stimulus is chosen
   from what feeds the TLB's install bus, and it enters the shift with clean lines only.
@@ -110,6 +108,9 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
   credits or with half-entered write-backs. It needs a backlog of at least three of each kind within three tries
   a phase. The longest runs of one kind (22 fills in the ECO revision's seed 2) are printed and not bounded,
   since the specification bounds none.
+- `csr_min_core_reset` sees a doubly performed access only through the handshake's order (`csr_ack` falling
+  before `csr_req`), since a second performance of the same write leaves nothing at the ports, and a repeated
+  flush is absorbed by the one still running.
 - The block with ECO a alone has no sign-off of its own yet (doc/integration.rst).
 - As before: the bank's margins (+0.2 ps, 0.473% against 0.5%), the bank's SRAM advance at FF (26 ps against
   40 ps), the top's long scan chains (3,567 flops), and `signoff run --record` writing figures of a failing run.
