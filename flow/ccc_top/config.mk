@@ -109,9 +109,9 @@ export CTS_BUF_DISTANCE = 40
 export ECO_NETS_TCL = $(LEVEL_DIR)/mmu_realign.tcl
 export MMU_EDGE_CLEARANCE = 0.2
 # The MMU nets are routed alone (mmu_route.tcl), so the ECO's repairs leave
-# their port nets and port buffers alone. Where a repair resized the port
-# buffer of mmu_req_ready (run 95), the incremental route took that net across
-# the TLB on M2 to M6, where the TLB has no capacity (GRT-0232).
+# their port nets and the port buffers' masters alone. Where a repair resized
+# the port buffer of mmu_req_ready (run 95), the incremental route took that
+# net across the TLB on M2 to M6, where the TLB has no capacity (GRT-0232).
 export ECO_KEEP_PORTS = mmu_*
 
 # Flat timing of run 62 (routed partitions' parasitics under one timer) read

@@ -30,28 +30,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Port nets that a level routes by a script of its own (ECO_KEEP_PORTS) keep their cells and wires, since the
-# incremental route below cannot follow that script. The repairs neither buffer those nets nor resize the cells on
-# them.
-set kept {}
+# Port nets that a level routes by a script of its own (ECO_KEEP_PORTS) keep their wires, since the incremental
+# route below cannot follow that script. The repairs don't buffer those nets, and a port buffer that they resize
+# gets its master back once they are done. A dont-touch buffer would instead stop repair_design where it buffers
+# the buffer's other net (RSZ-3006).
+set kept_nets {}
+set kept_masters {}
 if { [info exists ::env(ECO_KEEP_PORTS)] && $::env(ECO_KEEP_PORTS) ne "" } {
-  set kept_nets 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { [string match $::env(ECO_KEEP_PORTS) [$bterm getName]] && $net ne "NULL" } {
-      lappend kept $net
-      incr kept_nets
+      $net setDoNotTouch 1
+      lappend kept_nets $net
       foreach iterm [$net getITerms] {
-        lappend kept [$iterm getInst]
+        dict set kept_masters [[$iterm getInst] getName] [[$iterm getInst] getMaster]
       }
     }
   }
-  set kept [lsort -unique $kept]
-  foreach object $kept {
-    $object setDoNotTouch 1
-  }
-  utl::info FLW 961 "$kept_nets port nets of $::env(ECO_KEEP_PORTS) and [expr { [llength $kept] - $kept_nets }] cells\
-    on them kept out of the repairs"
+  utl::info FLW 961 "[llength $kept_nets] port nets of $::env(ECO_KEEP_PORTS) kept out of the repairs"
 }
 
 # Clock leaves over the clock-pin slew limit
@@ -217,8 +213,19 @@ if { [llength $edge_pins] > 0 } {
 if { [info exists ::env(ECO_FIXES_TCL)] && $::env(ECO_FIXES_TCL) ne "" } {
   source $::env(ECO_FIXES_TCL)
 }
-foreach object $kept {
-  $object setDoNotTouch 0
+set restored 0
+dict for {name master} $kept_masters {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst getMaster] ne $master } {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+if { [llength $kept_nets] > 0 } {
+  utl::info FLW 914 "$restored cells on the kept port nets resized by the repairs, their masters restored"
 }
 
 # Only new and resized cells move, a site clear of their neighbours
