@@ -344,6 +344,46 @@ that reads them had started.
      - 8
      - 38.1
      - no overflow, worst setup +1.55 ps at global route
+   * - TLB detailed route and finish
+     - 6
+     - 89.6
+     - no violation (11,080, 2,533, 2,032, 77, 16, 16 and 0 in its passes), peak 16.7 GB, setup +22.6 ps at the
+       finish
+   * - Top detailed route
+     - 8
+     - 109.3
+     - 128 violations left after 64 passes, all on 55 MMU nets (26,669, 3,894, 2,719, 225, 131, then 129 to 128),
+       peak 21.5 GB
+   * - TLB ECO stage
+     - 6
+     - 68.2
+     - 1 clock leaf split, 27 slew buffers, 3 hold buffers, 1,328 nets rerouted, no violation; setup +21.5 ps
+   * - TLB final views
+     - 6
+     - 0.9
+     -
+   * - Top finish
+     - 8
+     - 5.4
+     - worst setup -8.1 ps on the final views (TNS -26.7 ps), which the ECO stage repairs
+   * - Top ECO stage, first start
+     - 8
+     - 3
+     - stopped in repair_design (RSZ-3006)
+
+The first start of the top's ECO stage stopped three minutes in, in the slew repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output998/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net997
+
+The resizer stops on a dont-touch load instead of passing over it. The MMU port buffers are therefore no longer
+dont-touch: the port nets stay dont-touch, and a port buffer that the repairs resize gets its master back before
+legalisation (commit e168629). That keeps its pins and its port net as routed. The trial on run 95's database had
+not met this, since its slew repair buffered no net into an MMU output buffer. The stage keys of the stages that
+had ended were written again by hand for the new ``eco_repair.tcl`` and ``config.mk``, which only the ECO stages
+read (the TLB's with ``ECO_KEEP_PORTS`` unset), and the checkout was moved to that commit. The second start found
+153 slew violations (66 cells resized, 22 buffers), restored no port buffer, moved 60 MMU pins onto their trunks'
+tracks, and its incremental global route passed.
 
 Not run
 -------

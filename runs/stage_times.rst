@@ -641,3 +641,35 @@ ECO revision, 3 or 4 for the sign-off runs, with bench work beside them):
 
 The top's ECO stage stopped after 7 minutes (runs/rtl_repair_relayout.rst), so no figure for the later stages was
 measured.
+
+Runs 96 and 97
+--------------
+
+Run 96, the top's ECO stage on run 95's database (8 threads), took 91 minutes until its detailed route stopped
+(85 of them in the router), with the bank's sign-off and the helpers' bench runs beside it at first.
+
+Run 97's physical stages, with the TLB at 6 threads and the top at 8, in minutes. The bank's and the ECO bank's
+sign-off runs (3 threads each), the TLB's mutant run (2 threads) and CI ran beside them, so the machine was loaded
+beyond its 15 cores for most of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - ``ccc_tlb.cts``
+     - 8.2
+   * - ``ccc_top.groute`` (from synthesis)
+     - 38.1
+   * - ``ccc_tlb.routed``
+     - 89.6
+   * - ``ccc_top.droute`` (64 passes)
+     - 109.3
+   * - ``ccc_tlb.eco``
+     - 68.2
+   * - ``ccc_tlb.views``
+     - 0.9
+   * - ``signoff.ccc_bank``, ``signoff.ccc_bank-eco`` (3 threads each, run by hand with the stage's command)
+     - about 35 and 38
+
+The TLB's route and ECO stage took 158 minutes at 6 threads, against 228 at 4 in run 93.
