@@ -23,22 +23,23 @@ The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`, `tlb_s
 at every level (RTL only). Both revisions are being laid out again for these repairs (run 97,
 runs/rtl_repair_relayout.rst).
 
-- `ccc_bank`: the RTL is unchanged since run 93 rebuilt it from an empty build folder. Its last sign-off,
-  **SIGNOFF PASS** under the release bars at commit 2fd2353 (setup +0.2 ps at SS, hold +11.4 ps at FF, drop
-  0.473%), ran on the bench before the two new tests.
-- **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** at commit
-  2fd2353, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373 cells, resized 20 and moved 4 of 24,806,
-  and rerouted 3,228 nets. The frozen check holds outline, pins, pin order, clock tree and every other cell's
-  place, the SRAMs among them.
-- `ccc_tlb`: **open**. Run 93's TLB, signed off at commit 2fd2353 (setup +47.9 ps, hold +9.1 ps, drop 0.231%),
-  predates the fill-way repair. Run 97 lays it out again.
-- `ccc_top`, both revisions: **open**. Run 95 routed the top of commit e830d35 with only MMU violations left, and
-  its ECO stage stopped at the incremental global route (GRT-0232). The cause was a port buffer on an MMU net that
-  the slew repair had resized, whose net the incremental route then took across the TLB below M7. The ECO's
-  repairs now leave the MMU port nets alone, and the incremental route then has no overflow (run 96 and a
-  trial, runs/rtl_repair_relayout.rst). Run 97 lays the top out again on the present RTL. The top's figures
-  below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the
-  hand-off manifests in `handoff/`.
+- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the present bench
+  (commit 5843d8f, run by hand with the `signoff.ccc_bank` stage's command): setup +0.2 ps at SS, hold +11.4 ps at
+  FF, drop 0.473%, the delivered figures.
+- **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** under the
+  release bars with the present bench, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373 cells,
+  resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin order,
+  clock tree and every other cell's place, the SRAMs among them.
+- `ccc_tlb` (the present RTL, run 97, base and ECO stage): **SIGNOFF PASS** under the release bars (commit
+  550cc63): setup +21.7 ps, hold +8.5 ps, drop 0.226%, 18,664 cells at synthesis. Its scan shift passes through
+  its 4 chains on the delivered (`eco`) database, whose SLVT share is 11.9%.
+- `ccc_top`, both revisions: **open**. Run 95's ECO stage had stopped at the incremental global route
+  (GRT-0232): the slew repair had resized the port buffer of an MMU net, whose net the incremental route then took
+  across the TLB below M7. The ECO's repairs now leave the MMU port nets and their port buffers' masters alone, and
+  the incremental route passes (runs 96 and 97, runs/rtl_repair_relayout.rst). Run 97 routed the top of the present
+  RTL with only 128 MMU violations left, the class that the ECO stage clears, and its ECO stage was still routing
+  when these figures were written. The top's figures below (run 92, commit e546d10) are those of the RTL before
+  the repairs (commit d8dd944), and so are the hand-off manifests in `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
   build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
 
@@ -49,7 +50,7 @@ the spine between the rows, the MMU nets straight down over the TLB on M7, and t
 die's east and west edges.
 
 CI of commit 72fa5ec in a clean clone with an empty HOME passed 28 of 28 steps in 18 minutes; later commits
-change documents and records only. The table gives the partitions' figures of runs 93 and 94 where they measured them. The top's
+change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
 routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
 (old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
 
@@ -62,10 +63,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Mutants, 85% of 30 and 70% of 20 | bank 93.3% and 100%, top 93.3% and 100% (CI of 5037aa7), TLB 96.7% and 95% (bench of 7c41df0); pass at every level | CI, sign-off's mutant check |
 | Protocol models | both pass, 3.1 and 2.3 million states | `make model` |
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
-| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,690 at synthesis | run 93 |
+| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,664 at synthesis | run 97 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB before the fill-way repair +47.9 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | run 93; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB before the fill-way repair +9.1 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | run 93; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +21.7 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 97; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +8.5 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 97; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -73,10 +74,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.8% (`eco`, run 93), ECO bank 20.0% (`rev_eco`, run 94); the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, runs 93 and 94 |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.204%; top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
+| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.9% (`eco`, run 97), ECO bank 20.0% (`rev_eco`, run 94); the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, runs 93, 94 and 97 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.226% (run 97); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 93), ECO bank's 4 (`rev_eco`, run 94); the top's 24 not yet run on a hand-off database | `make scan-shift`, runs 93 and 94 |
+| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 97), ECO bank's 4 (`rev_eco`, run 94); the top's 24 not yet run on a hand-off database | `make scan-shift`, runs 93, 94 and 97 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
