@@ -1098,10 +1098,12 @@ and fill.
    * - 97
      - TLB and top laid out again on the second repairs of the register port and the TLB (commits 8e9fca9 and
        4942bcd), the top's ECO stage with the MMU port nets kept out of its repairs (commit 84729bd)
-     - in progress: the top's global route without overflow
-     - top +1.55 at global route
+     - TLB to its ECO stage and final views, SIGNOFF PASS under the release bars; top's global route without
+       overflow, detailed route with 128 violations left, all on 55 MMU nets, finish -8.1 ps on the final views;
+       the top's ECO stage was routing when the session's records were written
+     - TLB +21.7 (sign-off); top +1.55 at global route, -8.1 at finish
      -
-     -
+     - TLB +8.5 (sign-off)
      - 0 (top global route)
      -
      -

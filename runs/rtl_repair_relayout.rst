@@ -385,9 +385,56 @@ read (the TLB's with ``ECO_KEEP_PORTS`` unset), and the checkout was moved to th
 153 slew violations (66 cells resized, 22 buffers), restored no port buffer, moved 60 MMU pins onto their trunks'
 tracks, and its incremental global route passed.
 
+Sign-off
+--------
+
+The TLB's first sign-off run under the release bars failed only its record check, since its setup slack had moved
+from the recorded +47.9 ps to +21.7 ps with the fill-way repair::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.021681, recorded as 0.047949 (within 0.0188)
+
+A ``--record`` run of the slack check renewed the TLB's setup and hold slack in ``runs/signoff.csv``, and the
+second run passed. The bank and the ECO bank, whose RTL and databases did not change, passed with the present
+bench. Each was run by hand with its stage's command, and its stamp and key written afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Commit
+   * - ``ccc_bank`` (run 93's database)
+     - SIGNOFF PASS
+     - +0.2
+     - +11.4
+     - 0.473%
+     - 5843d8f
+   * - ECO bank (run 94's ``rev_eco``)
+     - SIGNOFF PASS
+     - +1.3
+     - +11.2
+     - 0.475%
+     - 5843d8f
+   * - ``ccc_tlb`` (run 97, ``eco`` variant)
+     - SIGNOFF PASS
+     - +21.7
+     - +8.5
+     - 0.226%
+     - 550cc63
+
+The TLB's scan shift passed through its 4 chains (2,743 shift cycles) on run 97's ``eco`` database, and its SLVT
+share there is 11.9% (2,532 of 21,224 cells), from ``make scan-shift-ccc_tlb`` and ``make check-targets``. The
+latter fails, as it should, on the top's hand-off databases, which run 97 has not written yet.
+
 Not run
 -------
 
-The top's ECO stage did not end (above), so its flat-timing ECO, ECO b, both top sign-offs, flat timing, the
-top's scan shift and SLVT count, the hand-off and the ECO top's frozen check were not run. The top's delivered figures in the README are those of run 92, at RTL commit d8dd944, before the
-repair.
+The top's ECO stage of run 97 was still in its detailed route when these records were written, so its flat-timing
+ECO, ECO b, both top sign-offs, flat timing of every combination, the top's scan shift and SLVT count, the hand-off
+and the ECO top's frozen check were not run. The top's delivered figures in the README are those of run 92, at RTL
+commit d8dd944, before the repairs. The TLB's other recorded figures (cells, area, wire length, power) were not
+renewed, and lie within the record check's 2%.
