@@ -1100,10 +1100,10 @@ and fill.
        4942bcd), the top's ECO stage with the MMU port nets kept out of its repairs (commit 84729bd)
      - TLB to its ECO stage and final views, SIGNOFF PASS under the release bars; top's global route without
        overflow, detailed route with 128 violations left, all on 55 MMU nets, finish -8.1 ps on the final views;
-       the top's ECO stage was routing when the session's records were written
-     - TLB +21.7 (sign-off); top +1.55 at global route, -8.1 at finish
-     -
-     - TLB +8.5 (sign-off)
+       top ECO stage routed clean, flat-timing ECO 6 swaps; base top's scan shift passes (24 chains), SLVT 19.7%
+     - TLB +21.7 (sign-off); top +1.55 at global route, -8.1 at finish, +11.5 after the ECO stage
+     - top 0 after the ECO stage
+     - TLB +8.5 (sign-off); top +5.3 after the ECO stage (flow's report)
      - 0 (top global route)
      -
      -

@@ -370,6 +370,14 @@ that reads them had started.
      - 8
      - 3
      - stopped in repair_design (RSZ-3006)
+   * - Top ECO stage, second start (commit e168629)
+     - 8
+     - 79.0
+     - no violation; worst setup +11.5 ps, hold +5.3 ps in the flow's report
+   * - Top flat-timing ECO
+     - 8
+     - 6.4
+     - 6 registers swapped for hold; worst setup +11.5 ps
 
 The first start of the top's ECO stage stopped three minutes in, in the slew repair::
 
@@ -384,6 +392,17 @@ had ended were written again by hand for the new ``eco_repair.tcl`` and ``config
 read (the TLB's with ``ECO_KEEP_PORTS`` unset), and the checkout was moved to that commit. The second start found
 153 slew violations (66 cells resized, 22 buffers), restored no port buffer, moved 60 MMU pins onto their trunks'
 tracks, and its incremental global route passed.
+
+That second start ended in 79 minutes with no violation. After the slew repair it repaired 16 setup endpoints
+(9 threshold swaps), gave 98 partition-edge capture clock pins 15 ps of hold margin, and inserted 152 hold buffers
+for 110 endpoints. It rerouted 1,531 nets on the changed cells and 158 kept nets split over a pin, with 65 MMU nets
+whose 60 pins moved onto their trunks' tracks. The router came down in six passes (peak 23.4 GB)::
+
+    Pass         0      1      2      3    4    5
+    Violations   6,248  1,280  1,146  15   1    0
+
+The flow's report on the ECO database reads worst setup +11.5 ps over the corners (TNS 0) and worst hold +5.3 ps.
+Run 95's stage had stopped before any of this.
 
 Sign-off
 --------
@@ -433,8 +452,15 @@ latter fails, as it should, on the top's hand-off databases, which run 97 has no
 Not run
 -------
 
-The top's ECO stage of run 97 was still in its detailed route when these records were written, so its flat-timing
-ECO, ECO b, both top sign-offs, flat timing of every combination, the top's scan shift and SLVT count, the hand-off
-and the ECO top's frozen check were not run. The top's delivered figures in the README are those of run 92, at RTL
-commit d8dd944, before the repairs. The TLB's other recorded figures (cells, area, wire length, power) were not
-renewed, and lie within the record check's 2%.
+The top's flat-timing ECO then took 6.4 minutes. Of its committed fix list it mapped 6 hold endpoints to this
+netlist and swapped their capturing registers to a faster threshold, and no setup entry. The flow's report on the
+``flat`` database reads worst setup +11.5 ps (TNS 0). On that database, the top's delivered one in the base
+revision, ``make scan-shift-ccc_top`` passed through all 24 chains (10,808 scan flops, 10,779 shift cycles), and
+``make check-targets`` counts 19.7% SLVT cells in the top (11,878 of 60,276) and 18.8% over the base revision.
+
+ECO b (``ccc_top.rev_eco``) had started when these records were written, so both top sign-offs, flat timing of
+every combination, the ECO top's scan shift and SLVT count, the hand-off and the ECO top's frozen check were not
+run. The top's delivered timing figures in the README are those of run 92, at RTL commit d8dd944, before the
+repairs. The TLB's other recorded figures (cells, area, wire length, power) were not renewed, and lie within the
+record check's 2%. The pending list's own rows (``checks:`` and ``release:``) changed after the partitions' sign-off
+runs. Sign-off reads no such row for a level, so the three runs' stage keys were written again by hand.

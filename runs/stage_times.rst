@@ -673,3 +673,6 @@ beyond its 15 cores for most of the time:
      - about 35 and 38
 
 The TLB's route and ECO stage took 158 minutes at 6 threads, against 228 at 4 in run 93.
+
+The top's later stages of run 97: ``ccc_top.finish`` 5.4 minutes, ``ccc_top.eco`` 79.0 (its second start, 8
+threads, with the TLB's sign-off and CI beside it) and ``ccc_top.flat`` 6.4.

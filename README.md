@@ -35,11 +35,14 @@ runs/rtl_repair_relayout.rst).
   its 4 chains on the delivered (`eco`) database, whose SLVT share is 11.9%.
 - `ccc_top`, both revisions: **open**. Run 95's ECO stage had stopped at the incremental global route
   (GRT-0232): the slew repair had resized the port buffer of an MMU net, whose net the incremental route then took
-  across the TLB below M7. The ECO's repairs now leave the MMU port nets and their port buffers' masters alone, and
-  the incremental route passes (runs 96 and 97, runs/rtl_repair_relayout.rst). Run 97 routed the top of the present
-  RTL with only 128 MMU violations left, the class that the ECO stage clears, and its ECO stage was still routing
-  when these figures were written. The top's figures below (run 92, commit e546d10) are those of the RTL before
-  the repairs (commit d8dd944), and so are the hand-off manifests in `handoff/`.
+  across the TLB below M7. The ECO's repairs now leave the MMU port nets and their port buffers' masters alone
+  (runs 96 and 97, runs/rtl_repair_relayout.rst). Run 97 laid out the top of the present RTL: its detailed route
+  left only 128 MMU violations, its ECO stage routed clean in 79 minutes (worst setup +11.5 ps, hold +5.3 ps in
+  the flow's report) and its flat-timing ECO swapped 6 registers. On that delivered (`flat`) database the scan
+  shift passes through all 24 chains, and the SLVT share is 19.7% (18.8% over the base revision). The top's
+  sign-off, ECO b and flat timing have not run on it yet, so the top's timing figures below (run 92, commit
+  e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
+  `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
   build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
 
@@ -49,8 +52,8 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit 72fa5ec in a clean clone with an empty HOME passed 28 of 28 steps in 18 minutes; later commits
-change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
+CI of commit 7dd3357 in a clean clone with an empty HOME passed 28 of 28 steps in 21 minutes, beside run 97's
+stages; later commits change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
 routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
 (old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
 
@@ -74,23 +77,23 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.9% (`eco`, run 97), ECO bank 20.0% (`rev_eco`, run 94); the top of neither revision is counted yet (18.9% in run 40) | `make check-targets`, runs 93, 94 and 97 |
+| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.9% (`eco`, run 97), top 19.7% (`flat`, run 97), 18.8% over the base revision; ECO bank 20.0% (`rev_eco`, run 94); the ECO top is not counted yet | `make check-targets`, runs 93, 94 and 97 |
 | Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.226% (run 97); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 97), ECO bank's 4 (`rev_eco`, run 94); the top's 24 not yet run on a hand-off database | `make scan-shift`, runs 93, 94 and 97 |
+| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 97), top's 24 (`flat`, run 97), ECO bank's 4 (`rev_eco`, run 94); the ECO top's not yet run | `make scan-shift`, runs 93, 94 and 97 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **The repaired TLB and top, both revisions.** Run 97 lays out the TLB and the top of the present RTL. The top's
-  ECO stage, flat-timing ECO and ECO b, the sign-off of every level of both revisions with the present bench,
-  flat timing of every combination, the top's scan shift and SLVT count and the hand-off follow it. Until then
-  the top's figures in this README are of the RTL before the repairs.
+- **The top of the present RTL, both revisions.** Run 97 reached the top's delivered (`flat`) database. ECO b on
+  it, the sign-off of both top revisions, flat timing of every combination, the ECO top's scan shift, SLVT count
+  and frozen check, and the hand-off follow. Until then the top's timing figures in this README are of the RTL
+  before the repairs.
 - **Frozen grid.** The ECO configurations hold the outline, pins, clock tree and cell places (the SRAMs and the
   partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
   signals, so no check holds the bank's grid or the top's rails and straps below M8.
-- **Scan shift and SLVT** are not yet run on the top's hand-off databases of either revision.
+- **Scan shift and SLVT** are not yet run on the ECO top's hand-off database.
 - Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
 - A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
   not tagged: the release plan asks for the release runs after such a rebuild.
