@@ -59,6 +59,10 @@ module ccc_reg_block
   } restart_t;
 
   state_t      state;
+  // The restart state has no reset and keeps its two-bit code, in which every value is a state, so the
+  // handshake goes on from any power-up or scan-shift value. The one-hot code that synthesis would give
+  // it has values that are no state, and no reset would leave them.
+  (* fsm_encoding = "none" *)
   restart_t    restart_state;
   restart_t    restart_next;
   logic        request_sync;
