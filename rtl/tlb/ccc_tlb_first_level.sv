@@ -165,10 +165,18 @@ module ccc_tlb_first_level
   assign busy = |{compare_valid, select_valid};
 
   // A page is never installed while it is present, so the encoded index stands for a single match. Scan shift
-  // opens every clock gate, so that every entry loads the install bus, and the check is off while scan_en is high.
+  // opens every clock gate, so that every entry loads the install bus, and it leaves the registers around the block
+  // as shifted until the reset reaches it, so the check is off from the shift until the next reset. The flag is
+  // read by the check alone, and synthesis removes it with the check.
+  logic checks_on;
   always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
     for (int p = 0; p < BANKS; p++) begin
-      if (rst_n && !scan_en && compare_valid[p]) begin
+      if (rst_n && !scan_en && checks_on && compare_valid[p]) begin
         assert ((hit_vector[p] & (hit_vector[p] - 1'b1)) == '0)
           else $error("ccc_tlb_first_level: page present twice");
       end

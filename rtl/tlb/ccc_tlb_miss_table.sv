@@ -244,10 +244,18 @@ module ccc_tlb_miss_table
   end
 
   // Ready drops one cycle after a miss, so a port never has more than two lookups waiting. Scan shift opens every
-  // clock gate, so the check is off while scan_en is high.
+  // clock gate, and it leaves the registers around the block as shifted until the reset reaches it, so the check is
+  // off from the shift until the next reset. The flag is read by the check alone, and synthesis removes it with the
+  // check.
+  logic checks_on;
   always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
     for (int p = 0; p < BANKS; p++) begin
-      if (rst_n && !scan_en && push[p]) begin
+      if (rst_n && !scan_en && checks_on && push[p]) begin
         assert (state[2*p] == FREE || state[2*p+1] == FREE)
           else $error("ccc_tlb_miss_table: port %0d has no free entry", p);
       end

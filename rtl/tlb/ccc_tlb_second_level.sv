@@ -436,13 +436,22 @@ module ccc_tlb_second_level (
 
   // The MMU answers in request order and drops its walks during reset, so a PTE always finds its slot waiting.
   // A page is walked only after a search misses it and every later miss joins that walk, so a fill never finds
-  // its page in the set. Scan shift opens every clock gate, so the checks are off while scan_en is high.
+  // its page in the set. Scan shift opens every clock gate, and it leaves the registers around the block as shifted
+  // until the reset reaches it (the top's reset synchroniser and MMU response register among them), so the checks
+  // are off from the shift until the next reset. The flag is read by the checks alone, and synthesis removes it
+  // with them.
+  logic checks_on;
   always_ff @(posedge clk) begin
-    if (rst_n && !scan_en && mmu_rsp_valid) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && !scan_en && checks_on && mmu_rsp_valid) begin
       assert (walk_state[return_pointer] == WALK_SENT)
         else $error("ccc_tlb_second_level: PTE with no walk outstanding");
     end
-    if (rst_n && !scan_en && step == STEP_DECIDE && filling) begin
+    if (rst_n && !scan_en && checks_on && step == STEP_DECIDE && filling) begin
       assert (!search_hit)
         else $error("ccc_tlb_second_level: fill of a page already in the set");
     end
