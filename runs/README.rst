@@ -1108,3 +1108,17 @@ and fill.
      -
      -
      - rtl_repair_relayout.rst
+   * - 98
+     - ECO b on run 97's top; the base top's first sign-off run on the present RTL (``--record``, without the
+       release bars); then TLB and top laid out again on the register block's restart-state code and the TLB's
+       assertions after a shift (commits 15930df and 28dfa63)
+     - ECO b 6 cells added, 7 removed, 136 nets rerouted; sign-off FAIL on gatesim (restart state recoded one-hot,
+       TLB assertion after the shift), power and drop (same runs) and electrical (322.2 ps at FF on 4 loads);
+       relayout under way
+     - top +11.5 (sign-off of run 97's top)
+     - 0
+     - top +5.8 (sign-off of run 97's top)
+     -
+     -
+     -
+     - rtl_repair_relayout.rst

@@ -464,3 +464,65 @@ run. The top's delivered timing figures in the README are those of run 92, at RT
 repairs. The TLB's other recorded figures (cells, area, wire length, power) were not renewed, and lie within the
 record check's 2%. The pending list's own rows (``checks:`` and ``release:``) changed after the partitions' sign-off
 runs. Sign-off reads no such row for a level, so the three runs' stage keys were written again by hand.
+
+Run 98: ECO b, the base top's first sign-off run and two faults that it found
+-----------------------------------------------------------------------------
+
+Run 98 began with ``make signoff``'s ECO b stage (``ccc_top.rev_eco``) on run 97's delivered top, in the second
+checkout at commit f1fe0fa. The stage took 26.8 minutes. It added 6 cells and removed 7 of the 60,281 base cells
+and macros, moved none, and rerouted 136 nets. Its report reads setup +104.8 ps on the ECO's paths at SS after the
+route, with placement parasitics. The four-state check and the base revision's scan shift (24 chains) passed
+beside it (``scan-xcheck``).
+
+A sign-off run of the base top followed with ``--record`` and without the release bars, so that it would show every
+check and the figures that had moved. It failed::
+
+    SIGNOFF FAIL ccc_top (not signed off): 25 passed; failed: gatesim, power, ir, electrical
+
+Setup read +11.5 ps and hold +5.8 ps, and DRC (182 of 910 windows), LVS, routing, crossings, equivalence and
+the mutant check passed. The figures that it wrote to ``runs/signoff.csv`` were not committed, since the run
+failed. Two of them had moved past the record check's 2%: the exceptions went from 14 to 20 with the register
+port's three new crossings, and the excepted endpoints from 340 to 352.
+
+**Gate simulation, power and drop.** Every run of the bench on the synthesized netlist failed from the second
+random start, at the first register access::
+
+    BENCH FAIL cycle 614: register port: no acknowledge for the write of 0104
+
+Synthesis had recoded the register block's restart state one-hot (four registers named ``restart_state[0]``
+to ``restart_state[3]``). That register has no reset, since the restart handshake goes on through a reset. A start
+in a code that is no state, such as all zeros, leaves it there, and the register port never becomes ready. The
+RTL's four two-bit codes are all states, so no RTL simulation can meet this. On the final netlist the same fault
+showed after the scan-shift test from every start (test=reg_reset,csr_min_core_reset,scan_shift). The power and
+drop checks failed with it, since their activity run of the workload on the final netlist met the same fault.
+The restart state now keeps its two-bit code (``fsm_encoding`` none, commit 15930df). The top synthesized from
+that commit (two registers) passed all 12 runs on the synthesized netlist from all four starts, in sign-off's
+gate simulation run alone (``--only gatesim``).
+
+That gate simulation also ran the final netlist of run 97, and three more runs failed there from every start
+(test=random,scan_shift seeds 1 and 2, test=cond_update,scan_shift)::
+
+    %Error: ccc_tlb_second_level.sv:443: Assertion failed in ccc_tb.dut.u_u_tlb.u_second_level:
+    ccc_tlb_second_level: PTE with no walk outstanding
+
+At the top the TLB runs as its RTL. The top's netlist shifts, and in the first cycles after ``scan_en`` falls its
+reset synchroniser and MMU response register hold shifted values, so the TLB sees its reset released and a PTE
+arrive. The TLB's assertions are now off from a shift until the next reset (commit 28dfa63). The flag they read
+is sim-only, but the assertions shape the synthesized netlist: with the change the TLB synthesizes to 18,494
+cells instead of 18,664, while the RTL before it gives run 97's netlist bit for bit. The TLB is therefore laid out
+again.
+
+**Slew.** Four loads of one net of the return buffer (``g_lane[3]``, driven by an INVx13 at SLVT, 82 loads)
+read up to 322.2 ps at FF against the limit of 320, and 306.7 ps at SS. The flat-timing ECO checks slew at the
+drivers' outputs only, which read 28 ps here. A trial of the flat-timing ECO that judged every pin of a net at both
+corners stopped on another net of the return buffer that the flow's parasitics read at 370.9 ps and that sign-off
+does not list over its limit, so that trial was not kept. The net is in the layout that run 98 replaces.
+
+**The stage runner.** Before run 98 a ``make -n signoff`` was typed to see which stages would run. Its recipes
+call make, so make ran them: it wrote stamps for seven stages that had not run, emptied run 97's stage logs, and
+the TLB's clock-tree stage copied the early views over its final ECO views. The seven stamps and their lines in
+``times.tsv`` were removed, and the final views were written again from the same database with the views stage's
+command. The comment in ``scripts/signoff.mk`` names ``STAGE_DRY`` as the way to see the order.
+
+Run 98 then lays out the TLB and the top again on commit 28dfa63 (``make signoff``'s stages to the top's ECO
+stage, the TLB at 6 threads and the top at 8). Its stages are given below when they end.

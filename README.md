@@ -13,36 +13,42 @@ facing pairs, the four tag SRAMs in the middle, and the line datapath between th
 
 ## Status
 
-The RTL of main carries two rounds of repairs that change the netlists of `ccc_top` and `ccc_tlb` (commits e830d35,
-8e9fca9 and 4942bcd). After a core reset the register block raises its ready level only once a restart handshake
-shows that the port has seen it low, so no access is performed twice, an acknowledged access is not repeated and a
-read keeps its data. A second-level TLB fill reads its set and takes the first invalid way that it finds then, so
-concurrent and faulting walks on one set never evict a valid page. The TLB's assertions are off in scan shift.
-The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`, `tlb_set_walks`, `tlb_fault_way`,
-`scan_shift`), checks `csr_ack` against its bound at a reset and its order against `csr_req`, and passes on main
-at every level (RTL only). Both revisions are being laid out again for these repairs (run 97,
-runs/rtl_repair_relayout.rst).
+The RTL of main carries the repairs that change the netlists of `ccc_top` and `ccc_tlb` (commits e830d35,
+8e9fca9, 4942bcd, 15930df and 28dfa63). After a core reset the register block raises its ready level only once a
+restart handshake shows that the port has seen it low, so no access is performed twice, an acknowledged access is
+not repeated and a read keeps its data. The handshake's state has no reset and keeps its two-bit code, in which
+every value is a state. A second-level TLB fill reads its set and takes the first invalid way that it finds then,
+so concurrent and faulting walks on one set never evict a valid page. The TLB's assertions are off from a scan
+shift until the next reset. The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`,
+`tlb_set_walks`, `tlb_fault_way`, `scan_shift`), checks `csr_ack` against its bound at a reset and its order
+against `csr_req`, and passes on main at every level (RTL only). The TLB and the top are being laid out again for
+the last two commits (run 98, runs/rtl_repair_relayout.rst).
 
-- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the present bench
-  (commit 5843d8f, run by hand with the `signoff.ccc_bank` stage's command): setup +0.2 ps at SS, hold +11.4 ps at
-  FF, drop 0.473%, the delivered figures.
+- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the bench of
+  commit 5843d8f (run by hand with the `signoff.ccc_bank` stage's command): setup +0.2 ps at SS, hold +11.4 ps at
+  FF, drop 0.473%, the delivered figures. Its bench includes the top's and the TLB's RTL, so it runs again with
+  the present RTL in `make signoff`.
 - **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** under the
-  release bars with the present bench, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373 cells,
-  resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin order,
-  clock tree and every other cell's place, the SRAMs among them.
-- `ccc_tlb` (the present RTL, run 97, base and ECO stage): **SIGNOFF PASS** under the release bars (commit
-  550cc63): setup +21.7 ps, hold +8.5 ps, drop 0.226%, 18,664 cells at synthesis. Its scan shift passes through
-  its 4 chains on the delivered (`eco`) database, whose SLVT share is 11.9%.
-- `ccc_top`, both revisions: **open**. Run 95's ECO stage had stopped at the incremental global route
-  (GRT-0232): the slew repair had resized the port buffer of an MMU net, whose net the incremental route then took
-  across the TLB below M7. The ECO's repairs now leave the MMU port nets and their port buffers' masters alone
-  (runs 96 and 97, runs/rtl_repair_relayout.rst). Run 97 laid out the top of the present RTL: its detailed route
-  left only 128 MMU violations, its ECO stage routed clean in 79 minutes (worst setup +11.5 ps, hold +5.3 ps in
-  the flow's report) and its flat-timing ECO swapped 6 registers. On that delivered (`flat`) database the scan
-  shift passes through all 24 chains, and the SLVT share is 19.7% (18.8% over the base revision). The top's
-  sign-off, ECO b and flat timing have not run on it yet, so the top's timing figures below (run 92, commit
-  e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
-  `handoff/`.
+  release bars with the bench of commit 5843d8f, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
+  cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin
+  order, clock tree and every other cell's place, the SRAMs among them.
+- `ccc_tlb`: **open**. Run 97's TLB passed under the release bars (commit 550cc63: setup +21.7 ps, hold +8.5 ps,
+  drop 0.226%, 18,664 cells at synthesis, scan shift through its 4 chains, SLVT 11.9%), on the RTL before commit
+  28dfa63. That commit's assertion qualifier is read only in simulation, but the assertions shape synthesis
+  (18,494 cells), so run 98 lays the TLB out again.
+- `ccc_top`, both revisions: **open**. Run 97 laid out the top of the RTL before commit 15930df: its ECO stage
+  routed clean (worst setup +11.5 ps, hold +5.3 ps in the flow's report), and ECO b on it added 6 cells and
+  rerouted 136 nets. The base top's first sign-off run on it (run 98, `--record`, without the release bars) passed
+  25 checks, with setup +11.5 ps and hold +5.8 ps, and failed four:
+  - gate simulation: synthesis had recoded the register block's reset-less restart state one-hot, and from a
+    start in a code that is no state the register port never became ready (the synthesized netlist from its second
+    random start, the final netlist after scan shift); the TLB's assertion fired in the cycles after a shift;
+  - power and drop, whose activity run met the same fault;
+  - electrical: 4 loads of one return-buffer net at 322.2 ps at FF against 320.
+
+  Both faults are mended (commits 15930df and 28dfa63), and run 98 lays out the TLB and the top again. The top's
+  timing figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so
+  are the hand-off manifests in `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
   build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
 
@@ -66,10 +72,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Mutants, 85% of 30 and 70% of 20 | bank 93.3% and 100%, top 93.3% and 100% (CI of 5037aa7), TLB 96.7% and 95% (bench of 7c41df0); pass at every level | CI, sign-off's mutant check |
 | Protocol models | both pass, 3.1 and 2.3 million states | `make model` |
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
-| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,664 at synthesis | run 97 |
+| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,494 at synthesis on the present RTL (18,664 before commit 28dfa63) | synthesis of run 98's RTL, run 97 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +21.7 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 97; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +8.5 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 97; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +21.7 ps before commit 28dfa63; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 97; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +8.5 ps before commit 28dfa63; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 97; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -77,23 +83,30 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.9% (`eco`, run 97), top 19.7% (`flat`, run 97), 18.8% over the base revision; ECO bank 20.0% (`rev_eco`, run 94); the ECO top is not counted yet | `make check-targets`, runs 93, 94 and 97 |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.226% (run 97); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
+| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), ECO bank 20.0% (`rev_eco`, run 94); before commits 15930df and 28dfa63: TLB 11.9% (`eco`, run 97), top 19.7% (`flat`, run 97), 18.8% over the base revision; the ECO top is not counted yet | `make check-targets`, runs 93, 94 and 97 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.226% (run 97, before commit 28dfa63); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 97), top's 24 (`flat`, run 97), ECO bank's 4 (`rev_eco`, run 94); the ECO top's not yet run | `make scan-shift`, runs 93, 94 and 97 |
+| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), ECO bank's 4 (`rev_eco`, run 94); before commits 15930df and 28dfa63: TLB's 4 (`eco`, run 97), top's 24 (`flat`, run 97); the ECO top's not yet run | `make scan-shift`, runs 93, 94 and 97 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **The top of the present RTL, both revisions.** Run 97 reached the top's delivered (`flat`) database. ECO b on
-  it, the sign-off of both top revisions, flat timing of every combination, the ECO top's scan shift, SLVT count
-  and frozen check, and the hand-off follow. Until then the top's timing figures in this README are of the RTL
-  before the repairs.
+- **The TLB and the top of the present RTL, both revisions.** Run 98 lays them out again. The top's ECO stage,
+  flat-timing ECO and ECO b, the sign-off of every level of both revisions (the bank's too, whose bench reads the
+  top's and the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
+  and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
+- **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
+  while the driver's output read 28 ps. The flat-timing ECO checks slew only at drivers' outputs, and a trial that
+  judged every pin on the flow's parasitics stopped on a net that sign-off does not list over its limit. Whether
+  the new layout has such a net is known only after its sign-off.
+- **Gate simulation in CI.** CI runs the bench on the RTL. Faults that only a netlist shows, such as the one-hot
+  restart state or a check that meets shifted registers, are found only by sign-off's gate simulation.
+- The bank's tag-port assertion and the SRAM models' assertions are not qualified by a shift. In the top's gate
+  simulation after scan shift they did not fire, but nothing shows that they cannot.
 - **Frozen grid.** The ECO configurations hold the outline, pins, clock tree and cell places (the SRAMs and the
   partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
   signals, so no check holds the bank's grid or the top's rails and straps below M8.
-- **Scan shift and SLVT** are not yet run on the ECO top's hand-off database.
 - Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
 - A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
   not tagged: the release plan asks for the release runs after such a rebuild.
@@ -105,8 +118,9 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
   commit 1304487). Its two survivors are `ccc_tlb.sv:134` (`first_level_busy` stuck at 0), which the
   invalidation's order makes unreachable, and `ccc_tlb_second_level.sv:329` (`!mmu_req_valid` stuck at 0), which
   only delays a walk by a cycle when the MMU buffer was full, and the specification sets no walk latency.
-- The bench's scan_shift test now fails on the RTL before the repairs in all four of its runs, in both revisions,
-  and passes on main. It has not been run on a netlist, where the chains really shift. Its stimulus is chosen
+- The bench's scan_shift test fails on the RTL before the repairs in all four of its runs, in both revisions,
+  and passes on main. On the top's final netlist of run 97, where the chains really shift, it found the two faults
+  above. Its stimulus is chosen
   from what feeds the TLB's install bus, and it enters the shift with clean lines only.
 - Test=random's arbitration check judges a settled backlog sent one credit at a time, not the order under free
   credits or with half-entered write-backs. It needs a backlog of at least three of each kind within three tries
