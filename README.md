@@ -58,7 +58,7 @@ The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks a
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit 7dd3357 in a clean clone with an empty HOME passed 28 of 28 steps in 21 minutes, beside run 97's
+CI of commit 08b972b in a clean clone with an empty HOME passed 28 of 28 steps in 18 minutes, beside run 98's
 stages; later commits change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
 routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
 (old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
@@ -164,7 +164,7 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, the order and resumption of `make signoff`'s stages, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit 72fa5ec in a clean clone with an empty HOME, passed 28 of 28
+`N passed, M failed`. Its last run here, on commit 08b972b in a clean clone with an empty HOME, passed 28 of 28
 steps in 18 minutes.
 
 | Command | Does |
