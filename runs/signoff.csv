@@ -37,10 +37,10 @@ ccc_tlb,core_area_um2,7940.38
 ccc_tlb,die_area_um2,8420.47
 ccc_tlb,excepted_endpoints,0
 ccc_tlb,exceptions,2
-ccc_tlb,hold_slack_ns,0.008504
+ccc_tlb,hold_slack_ns,0.009316
 ccc_tlb,period_ns,0.941
 ccc_tlb,power_mw,20.8484
-ccc_tlb,setup_slack_ns,0.021681
+ccc_tlb,setup_slack_ns,0.041658
 ccc_tlb,synth_cells,18690
 ccc_tlb,timed_endpoints,15456
 ccc_tlb,wire_length_um,180142
