@@ -524,5 +524,46 @@ the TLB's clock-tree stage copied the early views over its final ECO views. The 
 ``times.tsv`` were removed, and the final views were written again from the same database with the views stage's
 command. The comment in ``scripts/signoff.mk`` names ``STAGE_DRY`` as the way to see the order.
 
-Run 98 then lays out the TLB and the top again on commit 28dfa63 (``make signoff``'s stages to the top's ECO
-stage, the TLB at 6 threads and the top at 8). Its stages are given below when they end.
+Run 98 then laid out the TLB and the top again on commit 28dfa63, with ``make signoff``'s stages up to the top's
+ECO stage (the TLB at 6 threads, the top at 8) and CI of commit 08b972b beside them at first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+     - Result
+   * - TLB synthesis to clock tree, early views
+     - 6
+     - 7.7
+     - 18,494 cells at synthesis
+   * - Top synthesis to global route
+     - 8
+     - 33.8
+     - no overflow, worst setup +1.29 ps at global route
+   * - TLB detailed route and finish
+     - 6
+     - 72.3
+     - no violation, setup +42.6 ps at the finish
+   * - Top detailed route
+     - 8
+     - 90.2
+     - 116 violations left after 65 passes (26,343, 4,064, 2,712, 249, 119, then 118 to 116), peak 22.0 GB
+   * - TLB ECO stage
+     - 6
+     - 57.3
+     - 1 clock leaf split, 36 slew buffers on 29 nets, 4 hold buffers, 1,549 nets rerouted, no violation; setup
+       +41.1 ps
+   * - TLB final views
+     - 6
+     - 0.8
+     -
+   * - Top finish
+     - 8
+     - 4.7
+     - worst setup -4.59 ps on the final views (TNS -18.2 ps), which the ECO stage repairs
+
+The TLB's slack check with ``--record`` then read setup +41.7 ps and hold +9.3 ps, and renewed those two figures
+in ``runs/signoff.csv`` (commit 95f6efb), since the setup slack had moved by more than the record check's 2% of the
+period.

@@ -676,3 +676,38 @@ The TLB's route and ECO stage took 158 minutes at 6 threads, against 228 at 4 in
 
 The top's later stages of run 97: ``ccc_top.finish`` 5.4 minutes, ``ccc_top.eco`` 79.0 (its second start, 8
 threads, with the TLB's sign-off and CI beside it) and ``ccc_top.flat`` 6.4.
+
+Run 98
+------
+
+Run 98's stages in minutes, from ``build/stamps/times.tsv``, with the TLB at 6 threads and the top at 8. CI of
+commit 08b972b (lowered priority) ran beside the first 18 minutes, and the bank's sign-off (4 threads) beside the
+top's ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - ``ccc_top.rev_eco`` (ECO b on run 97's top)
+     - 26.8
+   * - ``scan-xcheck``
+     - 1.7
+   * - ``ccc_tlb.cts``
+     - 7.7
+   * - ``ccc_top.groute`` (from synthesis)
+     - 33.8
+   * - ``ccc_tlb.routed``
+     - 72.3
+   * - ``ccc_top.droute`` (65 passes)
+     - 90.2
+   * - ``ccc_tlb.eco``
+     - 57.3
+   * - ``ccc_tlb.views``
+     - 0.8
+   * - ``ccc_top.finish``
+     - 4.7
+   * - ``signoff.ccc_bank`` (4 threads)
+     - 27.3
+
+The TLB's route and ECO stage took 130 minutes, against 158 in run 97.

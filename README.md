@@ -24,10 +24,9 @@ shift until the next reset. The bench has a test for each (`csr_at_core_reset`, 
 against `csr_req`, and passes on main at every level (RTL only). The TLB and the top are being laid out again for
 the last two commits (run 98, runs/rtl_repair_relayout.rst).
 
-- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the bench of
-  commit 5843d8f (run by hand with the `signoff.ccc_bank` stage's command): setup +0.2 ps at SS, hold +11.4 ps at
-  FF, drop 0.473%, the delivered figures. Its bench includes the top's and the TLB's RTL, so it runs again with
-  the present RTL in `make signoff`.
+- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the present RTL
+  and bench (`make signoff`'s `signoff.ccc_bank` stage at commit 95f6efb, run 98): setup +0.2 ps at SS, hold
+  +11.4 ps at FF, drop 0.473%, the delivered figures.
 - **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** under the
   release bars with the bench of commit 5843d8f, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
   cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin
