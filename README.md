@@ -21,8 +21,8 @@ every value is a state. A second-level TLB fill reads its set and takes the firs
 so concurrent and faulting walks on one set never evict a valid page. The TLB's assertions are off from a scan
 shift until the next reset. The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`,
 `tlb_set_walks`, `tlb_fault_way`, `scan_shift`), checks `csr_ack` against its bound at a reset and its order
-against `csr_req`, and passes on main at every level (RTL only). The TLB and the top are being laid out again for
-the last two commits (run 98, runs/rtl_repair_relayout.rst).
+against `csr_req`, and passes on main at every level (RTL only). For the last two commits run 98 laid the TLB out
+again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rst).
 
 - `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the present RTL
   and bench (`make signoff`'s `signoff.ccc_bank` stage at commit 95f6efb, run 98): setup +0.2 ps at SS, hold
@@ -31,10 +31,10 @@ the last two commits (run 98, runs/rtl_repair_relayout.rst).
   release bars with the bench of commit 5843d8f, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
   cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin
   order, clock tree and every other cell's place, the SRAMs among them.
-- `ccc_tlb`: **open**. Run 97's TLB passed under the release bars (commit 550cc63: setup +21.7 ps, hold +8.5 ps,
-  drop 0.226%, 18,664 cells at synthesis, scan shift through its 4 chains, SLVT 11.9%), on the RTL before commit
-  28dfa63. That commit's assertion qualifier is read only in simulation, but the assertions shape synthesis
-  (18,494 cells), so run 98 lays the TLB out again.
+- `ccc_tlb` (the present RTL, run 98, base and ECO stage): **SIGNOFF PASS** under the release bars (`make
+  signoff`'s `signoff.ccc_tlb` stage at commit 95f6efb): setup +41.7 ps, hold +9.3 ps, drop 0.203%, 18,494 cells
+  at synthesis. Its scan shift passes through its 4 chains on the delivered (`eco`) database, whose SLVT share is
+  11.2%.
 - `ccc_top`, both revisions: **open**. Run 97 laid out the top of the RTL before commit 15930df: its ECO stage
   routed clean (worst setup +11.5 ps, hold +5.3 ps in the flow's report), and ECO b on it added 6 cells and
   rerouted 136 nets. The base top's first sign-off run on it (run 98, `--record`, without the release bars) passed
@@ -45,7 +45,7 @@ the last two commits (run 98, runs/rtl_repair_relayout.rst).
   - power and drop, whose activity run met the same fault;
   - electrical: 4 loads of one return-buffer net at 322.2 ps at FF against 320.
 
-  Both faults are mended (commits 15930df and 28dfa63), and run 98 lays out the TLB and the top again. The top's
+  Both faults are mended (commits 15930df and 28dfa63), and run 98 lays out the TLB (signed off) and the top again. The top's
   timing figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so
   are the hand-off manifests in `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
@@ -71,10 +71,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Mutants, 85% of 30 and 70% of 20 | bank 93.3% and 100%, top 93.3% and 100% (CI of 5037aa7), TLB 96.7% and 95% (bench of 7c41df0); pass at every level | CI, sign-off's mutant check |
 | Protocol models | both pass, 3.1 and 2.3 million states | `make model` |
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
-| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,494 at synthesis on the present RTL (18,664 before commit 28dfa63) | synthesis of run 98's RTL, run 97 |
+| TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,494 at synthesis | run 98 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +21.7 ps before commit 28dfa63; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 97; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +8.5 ps before commit 28dfa63; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 97; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +41.7 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 98; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +9.3 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 98; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -82,17 +82,17 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), ECO bank 20.0% (`rev_eco`, run 94); before commits 15930df and 28dfa63: TLB 11.9% (`eco`, run 97), top 19.7% (`flat`, run 97), 18.8% over the base revision; the ECO top is not counted yet | `make check-targets`, runs 93, 94 and 97 |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.226% (run 97, before commit 28dfa63); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
+| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.2% (`eco`, run 98), ECO bank 20.0% (`rev_eco`, run 94); before commit 15930df: top 19.7% (`flat`, run 97), 18.8% over the base revision; the ECO top is not counted yet | `make check-targets`, runs 93, 94, 97 and 98 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203% (run 98); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), ECO bank's 4 (`rev_eco`, run 94); before commits 15930df and 28dfa63: TLB's 4 (`eco`, run 97), top's 24 (`flat`, run 97); the ECO top's not yet run | `make scan-shift`, runs 93, 94 and 97 |
+| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 98), ECO bank's 4 (`rev_eco`, run 94); before commit 15930df: top's 24 (`flat`, run 97); the ECO top's not yet run | `make scan-shift`, runs 93, 94, 97 and 98 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **The TLB and the top of the present RTL, both revisions.** Run 98 lays them out again. The top's ECO stage,
-  flat-timing ECO and ECO b, the sign-off of every level of both revisions (the bank's too, whose bench reads the
-  top's and the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
+- **The top of the present RTL, both revisions.** Run 98 lays it out again. The top's ECO stage,
+  flat-timing ECO and ECO b, the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
+  the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
   and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
   while the driver's output read 28 ps. The flat-timing ECO checks slew only at drivers' outputs, and a trial that
