@@ -567,3 +567,34 @@ ECO stage (the TLB at 6 threads, the top at 8) and CI of commit 08b972b beside t
 The TLB's slack check with ``--record`` then read setup +41.7 ps and hold +9.3 ps, and renewed those two figures
 in ``runs/signoff.csv`` (commit 95f6efb), since the setup slack had moved by more than the record check's 2% of the
 period.
+
+The stages ``signoff.ccc_bank`` and ``signoff.ccc_tlb`` then ran under the release bars at commit 95f6efb, beside
+the top's ECO stage, and both passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Minutes
+   * - ``ccc_bank`` (run 93's database, present RTL and bench)
+     - SIGNOFF PASS
+     - +0.2
+     - +11.4
+     - 0.473%
+     - 27.3
+   * - ``ccc_tlb`` (run 98, ``eco`` variant)
+     - SIGNOFF PASS
+     - +41.7
+     - +9.3
+     - 0.203%
+     - 24.7
+
+The TLB's gate simulation passed on its synthesized and final netlists from every start, and its record check
+passed with the renewed slack (18,494 cells at synthesis against the recorded 18,690, within 2%). On its ``eco``
+database ``make scan-shift-ccc_tlb`` passed through its 4 chains (3,587 scan flops, 2,743 shift cycles), and
+``make check-targets`` counts 11.2% SLVT cells (2,385 of 21,383). That target check's lines for the top still
+read run 97's databases and are not quoted.
