@@ -709,5 +709,7 @@ top's ECO stage:
      - 4.7
    * - ``signoff.ccc_bank`` (4 threads)
      - 27.3
+   * - ``signoff.ccc_tlb`` (4 threads)
+     - 24.7
 
 The TLB's route and ECO stage took 130 minutes, against 158 in run 97.
