@@ -563,6 +563,12 @@ ECO stage (the TLB at 6 threads, the top at 8) and CI of commit 08b972b beside t
      - 8
      - 4.7
      - worst setup -4.59 ps on the final views (TNS -18.2 ps), which the ECO stage repairs
+   * - Top ECO stage
+     - 8
+     - 71.3
+     - 2 clock leaves split, 23 slew buffers on 100 nets, 54 setup endpoints repaired, 105 hold buffers for 76
+       endpoints (63 partition-edge clock pins at 15 ps), 1,475 nets rerouted and 144 kept nets split over a pin;
+       the router came down from 6,364 to 0 in five passes; worst setup +12.7 ps, hold +3.0 ps in the flow's report
 
 The TLB's slack check with ``--record`` then read setup +41.7 ps and hold +9.3 ps, and renewed those two figures
 in ``runs/signoff.csv`` (commit 95f6efb), since the setup slack had moved by more than the record check's 2% of the

@@ -711,5 +711,7 @@ top's ECO stage:
      - 27.3
    * - ``signoff.ccc_tlb`` (4 threads)
      - 24.7
+   * - ``ccc_top.eco``
+     - 71.3
 
 The TLB's route and ECO stage took 130 minutes, against 158 in run 97.
