@@ -1114,10 +1114,12 @@ and fill.
        assertions after a shift (commits 15930df and 28dfa63)
      - ECO b 6 cells added, 7 removed, 136 nets rerouted; sign-off FAIL on gatesim (restart state recoded one-hot,
        TLB assertion after the shift), power and drop (same runs) and electrical (322.2 ps at FF on 4 loads);
-       relayout under way
-     - top +11.5 (sign-off of run 97's top)
+       TLB relaid, SIGNOFF PASS under the release bars, and the bank's too; top relaid to its ``flat`` database
+       (116 MMU violations after detailed route, routed clean by its ECO stage, flat-timing ECO 6 hold and 2 slew
+       swaps)
+     - TLB +41.7 (sign-off); top +1.29 at global route, -4.59 at finish, +12.7 after the ECO stage
      - 0
-     - top +5.8 (sign-off of run 97's top)
+     - TLB +9.3 (sign-off); top +3.0 after the ECO stage (flow's report)
      -
      -
      -

@@ -569,6 +569,11 @@ ECO stage (the TLB at 6 threads, the top at 8) and CI of commit 08b972b beside t
      - 2 clock leaves split, 23 slew buffers on 100 nets, 54 setup endpoints repaired, 105 hold buffers for 76
        endpoints (63 partition-edge clock pins at 15 ps), 1,475 nets rerouted and 144 kept nets split over a pin;
        the router came down from 6,364 to 0 in five passes; worst setup +12.7 ps, hold +3.0 ps in the flow's report
+   * - Top flat-timing ECO
+     - 8
+     - 5.8
+     - 6 registers swapped for hold, 2 return-buffer drivers (INVx2) swapped to SLVT for slew (318.0 and 337.4 ps
+       to 218.4 and 236.5 ps), no net rerouted; worst setup +12.7 ps, hold +3.0 ps in the flow's report
 
 The TLB's slack check with ``--record`` then read setup +41.7 ps and hold +9.3 ps, and renewed those two figures
 in ``runs/signoff.csv`` (commit 95f6efb), since the setup slack had moved by more than the record check's 2% of the
@@ -604,3 +609,7 @@ passed with the renewed slack (18,494 cells at synthesis against the recorded 18
 database ``make scan-shift-ccc_tlb`` passed through its 4 chains (3,587 scan flops, 2,743 shift cycles), and
 ``make check-targets`` counts 11.2% SLVT cells (2,385 of 21,383). That target check's lines for the top still
 read run 97's databases and are not quoted.
+
+ECO b (``ccc_top.rev_eco``) on this ``flat`` database started at the end of the session and had not ended when
+these records were written, so neither top revision's sign-off, flat timing, the top's scan shift and SLVT count,
+the ECO bank's sign-off with the present bench and the hand-off have run on run 98's layout.

@@ -713,5 +713,7 @@ top's ECO stage:
      - 24.7
    * - ``ccc_top.eco``
      - 71.3
+   * - ``ccc_top.flat``
+     - 5.8
 
 The TLB's route and ECO stage took 130 minutes, against 158 in run 97.

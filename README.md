@@ -45,9 +45,12 @@ again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rs
   - power and drop, whose activity run met the same fault;
   - electrical: 4 loads of one return-buffer net at 322.2 ps at FF against 320.
 
-  Both faults are mended (commits 15930df and 28dfa63), and run 98 lays out the TLB (signed off) and the top again. The top's
-  timing figures below (run 92, commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so
-  are the hand-off manifests in `handoff/`.
+  Both faults are mended (commits 15930df and 28dfa63). Run 98 laid the top out again on the present RTL: global
+  route without overflow (+1.29 ps), detailed route with 116 MMU violations left, which its ECO stage routed clean
+  (worst setup +12.7 ps, hold +3.0 ps in the flow's report), and a flat-timing ECO of 6 hold and 2 slew swaps.
+  ECO b on it, both top sign-offs and flat timing have not run yet, so the top's timing figures below (run 92,
+  commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
+  `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
   build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
 
@@ -90,8 +93,8 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 
 ## What is open
 
-- **The top of the present RTL, both revisions.** Run 98 lays it out again. The top's ECO stage,
-  flat-timing ECO and ECO b, the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
+- **The top of the present RTL, both revisions.** Run 98 laid it out again up to its delivered (`flat`)
+  database. ECO b, the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
   the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
   and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
