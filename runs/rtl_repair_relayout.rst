@@ -610,6 +610,11 @@ database ``make scan-shift-ccc_tlb`` passed through its 4 chains (3,587 scan flo
 ``make check-targets`` counts 11.2% SLVT cells (2,385 of 21,383). That target check's lines for the top still
 read run 97's databases and are not quoted.
 
+On the base revision's delivered databases of run 98 (bank ``base``, TLB ``eco``, top ``flat``) the stage
+``scan-xcheck`` passed: scan shift through all 24 chains of the top (10,806 scan flops, 10,776 shift cycles), the
+TLB's 4 and the bank's 4, and the four-state check (79 control outputs known after reset). ``make check-targets``
+counts 20.1% SLVT cells in the top (12,085 of 60,150) and 18.9% over the base revision, against 32%.
+
 ECO b (``ccc_top.rev_eco``) on this ``flat`` database started at the end of the session and had not ended when
 these records were written, so neither top revision's sign-off, flat timing, the top's scan shift and SLVT count,
 the ECO bank's sign-off with the present bench and the hand-off have run on run 98's layout.

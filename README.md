@@ -47,7 +47,8 @@ again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rs
 
   Both faults are mended (commits 15930df and 28dfa63). Run 98 laid the top out again on the present RTL: global
   route without overflow (+1.29 ps), detailed route with 116 MMU violations left, which its ECO stage routed clean
-  (worst setup +12.7 ps, hold +3.0 ps in the flow's report), and a flat-timing ECO of 6 hold and 2 slew swaps.
+  (worst setup +12.7 ps, hold +3.0 ps in the flow's report), and a flat-timing ECO of 6 hold and 2 slew swaps. On that delivered database the scan shift passes through all
+  24 chains, and the SLVT share is 20.1%.
   ECO b on it, both top sign-offs and flat timing have not run yet, so the top's timing figures below (run 92,
   commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
   `handoff/`.
@@ -85,10 +86,10 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.2% (`eco`, run 98), ECO bank 20.0% (`rev_eco`, run 94); before commit 15930df: top 19.7% (`flat`, run 97), 18.8% over the base revision; the ECO top is not counted yet | `make check-targets`, runs 93, 94, 97 and 98 |
+| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.2% (`eco`, run 98), top 20.1% (`flat`, run 98), 18.9% over the base revision; ECO bank 20.0% (`rev_eco`, run 94); the ECO top of the present RTL is not counted yet | `make check-targets`, runs 93, 94, 97 and 98 |
 | Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203% (run 98); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 98), ECO bank's 4 (`rev_eco`, run 94); before commit 15930df: top's 24 (`flat`, run 97); the ECO top's not yet run | `make scan-shift`, runs 93, 94, 97 and 98 |
+| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 98), top's 24 (`flat`, run 98), ECO bank's 4 (`rev_eco`, run 94); the ECO top's not yet run | `make scan-shift`, runs 93, 94, 97 and 98 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
