@@ -57,14 +57,14 @@ again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rs
 
 ![The routed top](doc/top_routed.png)
 
-The routed top of run 81 (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB (top middle) as blocks,
+The routed top of run 98, its delivered `flat` database (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB (top middle) as blocks,
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
 CI of commit 08b972b in a clean clone with an empty HOME passed 28 of 28 steps in 18 minutes, beside run 98's
 stages; later commits change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
 routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
-(old outline) elsewhere. The routed top's picture is of run 81 and was not drawn again.
+(old outline) elsewhere. The pictures of the routed TLB and top are of run 98.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
