@@ -615,6 +615,7 @@ On the base revision's delivered databases of run 98 (bank ``base``, TLB ``eco``
 TLB's 4 and the bank's 4, and the four-state check (79 control outputs known after reset). ``make check-targets``
 counts 20.1% SLVT cells in the top (12,085 of 60,150) and 18.9% over the base revision, against 32%.
 
-ECO b (``ccc_top.rev_eco``) on this ``flat`` database started at the end of the session and had not ended when
-these records were written, so neither top revision's sign-off, flat timing, the top's scan shift and SLVT count,
-the ECO bank's sign-off with the present bench and the hand-off have run on run 98's layout.
+ECO b (``ccc_top.rev_eco``) on this ``flat`` database then took 31.7 minutes: 6 cells added and 7 removed of
+60,155 base cells and macros, none moved, 134 nets rerouted, and setup +94.3 ps on the ECO's paths after the
+route, with placement parasitics. Neither top revision's sign-off, flat timing, the ECO top's scan shift and SLVT
+count, the ECO bank's sign-off with the present bench and the hand-off have run on run 98's layout.

@@ -715,5 +715,7 @@ top's ECO stage:
      - 71.3
    * - ``ccc_top.flat``
      - 5.8
+   * - ``ccc_top.rev_eco`` (ECO b on run 98's top)
+     - 31.7
 
 The TLB's route and ECO stage took 130 minutes, against 158 in run 97.

@@ -49,7 +49,7 @@ again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rs
   route without overflow (+1.29 ps), detailed route with 116 MMU violations left, which its ECO stage routed clean
   (worst setup +12.7 ps, hold +3.0 ps in the flow's report), and a flat-timing ECO of 6 hold and 2 slew swaps. On that delivered database the scan shift passes through all
   24 chains, and the SLVT share is 20.1%.
-  ECO b on it, both top sign-offs and flat timing have not run yet, so the top's timing figures below (run 92,
+  ECO b on it added 6 cells, removed 7 and rerouted 134 nets. Both top sign-offs and flat timing have not run yet, so the top's timing figures below (run 92,
   commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
   `handoff/`.
 - `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
@@ -95,7 +95,7 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 ## What is open
 
 - **The top of the present RTL, both revisions.** Run 98 laid it out again up to its delivered (`flat`)
-  database. ECO b, the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
+  database and its ECO b. the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
   the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
   and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
