@@ -95,8 +95,8 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 ## What is open
 
 - **The top of the present RTL, both revisions.** Run 98 laid it out again up to its delivered (`flat`)
-  database and its ECO b. the sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
-  the TLB's RTL), flat timing of every combination, scan shift, SLVT count, the ECO top's frozen check
+  database and its ECO b. The sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
+  the TLB's RTL), flat timing of every combination, the ECO top's scan shift, SLVT count and frozen check
   and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
   while the driver's output read 28 ps. The flat-timing ECO checks slew only at drivers' outputs, and a trial that
