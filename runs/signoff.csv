@@ -47,18 +47,18 @@ ccc_tlb,wire_length_um,180142
 ccc_top,bench_cycles,11625
 ccc_top,bench_hit_latency_cycles,10
 ccc_top,bench_lookups_per_bank_cycle,1
-ccc_top,cell_area_um2,8750.9
+ccc_top,cell_area_um2,8759.21
 ccc_top,core_area_um2,87500.5
 ccc_top,die_area_um2,88235.8
-ccc_top,excepted_endpoints,340
-ccc_top,exceptions,14
+ccc_top,excepted_endpoints,352
+ccc_top,exceptions,20
 ccc_top,hold_slack_ns,0.004835
 ccc_top,max_delays_ns,0.941
 ccc_top,period_ns,0.941
-ccc_top,power_mw,144.17
+ccc_top,power_mw,143.944
 ccc_top,setup_slack_ns,0.018657
-ccc_top,synth_cells,51558
-ccc_top,timed_endpoints,46630
+ccc_top,synth_cells,51613
+ccc_top,timed_endpoints,46686
 ccc_top,wire_length_um,572600
 ccc_top-eco,bench_cycles,11625
 ccc_top-eco,bench_hit_latency_cycles,10
