@@ -63,16 +63,16 @@ ccc_top,wire_length_um,572600
 ccc_top-eco,bench_cycles,11625
 ccc_top-eco,bench_hit_latency_cycles,10
 ccc_top-eco,bench_lookups_per_bank_cycle,1
-ccc_top-eco,cell_area_um2,8750.9
+ccc_top-eco,cell_area_um2,8774.81
 ccc_top-eco,core_area_um2,87500.5
 ccc_top-eco,die_area_um2,88235.8
-ccc_top-eco,excepted_endpoints,340
-ccc_top-eco,exceptions,14
+ccc_top-eco,excepted_endpoints,352
+ccc_top-eco,exceptions,20
 ccc_top-eco,hold_slack_ns,0.004849
 ccc_top-eco,max_delays_ns,0.941
 ccc_top-eco,period_ns,0.941
 ccc_top-eco,power_mw,144.16
 ccc_top-eco,setup_slack_ns,0.016396
-ccc_top-eco,synth_cells,51560
-ccc_top-eco,timed_endpoints,46630
+ccc_top-eco,synth_cells,51615
+ccc_top-eco,timed_endpoints,46686
 ccc_top-eco,wire_length_um,572620
