@@ -1124,3 +1124,17 @@ and fill.
      -
      -
      - rtl_repair_relayout.rst
+   * - 99
+     - ``make signoff`` from an empty build folder on a new machine, commit dd2d00b (RTL of 28dfa63)
+     - bank, ECO bank and TLB SIGNOFF PASS under the release bars; top laid out to its ``flat`` database (detailed
+       route clean after 7 passes, ECO stage routed clean, 6 hold swaps) and ECO b (6 cells added, 7 removed, 134
+       nets rerouted); scan shift of both tops' 24 chains passes, SLVT 19.9% in both; the tops' release sign-off
+       runs had not ended when the session stopped (base top: 25 checks passed, slack and LVS among them)
+     - TLB +41.7, bank +0.2, ECO bank +1.3 (sign-off); top +5.30 at global route, +3.28 at finish, +10.73 after the
+       ECO stage, +15.4 in sign-off's slack check of the unfinished run
+     - 0
+     - bank +11.4, ECO bank +11.2, TLB +9.3 (sign-off); top +8.8 at FF (the same unfinished run)
+     - 0 (top global route)
+     -
+     -
+     - rtl_repair_relayout.rst

@@ -619,3 +619,104 @@ ECO b (``ccc_top.rev_eco``) on this ``flat`` database then took 31.7 minutes: 6 
 60,155 base cells and macros, none moved, 134 nets rerouted, and setup +94.3 ps on the ECO's paths after the
 route, with placement parasitics. Neither top revision's sign-off, flat timing, the ECO top's scan shift and SLVT
 count, the ECO bank's sign-off with the present bench and the hand-off have run on run 98's layout.
+
+Run 99: the clean rebuild on a new machine
+------------------------------------------
+
+The build folder of run 98 did not survive a change of machine, so run 99 is ``make signoff`` from an empty build
+folder at commit dd2d00b (the RTL of commit 28dfa63), with the bank at 4 threads, the TLB at 6 and the top at 8,
+beside CI of that commit from its 12th to its 36th minute. Unlike run 98, whose top was placed while the bank's final views
+stood in the bank's folder, this top was placed, clock-tree built and globally routed on the partitions' clock-tree
+views, as the stages intend, so its layout is not run 98's. The bank and the TLB came out as in runs 93 and 98
+(the TLB's ECO stage +41.1 ps, the bank's sign-off +0.2 ps and +11.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - ``ccc_top.groute`` (from synthesis)
+     - 52.2
+     - no overflow, worst setup +5.30 ps at global route
+   * - ``ccc_top.droute``
+     - 113.8
+     - no violation after 7 passes (25,826, 3,743, 2,835, 157, 101, 100, 0)
+   * - ``ccc_top.finish``
+     - 5.4
+     - worst setup +3.28 ps on the final views (TNS 0)
+   * - ``ccc_top.eco``
+     - 85.3
+     - 3 clock leaves split, 11 slew buffers and 60 resizes on 101 nets, 7 cells to SLVT on 16 setup endpoints, 98
+       hold buffers (73 partition-edge clock pins at 15 ps) and the flat-timing fix list (7 cells to SLVT, 68
+       hold buffers), 1,211 nets rerouted, 138 kept nets split over a pin, 7 MMU pins moved onto their trunks'
+       tracks; the router came down from 5,390 to 0 in 7 passes (5,390, 1,312, 1,154, 20, 3, 3, 0; the last 3 were M2 spacing
+       faults);
+       worst setup +10.73 ps in the flow's report
+   * - ``ccc_top.flat``
+     - 7.2
+     - 6 registers swapped for hold, no driver over 310 ps of slew, no net rerouted
+
+Before the top's sign-off, its record figures that the repairs move were renewed by sign-off's ``--record``
+with ``--only`` on the routed base database (the flow's ``base`` variant, before the ECO stage): 20 exceptions and
+352 excepted endpoints (14 and 340 before; the register port's new crossings), 46,686 timed endpoints, 51,613 cells
+at synthesis, 8,759.2 um2 of cell area and 143.94 mW (commit 15bdfd7). Slack and wire length keep their recorded
+figures, which the release run compares.
+
+ECO b (``ccc_top.rev_eco``) on this ``flat`` database took 36.3 minutes: 6 cells added, 7 removed, none moved and
+none resized, of 60,485 base cells and macros; 134 nets rerouted (120 of them kept nets cut over a pin), the router
+from 900 to 0 in 6 passes. With placement parasitics the top's worst setup reads -8.8 ps before and after the ECO's
+placement (the estimate, which sign-off's extraction replaces), and the ECO's own paths gain: through
+``send_write_back`` from +54.7 ps before the ECO to +111.2 ps after its route, through ``send_fill`` from +110.0 to
++150.0 ps, into ``prefer_write_back`` from +224.3 to +294.4 ps.
+
+Sign-off and checks of run 99
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partitions' stages ran under the release bars, each at 4 threads, and all three passed with the figures of
+the runs before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Minutes
+   * - ``ccc_bank`` (``signoff.ccc_bank``)
+     - SIGNOFF PASS
+     - +0.2
+     - +11.4
+     - 0.473%
+     - 32.9
+   * - ``ccc_tlb`` (``signoff.ccc_tlb``, ``eco`` variant)
+     - SIGNOFF PASS
+     - +41.7
+     - +9.3
+     - 0.203%
+     - 29.3
+   * - ``ccc_bank-eco`` (``signoff.ccc_bank-eco``, present bench)
+     - SIGNOFF PASS
+     - +1.3
+     - +11.2
+     - 0.475%
+     - 30.1
+
+The stage ``scan-xcheck`` passed on the base revision's delivered databases (the top's 24 chains, 10,776 shift
+cycles, the longest chain 3,568 flops; the TLB's 4 and the bank's 4; 79 control outputs known after reset), and
+``scan-rev`` passed on the ECO revision's (the ECO top's 24 chains, the ECO bank's 4, the TLB's 4). ``make
+check-targets``, run by hand before the tops' sign-off had ended, counts SLVT cells at 19.9% in the base top
+(12,036 of 60,480) and in the ECO top (12,030 of 60,479), 18.8% over the base revision and 18.9% over the ECO
+revision, against 32%; its drop lines failed then, for want of the top's sign-off report.
+
+The base top's release run (``signoff.ccc_top``, 6 threads) started at 11:11. At 12:10 it had passed 25 checks:
+placement, size, grid, structure, design, equiv, parasitics, electrical (13 of 13 items, the slew of every pin at
+both corners among them), slack (30 of 30; the run's own reports read setup +15.4 ps at SS and hold +8.8 ps at FF
+in both modes), corners, macros, crossings, LVS, coverage, power, routing, clocks, constrained, exceptions, sdc,
+bench, drop (1.56% on VDD and 1.86% on VSS), gate simulation (24 of 24 runs), rtl and mutants. Lock, rebuilt,
+frozen and antenna had nothing to judge. DRC (104 of 182 windows after 43 minutes), levels, goals, faults and the
+record check had not ended when the session stopped, so the run gave no verdict. The ECO top's release run
+(``signoff.ccc_top-eco``, 10 threads) started at 11:48 and had not ended either. Flat timing, the target check
+over both revisions and the hand-off did not run.

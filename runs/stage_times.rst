@@ -719,3 +719,66 @@ top's ECO stage:
      - 31.7
 
 The TLB's route and ECO stage took 130 minutes, against 158 in run 97.
+
+Run 99 (an empty build folder on a new machine)
+-----------------------------------------------
+
+Run 99's stages in minutes, from ``build/stamps/times.tsv``, with the bank at 4 threads, the TLB at 6 and the top
+at 8, started at 06:30. CI of commit dd2d00b (lowered priority) ran beside it from 06:42 to 07:06, and two
+``--record`` runs of the top's sign-off (2 and 4 threads) beside the top's ECO stage and its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - End (hours from the start)
+   * - ``ccc_tlb.cts``, ``ccc_bank.cts``
+     - 10.4 and 12.5
+     - 0:10 and 0:12
+   * - ``ccc_top.groute`` (from synthesis)
+     - 52.2
+     - 1:05
+   * - ``ccc_tlb.routed``
+     - 99.2
+     - 1:50
+   * - ``ccc_bank.routed``, ``ccc_bank.views``
+     - 102.8 and 1.1
+     - 1:56
+   * - ``ccc_top.droute`` (7 passes)
+     - 113.8
+     - 2:58
+   * - ``ccc_tlb.eco``, ``ccc_tlb.views``
+     - 72.9 and 0.9
+     - 3:03
+   * - ``ccc_top.finish``
+     - 5.4
+     - 3:09
+   * - ``signoff.ccc_bank``, ``signoff.ccc_tlb``, ``signoff.ccc_bank-eco`` (4 threads each, one after another)
+     - 32.9, 29.3 and 30.1
+     - 4:35
+   * - ``ccc_bank.rev_eco``
+     - 113.4
+     - 3:50
+   * - ``ccc_top.eco``
+     - 85.2
+     - 4:34
+   * - ``ccc_top.flat``
+     - 7.2
+     - 4:41
+   * - ``scan-xcheck``
+     - 2.8
+     - 4:44
+   * - ``ccc_top.rev_eco`` (ECO b)
+     - 36.3
+     - 5:18
+   * - ``scan-rev``
+     - 3.1
+     - 5:21
+
+The path ran through the top's global route, its detailed route, the TLB's ECO stage (which the top's finish
+waits for), the top's ECO stage, its flat-timing ECO and ECO b: the ECO top was ready for its sign-off 5 h 18 min
+after the start, against the plan's 5:15 (run 92's plan above). The base top's sign-off (6 threads) started at
+4:41; at 5:40 it had passed 25 of its checks, and its DRC stood at 104 of 182 windows after 43 minutes of it. Its
+mutant check alone took 55 minutes. So a clean rebuild with both tops signed off needs about 7 hours on this machine, more
+than a session's six.

@@ -21,50 +21,51 @@ every value is a state. A second-level TLB fill reads its set and takes the firs
 so concurrent and faulting walks on one set never evict a valid page. The TLB's assertions are off from a scan
 shift until the next reset. The bench has a test for each (`csr_at_core_reset`, `csr_min_core_reset`,
 `tlb_set_walks`, `tlb_fault_way`, `scan_shift`), checks `csr_ack` against its bound at a reset and its order
-against `csr_req`, and passes on main at every level (RTL only). For the last two commits run 98 laid the TLB out
-again, and it signs off, and lays the top out again (runs/rtl_repair_relayout.rst).
+against `csr_req`, and passes on main at every level (RTL only). Run 99, `make signoff` from an empty build
+folder at commit dd2d00b, laid out every level of the present RTL in both revisions (runs/rtl_repair_relayout.rst).
 
-- `ccc_bank` (RTL unchanged, run 93's database): **SIGNOFF PASS** under the release bars with the present RTL
-  and bench (`make signoff`'s `signoff.ccc_bank` stage at commit 95f6efb, run 98): setup +0.2 ps at SS, hold
-  +11.4 ps at FF, drop 0.473%, the delivered figures.
-- **Bank ECO revision (ECO a)** (run 94's `ccc_bank.rev_eco` stage on run 93's bank): **SIGNOFF PASS** under the
-  release bars with the bench of commit 5843d8f, setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
-  cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets. The frozen check holds outline, pins, pin
-  order, clock tree and every other cell's place, the SRAMs among them.
-- `ccc_tlb` (the present RTL, run 98, base and ECO stage): **SIGNOFF PASS** under the release bars (`make
-  signoff`'s `signoff.ccc_tlb` stage at commit 95f6efb): setup +41.7 ps, hold +9.3 ps, drop 0.203%, 18,494 cells
-  at synthesis. Its scan shift passes through its 4 chains on the delivered (`eco`) database, whose SLVT share is
-  11.2%.
-- `ccc_top`, both revisions: **open**. Run 97 laid out the top of the RTL before commit 15930df: its ECO stage
-  routed clean (worst setup +11.5 ps, hold +5.3 ps in the flow's report), and ECO b on it added 6 cells and
-  rerouted 136 nets. The base top's first sign-off run on it (run 98, `--record`, without the release bars) passed
-  25 checks, with setup +11.5 ps and hold +5.8 ps, and failed four:
-  - gate simulation: synthesis had recoded the register block's reset-less restart state one-hot, and from a
-    start in a code that is no state the register port never became ready (the synthesized netlist from its second
-    random start, the final netlist after scan shift); the TLB's assertion fired in the cycles after a shift;
-  - power and drop, whose activity run met the same fault;
-  - electrical: 4 loads of one return-buffer net at 322.2 ps at FF against 320.
+- `ccc_bank` (RTL unchanged, run 99): **SIGNOFF PASS** under the release bars (`make signoff`'s `signoff.ccc_bank`
+  stage): setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the figures of run 93's bank, which run 99
+  repeats.
+- **Bank ECO revision (ECO a)** (run 99's `ccc_bank.rev_eco` stage): **SIGNOFF PASS** under the release bars with
+  the present bench (`signoff.ccc_bank-eco` stage): setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
+  cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets (run 94, which run 99 repeats). The frozen
+  check holds outline, pins, pin order, clock tree and every other cell's place, the SRAMs among them.
+- `ccc_tlb` (the present RTL, run 99, base and ECO stage): **SIGNOFF PASS** under the release bars (`signoff.ccc_tlb`
+  stage): setup +41.7 ps, hold +9.3 ps, drop 0.203%, 18,494 cells at synthesis. Its scan shift passes through its
+  4 chains on the delivered (`eco`) database, whose SLVT share is 11.2%.
+- `ccc_top`, both revisions of the present RTL: **open, not signed off**. Run 99 laid both out to their delivered
+  databases: global route without overflow, detailed route with no violation after 7 passes, the ECO stage routed
+  clean (worst setup +10.7 ps in the flow's report), the flat-timing ECO swapped 6 registers for hold, and ECO b
+  added 6 cells, removed 7, moved none and rerouted 134 nets. On both delivered databases the scan shift passes
+  through all 24 chains, and the SLVT share is 19.9%. The sign-off runs under the release bars of both tops had
+  not ended when this session stopped, so neither is signed off:
+  - base top (`signoff.ccc_top`): 25 checks had passed, among them slack (setup +15.4 ps at SS, hold +8.8 ps at
+    FF, from the run's own reports), electrical, gate simulation (24 of 24), power, drop (1.86% at worst),
+    routing, LVS, equivalence, crossings, coverage and mutants; DRC (104 of 182 windows done), levels, goals,
+    faults and the record check had not ended;
+  - ECO top (`signoff.ccc_top-eco`): started after ECO b, early in its DRC windows.
 
-  Both faults are mended (commits 15930df and 28dfa63). Run 98 laid the top out again on the present RTL: global
-  route without overflow (+1.29 ps), detailed route with 116 MMU violations left, which its ECO stage routed clean
-  (worst setup +12.7 ps, hold +3.0 ps in the flow's report), and a flat-timing ECO of 6 hold and 2 slew swaps. On that delivered database the scan shift passes through all
-  24 chains, and the SLVT share is 20.1%.
-  ECO b on it added 6 cells, removed 7 and rerouted 134 nets. Both top sign-offs and flat timing have not run yet, so the top's timing figures below (run 92,
-  commit e546d10) are those of the RTL before the repairs (commit d8dd944), and so are the hand-off manifests in
-  `handoff/`.
-- `make signoff` runs in stages keyed to the content of their inputs. Run 93 ran its physical stages from an empty
-  build folder; no rebuild has yet ended in one piece (runs/stage_times.rst).
+  Flat timing of the present RTL and the hand-off of both revisions follow those runs. **The last top that was
+  signed off and handed off is that of run 92 (commit e546d10, RTL d8dd944)**, and the manifests in `handoff/` are
+  its files. That top still has the three faults of the register port at a core reset: an acknowledged write is
+  performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can return 0,
+  and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before `csr_req`.
+  The top's timing figures in the table below are of run 92 where they say so.
+- `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
+  build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
+  (runs/stage_times.rst).
 
 ![The routed top](doc/top_routed.png)
 
-The routed top of run 98, its delivered `flat` database (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB (top middle) as blocks,
+The routed top of run 99, its delivered `flat` database (340.4 x 259.2 um; `make layout-picture`): four banks and the TLB (top middle) as blocks,
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit 08b972b in a clean clone with an empty HOME passed 28 of 28 steps in 18 minutes, beside run 98's
-stages; later commits change documents and records only. The table gives the partitions' figures of runs 93, 94 and 97 where they measured them. The top's
-routed figures come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40
-(old outline) elsewhere. The pictures of the routed TLB and top are of run 98.
+CI of commit dd2d00b in a clean clone with an empty HOME passed 28 of 28 steps in 24 minutes, beside run 99's
+stages; later commits change documents, records and `runs/signoff.csv` only. The table gives the partitions'
+figures of runs 93, 94, 98 and 99 where they measured them. The top's routed figures come from sign-off run 92, on
+the RTL before the repairs, where sign-off measured them, and from run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -77,8 +78,8 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,494 at synthesis | run 98 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +41.7 ps; before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank run 93, TLB run 98; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +9.3 ps; before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank run 93, TLB run 98; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +41.7 ps; present RTL's base top +15.4 ps (slack check passed in a release run that had not ended); before the repairs: top +18.7 ps; flat timing +0.2 ps; ECO top +16.4 ps, flat +2.1 ps | bank and TLB run 99; top run 99; run 92 |
+| Hold at every corner | bank +11.4 ps; TLB +9.3 ps; present RTL's base top +8.8 ps at FF (the same unfinished run); before the repairs: top +4.8 ps (FF); flat timing +2.9 ps at FF; ECO top +4.8 ps, flat +2.7 ps | bank and TLB run 99; top run 99; run 92 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
 | Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; top 41.5 ps at SS against 47 ps (ECO revision 40.1 ps) | runs 41, 48, 92 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
@@ -86,22 +87,24 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
-| SLVT at most 32% of cells | on the hand-off databases: bank 19.8% (`base`, run 93), TLB 11.2% (`eco`, run 98), top 20.1% (`flat`, run 98), 18.9% over the base revision; ECO bank 20.0% (`rev_eco`, run 94); the ECO top of the present RTL is not counted yet | `make check-targets`, runs 93, 94, 97 and 98 |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203% (run 98); top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 64, 65, 82 |
+| SLVT at most 32% of cells | on the delivered databases of run 99: bank 19.8% (`base`), TLB 11.2% (`eco`), top 19.9% (`flat`), 18.8% over the base revision; ECO bank 20.0% (`rev_eco`), ECO top 19.9% (`rev_eco`), 18.9% over the ECO revision | `make check-targets`, run 99 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203%; top 1.86% at worst in sign-off (partitions by their Liberty power only; the present RTL's base top also 1.86% in run 99's unfinished release run) | run 99; runs 64, 65, 82 |
 | Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 82, 84 |
-| Scan shift through every chain | on the hand-off databases: bank's 4 chains (`base`, run 93), TLB's 4 (`eco`, run 98), top's 24 (`flat`, run 98), ECO bank's 4 (`rev_eco`, run 94); the ECO top's not yet run | `make scan-shift`, runs 93, 94, 97 and 98 |
+| Scan shift through every chain | on the delivered databases of run 99: bank's 4 chains (`base`), TLB's 4 (`eco`), top's 24 (`flat`); ECO bank's 4 (`rev_eco`), ECO top's 24 (`rev_eco`) | `make scan-shift` (stages `scan-xcheck` and `scan-rev`), run 99 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **The top of the present RTL, both revisions.** Run 98 laid it out again up to its delivered (`flat`)
-  database and its ECO b. The sign-off of both top revisions and of the ECO bank (whose bench reads the top's and
-  the TLB's RTL), flat timing of every combination, the ECO top's scan shift, SLVT count and frozen check
-  and the hand-off follow. Until then the top's timing figures in this README are of the RTL before the repairs.
-- **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320,
-  while the driver's output read 28 ps. The flat-timing ECO checks slew only at drivers' outputs, and a trial that
-  judged every pin on the flow's parasitics stopped on a net that sign-off does not list over its limit. Whether
-  the new layout has such a net is known only after its sign-off.
+- **The top of the present RTL, both revisions.** Run 99 laid out both to their delivered databases, and the ECO
+  bank and the TLB sign off with the present bench. The release sign-off runs of both tops did not end within the
+  session, so neither top is signed off. Still to run: `signoff.ccc_top` and `signoff.ccc_top-eco` (with the ECO
+  top's frozen check), flat timing of every combination (`flat`, `flat-rev`, `flat-eco-a`), the target check over
+  both revisions (`own-checks`) and the hand-off of both revisions. `make signoff` resumes at those stages where
+  the build folder of run 99 survives, and rebuilds everything before them where it does not. Until then the
+  signed-off and handed-off top is run 92's, of RTL d8dd944, with the three faults named under Status.
+- **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320. In
+  run 99's base top sign-off's electrical check passed (13 of 13 items); the ECO top's electrical check had not
+  run. The flat-timing ECO still checks slew only at drivers' outputs.
 - **Gate simulation in CI.** CI runs the bench on the RTL. Faults that only a netlist shows, such as the one-hot
   restart state or a check that meets shifted registers, are found only by sign-off's gate simulation.
 - The bank's tag-port assertion and the SRAM models' assertions are not qualified by a shift. In the top's gate
@@ -111,8 +114,9 @@ routed figures come from sign-off run 92, on the RTL before the repairs, where s
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
   signals, so no check holds the bank's grid or the top's rails and straps below M8.
 - Flat hold kept small margins before the repairs: +2.9 ps in the base and +2.7 ps in the ECO revision at FF.
-- A clean `make signoff` of both revisions has not ended in one piece (runs/stage_times.rst), and release 1.0 is
-  not tagged: the release plan asks for the release runs after such a rebuild.
+- A clean `make signoff` of both revisions has not ended in one piece: run 99's physical stages took 5 h 18 min
+  from an empty build folder, and the tops' sign-off runs take about an hour more (runs/stage_times.rst). Release
+  1.0 is not tagged: the release plan asks for the release runs after such a rebuild.
 - Mutant survivors: with the present bench (CI of 5037aa7) the top's mutant check catches 28 of 30 drawn and 20 of
   20 control mutants, and the bank's 28 of 30 and 20 of 20.
   Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
