@@ -646,7 +646,7 @@ Runs 96 and 97
 --------------
 
 Run 96, the top's ECO stage on run 95's database (8 threads), took 91 minutes until its detailed route stopped
-(85 of them in the router), with the bank's sign-off and the helpers' bench runs beside it at first.
+(85 of them in the router), with the bank's sign-off and bench runs beside it at first.
 
 Run 97's physical stages, with the TLB at 6 threads and the top at 8, in minutes. The bank's and the ECO bank's
 sign-off runs (3 threads each), the TLB's mutant run (2 threads) and CI ran beside them, so the machine was loaded
