@@ -720,3 +720,38 @@ frozen and antenna had nothing to judge. DRC (104 of 182 windows after 43 minute
 record check had not ended when the session stopped, so the run gave no verdict. The ECO top's release run
 (``signoff.ccc_top-eco``, 10 threads) started at 11:48 and had not ended either. Flat timing, the target check
 over both revisions and the hand-off did not run.
+
+Flat timing of the base revision (``make flat-timing FLAT_DIR=build/flat-s21 FLAT_JOBS=4``) then ran by hand on
+the base top's delivered database with the parasitics that its unfinished sign-off run had extracted, and the
+partitions' passing runs. It fails at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Verdict
+   * - slow, func
+     - +0.2
+     - +5.8
+     - PASS
+   * - slow, shift
+     - +731.5
+     - +5.8
+     - PASS
+   * - fast, func
+     - +211.7
+     - -1.8 (TNS -12.4 ps, 13 endpoints)
+     - FAIL
+   * - fast, shift
+     - +838.1
+     - -1.8 (the same 13)
+     - FAIL
+
+All 13 endpoints are registers of the fill queue's ``input_request``, fed by the banks (worst ``input_request[57]``
+at -1.83 ps), where the top's own sign-off, which times the banks by their views, reads +8.8 ps. The top's
+flat-timing ECO (``ccc_top.flat``) mends the endpoints of the committed fix list, which flat timing of an earlier
+layout wrote, so on this new layout it swapped 6 other registers and left these. The fixes that this run's flat
+timing lists (``build/flat-s21/fast-func/fixes.tsv``) must go through that ECO, by threshold-voltage swaps of the
+13 registers or hold buffers, and both tops must then be signed off again. That has not been done.

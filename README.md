@@ -102,6 +102,11 @@ the RTL before the repairs, where sign-off measured them, and from run 40 (old o
   both revisions (`own-checks`) and the hand-off of both revisions. `make signoff` resumes at those stages where
   the build folder of run 99 survives, and rebuilds everything before them where it does not. Until then the
   signed-off and handed-off top is run 92's, of RTL d8dd944, with the three faults named under Status.
+- **Flat hold of the present RTL's top fails by 1.8 ps at FF.** Flat timing of run 99's base revision, run by
+  hand, reads hold -1.8 ps (TNS -12.4 ps) on 13 registers of the fill queue's `input_request` fed by the banks,
+  where the top's sign-off, timing the banks by their views, reads +8.8 ps; setup is +0.2 ps at SS. The
+  flat-timing ECO applies a fix list written on an earlier layout, so it missed these. The new fixes must go
+  through that ECO and both tops must be signed off again (runs/rtl_repair_relayout.rst).
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320. In
   run 99's base top sign-off's electrical check passed (13 of 13 items); the ECO top's electrical check had not
   run. The flat-timing ECO still checks slew only at drivers' outputs.
