@@ -206,6 +206,12 @@ eco-rev-ccc_top: rev-eco
 	  ECO_START=../$(ECO_START_VARIANT)/$(ECO_START) ECO_ROUTE=$(ECO_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/ccc_top/eco_arbiter.tcl
 ifneq ($(ECO_ROUTE),0)
 	cp $(rev_eco_top_results)/6_1_fill.sdc $(rev_eco_top_results)/6_final.sdc
+	@# The routed ECO's extraction, then its timing ECO (flow/ccc_top/eco_timing.tcl: threshold swaps on the ECO's
+	@# paths, on those parasitics, with the ECO bank's views), which writes 6_1_fill again for the final report
+	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco do-6_report
+	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco ECO_RESULTS_DIR=$(rev_eco_top_results) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/ccc_top/eco_timing.tcl
+	cp $(rev_eco_top_results)/6_1_fill.sdc $(rev_eco_top_results)/6_final.sdc
 	$(call orfs,ccc_top) FLOW_VARIANT=rev_eco do-6_report do-gds
 endif
 

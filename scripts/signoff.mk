@@ -142,7 +142,11 @@ TOP_DROUTE_WAIT ?= $(if $(shell test $(memory_gb) -ge $(TOP_DROUTE_MEMORY_GB) &&
 flow_inputs = Makefile flow/common.mk flow/lib rtl/common
 bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
 tlb_inputs = $(flow_inputs) rtl/tlb constraints/ccc_tlb flow/ccc_tlb
-top_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top
+# The top's ECO revision scripts (ECO b and its timing ECO) are read by its ECO stage alone, so that a change to them
+# reruns that stage and those after it, and not the base top's layout
+top_eco_files = flow/ccc_top/eco_arbiter.tcl flow/ccc_top/eco_arbiter.v flow/ccc_top/eco_timing.tcl
+top_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top $(addprefix --exclude ,$(top_eco_files))
+top_rev_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top
 rev_inputs = eco scripts/rev_eco.mk designs design.json
 signoff_inputs = signoff tb rtl constraints eco designs design.json scripts
 
@@ -233,7 +237,7 @@ $(eval $(call stage,ccc_bank.rev_eco,$(bank_inputs) $(rev_inputs),$(BANK_CORES),
 $(STAMPS)/ccc_bank.rev_eco:
 	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES))
 
-$(eval $(call stage,ccc_top.rev_eco,$(top_inputs) $(rev_inputs),$(TOP_CORES),ccc_top.flat ccc_bank.rev_eco))
+$(eval $(call stage,ccc_top.rev_eco,$(top_rev_inputs) $(rev_inputs),$(TOP_CORES),ccc_top.flat ccc_bank.rev_eco))
 $(STAMPS)/ccc_top.rev_eco:
 	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_top eco-rev-ccc_top NUM_CORES=$(TOP_CORES))
 

@@ -2,11 +2,12 @@
 """Content key of one stage of make signoff.
 
 Writes KEYFILE with a SHA-256 over the named files and folders (every file below each folder, in name order, by
-its path and content) and over the words given with --words, such as the stage's thread count. The file is only
-rewritten when the key changes, so make, which compares its date with the stage's stamp, runs the stage again
-when the content of its inputs changes, and not when only their dates do, as in a fresh checkout.
+its path and content) and over the words given with --words, such as the stage's thread count. A path given after
+--exclude is left out of the folders named (the top's ECO revision scripts, which its base stages don't read). The
+file is only rewritten when the key changes, so make, which compares its date with the stage's stamp, runs the
+stage again when the content of its inputs changes, and not when only their dates do, as in a fresh checkout.
 
-    stage_key.py KEYFILE [--words "W ..."] PATH ...
+    stage_key.py KEYFILE [--words "W ..."] PATH ... [--exclude PATH] ...
 """
 import hashlib
 import os
@@ -36,13 +37,30 @@ def main(argv):
             sys.exit("stage_key.py: --words needs its words")
         words = args[1]
         args = args[2:]
-    if not args:
+    paths = []
+    excluded = set()
+    while args:
+        if args[0] == "--exclude":
+            if len(args) < 2:
+                sys.exit("stage_key.py: --exclude needs a path")
+            if not os.path.exists(args[1]):
+                sys.exit(f"stage_key.py: no file or folder {args[1]} to exclude")
+            excluded.add(os.path.normpath(args[1]))
+            args = args[2:]
+        else:
+            paths.append(args[0])
+            args = args[1:]
+    if not paths:
         sys.exit("stage_key.py: no input is named")
+
+    def kept(name):
+        parts = os.path.normpath(name).split(os.sep)
+        return not any(os.sep.join(parts[:i]) in excluded for i in range(1, len(parts) + 1))
     digest = hashlib.sha256()
     digest.update(b"words\0" + words.encode() + b"\0")
     count = 0
-    for path in args:
-        for name in files_below(path):
+    for path in paths:
+        for name in filter(kept, files_below(path)):
             with open(name, "rb") as handle:
                 content = handle.read()
             digest.update(name.encode() + b"\0" + hashlib.sha256(content).digest())
