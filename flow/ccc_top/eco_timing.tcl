@@ -79,8 +79,18 @@ proc endpoint_slack { end } {
   return [get_property [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0] slack]
 }
 
+# The top's worst slack, from a path search: after threshold swaps with hold queries between them,
+# sta::worst_slack read -1,070 ps on run 100's bank where report_checks read +0.2 ps
+proc worst_path_slack { delay scene } {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return INF
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc top_wns { } {
-  return [sta::worst_slack -corner slow -max]
+  return [worst_path_slack max slow]
 }
 
 proc output_hold { cell } {
@@ -130,8 +140,7 @@ proc summary { stage } {
   lassign [worst_eco_path 1e6] count worst
   line "$stage: worst path through the ECO's cells [format %.1f [dict get $worst slack]] ps at SS, from\
     [get_full_name [dict get $worst start]] to [get_full_name [dict get $worst end]];\
-    top WNS [format %.1f [top_wns]] ps, TNS [format %.1f [sta::total_negative_slack -corner slow -max]] ps;\
-    hold WNS [format %.1f [sta::worst_slack -corner fast -min]] ps at FF"
+    top WNS [format %.1f [top_wns]] ps at SS, hold WNS [format %.1f [worst_path_slack min fast]] ps at FF"
   print_path $worst
 }
 
