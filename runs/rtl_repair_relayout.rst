@@ -755,3 +755,80 @@ flat-timing ECO (``ccc_top.flat``) mends the endpoints of the committed fix list
 layout wrote, so on this new layout it swapped 6 other registers and left these. The fixes that this run's flat
 timing lists (``build/flat-s21/fast-func/fixes.tsv``) must go through that ECO, by threshold-voltage swaps of the
 13 registers or hold buffers, and both tops must then be signed off again. That has not been done.
+
+Run 100: the ECO top's two sign-off failures, mended in the flow, and a rebuild on a slower machine
+---------------------------------------------------------------------------------------------------
+
+``make signoff`` of commit e9ca807, from a clean checkout, failed the ECO top's release run
+(``signoff.ccc_top-eco``) on two items that the pending list did not cover:
+
+- ``slack``, setup in the func mode at SS: -1.391 ps on 1 of 22,878 endpoints, from
+  ``u_mem_engine/u_fill_queue/read_pointer[0]`` to ``u_mem_engine/u_data_gate/u_icg/ENA``. The path runs through
+  the fill queue's head and the fill-eligibility compare into ECO b's ``send_write_back``, the enable of the write
+  data's clock gate, whose clock arrives about 257 ps before the launching register's (runs/top_eco_stage.rst).
+  ECO b repairs its paths to 25 ps with placement parasitics, and on run 99's layout those read the path through
+  ``send_write_back`` at +54.7 ps before the ECO and +111.2 ps after its route, so the repair did not act.
+- ``frozen``, listed exceptions: ``*place*`` matched no change. ECO b's legalization moves only the new cells
+  (run 99: none of the base cells moved), so no placement buffer changes.
+
+The mends:
+
+- The ECO top's stage (``make eco-rev-ccc_top``) now writes a first final report after ECO b's route, which
+  extracts the routed ECO, and runs ``flow/ccc_top/eco_timing.tcl`` on it with the ECO bank's views: while a path
+  through the ECO's cells has less than 10 ps of setup at the slow corner, it swaps one cell of the worst such
+  path to a faster threshold-voltage twin of its footprint, the swap that gains that endpoint most, as long as
+  hold at the twin's outputs keeps 5 ps at the fast corner and the top's worst setup does not fall below the
+  lesser of what it was and the margin. Registers, clock gates, partitions and cells on clock nets keep their
+  masters. A swap keeps place, pins and wires, so nothing is rerouted and the frozen placement holds. The final
+  report and GDS are then written again.
+- ``signoff/ccc_top.rev_eco.toml`` lists ``*_`` alone, the old arbiter's gates that the ECO removes.
+- The base top's stages no longer read the ECO revision's scripts (``scripts/stage_key.py --exclude``), so a
+  change to ``eco_arbiter.tcl``, ``eco_arbiter.v`` or ``eco_timing.tcl`` reruns ``ccc_top.rev_eco`` and the stages
+  after it alone. In a dry run of the stages (``STAGE_DRY=1``, own build folder) after a first one, a line added
+  to ``eco_timing.tcl`` ran ``ccc_top.rev_eco``, ``signoff.ccc_top-eco``, ``flat-rev``, ``scan-rev`` and
+  ``own-checks`` alone, and a line added to ``flow/ccc_top/pdn.tcl`` ran every top stage from ``ccc_top.groute``.
+
+Where the timing ECO has run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+It has not run on a top. It ran on a netlist of five cells of our own (two swaps chosen by their gains, then none
+that kept the hold floor) and on run 100's routed bank (``base/6_final`` with its SPEF), with the bank's ``u_replay/_52*_`` cells
+standing in for the ECO's cells, a margin of 200 ps and at most three swaps: three ``OA21x2`` cells went from R to
+SL, each gaining its endpoint 19.8 to 21.4 ps, with hold at their outputs 47.3 ps or more and the bank's worst
+setup unchanged at +0.2 ps, in 1.3 minutes. With a hold floor of 60 ps the second swap (54.7 ps) was refused and
+the step stopped with the path short of the margin, as intended. The first bank run found that
+``sta::worst_slack`` read -1,070 ps after swaps with hold queries between them, where ``report_checks`` read
++0.2 ps; the script now takes the worst slacks from a path search (commit 0468813).
+
+Run 100
+^^^^^^^
+
+Run 100 is the stages of ``make signoff`` from an empty build folder on a new machine (Intel Xeon at 2.0 GHz, 15
+cores, 48 GB and 16 GB of swap), with the tree of commit 5090719 and the same thread counts as run 99. It was
+started as one ``make`` of every stage up to the base top's flat-timing ECO, the bank's ECO revision and their
+sign-off runs, so that the ECO top's stage, which reads ``eco_timing.tcl``, would start in a second ``make`` once
+that script was final. On this machine the stages ran 1.4 to 2 times as long as run 99's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 100 (minutes)
+     - Run 99 (minutes)
+   * - ``ccc_tlb.cts``, ``ccc_bank.cts``
+     - 15.6 and 18.7
+     - 10.4 and 12.5
+   * - ``ccc_top.groute``
+     - 73.2
+     - 52.2
+   * - ``ccc_tlb.routed``
+     - 200.5
+     - 99.2
+   * - ``ccc_bank.routed``, ``ccc_bank.views``
+     - 202.1 and 2.1
+     - 102.8 and 1.1
+
+The top's detailed route had 25,826 violations after its first pass, as in run 99. When the session stopped, the
+top's detailed route, the TLB's ECO stage and the bank's ECO revision were still running, so neither top was
+laid out again and the ECO top's stage did not run. Where the build folder survives, ``make signoff`` resumes
+after the stages that ended.

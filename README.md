@@ -52,9 +52,25 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can return 0,
   and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before `csr_req`.
   The top's timing figures in the table below are of run 92 where they say so.
+- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commit 5090719), which have
+  not yet run on an ECO top:
+  - setup at SS in the func mode, -1.4 ps on 1 of 22,878 endpoints: the fill queue's read pointer through ECO b's
+    `send_write_back` into the data gate's enable (`u_mem_engine/u_data_gate/u_icg/ENA`), whose clock arrives
+    early. ECO b repairs its paths with placement parasitics, which read this path well above its 25 ps margin.
+    The ECO top's stage now extracts the routed ECO and swaps cells of the ECO's paths to faster threshold-voltage
+    twins of their footprint until every path through the new cells has 10 ps at SS on those parasitics, with
+    hold at 5 ps or more at FF (`flow/ccc_top/eco_timing.tcl`);
+  - the frozen check's exception `*place*` matched no change, since the ECO's legalization moves no placement
+    buffer. The exceptions now name only the old arbiter's removed gates (`*_`).
+
+  The script ran on a small netlist of our own and on run 100's routed bank (threshold swaps, their gains and the
+  hold floor); it has not run on a top. Run 100, `make signoff` from an empty build folder on this machine, whose
+  cores are slower than run 99's, had not reached the top's ECO stage when the session stopped
+  (runs/rtl_repair_relayout.rst).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
   build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
-  (runs/stage_times.rst).
+  (runs/stage_times.rst). The base top's stages do not read the ECO revision's scripts, so a change to those reruns
+  the ECO top's stage and those after it alone.
 
 ![The routed top](doc/top_routed.png)
 
@@ -96,12 +112,14 @@ the RTL before the repairs, where sign-off measured them, and from run 40 (old o
 ## What is open
 
 - **The top of the present RTL, both revisions.** Run 99 laid out both to their delivered databases, and the ECO
-  bank and the TLB sign off with the present bench. The release sign-off runs of both tops did not end within the
-  session, so neither top is signed off. Still to run: `signoff.ccc_top` and `signoff.ccc_top-eco` (with the ECO
-  top's frozen check), flat timing of every combination (`flat`, `flat-rev`, `flat-eco-a`), the target check over
-  both revisions (`own-checks`) and the hand-off of both revisions. `make signoff` resumes at those stages where
-  the build folder of run 99 survives, and rebuilds everything before them where it does not. Until then the
-  signed-off and handed-off top is run 92's, of RTL d8dd944, with the three faults named under Status.
+  bank and the TLB sign off with the present bench. Neither top is signed off here. `make signoff` of commit
+  e9ca807 failed the ECO top on setup (-1.4 ps at SS into the data gate's enable) and on a frozen exception that
+  matched no change; both are mended in the flow and configuration (see Status) but the mends have not run on an
+  ECO top. Still to run: the ECO top's stage with its timing ECO, `signoff.ccc_top` and `signoff.ccc_top-eco`,
+  flat timing of every combination (`flat`, `flat-rev`, `flat-eco-a`), the target check over both revisions
+  (`own-checks`) and the hand-off of both revisions. `make signoff` resumes where run 100's build folder survives,
+  and rebuilds everything before those stages where it does not. Until then the signed-off and handed-off top is
+  run 92's, of RTL d8dd944, with the three faults named under Status.
 - **Flat hold of the present RTL's top fails by 1.8 ps at FF.** Flat timing of run 99's base revision, run by
   hand, reads hold -1.8 ps (TNS -12.4 ps) on 13 registers of the fill queue's `input_request` fed by the banks,
   where the top's sign-off, timing the banks by their views, reads +8.8 ps; setup is +0.2 ps at SS. The
