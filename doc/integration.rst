@@ -307,7 +307,7 @@ its abstract by ``make abstract-ccc_bank DELIVERED_VARIANT_ccc_bank=rev_eco``, t
 synth-rev-ccc_top eco-rev-ccc_top`` and its abstract by ``make abstract-ccc_top DELIVERED_VARIANT_ccc_top=rev_eco``.
 The top's ECO stage places and routes ECO b (``flow/ccc_top/eco_arbiter.tcl``), extracts the result, and then
 swaps cells on the ECO's paths to faster threshold-voltage twins of their footprint until every path through the
-new cells has 10 ps of setup at SS on those parasitics (``flow/ccc_top/eco_timing.tcl``), before its final
+new cells has 15 ps of setup at SS on those parasitics (``flow/ccc_top/eco_timing.tcl``), before its final
 report and GDS. A swap keeps the cell's place, pins and wires, and registers and clock cells keep their masters.
 
 The committed manifests ``handoff/base.manifest.tsv`` and ``handoff/eco.manifest.tsv`` list the hand-off of both

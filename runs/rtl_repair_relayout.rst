@@ -775,10 +775,10 @@ The mends:
 
 - The ECO top's stage (``make eco-rev-ccc_top``) now writes a first final report after ECO b's route, which
   extracts the routed ECO, and runs ``flow/ccc_top/eco_timing.tcl`` on it with the ECO bank's views: while a path
-  through the ECO's cells has less than 10 ps of setup at the slow corner, it swaps one cell of the worst such
-  path to a faster threshold-voltage twin of its footprint, the swap that gains that endpoint most, as long as
-  hold at the twin's outputs keeps 5 ps at the fast corner and the top's worst setup does not fall below the
-  lesser of what it was and the margin. Registers, clock gates, partitions and cells on clock nets keep their
+  through the ECO's cells has less than 15 ps of setup at the slow corner (the margin of the base top's ECO
+  stage), it swaps one cell of the worst such path to a faster threshold-voltage twin of its footprint, the swap
+  that gains that endpoint most, as long as hold at the twin's outputs keeps 5 ps at the fast corner and the top's
+  worst setup does not fall below the lesser of what it was and the margin. Registers, clock gates, partitions and cells on clock nets keep their
   masters. A swap keeps place, pins and wires, so nothing is rerouted and the frozen placement holds. The final
   report and GDS are then written again.
 - ``signoff/ccc_top.rev_eco.toml`` lists ``*_`` alone, the old arbiter's gates that the ECO removes.

@@ -13,6 +13,10 @@
 # A swap keeps the cell's pins, place and wires, so nothing is rerouted. Where no swap reaches the margin, the step
 # says so and writes what it has, for sign-off to judge.
 #
+# The margin is 15 ps by default, the setup margin to which the base top's ECO stage repairs on the same kind of
+# extracted parasitics (ECO_SETUP_MARGIN in flow/ccc_top/config.mk), since flat timing has read paths up to 12 ps
+# worse than the top's own timing; the flow's extraction and sign-off's have not been compared on this path.
+#
 # ECO_TIMING_START: the database to start from, from the results folder (default 6_final, with its .sdc and .spef).
 # ECO_TIMING_CELLS: the ECO's cells, as a pattern on instance names (default u_mem_engine/u_arbiter/eco*).
 
@@ -25,7 +29,7 @@ proc env_or { name default } {
 }
 set start [env_or ECO_TIMING_START 6_final]
 set cell_pattern [env_or ECO_TIMING_CELLS "u_mem_engine/u_arbiter/eco*"]
-set margin [env_or ECO_TIMING_SETUP_MARGIN 10]
+set margin [env_or ECO_TIMING_SETUP_MARGIN 15]
 set hold_floor [env_or ECO_TIMING_HOLD_FLOOR 5]
 set max_swaps [env_or ECO_TIMING_MAX_SWAPS 40]
 

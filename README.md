@@ -58,7 +58,7 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
     `send_write_back` into the data gate's enable (`u_mem_engine/u_data_gate/u_icg/ENA`), whose clock arrives
     early. ECO b repairs its paths with placement parasitics, which read this path well above its 25 ps margin.
     The ECO top's stage now extracts the routed ECO and swaps cells of the ECO's paths to faster threshold-voltage
-    twins of their footprint until every path through the new cells has 10 ps at SS on those parasitics, with
+    twins of their footprint until every path through the new cells has 15 ps at SS on those parasitics, with
     hold at 5 ps or more at FF (`flow/ccc_top/eco_timing.tcl`);
   - the frozen check's exception `*place*` matched no change, since the ECO's legalization moves no placement
     buffer. The exceptions now name only the old arbiter's removed gates (`*_`).
