@@ -52,8 +52,8 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can return 0,
   and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before `csr_req`.
   The top's timing figures in the table below are of run 92 where they say so.
-- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commit 5090719), which have
-  not yet run on an ECO top:
+- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commits 5090719, 0468813
+  and 7a2b3e7), which have not yet run on an ECO top:
   - setup at SS in the func mode, -1.4 ps on 1 of 22,878 endpoints: the fill queue's read pointer through ECO b's
     `send_write_back` into the data gate's enable (`u_mem_engine/u_data_gate/u_icg/ENA`), whose clock arrives
     early. ECO b repairs its paths with placement parasitics, which read this path well above its 25 ps margin.
@@ -78,8 +78,9 @@ The routed top of run 99, its delivered `flat` database (340.4 x 259.2 um; `make
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit dd2d00b in a clean clone with an empty HOME passed 28 of 28 steps in 24 minutes, beside run 99's
-stages; later commits change documents, records and `runs/signoff.csv` only. The table gives the partitions'
+CI of commit 0468813 in a clean clone with an empty HOME passed 28 of 28 steps in 34 minutes, beside run 100's
+stages on this slower machine; later commits change the timing ECO's margin, which CI does not run, and
+documents. The table gives the partitions'
 figures of runs 93, 94, 98 and 99 where they measured them. The top's routed figures come from sign-off run 92, on
 the RTL before the repairs, where sign-off measured them, and from run 40 (old outline) elsewhere.
 
@@ -194,8 +195,8 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, the order and resumption of `make signoff`'s stages, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit 08b972b in a clean clone with an empty HOME, passed 28 of 28
-steps in 18 minutes.
+`N passed, M failed`. Its last run here, on commit 0468813 in a clean clone with an empty HOME, passed 28 of 28
+steps in 34 minutes beside run 100's layout stages.
 
 | Command | Does |
 | --- | --- |
