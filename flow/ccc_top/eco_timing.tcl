@@ -185,8 +185,9 @@ proc faster_twins { master } {
     if { $twin eq "NULL" || [dont_use [$twin getName]] } {
       continue
     }
+    # a twin of another size would have to move, so it is left out
     if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
-      utl::error FLW 981 "the twin [$twin getName] of [$master getName] has another footprint"
+      continue
     }
     lappend twins $twin
   }
