@@ -52,8 +52,8 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can return 0,
   and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before `csr_req`.
   The top's timing figures in the table below are of run 92 where they say so.
-- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commits 5090719, 0468813
-  and 7a2b3e7), which have not yet run on an ECO top:
+- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commits 5090719, 0468813,
+  7a2b3e7 and d154cb6), which have not yet run on an ECO top:
   - setup at SS in the func mode, -1.4 ps on 1 of 22,878 endpoints: the fill queue's read pointer through ECO b's
     `send_write_back` into the data gate's enable (`u_mem_engine/u_data_gate/u_icg/ENA`), whose clock arrives
     early. ECO b repairs its paths with placement parasitics, which read this path well above its 25 ps margin.
