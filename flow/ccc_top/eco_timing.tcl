@@ -1,9 +1,9 @@
 # Timing ECO of the routed ECO top (make eco-rev-ccc_top): threshold-voltage swaps on the ECO's paths
 #
 # ECO b (eco_arbiter.tcl) maps the arbiter's new gates alone and repairs them to ECO_ARBITER_SETUP_MARGIN with
-# placement parasitics, which read the write-back path into the data gate's enable far better than the routed and
-# extracted top does: that gate's clock arrives about 257 ps before the launching register's, and the estimate
-# misses what the route adds to the path. This step reads the routed ECO's extracted parasitics (the 6_final.spef of
+# placement parasitics, which have read the write-back path into the data gate's enable (whose clock arrives about
+# 257 ps before the launching register's) above that margin where sign-off of the routed top read it short. This
+# step reads the routed ECO's extracted parasitics (the 6_final.spef of
 # the report before it) with the ECO bank's views, and while a path through the ECO's cells is short of
 # ECO_TIMING_SETUP_MARGIN (ps) at the slow corner, swaps one cell of the worst such path to a faster threshold-voltage
 # twin of its footprint: of all the cells and twins on that path, the swap that gains its endpoint the most, where
