@@ -791,7 +791,7 @@ The mends:
 Where the timing ECO has run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-It has not run on a top. It ran on a netlist of five cells of our own (two swaps chosen by their gains, then none
+It has not run on an ECO top. It ran on a netlist of five cells of our own (two swaps chosen by their gains, then none
 that kept the hold floor) and on run 100's routed bank (``base/6_final`` with its SPEF), with the bank's ``u_replay/_52*_`` cells
 standing in for the ECO's cells, a margin of 200 ps and at most three swaps: three ``OA21x2`` cells went from R to
 SL, each gaining its endpoint 19.8 to 21.4 ps, with hold at their outputs 47.3 ps or more and the bank's worst
@@ -799,6 +799,14 @@ setup unchanged at +0.2 ps, in 1.3 minutes. With a hold floor of 60 ps the secon
 the step stopped with the path short of the margin, as intended. The first bank run found that
 ``sta::worst_slack`` read -1,070 ps after swaps with hold queries between them, where ``report_checks`` read
 +0.2 ps; the script now takes the worst slacks from a path search (commit 0468813).
+
+On run 100's globally routed base top (``base/5_1_grt``, placement parasitics in place of the SPEF, the base
+arbiter's 8 cells ``u_mem_engine/u_arbiter/*`` standing in for the ECO's), the worst path through them was the one
+that sign-off failed in the ECO top, from ``read_pointer[0]`` to ``u_mem_engine/u_data_gate/u_icg/ENA``, at
++61.1 ps, so at the 15 ps margin nothing was swapped (1.0 minute). Its cells include R and L gates of the fill
+queue and the eligibility compare and an LVT ``BUFx10`` before the enable. With a margin of 100 ps and at most 6
+swaps, the step swapped that buffer to SL (+22.9 ps) and three ``NAND2x1`` of the fill queue from R to L (+0.8,
++0.4 and +17.4 ps), with hold at their outputs 39.2 ps or more, and ended at +102.6 ps in 1.7 minutes.
 
 Run 100
 ^^^^^^^

@@ -63,8 +63,9 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   - the frozen check's exception `*place*` matched no change, since the ECO's legalization moves no placement
     buffer. The exceptions now name only the old arbiter's removed gates (`*_`).
 
-  The script ran on a small netlist of our own and on run 100's routed bank (threshold swaps, their gains and the
-  hold floor); it has not run on a top. Run 100, `make signoff` from an empty build folder on this machine, whose
+  The script ran on a small netlist of our own, on run 100's routed bank, and on run 100's globally routed base top
+  with the base arbiter's cells standing in for the ECO's, where it found the same path as the worst and, with a
+  raised margin, swapped an LVT buffer before the enable to SLVT for 22.9 ps; it has not run on an ECO top. Run 100, `make signoff` from an empty build folder on this machine, whose
   cores are slower than run 99's, had not reached the top's ECO stage when the session stopped
   (runs/rtl_repair_relayout.rst).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
