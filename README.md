@@ -38,8 +38,8 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   databases: global route without overflow, detailed route with no violation after 7 passes, the ECO stage routed
   clean (worst setup +10.7 ps in the flow's report), the flat-timing ECO swapped 6 registers for hold, and ECO b
   added 6 cells, removed 7, moved none and rerouted 134 nets. On both delivered databases the scan shift passes
-  through all 24 chains, and the SLVT share is 19.9%. The sign-off runs under the release bars of both tops had
-  not ended when this session stopped, so neither is signed off:
+  through all 24 chains, and the SLVT share is 19.9%. Run 99's sign-off runs under the release bars of both tops had
+  not ended when its session stopped, so neither is signed off here:
   - base top (`signoff.ccc_top`): 25 checks had passed, among them slack (setup +15.4 ps at SS, hold +8.8 ps at
     FF, from the run's own reports), electrical, gate simulation (24 of 24), power, drop (1.86% at worst),
     routing, LVS, equivalence, crossings, coverage and mutants; DRC (104 of 182 windows done), levels, goals,
@@ -65,9 +65,9 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
 
   The script ran on a small netlist of our own, on run 100's routed bank, and on run 100's globally routed base top
   with the base arbiter's cells standing in for the ECO's, where it found the same path as the worst and, with a
-  raised margin, swapped an LVT buffer before the enable to SLVT for 22.9 ps; it has not run on an ECO top. Run 100, `make signoff` from an empty build folder on this machine, whose
-  cores are slower than run 99's, had not reached the top's ECO stage when the session stopped
-  (runs/rtl_repair_relayout.rst).
+  raised margin, swapped an LVT buffer before the enable to SLVT for 22.9 ps; it has not run on an ECO top. Run
+  100, `make signoff`'s stages from an empty build folder on this machine, whose cores are slower than run 99's,
+  had not reached the top's ECO stage when its session stopped (runs/rtl_repair_relayout.rst).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
   build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
   (runs/stage_times.rst). The base top's stages do not read the ECO revision's scripts, so a change to those reruns
