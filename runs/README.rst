@@ -1142,8 +1142,8 @@ and fill.
      - the stages of ``make signoff`` from an empty build folder on a slower machine, tree of commit 5090719 (the
        ECO top's timing ECO and frozen exceptions); the timing ECO's trials on a netlist of our own and on this
        run's routed bank
-     - stages 1.4 to 2 times as long as run 99's; bank and TLB routed, top in detailed route (25,826 violations
-       after the first pass, as in run 99) when the session stopped; no top laid out, no sign-off run
+     - stages 1.4 to 2 times as long as run 99's; bank and TLB routed, top in detailed route (25,826 and 3,743
+       violations after its first two passes, as in run 99) when the session stopped; no top laid out, no sign-off run
      -
      -
      -

@@ -836,7 +836,7 @@ that script was final. On this machine the stages ran 1.4 to 2 times as long as 
      - 202.1 and 2.1
      - 102.8 and 1.1
 
-The top's detailed route had 25,826 violations after its first pass, as in run 99. When the session stopped, the
+The top's detailed route had 25,826 violations after its first pass and 3,743 after its second, as in run 99. When the session stopped, the
 top's detailed route, the TLB's ECO stage and the bank's ECO revision were still running, so neither top was
 laid out again and the ECO top's stage did not run. Where the build folder survives, ``make signoff`` resumes
 after the stages that ended.
