@@ -140,13 +140,17 @@ memory_gb := $(shell awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { printf "%
 TOP_DROUTE_WAIT ?= $(if $(shell test $(memory_gb) -ge $(TOP_DROUTE_MEMORY_GB) && echo yes),,ccc_bank.routed)
 
 flow_inputs = Makefile flow/common.mk flow/lib rtl/common
-bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
+bank_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank $(addprefix --exclude ,$(bank_eco_files))
 tlb_inputs = $(flow_inputs) rtl/tlb constraints/ccc_tlb flow/ccc_tlb
-# The top's ECO revision scripts (ECO b and its timing ECO) are read by its ECO stage alone, so that a change to them
-# reruns that stage and those after it, and not the base top's layout
-top_eco_files = flow/ccc_top/eco_arbiter.tcl flow/ccc_top/eco_arbiter.v flow/ccc_top/eco_timing.tcl
+# The scripts of the later ECO stages are read by those stages alone, so that a change to them reruns that stage
+# and those after it, and not the layout before it: the top's flat-timing ECO and the top's ECO revision (ECO b
+# and its timing ECO), and the bank's ECO revision (ECO a)
+top_eco_files = flow/ccc_top/eco_arbiter.tcl flow/ccc_top/eco_arbiter.v flow/ccc_top/eco_timing.tcl \
+  flow/ccc_top/flat_eco.tcl flow/ccc_top/flat_fixes_routed.tsv
 top_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top $(addprefix --exclude ,$(top_eco_files))
 top_rev_inputs = $(flow_inputs) rtl/top constraints/ccc_top flow/ccc_top
+bank_eco_files = flow/ccc_bank/eco_cond_update.tcl flow/ccc_bank/eco_cond_update.v
+bank_rev_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
 rev_inputs = eco scripts/rev_eco.mk designs design.json
 signoff_inputs = signoff tb rtl constraints eco designs design.json scripts
 
@@ -225,15 +229,31 @@ $(eval $(call stage,ccc_top.eco,$(top_inputs),$(TOP_CORES),ccc_top.finish))
 $(STAMPS)/ccc_top.eco:
 	$(call stage_run,$(MAKE) -j1 eco-ccc_top NUM_CORES=$(TOP_CORES))
 
-$(eval $(call stage,ccc_top.flat,$(top_inputs),$(TOP_CORES),ccc_top.eco))
+# The top's flat-timing ECO fixes what flat timing finds on the layout that it starts from: the base bank's routed
+# database, the TLB's and the top's ECO stages, each with the flow's extraction (6_final.spef). Every endpoint
+# below FLAT_STAGE_WINDOW ps at either corner is listed, since that extraction is not sign-off's, whose flat timing
+# follows the top's sign-off run. A session that gives no figures stops the stage.
+FLAT_STAGE_DIR = $(BUILD_ROOT)/flat-stage
+FLAT_STAGE_WINDOW ?= 10
+level_results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(2)/6_final
+flat_stage_views = ccc_bank $(call level_results,ccc_bank,base).$(1) ccc_tlb $(call level_results,ccc_tlb,eco).$(1) \
+  ccc_top $(call level_results,ccc_top,eco).$(1)
+$(eval $(call stage,ccc_top.flat,$(top_rev_inputs) scripts/flat_timing.tcl,$(TOP_CORES) $(FLAT_STAGE_WINDOW),ccc_top.eco))
 $(STAMPS)/ccc_top.flat:
-	$(call stage_run,$(MAKE) -j1 eco-flat-ccc_top NUM_CORES=$(TOP_CORES))
+	$(call stage_run,rm -rf $(FLAT_STAGE_DIR) && \
+	  { $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_STAGE_DIR) FLAT_JOBS=$(FLAT_STAGE_JOBS) \
+	      FLAT_FIX_WINDOW=$(FLAT_STAGE_WINDOW) FLAT_NETLISTS="$(call flat_stage_views,v)" \
+	      FLAT_PARASITICS="$(call flat_stage_views,spef)"; \
+	    ! grep 'FAIL:' $(FLAT_STAGE_DIR)/summary.txt; } && \
+	  $(MAKE) --no-print-directory flat-fixes FLAT_DIR=$(FLAT_STAGE_DIR) FLAT_FIX_WINDOW=$(FLAT_STAGE_WINDOW) \
+	    FLAT_FIXES=$(FLAT_STAGE_DIR)/fixes.tsv && \
+	  $(MAKE) -j1 eco-flat-ccc_top FLAT_FIXES_ROUTED=$(abspath $(FLAT_STAGE_DIR))/fixes.tsv NUM_CORES=$(TOP_CORES))
 
 # The ECO revision: the bank's ECO on its routed base, with the patched RTL synthesized whole for the equivalence
 # check, then the top's ECO on its delivered base with the ECO bank's views. The bank's ECO waits for the TLB's
 # route (not its ECO stage) to keep three detailed routes at most on the machine, and ends before the top's ECO
 # stage does.
-$(eval $(call stage,ccc_bank.rev_eco,$(bank_inputs) $(rev_inputs),$(BANK_CORES),ccc_bank.views,ccc_tlb.routed))
+$(eval $(call stage,ccc_bank.rev_eco,$(bank_rev_inputs) $(rev_inputs),$(BANK_CORES),ccc_bank.views,ccc_tlb.routed))
 $(STAMPS)/ccc_bank.rev_eco:
 	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_bank eco-rev-ccc_bank abstract-rev-ccc_bank NUM_CORES=$(BANK_CORES))
 
