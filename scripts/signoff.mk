@@ -153,6 +153,10 @@ bank_eco_files = flow/ccc_bank/eco_cond_update.tcl flow/ccc_bank/eco_cond_update
 bank_rev_inputs = $(flow_inputs) rtl/bank constraints/ccc_bank flow/ccc_bank
 rev_inputs = eco scripts/rev_eco.mk designs design.json
 signoff_inputs = signoff tb rtl constraints eco designs design.json scripts
+# The ECO top's configuration is read by its sign-off run alone, so that a change to it reruns that run and the
+# checks after it, and not the other levels' runs
+top_eco_signoff = signoff/ccc_top.rev_eco.toml
+level_signoff_inputs = $(signoff_inputs) --exclude $(top_eco_signoff)
 
 .PHONY: FORCE
 FORCE:
@@ -262,19 +266,19 @@ $(STAMPS)/ccc_top.rev_eco:
 	$(call stage_run,$(MAKE) -j1 synth-rev-ccc_top eco-rev-ccc_top NUM_CORES=$(TOP_CORES))
 
 # Sign-off runs: only a PASS in the report writes the stamp, since signoff exits with 0 on OPEN and PARTIAL too
-$(eval $(call stage,signoff.ccc_bank,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.views,ccc_tlb.eco))
+$(eval $(call stage,signoff.ccc_bank,$(level_signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.views,ccc_tlb.eco))
 $(STAMPS)/signoff.ccc_bank:
 	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml,ccc_bank,$(PARTITION_SIGNOFF_CORES)))
 
-$(eval $(call stage,signoff.ccc_tlb,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_tlb.views,signoff.ccc_bank))
+$(eval $(call stage,signoff.ccc_tlb,$(level_signoff_inputs),$(SIGNOFF_FLAGS),ccc_tlb.views,signoff.ccc_bank))
 $(STAMPS)/signoff.ccc_tlb:
 	$(call stage_run,$(call signoff_run,signoff/ccc_tlb.toml,ccc_tlb,$(PARTITION_SIGNOFF_CORES)))
 
-$(eval $(call stage,signoff.ccc_bank-eco,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.rev_eco,signoff.ccc_tlb))
+$(eval $(call stage,signoff.ccc_bank-eco,$(level_signoff_inputs),$(SIGNOFF_FLAGS),ccc_bank.rev_eco,signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_bank-eco:
 	$(call stage_run,$(call signoff_run,signoff/ccc_bank.toml -D rev=eco --out build/signoff/ccc_bank-eco,ccc_bank-eco,$(PARTITION_SIGNOFF_CORES)))
 
-$(eval $(call stage,signoff.ccc_top,$(signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.flat signoff.ccc_bank signoff.ccc_tlb))
+$(eval $(call stage,signoff.ccc_top,$(level_signoff_inputs),$(SIGNOFF_FLAGS),ccc_top.flat signoff.ccc_bank signoff.ccc_tlb))
 $(STAMPS)/signoff.ccc_top:
 	$(call stage_run,$(call signoff_run,signoff/ccc_top.toml,ccc_top,$(TOP_SIGNOFF_CORES)))
 
@@ -301,7 +305,7 @@ $(STAMPS)/flat-eco-a:
 # that changes any of them: the base bank's route, the TLB's ECO stage and the base top's flat-timing ECO, or the
 # ECO stages of the bank and the top. The four-state check reads the bank's synthesized netlist and goes with the
 # base revision. The target check reads the sign-off runs and both revisions' databases.
-$(eval $(call stage,scan-xcheck,$(signoff_inputs),,ccc_bank.routed ccc_tlb.eco ccc_top.flat))
+$(eval $(call stage,scan-xcheck,$(level_signoff_inputs),,ccc_bank.routed ccc_tlb.eco ccc_top.flat))
 $(STAMPS)/scan-xcheck:
 	$(call stage_run,$(MAKE) --no-print-directory scan-shift SCAN_REVS=base && $(MAKE) --no-print-directory xcheck)
 
