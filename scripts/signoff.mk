@@ -370,3 +370,11 @@ signoff-stages-cases:
 	  || { echo "the time table passed a line that it can't read"; exit 1; }
 	@grep -q 'not a stage line' $(STAGE_CASES)/bad_line.txt || { echo "the bad line is not named"; exit 1; }
 	@echo "the stages ran, resumed and failed as expected"
+
+# Figures of the layout run's ECOs for the run records (scripts/eco_figures.py): NAME LEVEL START END, each START and
+# END a results folder of the level with 6_final.odb. ECO b's figures include its timing ECO's threshold swaps.
+ECO_FIGURES ?= tlb-repair ccc_tlb base eco; top-repair ccc_top base eco; top-flat-timing ccc_top eco flat; \
+  eco-a ccc_bank base rev_eco; eco-b-and-timing ccc_top flat rev_eco
+.PHONY: eco-figures
+eco-figures:
+	@ECO_FIGURES="$(ECO_FIGURES)" ECO_FIGURES_BUILD=$(BUILD_ROOT) openroad -python -no_splash -exit scripts/eco_figures.py
