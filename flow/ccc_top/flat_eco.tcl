@@ -60,7 +60,118 @@ if { $incremental } {
 }
 
 set eco_reports $flat_reports
+
+# The hold entries of the fix list at the top's registers, each with the top cells of its worst data path, and the
+# view-based hold slack of each at the fast corner before the fixes
+set path_hold {}
+set stream [open $::env(FLAT_FIXES)]
+foreach text [split [read $stream] "\n"] {
+  set fields [split $text "\t"]
+  if { [lindex $fields 0] ne "hold" || [regexp {^(u_bank[0-3]|u_tlb)/} [lindex $fields 2]] } {
+    continue
+  }
+  lassign $fields check slack endpoint
+  if { ![dict exists $path_hold $endpoint] || $slack < [lindex [dict get $path_hold $endpoint] 0] } {
+    dict set path_hold $endpoint [list $slack [lrange $fields 3 end]]
+  }
+}
+close $stream
+set path_hold_start {}
+dict for {endpoint entry} $path_hold {
+  dict set path_hold_start $endpoint [get_property [get_pins [string map {[ \\[ ] \\]} $endpoint]] slack_min]
+}
+
 source $::env(LEVEL_DIR)/flat_fix.tcl
+
+# Hold entries that the register's own threshold swap leaves short of the flat slack with ECO_FLAT_HOLD_MARGIN
+# (a flop's hold time differs by 1 to 4 ps between its twins at FF): the combinational top cells of the entry's data
+# path, from the register back, go to the slower threshold-voltage twin of their footprint that gains most hold at
+# the register, until the gain covers the entry. A twin is taken only if setup at every output of the cell keeps
+# ECO_FLAT_PATH_SETUP_FLOOR (ps, view-based at the slow corner; the views read setup about 12 ps better than flat
+# timing) and setup at the register keeps ECO_FLAT_SETUP_FLOOR. Cells of the fix list's setup paths, clock cells,
+# registers and the partitions' cells are left. The twins share the cell's layout, so no wire moves. A gain still
+# short is warned of, and flat timing judges it.
+set path_setup_floor [expr { [info exists ::env(ECO_FLAT_PATH_SETUP_FLOOR)] ? $::env(ECO_FLAT_PATH_SETUP_FLOOR) : 25 }]
+proc path_cell_setup { cell } {
+  set worst INF
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $out slack_max]
+    if { $slack ne "INF" && ($worst eq "INF" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set path_swapped 0
+set path_short 0
+dict for {endpoint entry} $path_hold {
+  lassign $entry slack cells
+  set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+  set need [expr { $flat_margin - $slack }]
+  set gain [expr { [get_property $pin slack_min] - [dict get $path_hold_start $endpoint] }]
+  if { $gain >= $need } {
+    continue
+  }
+  set register [file dirname $endpoint]
+  foreach name [lreverse $cells] {
+    if { $gain >= $need } {
+      break
+    }
+    if { $name eq $register || [dict exists $flat_setup_cells $name] } {
+      continue
+    }
+    set inst [flat_inst $name]
+    set master [$inst getMaster]
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clock_cell 1
+      }
+    }
+    if { $clock_cell || [$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour] } {
+      continue
+    }
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set start_hold [get_property $pin slack_min]
+    set best $master
+    set best_hold $start_hold
+    set tried {}
+    # slower twins only: SLVT, LVT and RVT in that order of speed
+    foreach twin_flavour [lrange {SL L R} [expr { [lsearch {SL L R} $flavour] + 1 }] end] {
+      set twin [[ord::get_db] findMaster $stem$twin_flavour]
+      if { $twin eq "NULL" } {
+        continue
+      }
+      if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+        utl::error FLW 929 "the twin [$twin getName] of [$master getName] has another footprint"
+      }
+      $inst swapMaster $twin
+      set hold [get_property $pin slack_min]
+      set setup [path_cell_setup $cell]
+      set register_setup [get_property $pin slack_max]
+      lappend tried [format "%s hold %.1f setup %s at the cell, %.1f at the register" [$twin getName] $hold $setup \
+        $register_setup]
+      if { $hold > $best_hold && ($setup eq "INF" || $setup >= $path_setup_floor)
+           && $register_setup >= $::env(ECO_FLAT_SETUP_FLOOR) } {
+        set best $twin
+        set best_hold $hold
+      }
+    }
+    $inst swapMaster $best
+    if { [$best getName] ne [$master getName] } {
+      incr path_swapped
+      set gain [expr { $gain + $best_hold - $start_hold }]
+      line [format "hold path: %s flat %.1f ps, %s %s -> %s, view-based hold %.1f -> %.1f ps; %s" $endpoint $slack \
+        $name [$master getName] [$best getName] $start_hold $best_hold [join $tried "; "]]
+    }
+  }
+  if { $gain < $need } {
+    incr path_short
+    utl::warn FLW 925 [format "hold at %s gains %.1f ps of %.1f by the register's and its path's swaps; flat timing judges it" \
+      $endpoint $gain $need]
+  }
+}
+line "$path_swapped data-path cells swapped to slower twins for hold, $path_short hold entries still short"
 
 # Slew at the slow corner on the extracted parasitics
 #
