@@ -1,11 +1,13 @@
 # Flat-timing ECO of the top's routed ECO variant, written as the flat variant (make eco-flat-ccc_top)
 #
-# The top's ECO stage applies the fixes of flat timing on the layout before it (flow/ccc_top/flat_fix.tcl). Its
+# The top's ECO stage applies the fixes of flat timing on an earlier layout (flow/ccc_top/flat_fix.tcl). Its
 # reroute moves slacks by a few ps, so flat timing on its result can still miss, and this stage applies the fixes
-# of that run (FLAT_FIXES, flow/ccc_top/flat_fixes_routed.tsv) on the routed database and reroutes only the nets
-# that they touch. Its hold entries are fixed by threshold-voltage swaps of the capturing registers
-# (ECO_FLAT_HOLD_FIX=swap), which move no wire: run 79's hold buffers made the TLB's output nets reroute, and its
-# router stopped at 62 faults at the TLB's pins. With no net changed, the router does not run.
+# of flat timing on that result (FLAT_FIXES) on the routed database. make signoff's ccc_top.flat stage writes that
+# list from flat timing of the base bank, the TLB's and this ECO variant with the flow's extraction, every endpoint
+# below 10 ps; make eco-flat-ccc_top alone reads the committed flow/ccc_top/flat_fixes_routed.tsv, the list of run
+# 77's layout. Its hold entries are fixed by threshold-voltage swaps of the capturing registers and then of their
+# data paths' top cells (ECO_FLAT_HOLD_FIX=swap), which move no wire: run 79's hold buffers made the TLB's output
+# nets reroute, and its router stopped at 62 faults at the TLB's pins. With no net changed, the router does not run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_START is the start database's path from the base variant's results, ../eco/6_final
