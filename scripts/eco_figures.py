@@ -8,8 +8,9 @@ databases: added and removed by name, moved where the origin changed, and
 resized where the master changed. Fill cells are left out, since every ECO
 that reroutes removes and places them again. Setup WNS is the flow's final
 report's (finish__timing__setup__ws, worst over the flow's corners, on its own
-extraction). A missing database, report or figure stops the script with an
-error, and prints no line for that ECO.
+extraction), in the platform's time unit, ps for ASAP7. A missing database,
+report or figure stops the script with an error, and prints no line for that
+ECO.
 """
 
 import json
@@ -74,7 +75,7 @@ def main():
         wns_before = setup_wns(os.path.join(logs, start, "6_report.json"))
         wns_after = setup_wns(os.path.join(logs, end, "6_report.json"))
         print(f"{name:<24} {level:<9} {start:<8} {end:<8} {added:>6} {removed:>8} {moved:>6} {resized:>8} "
-              f"{wns_before * 1000:>8.1f} ps {wns_after * 1000:>7.1f} ps")
+              f"{wns_before:>8.1f} ps {wns_after:>7.1f} ps")
 
 
 main()
