@@ -301,7 +301,10 @@ The views come from these variants of each level's build:
 The TLB's ``eco`` variant is its repair stage on the routed database (``make eco-ccc_tlb``), from which it is
 delivered in both revisions. It is not a functional ECO. The base top's ``flat`` variant is its flat-timing ECO on
 the routed database (``make eco-flat-ccc_top``), which follows its repair stage (``make eco-ccc_top``); neither is
-a functional ECO. The base revision needs every level built to GDS (``make signoff``) and the top's abstract
+a functional ECO. In ``make signoff`` the flat-timing ECO takes its fixes from flat timing of the base bank, the
+TLB's and the top's repair stages with the flow's extraction, every endpoint below 10 ps, and fixes hold by
+threshold-voltage swaps of the capturing register and then of the top cells on its data path, which move no wire.
+The base revision needs every level built to GDS (``make signoff``) and the top's abstract
 (``make abstract-ccc_top``). The ECO revision's bank is built by ``make synth-rev-ccc_bank eco-rev-ccc_bank`` and
 its abstract by ``make abstract-ccc_bank DELIVERED_VARIANT_ccc_bank=rev_eco``, the top's ECO stage by ``make
 synth-rev-ccc_top eco-rev-ccc_top`` and its abstract by ``make abstract-ccc_top DELIVERED_VARIANT_ccc_top=rev_eco``.

@@ -781,7 +781,9 @@ The mends:
   worst setup does not fall below the lesser of what it was and the margin. Registers, clock gates, partitions and cells on clock nets keep their
   masters. A swap keeps place, pins and wires, so nothing is rerouted and the frozen placement holds. The final
   report and GDS are then written again.
-- ``signoff/ccc_top.rev_eco.toml`` lists ``*_`` alone, the old arbiter's gates that the ECO removes.
+- ``signoff/ccc_top.rev_eco.toml`` lists ``*_`` alone, meant for the old arbiter's gates that the ECO removes.
+  The check matches an exception against the whole hierarchical name, so ``*_`` excuses nearly every gate and
+  register of the top (run 101 below replaces it with the seven gates' names).
 - The base top's stages no longer read the ECO revision's scripts (``scripts/stage_key.py --exclude``), so a
   change to ``eco_arbiter.tcl``, ``eco_arbiter.v`` or ``eco_timing.tcl`` reruns ``ccc_top.rev_eco`` and the stages
   after it alone. In a dry run of the stages (``STAGE_DRY=1``, own build folder) after a first one, a line added
