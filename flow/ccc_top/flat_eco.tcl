@@ -86,9 +86,9 @@ dict for {endpoint entry} $path_hold {
 source $::env(LEVEL_DIR)/flat_fix.tcl
 
 # Hold entries that the register's own threshold swap leaves short of the flat slack with ECO_FLAT_HOLD_MARGIN
-# (a flop's hold time differs by 1 to 4 ps between its twins at FF): the combinational top cells of the entry's data
-# path, from the register back, go to the slower threshold-voltage twin of their footprint that gains most hold at
-# the register, until the gain covers the entry. A twin is taken only if setup at every output of the cell keeps
+# (DFFHQNx1's hold constraints at FF differ by 0.4 to 7 ps between its twins over its table's first row): the
+# combinational top cells of the entry's data path, from the register back, go to the slower threshold-voltage twin
+# of their footprint that gains most hold at the register, until the gain covers the entry. A twin is taken only if setup at every output of the cell keeps
 # ECO_FLAT_PATH_SETUP_FLOOR (ps, view-based at the slow corner; the views read setup about 12 ps better than flat
 # timing) and setup at the register keeps ECO_FLAT_SETUP_FLOOR. Cells of the fix list's setup paths, clock cells,
 # registers and the partitions' cells are left. The twins share the cell's layout, so no wire moves. A gain still
