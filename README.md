@@ -24,54 +24,63 @@ shift until the next reset. The bench has a test for each (`csr_at_core_reset`, 
 against `csr_req`, and passes on main at every level (RTL only). Run 99, `make signoff` from an empty build
 folder at commit dd2d00b, laid out every level of the present RTL in both revisions (runs/rtl_repair_relayout.rst).
 
-- `ccc_bank` (RTL unchanged, run 99): **SIGNOFF PASS** under the release bars (`make signoff`'s `signoff.ccc_bank`
-  stage): setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the figures of run 93's bank, which run 99
-  repeats.
-- **Bank ECO revision (ECO a)** (run 99's `ccc_bank.rev_eco` stage): **SIGNOFF PASS** under the release bars with
-  the present bench (`signoff.ccc_bank-eco` stage): setup +1.3 ps, hold +11.2 ps, drop 0.475%. The ECO added 373
-  cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets (run 94, which run 99 repeats). The frozen
-  check holds outline, pins, pin order, clock tree and every other cell's place, the SRAMs among them.
-- `ccc_tlb` (the present RTL, run 99, base and ECO stage): **SIGNOFF PASS** under the release bars (`signoff.ccc_tlb`
-  stage): setup +41.7 ps, hold +9.3 ps, drop 0.203%, 18,494 cells at synthesis. Its scan shift passes through its
-  4 chains on the delivered (`eco`) database, whose SLVT share is 11.2%.
-- `ccc_top`, both revisions of the present RTL: **open, not signed off**. Run 99 laid both out to their delivered
-  databases: global route without overflow, detailed route with no violation after 7 passes, the ECO stage routed
-  clean (worst setup +10.7 ps in the flow's report), the flat-timing ECO swapped 6 registers for hold, and ECO b
-  added 6 cells, removed 7, moved none and rerouted 134 nets. On both delivered databases the scan shift passes
-  through all 24 chains, and the SLVT share is 19.9%. Run 99's sign-off runs under the release bars of both tops had
-  not ended when its session stopped, so neither is signed off here:
-  - base top (`signoff.ccc_top`): 25 checks had passed, among them slack (setup +15.4 ps at SS, hold +8.8 ps at
-    FF, from the run's own reports), electrical, gate simulation (24 of 24), power, drop (1.86% at worst),
-    routing, LVS, equivalence, crossings, coverage and mutants; DRC (104 of 182 windows done), levels, goals,
-    faults and the record check had not ended;
-  - ECO top (`signoff.ccc_top-eco`): started after ECO b, early in its DRC windows.
-
-  Flat timing of the present RTL and the hand-off of both revisions follow those runs. **The last top that was
-  signed off and handed off is that of run 92 (commit e546d10, RTL d8dd944)**, and the manifests in `handoff/` are
-  its files. That top still has the three faults of the register port at a core reset: an acknowledged write is
-  performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can return 0,
-  and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before `csr_req`.
-  The top's timing figures in the table below are of run 92 where they say so.
-- **ECO top, two items that `make signoff` of commit e9ca807 failed**, and their mends (commits 5090719, 0468813,
-  7a2b3e7 and d154cb6), which have not yet run on an ECO top:
-  - setup at SS in the func mode, -1.4 ps on 1 of 22,878 endpoints: the fill queue's read pointer through ECO b's
-    `send_write_back` into the data gate's enable (`u_mem_engine/u_data_gate/u_icg/ENA`), whose clock arrives
-    early. ECO b repairs its paths with placement parasitics, which read this path well above its 25 ps margin.
-    The ECO top's stage now extracts the routed ECO and swaps cells of the ECO's paths to faster threshold-voltage
-    twins of their footprint until every path through the new cells has 15 ps at SS on those parasitics, with
-    hold at 5 ps or more at FF (`flow/ccc_top/eco_timing.tcl`);
-  - the frozen check's exception `*place*` matched no change, since the ECO's legalization moves no placement
-    buffer. The exceptions now name only the old arbiter's removed gates (`*_`).
-
-  The script ran on a small netlist of our own, on run 100's routed bank, and on run 100's globally routed base top
-  with the base arbiter's cells standing in for the ECO's, where it found the same path as the worst and, with a
-  raised margin, swapped an LVT buffer before the enable to SLVT for 22.9 ps; it has not run on an ECO top. Run
-  100, `make signoff`'s stages from an empty build folder on this machine, whose cores are slower than run 99's,
-  had not reached the top's ECO stage when its session stopped (runs/rtl_repair_relayout.rst).
+- `ccc_bank` (RTL unchanged, runs 99 and 101): **SIGNOFF PASS** under the release bars (`make signoff`'s
+  `signoff.ccc_bank` stage): setup +0.2 ps at SS, hold +11.4 ps at FF, drop 0.473%, the figures of run 93's bank,
+  which runs 99 and 101 repeat.
+- **Bank ECO revision (ECO a)** (the `ccc_bank.rev_eco` stage of runs 99 and 101): **SIGNOFF PASS** under the
+  release bars with the present bench (`signoff.ccc_bank-eco` stage): setup +1.3 ps, hold +11.2 ps, drop 0.475%. The
+  ECO added 373 cells, resized 20 and moved 4 of 24,806, and rerouted 3,228 nets (run 94, which runs 99 and 101
+  repeat); in run 101 its rounds on the routed, extracted ECO took the bank from -0.7 to +2.1 ps of setup in the
+  flow's timing. The frozen check holds outline, pins, pin order, clock tree and every other cell's place, the SRAMs
+  among them.
+- `ccc_tlb` (the present RTL, runs 99 and 101, base and ECO stage): **SIGNOFF PASS** under the release bars
+  (`signoff.ccc_tlb` stage): setup +41.7 ps, hold +9.3 ps, drop 0.203%, 18,494 cells at synthesis. Its scan shift
+  passes through its 4 chains on the delivered (`eco`) database, whose SLVT share is 11.2%.
+- `ccc_top`, both revisions of the present RTL: **open, not signed off and not handed off**. **The last top that
+  was signed off and handed off is that of run 92 (commit e546d10, RTL d8dd944)**, and the manifests in
+  `handoff/` are its files. That top has the three faults of the register port at a core reset: an acknowledged
+  write is performed again after a core reset, a read acknowledged in a core reset's first `reg_clk` edges can
+  return 0, and a write raised as a minimum core reset starts is performed twice with `csr_ack` falling before
+  `csr_req`. The top's timing figures in the table below are of run 92 where they say so.
+  - Run 99 laid both revisions of the present RTL out (detailed route clean after 7 passes, ECO stage routed
+    clean, flat-timing ECO 6 hold swaps, ECO b 6 cells added and 7 removed). On that layout `make signoff` of
+    commit e9ca807 failed the ECO top on setup at SS (-1.4 ps on 1 of 22,878 endpoints, from the fill queue's
+    read pointer through ECO b's `send_write_back` into `u_mem_engine/u_data_gate/u_icg/ENA`, whose clock arrives
+    about 257 ps early) and on a frozen exception (`*place*`) that matched no change, and flat timing of the base
+    revision, run by hand, failed hold at FF by 1.8 ps (TNS -12.4 ps) on 13 registers of the fill queue's
+    `input_request` fed by the banks.
+  - The mends, which sign-off has not yet judged on a top:
+    - ECO b judged its paths on placement parasitics. The ECO top's stage now extracts the routed ECO and swaps
+      cells of the ECO's paths to faster threshold-voltage twins of their footprint until every path through the
+      new cells has 15 ps of setup at SS on those parasitics, with hold at 5 ps or more at FF
+      (`flow/ccc_top/eco_timing.tcl`). ECO a already times its routed, extracted result and resizes its gates on
+      it while the bank's setup at SS is negative.
+    - The flat-timing ECO read a fix list written on an earlier layout. `make signoff`'s `ccc_top.flat` stage now
+      runs flat timing of the base bank, the TLB's and the top's repair stages with the flow's extraction, lists
+      every endpoint below 10 ps, and applies those fixes. A hold entry that the capturing register's
+      threshold-voltage swap leaves short gets slower twins of the top cells on its data path, with setup kept at
+      25 ps at those cells and 10 ps at the register (view-based), and no wire moves (`flow/ccc_top/flat_eco.tcl`).
+    - The ECO top's frozen exceptions name the seven gates that ECO b removes (`u_mem_engine/u_arbiter/_07_`,
+      `_08_` and `_10_` to `_14_`). The earlier `*_` matched nearly every gate and register of the top.
+  - Run 101, `make signoff` from an empty build folder on this machine, lays both tops out again with these mends.
+    Its physical stages ran from 23:27 on to the base top's delivered `flat` database in 5 h 29 min: global route
+    +5.3 ps setup, detailed route clean after 7 passes, the ECO stage +10.7 ps in the flow's report, and flat timing
+    of that layout with the flow's extraction found run 99's miss again (hold -1.8 ps, TNS -13.8 ps, 14 endpoints at
+    FF), after which the flat-timing ECO swapped the capturing registers of 100 of the 101 hold entries below 10 ps
+    (99 from LVT to RVT, one to SLVT) and one data-path gate; the 14 missing endpoints gained 2.9 to 3.9 ps of
+    view-based hold each, and 17 entries stay short of the ECO's 5 ps margin (runs/rtl_repair_relayout.rst). The
+    bank, the ECO bank and the TLB passed their release runs again with run 99's figures. When this was written, the
+    base top's release run (`signoff.ccc_top`) and the ECO top's stage (ECO b and its timing ECO) had started and
+    not ended, so none of the mends is yet judged by sign-off here. The release runs of both tops, flat timing of
+    every combination, the target check over both revisions and the hand-off follow (runs/rtl_repair_relayout.rst).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
   build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
-  (runs/stage_times.rst). The base top's stages do not read the ECO revision's scripts, so a change to those reruns
-  the ECO top's stage and those after it alone.
+  (runs/stage_times.rst). The scripts of the later ECO stages (the flat-timing ECO, ECO a, ECO b and its timing
+  ECO) and the ECO top's sign-off configuration are read by their own stages alone, so a change to one of them
+  reruns that stage and those after it.
+- `flow/ccc_top/flat_fixes_routed.tsv`, the flat-timing ECO's fix list of run 77's layout, is no longer read by
+  `make signoff`, whose stage read it up to commit 9a916ce (run 99); `make eco-flat-ccc_top` alone still reads it
+  unless given another list.
 
 ![The routed top](doc/top_routed.png)
 
@@ -79,11 +88,11 @@ The routed top of run 99, its delivered `flat` database (340.4 x 259.2 um; `make
 the spine between the rows, the MMU nets straight down over the TLB on M7, and the top's logic at the spine and the
 die's east and west edges.
 
-CI of commit 0468813 in a clean clone with an empty HOME passed 28 of 28 steps in 34 minutes, beside run 100's
-stages on this slower machine; later commits change the timing ECO's margin, which CI does not run, and
-documents. The table gives the partitions'
-figures of runs 93, 94, 98 and 99 where they measured them. The top's routed figures come from sign-off run 92, on
-the RTL before the repairs, where sign-off measured them, and from run 40 (old outline) elsewhere.
+CI of commit 5a7c7b8 in a clean clone with an empty HOME passed 28 of 28 steps in 22 minutes, beside run 101's
+stages; later commits change the flat-timing ECO and `make eco-figures`, which CI does not run, and documents. The
+table gives the partitions' figures of runs 93, 94, 98 and 99 where they measured them. The top's routed figures
+come from sign-off run 92, on the RTL before the repairs, where sign-off measured them, and from run 40 (old
+outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -113,20 +122,14 @@ the RTL before the repairs, where sign-off measured them, and from run 40 (old o
 
 ## What is open
 
-- **The top of the present RTL, both revisions.** Run 99 laid out both to their delivered databases, and the ECO
-  bank and the TLB sign off with the present bench. Neither top is signed off here. `make signoff` of commit
-  e9ca807 failed the ECO top on setup (-1.4 ps at SS into the data gate's enable) and on a frozen exception that
-  matched no change; both are mended in the flow and configuration (see Status) but the mends have not run on an
-  ECO top. Still to run: the ECO top's stage with its timing ECO, `signoff.ccc_top` and `signoff.ccc_top-eco`,
-  flat timing of every combination (`flat`, `flat-rev`, `flat-eco-a`), the target check over both revisions
-  (`own-checks`) and the hand-off of both revisions. `make signoff` resumes where run 100's build folder survives,
-  and rebuilds everything before those stages where it does not. Until then the signed-off and handed-off top is
-  run 92's, of RTL d8dd944, with the three faults named under Status.
-- **Flat hold of the present RTL's top fails by 1.8 ps at FF.** Flat timing of run 99's base revision, run by
-  hand, reads hold -1.8 ps (TNS -12.4 ps) on 13 registers of the fill queue's `input_request` fed by the banks,
-  where the top's sign-off, timing the banks by their views, reads +8.8 ps; setup is +0.2 ps at SS. The
-  flat-timing ECO applies a fix list written on an earlier layout, so it missed these. The new fixes must go
-  through that ECO and both tops must be signed off again (runs/rtl_repair_relayout.rst).
+- **The top of the present RTL, both revisions, is neither signed off nor handed off.** The signed-off and
+  handed-off top is run 92's, of RTL d8dd944, with the three faults named under Status. On run 99's layout the ECO
+  top failed setup at SS by 1.4 ps into the data gate's enable and a frozen exception matched no change, and flat
+  timing of the base revision failed hold at FF by 1.8 ps on 13 fill-queue registers. The mends (see Status) are
+  not yet judged by sign-off on a top. Still to run after run 101's layout: `signoff.ccc_top` and `signoff.ccc_top-eco` under the
+  release bars, flat timing of every combination (`flat`, `flat-rev`, `flat-eco-a`), the target check over both
+  revisions (`own-checks`) and the hand-off of both revisions. `make signoff` resumes where run 101's build
+  folder survives, and rebuilds everything before those stages where it does not.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320. In
   run 99's base top sign-off's electrical check passed (13 of 13 items); the ECO top's electrical check had not
   run. The flat-timing ECO still checks slew only at drivers' outputs.
@@ -196,8 +199,8 @@ The test command is `bash .ci/run`. It runs sign-off's lock, design, bench, cove
 lock, design and bench of the ECO revision of the bank and the top, the bank through global placement with `signoff run --early` on what it placed, `--early` on the TLB's and the
 top's synthesized netlists, the four-state reset check, scan shift through the placed bank's chains, the
 floorplan and scan check, the order and resumption of `make signoff`'s stages, and the bad cases of the project's own checks, and ends with a line
-`N passed, M failed`. Its last run here, on commit 0468813 in a clean clone with an empty HOME, passed 28 of 28
-steps in 34 minutes beside run 100's layout stages.
+`N passed, M failed`. Its last run here, on commit 5a7c7b8 in a clean clone with an empty HOME, passed 28 of 28
+steps in 22 minutes beside run 101's layout stages.
 
 | Command | Does |
 | --- | --- |
@@ -208,7 +211,8 @@ steps in 34 minutes beside run 100's layout stages.
 | `make all` | every level to GDS, partitions first |
 | `make signoff` | every level of both revisions to GDS in stages keyed to their inputs' content, `signoff run --release` at each, flat timing of each combination and every check below; it resumes where a run stopped, and `make signoff-fresh` empties the levels first (stage logs and times in `build/stamps/`) |
 | `make flat-timing` | setup and hold across the whole hierarchy in sta, both corners and both modes; each session also lists its violating endpoints in `fixes.tsv` |
-| `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions (for the top's ECO stage), and the top's flat-timing ECO on the routed database from `flow/ccc_top/flat_fixes_routed.tsv` into the `flat` variant, from which the base top is delivered |
+| `make flat-fixes eco-flat-ccc_top` | the committed fix list `flow/ccc_top/flat_fixes.tsv` from the flat-timing sessions (for the top's ECO stage), and the top's flat-timing ECO on the routed database into the `flat` variant, from which the base top is delivered; alone it reads `flow/ccc_top/flat_fixes_routed.tsv` (`FLAT_FIXES_ROUTED`), and `make signoff`'s `ccc_top.flat` stage gives it the list of flat timing on the stage's own start layout |
+| `make eco-figures` | cells added, removed, moved and resized, and the flow's setup WNS before and after, of each ECO of a layout run (`scripts/eco_figures.py`) |
 | `make handoff` | each revision's GDS, netlists, SDC, SPEF, LEF and Liberty in `build/handoff/<rev>`, with `handoff/<rev>.manifest.tsv` (`REV`, `RUN_<level>`) |
 | `make check-targets` | SLVT share of each revision on the databases that it hands off, starting utilization, channel widths, summed IR drop, latency and throughput. The SLVT, utilization and channel lines name the database that they read |
 | `make scan-shift` | scan shift through every chain of every level in Verilator, on the databases that each revision hands off (bank `base`, TLB `eco` and top `flat` in the base revision, bank and top `rev_eco` with the same TLB in the ECO revision). `SCAN_REVS=base` or `eco` runs one revision, and each result names the databases that it read |
