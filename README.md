@@ -49,7 +49,7 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
     about 257 ps early) and on a frozen exception (`*place*`) that matched no change, and flat timing of the base
     revision, run by hand, failed hold at FF by 1.8 ps (TNS -12.4 ps) on 13 registers of the fill queue's
     `input_request` fed by the banks.
-  - The mends, which sign-off has not yet judged on a top:
+  - The mends, which no top's finished sign-off run has judged yet:
     - ECO b judged its paths on placement parasitics. The ECO top's stage now extracts the routed ECO and swaps
       cells of the ECO's paths to faster threshold-voltage twins of their footprint until every path through the
       new cells has 15 ps of setup at SS on those parasitics, with hold at 5 ps or more at FF
@@ -62,17 +62,22 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
       25 ps at those cells and 10 ps at the register (view-based), and no wire moves (`flow/ccc_top/flat_eco.tcl`).
     - The ECO top's frozen exceptions name the seven gates that ECO b removes (`u_mem_engine/u_arbiter/_07_`,
       `_08_` and `_10_` to `_14_`). The earlier `*_` matched nearly every gate and register of the top.
-  - Run 101, `make signoff` from an empty build folder on this machine, lays both tops out again with these mends.
+  - Run 101, `make signoff` from an empty build folder on this machine, laid both tops out again with these mends.
     Its physical stages ran from 23:27 on to the base top's delivered `flat` database in 5 h 29 min: global route
     +5.3 ps setup, detailed route clean after 7 passes, the ECO stage +10.7 ps in the flow's report, and flat timing
     of that layout with the flow's extraction found run 99's miss again (hold -1.8 ps, TNS -13.8 ps, 14 endpoints at
     FF), after which the flat-timing ECO swapped the capturing registers of 100 of the 101 hold entries below 10 ps
     (99 from LVT to RVT, one to SLVT) and one data-path gate; the 14 missing endpoints gained 2.9 to 3.9 ps of
     view-based hold each, and 17 entries stay short of the ECO's 5 ps margin (runs/rtl_repair_relayout.rst). The
-    bank, the ECO bank and the TLB passed their release runs again with run 99's figures. When this was written, the
-    base top's release run (`signoff.ccc_top`) and the ECO top's stage (ECO b and its timing ECO) had started and
-    not ended, so none of the mends is yet judged by sign-off here. The release runs of both tops, flat timing of
-    every combination, the target check over both revisions and the hand-off follow (runs/rtl_repair_relayout.rst).
+    bank, the ECO bank and the TLB passed their release runs again with run 99's figures. ECO b removed exactly the
+    seven gates that the exceptions name, and its timing ECO read the routed ECO's path into the data gate's enable
+    at -1.4 ps, as sign-off had on run 99, and swapped two base cells on it (a BUFx10 from LVT to SLVT and an
+    XNOR2x2 from RVT to LVT) to +19.1 ps, top setup +11.0 ps in the flow's timing. Scan shift passes through every
+    chain of both revisions. When this was written, the release runs of both tops had not ended: the base top's had
+    passed 24 checks, slack among them, and the ECO top's 13, among them slack, electrical and frozen, so neither
+    item that failed on run 99's layout fails here. Nothing of the top is signed off until those runs end in SIGNOFF
+    PASS. Flat timing of every combination, the target check over both revisions and the hand-off follow them
+    (runs/rtl_repair_relayout.rst).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
   build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
   (runs/stage_times.rst). The scripts of the later ECO stages (the flat-timing ECO, ECO a, ECO b and its timing
