@@ -1155,16 +1155,16 @@ and fill.
      - ``make signoff`` from an empty build folder on a new machine, layout stages from the tree of commit c1b40d4,
        the rest from 2dc758a: the flat-timing ECO's fixes from flat timing of its own start layout, ECO b's timing
        ECO and the ECO top's exceptions named
-     - bank, ECO bank and TLB SIGNOFF PASS under the release bars with run 99's figures; top laid out to its
-       ``flat`` database (detailed route clean after 7 passes, as run 99); flat timing of the ``eco`` layout
-       found hold -1.8 ps on 14 ``input_request`` registers, and the flat-timing ECO swapped 100 registers and one
-       gate; the base top's release run and the ECO top's stage had not ended when the record was written
-     - TLB +41.7, bank +0.2, ECO bank +1.3 (sign-off); top +5.30 at global route, +3.28 at finish, +10.73 after the
-       ECO stage and the flat-timing ECO (flow's reports)
+     - bank, ECO bank and TLB SIGNOFF PASS under the release bars with run 99's figures; base top SIGNOFF PASS under
+       the release bars, flat timing passes (base revision and ECO a alone); flat-timing ECO swapped 100 registers
+       and one gate; ECO b removed the seven named gates and its timing ECO swapped two cells; the ECO top's release
+       run had passed slack, electrical and frozen and not ended when the record was written
+     - TLB +41.7, bank +0.2, ECO bank +1.3, base top +15.4 (sign-off); flat +0.2, with ECO a alone +2.1; ECO top's
+       timing ECO -1.4 to +19.1 on its paths (flow's extraction)
      - 0
-     - bank +11.4, ECO bank +11.2, TLB +9.3 (sign-off); top flat -1.8 at FF before the flat-timing ECO (flow's
-       extraction)
+     - bank +11.4, ECO bank +11.2, TLB +9.3, base top +9.4 at FF (sign-off); flat +1.2 at FF (from -1.8 before the
+       flat-timing ECO), with ECO a alone +1.7
      - 0 (top global route)
      -
-     -
+     - 60,480 (base top, placed)
      - rtl_repair_relayout.rst
