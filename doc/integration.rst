@@ -314,9 +314,10 @@ new cells has 15 ps of setup at SS on those parasitics (``flow/ccc_top/eco_timin
 report and GDS. A swap keeps the cell's place, pins and wires, and registers and clock cells keep their masters.
 
 The committed manifests ``handoff/base.manifest.tsv`` and ``handoff/eco.manifest.tsv`` list the hand-off of both
-revisions. ``runs/signoff.csv`` holds no run numbers, so both were written with ``RUN_<level>`` given, one revision
-at a time: bank run 64, TLB run 65 and top run 82 for the base revision, and bank run 76, TLB run 65 and top run
-84 for the ECO revision. The GDS, netlists and SPEF are not committed; the manifests' checksums identify them.
+revisions. ``runs/signoff.csv`` holds no run numbers, so each was written with ``RUN_<level>`` given, one revision
+at a time: the base revision from run 101 (bank, TLB and top, the present RTL), and the ECO revision from run 92
+(RTL d8dd944, before the register port's repairs). The GDS, netlists and SPEF are not committed; the manifests'
+checksums identify them.
 
 Revisions
 =========

@@ -40,8 +40,9 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   signoff`'s `signoff.ccc_top` stage): setup +15.4 ps at SS, hold +9.4 ps at FF, drop 1.86%, port skew 46.4 ps,
   60,480 cells placed, 143,682 over the levels. Flat timing across the hierarchy passes in all four sessions
   (`flat` stage): setup +0.2 ps at SS and hold +1.2 ps at FF; with ECO a alone (`flat-eco-a`) +2.1 ps and +1.7 ps.
-  Not handed off yet: the manifests in `handoff/` are still those of run 92 (commit e546d10, RTL d8dd944), whose
-  top has the three faults named below.
+  **Handed off** from run 101: `handoff/base.manifest.tsv` lists its 27 files, bank, TLB and top, with the top's
+  abstract from its `flat` database (`make abstract-ccc_top`, then `make handoff REV=base RUN_ccc_bank=101
+  RUN_ccc_tlb=101 RUN_ccc_top=101`).
 - `ccc_top`, ECO revision of the present RTL: **open, not signed off and not handed off**. Run 101's release run
   (`signoff.ccc_top-eco`) had passed 13 of its checks, slack (30 of 30 items), electrical and frozen (11 of 11)
   among them, and had not ended when this was written; its DRC, mutants and the checks after them, flat timing of
@@ -131,8 +132,8 @@ measured them, and from run 40 (old outline) elsewhere.
   run 92's, of RTL d8dd944, with the three faults named under Status. Run 101's release run of the ECO top had
   passed slack, electrical and frozen and had not ended when this was written. Still to run: that release run to
   its end, flat timing of the ECO revision (`flat-rev`), the target check over both revisions (`own-checks`) and
-  the ECO revision's hand-off. `make signoff` resumes where run 101's build folder survives, and rebuilds
-  everything before those stages where it does not.
+  the ECO revision's hand-off (`handoff/eco.manifest.tsv` still lists run 92's files). `make signoff` resumes where
+  run 101's build folder survives, and rebuilds everything before those stages where it does not.
 - **Flat hold of the base revision keeps +1.2 ps at FF** (run 101), on 14 fill-queue registers fed by the banks,
   whose only top cell on the data path is the register itself; the flat-timing ECO's register swaps gained 2.9 to
   3.9 ps there, and 17 of its hold entries stay short of its 5 ps margin.
