@@ -315,8 +315,7 @@ report and GDS. A swap keeps the cell's place, pins and wires, and registers and
 
 The committed manifests ``handoff/base.manifest.tsv`` and ``handoff/eco.manifest.tsv`` list the hand-off of both
 revisions. ``runs/signoff.csv`` holds no run numbers, so each was written with ``RUN_<level>`` given, one revision
-at a time: the base revision from run 101 (bank, TLB and top, the present RTL), and the ECO revision from run 92
-(RTL d8dd944, before the register port's repairs). The GDS, netlists and SPEF are not committed; the manifests'
+at a time, both from run 101 (bank, TLB and top of the present RTL). The GDS, netlists and SPEF are not committed; the manifests'
 checksums identify them.
 
 Revisions

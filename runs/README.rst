@@ -1155,16 +1155,15 @@ and fill.
      - ``make signoff`` from an empty build folder on a new machine, layout stages from the tree of commit c1b40d4,
        the rest from 2dc758a: the flat-timing ECO's fixes from flat timing of its own start layout, ECO b's timing
        ECO and the ECO top's exceptions named
-     - bank, ECO bank and TLB SIGNOFF PASS under the release bars with run 99's figures; base top SIGNOFF PASS under
-       the release bars, flat timing passes (base revision and ECO a alone); flat-timing ECO swapped 100 registers
-       and one gate; ECO b removed the seven named gates and its timing ECO swapped two cells; the ECO top's release
-       run had passed slack, electrical and frozen and not ended when the record was written
-     - TLB +41.7, bank +0.2, ECO bank +1.3, base top +15.4 (sign-off); flat +0.2, with ECO a alone +2.1; ECO top's
-       timing ECO -1.4 to +19.1 on its paths (flow's extraction)
+     - every stage of ``make signoff`` stamped in 7.3 h: bank, ECO bank, TLB, base top and ECO top SIGNOFF PASS under
+       the release bars; flat timing passes in every combination; target check, scan shift and four-state check
+       pass; both revisions handed off
+     - TLB +41.7, bank +0.2, ECO bank +1.3, base top +15.4, ECO top +15.8 (sign-off); flat +0.2, ECO revision +2.1,
+       ECO a alone +2.1
      - 0
-     - bank +11.4, ECO bank +11.2, TLB +9.3, base top +9.4 at FF (sign-off); flat +1.2 at FF (from -1.8 before the
-       flat-timing ECO), with ECO a alone +1.7
+     - bank +11.4, ECO bank +11.2, TLB +9.3, base top +9.4, ECO top +9.2 at FF (sign-off); flat +1.2 (from -1.8
+       before the flat-timing ECO), ECO revision +1.8, ECO a alone +1.7 at FF
      - 0 (top global route)
      -
-     - 60,480 (base top, placed)
+     - 60,480 (base top), 60,479 (ECO top), placed
      - rtl_repair_relayout.rst

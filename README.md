@@ -43,14 +43,16 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
   **Handed off** from run 101: `handoff/base.manifest.tsv` lists its 27 files, bank, TLB and top, with the top's
   abstract from its `flat` database (`make abstract-ccc_top`, then `make handoff REV=base RUN_ccc_bank=101
   RUN_ccc_tlb=101 RUN_ccc_top=101`).
-- `ccc_top`, ECO revision of the present RTL: **open, not signed off and not handed off**. Run 101's release run
-  (`signoff.ccc_top-eco`) had passed 13 of its checks, slack (30 of 30 items), electrical and frozen (11 of 11)
-  among them, and had not ended when this was written; its DRC, mutants and the checks after them, flat timing of
-  the ECO revision (`flat-rev`) and the target check over both revisions (`own-checks`) follow. The ECO
-  revision's signed-off and handed-off top is that of run 92 (commit e546d10, RTL d8dd944), with the three faults
-  of the register port at a core reset: an acknowledged write is performed again after a core reset, a read
-  acknowledged in a core reset's first `reg_clk` edges can return 0, and a write raised as a minimum core reset
-  starts is performed twice with `csr_ack` falling before `csr_req`.
+- `ccc_top`, ECO revision of the present RTL (run 101): **SIGNOFF PASS** under the release bars (`make signoff`'s
+  `signoff.ccc_top-eco` stage): setup +15.8 ps at SS, hold +9.2 ps at FF, drop 1.86%, port skew 46.4 ps, 60,479
+  cells placed. Its frozen check passed: 6 cells added, the 7 named gates removed, 2 resized by the timing ECO,
+  none moved, 427 nets rerouted. Flat timing of the ECO revision passes in all four sessions (`flat-rev`): setup
+  +2.1 ps at SS, hold +1.8 ps at FF. **Handed off** from run 101 (`handoff/eco.manifest.tsv`, `make abstract-ccc_top
+  DELIVERED_VARIANT_ccc_top=rev_eco`, then `make handoff REV=eco RUN_ccc_bank=101 RUN_ccc_tlb=101
+  RUN_ccc_top=101`). The hand-off of both revisions replaces that of run 92 (commit e546d10, RTL d8dd944), whose top
+  had three faults of the register port at a core reset: an acknowledged write was performed again after a core
+  reset, a read acknowledged in a core reset's first `reg_clk` edges could return 0, and a write raised as a
+  minimum core reset started was performed twice with `csr_ack` falling before `csr_req`.
 - The top's three items of run 99's layout and their mends. Run 99 laid both revisions of the present RTL out, and
   on that layout `make signoff` of commit e9ca807 failed the ECO top on setup at SS (-1.4 ps on 1 of 22,878
   endpoints, from the fill queue's read pointer through ECO b's `send_write_back` into
@@ -62,7 +64,7 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
     cells has 15 ps of setup at SS on those parasitics, with hold at 5 ps or more at FF
     (`flow/ccc_top/eco_timing.tcl`). In run 101 it read the path at -1.4 ps, as sign-off had on run 99, and two
     swaps of base cells on it (a BUFx10 from LVT to SLVT, an XNOR2x2 from RVT to LVT) took it to +19.1 ps; the
-    ECO top's slack check then passed. ECO a already times its routed, extracted result and resizes its gates on
+    ECO top then signed off at +15.8 ps. ECO a already times its routed, extracted result and resizes its gates on
     it while the bank's setup at SS is negative.
   - The flat-timing ECO read a fix list written on an earlier layout. `make signoff`'s `ccc_top.flat` stage now
     runs flat timing of the base bank, the TLB's and the top's repair stages with the flow's extraction, lists
@@ -74,11 +76,12 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
     data-path gate, and flat timing with sign-off's extraction then read hold +1.2 ps at FF.
   - The ECO top's frozen exceptions name the seven gates that ECO b removes (`u_mem_engine/u_arbiter/_07_`,
     `_08_` and `_10_` to `_14_`), where `*_` matched nearly every gate and register of the top. In run 101 ECO b
-    removed exactly those seven, and the ECO top's frozen check passed.
-- Run 101, `make signoff` from an empty build folder on this machine, ran every stage but the ECO top's release
-  run and those after it in 6 h 59 min, repeating run 99's layout where the inputs are the same (detailed route
-  clean after 7 passes); the bank, the ECO bank and the TLB passed their release runs again with run 99's figures,
-  and scan shift passes through every chain of both revisions (runs/rtl_repair_relayout.rst).
+    removed exactly those seven, and the ECO top's frozen check passed on its final database.
+- Run 101, `make signoff`'s stages from an empty build folder on this machine, gave every stage its stamp in 7.3 h
+  from the first start to the last end, in four `make` calls from two trees (runs/rtl_repair_relayout.rst). It
+  repeats run 99's layout where the inputs are the same (detailed route clean after 7 passes); the bank, the ECO
+  bank and the TLB passed their release runs again with run 99's figures, scan shift passes through every chain of
+  both revisions, and the target check over both revisions passes (`own-checks`).
 - `make signoff` runs in stages keyed to the content of their inputs. Run 99 ran its physical stages from an empty
   build folder through ECO b in 5 h 18 min; its sign-off stages of the tops did not end within the session
   (runs/stage_times.rst). The scripts of the later ECO stages (the flat-timing ECO, ECO a, ECO b and its timing
@@ -95,10 +98,10 @@ the spine between the rows, the MMU nets straight down over the TLB on M7, and t
 die's east and west edges.
 
 CI of commit 5a7c7b8 in a clean clone with an empty HOME passed 28 of 28 steps in 22 minutes, beside run 101's
-stages; later commits change the flat-timing ECO and `make eco-figures`, which CI does not run, and documents. The
-table gives the partitions' figures of runs 93, 94, 98, 99 and 101 where they measured them. The base top's routed
-figures come from run 101, the ECO top's from sign-off run 92, on the RTL before the repairs, where sign-off
-measured them, and from run 40 (old outline) elsewhere.
+stages; later commits change the flat-timing ECO, `make eco-figures`, the pending list's project rows, the
+hand-off manifests and documents, on none of which CI's steps depend. The table gives the partitions' figures of runs 93, 94,
+98, 99 and 101 where they measured them, and the tops' routed figures of run 101, where sign-off measured them,
+and of run 40 (old outline) elsewhere.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -111,30 +114,24 @@ measured them, and from run 40 (old outline) elsewhere.
 | Bank, about 21,000 cells | 21,679 at synthesis, 24,786 placed | runs 41, 45 |
 | TLB, about 19,000 cells, 24 to 48 first-level entries | 24 entries: 18,494 at synthesis | run 98 |
 | Top's own logic, planned 52,000 cells (corrected at freeze from 13,000) | 51,566 at synthesis at freeze; 47,838 in the routed top of run 40, buffers and ties aside | runs 40, 47 |
-| Setup at SS, 941 ps | bank +0.2 ps; TLB +41.7 ps; ECO bank +1.3 ps; base top +15.4 ps, flat timing +0.2 ps, with ECO a alone +2.1 ps; ECO top: slack check passed in a release run that had not ended; ECO top before the repairs +16.4 ps, flat +2.1 ps | runs 99 and 101; run 101; run 92 |
-| Hold at every corner | bank +11.4 ps; TLB +9.3 ps; ECO bank +11.2 ps; base top +9.4 ps at FF, flat timing +1.2 ps at FF, with ECO a alone +1.7 ps; ECO top: as for setup; ECO top before the repairs +4.8 ps, flat +2.7 ps | runs 99 and 101; run 101; run 92 |
+| Setup at SS, 941 ps | bank +0.2 ps; TLB +41.7 ps; ECO bank +1.3 ps; base top +15.4 ps, flat timing +0.2 ps, with ECO a alone +2.1 ps; ECO top +15.8 ps, flat timing +2.1 ps | runs 99 and 101; run 101 |
+| Hold at every corner | bank +11.4 ps; TLB +9.3 ps; ECO bank +11.2 ps; base top +9.4 ps at FF, flat timing +1.2 ps at FF, with ECO a alone +1.7 ps; ECO top +9.2 ps at FF, flat timing +1.8 ps at FF | runs 99 and 101; run 101 |
 | Slew, capacitance, fanout | bank, TLB and top pass (top's worst data slew 313 ps against 320 ps at SS; TLB clock pins at most 51.1 ps against 60 ps) | runs 64, 65, 67 |
-| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; base top 46.4 ps at SS against 47 ps (run 101); ECO revision before the repairs 40.1 ps (run 92) | runs 41, 48, 92, 101 |
+| Clock skew at the ports | bank 26.5 ps; TLB 19.2 ps; base top 46.4 ps and ECO top 46.4 ps at SS against 47 ps | runs 41, 48, 101 |
 | SRAM clock advance about 80 ps at SS, at least 40 ps at FF | bank 56 to 92 and **26 to 52 ps**; TLB 82 to 83 and 42 to 43 ps | run 41's tree, runs/sram_clock_advance.rst |
 | Uncertainty 28 and 8 ps, port budgets, 5% OCV | in the SDC of every level and mode; sign-off's sdc, clocks and exceptions checks pass in the bank | run 41 |
 | Starting utilization 48% | bank 47.7% and TLB 47.5% at the freeze outline (51.4% and 51.8% on the old one) | `make check-targets`, runs 41, 42 |
 | Plain channels at most 8 um, outline about 1.3:1 | 5.184 um; 340.416 x 259.2 um (1.31:1) at freeze, the top of run 40 on 324.864 x 250.56 um | `make check-targets`, `flow/ccc_top/config.mk` |
 | Partitions M1 to M6, top M1 to M7, power on M8 and M9 | as set in the flow; the top's grid reaches M9 | `make check-floorplan` |
 | SLVT at most 32% of cells | on the delivered databases of run 99: bank 19.8% (`base`), TLB 11.2% (`eco`), top 19.9% (`flat`), 18.8% over the base revision; ECO bank 20.0% (`rev_eco`), ECO top 19.9% (`rev_eco`), 18.9% over the ECO revision | `make check-targets`, run 99 |
-| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203%; base top 1.86% at worst in sign-off (partitions by their Liberty power only) | runs 99 and 101 |
-| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions before the repairs and in run 101's base top | runs 64, 65, 82, 84, 101 |
+| Static IR drop at most 3% over the levels | bank 0.473%; TLB 0.203%; base and ECO top 1.86% at worst in sign-off (partitions by their Liberty power only); summed over the levels 2.03% on VDD and 2.32% on VSS | runs 99 and 101, `make check-targets` |
+| Routing, antennas, DRC, LVS | bank and TLB: no router violation, DRC and LVS pass; top: no router violation, routing and LVS pass, DRC passes (sign-off's deck on 182 of 910 windows) in both revisions | runs 64, 65, 101 |
 | Scan shift through every chain | on the delivered databases of runs 99 and 101: bank's 4 chains (`base`), TLB's 4 (`eco`), top's 24 (`flat`); ECO bank's 4 (`rev_eco`), ECO top's 24 (`rev_eco`) | `make scan-shift` (stages `scan-xcheck` and `scan-rev`), runs 99 and 101 |
 | No control output unknown after reset (four-state) | 79 control outputs known after reset | `make xcheck` |
 
 ## What is open
 
-- **The ECO top of the present RTL is neither signed off nor handed off.** Its signed-off and handed-off top is
-  run 92's, of RTL d8dd944, with the three faults named under Status. Run 101's release run of the ECO top had
-  passed slack, electrical and frozen and had not ended when this was written. Still to run: that release run to
-  its end, flat timing of the ECO revision (`flat-rev`), the target check over both revisions (`own-checks`) and
-  the ECO revision's hand-off (`handoff/eco.manifest.tsv` still lists run 92's files). `make signoff` resumes where
-  run 101's build folder survives, and rebuilds everything before those stages where it does not.
-- **Flat hold of the base revision keeps +1.2 ps at FF** (run 101), on 14 fill-queue registers fed by the banks,
+- **Flat hold keeps +1.2 ps at FF in the base revision and +1.8 ps in the ECO revision** (run 101), on 14 fill-queue registers fed by the banks,
   whose only top cell on the data path is the register itself; the flat-timing ECO's register swaps gained 2.9 to
   3.9 ps there, and 17 of its hold entries stay short of its 5 ps margin.
 - **Slew after the reroute.** Run 97's top had 4 loads of a return-buffer net at 322.2 ps at FF against 320. In
@@ -148,11 +145,10 @@ measured them, and from run 40 (old outline) elsewhere.
   partitions among them). The grid is held only where a layer carries it alone, the top's M8 and M9 mesh with the
   vias from M7 up. The bank's rails on M1 take every cell pin's signal vias and its straps share M5 and M6 with
   signals, so no check holds the bank's grid or the top's rails and straps below M8.
-- Flat hold of the ECO revision before the repairs (run 92) kept +2.7 ps at FF.
-- A clean `make signoff` of both revisions has not ended in one piece within a session: run 101 ran every stage
-  from an empty build folder but the ECO top's release run and those after it in 6 h 59 min, and the base top's
-  release run alone took 1 h 22 min (runs/rtl_repair_relayout.rst). Release 1.0 is not tagged: the release plan asks for
-  the release runs after such a rebuild.
+- A clean `make signoff` of both revisions has not ended in one piece: run 101 gave every stage its stamp from an
+  empty build folder in 7.3 h, but in four `make` calls, its layout stages from the tree of commit c1b40d4 and the
+  rest from 2dc758a, whose layout inputs are the same (runs/rtl_repair_relayout.rst). Release 1.0 is not tagged: the
+  release plan asks for the release runs after such a rebuild.
 - Mutant survivors: with the present bench (CI of 5037aa7) the top's mutant check catches 28 of 30 drawn and 20 of
   20 control mutants, and the bank's 28 of 30 and 20 of 20.
   Its two survivors are those of review row W5, `rtl/top/ccc_miss_address.sv:125` and `rtl/bank/ccc_bank_update.sv:53`,
