@@ -78,7 +78,9 @@ folder at commit dd2d00b, laid out every level of the present RTL in both revisi
     `_08_` and `_10_` to `_14_`), where `*_` matched nearly every gate and register of the top. In run 101 ECO b
     removed exactly those seven, and the ECO top's frozen check passed on its final database.
 - Run 101, `make signoff`'s stages from an empty build folder on this machine, gave every stage its stamp in 7.3 h
-  from the first start to the last end, in four `make` calls from two trees (runs/rtl_repair_relayout.rst). It
+  from the first start to the last end, in four `make` calls: its layout stages from the tree of commit c1b40d4
+  and the rest from that of 2dc758a, whose layout inputs are the same, so the figures above come from those two
+  commits (runs/rtl_repair_relayout.rst). It
   repeats run 99's layout where the inputs are the same (detailed route clean after 7 passes); the bank, the ECO
   bank and the TLB passed their release runs again with run 99's figures, scan shift passes through every chain of
   both revisions, and the target check over both revisions passes (`own-checks`).
